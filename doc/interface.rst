@@ -1,0 +1,324 @@
+Arnica-DOA interface
+====================
+
+The block takes snapshots of 64 channel groups on a valid-only input,
+gives one result for each accepted snapshot on a valid-only output
+exactly 90 cycles later, and is configured over APB. The snapshot and
+result ports run on clk, the APB port on pclk. The algorithm that turns a
+snapshot into a result is given in the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - edge
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - north
+     - processing clock, 120 MHz
+   * - rst_n
+     - in
+     - 1
+     -
+     - north
+     - reset of the clk domain, active low, asynchronous assertion
+   * - pclk
+     - in
+     - 1
+     -
+     - north
+     - APB clock, 50 MHz, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     -
+     - north
+     - reset of the pclk domain, active low, asynchronous assertion
+   * - snap_valid
+     - in
+     - 1
+     - clk
+     - west
+     - a snapshot is offered in this cycle
+   * - snap_group
+     - in
+     - 6
+     - clk
+     - west
+     - group index, 0 to 63
+   * - snap_data
+     - in
+     - 160
+     - clk
+     - west
+     - row r (1 to 5) at [32r-1:32r-32], Q in the upper and I in the lower half
+   * - res_valid
+     - out
+     - 1
+     - clk
+     - east
+     - a result is presented in this cycle
+   * - res_data
+     - out
+     - 64
+     - clk
+     - east
+     - result word
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - north
+     - byte address
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - north
+     - APB3 controls
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - north
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - north
+     - read data
+   * - apb_pready, apb_pslverr
+     - out
+     - 1 each
+     - pclk
+     - north
+     - transfer end and error
+   * - scan_mode
+     - in
+     - 1
+     -
+     - north
+     - 0 in functional operation
+   * - scan_en
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, 0 in functional operation
+   * - scan_in
+     - in
+     - 8
+     -
+     - north
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     -
+     - north
+     - scan chain outputs, 0 in the RTL; chain 7 holds the pclk domain
+
+Number formats
+--------------
+
+Samples are 16-bit two's complement. Angles in the result and in the
+table are 16-bit two's complement in a unit chosen by the table's
+contents. The bench loads the table in 1/256 degree, so that 90 degrees
+is 23040 (0x5A00). Phases inside the block are 16-bit binary angles
+(65536 is a full turn).
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - angle0
+     - angle of arrival 0 (track 0), 0 when count < 1
+   * - 31:16
+     - angle1
+     - angle of arrival 1, 0 when count < 2
+   * - 47:32
+     - angle2
+     - angle of arrival 2, 0 when count < 3
+   * - 49:48
+     - count
+     - number of arrivals, 0 to 3
+   * - 57:50
+     - quality
+     - weakest accepted pivot against the first, in 1/256, 255 at most; 0 when count is 0 or a value was clamped
+   * - 63:58
+     - group
+     - group of the snapshot
+
+While rst_n is low, res_valid and res_data are 0.
+
+Snapshot port
+-------------
+
+A snapshot is offered by holding snap_valid high for one cycle with
+snap_group and snap_data. There is no backpressure. A snapshot is
+accepted unless another was accepted fewer than N cycles before it
+(N = SLOT_CYCLES, see register CONFIG), in which case it is dropped and
+counted in OVERRUN. Any spacing of N cycles or more is legal, on or off
+a multiple of N. Every accepted snapshot gives exactly one result:
+res_valid is high in the 90th cycle after the cycle in which the
+snapshot was offered, with res_data as above.
+
+A snapshot offered while rst_n is low, or in the cycle in which rst_n
+rises or the next one, falls into the reset of the clk domain: it is
+neither accepted nor counted. The first snapshot that can be accepted
+after a reset is the one offered two cycles after rst_n rises.
+
+Each group keeps a window of its last eight accepted snapshots. The
+count is 0 until the eighth snapshot of the group since its valid bit
+was cleared. A snapshot whose group's previous track update has not yet
+been written (see the specification, Memories) is a repeat: it is
+processed and updates the window, but its result has count 0 and
+quality 0, its track update is skipped, and REPEAT counts it. At a
+spacing of 16 cycles a repeat occurs when one group comes back within
+about five snapshots.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses; apb_paddr[1:0] is ignored.
+Bits not listed read 0 and are ignored on write. An access to any other
+address ends with apb_pslverr and changes nothing. All registers belong
+to the clk domain and are reset by rst_n alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - function
+   * - 0x000
+     - ID
+     - RO
+     - 31:0
+     - 0x41444F41
+     - block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - 4:0
+     - N
+     - SLOT_CYCLES of this build
+   * - 0x008
+     - ORDER
+     - RW
+     - 7:0
+     - 16
+     - order fraction F: a pivot D_p with 256 D_p < F D_1 ends the order
+   * - 0x00C
+     - GAIN
+     - RW
+     - 7:0 alpha, 15:8 beta
+     - 128, 32
+     - alpha-beta track gains, unsigned, in 1/256
+   * - 0x010
+     - TABLE_END
+     - RW
+     - 15:0
+     - 0x5A00
+     - angle at the upper end of the last table step (entry 512)
+   * - 0x014
+     - ACCEPTED
+     - RW
+     - 31:0
+     - 0
+     - accepted snapshots; a write of any value clears it
+   * - 0x018
+     - OVERRUN
+     - RW
+     - 31:0
+     - 0
+     - dropped snapshots; a write clears it
+   * - 0x01C
+     - REPEAT
+     - RW
+     - 31:0
+     - 0
+     - repeated snapshots; a write clears it
+   * - 0x800 to 0xFFC
+     - TABLE
+     - RW
+     - 15:0
+     - kept
+     - table entry (address - 0x800) / 4, 0 to 511
+
+The counters wrap at 2^32. The table has no reset value and keeps its
+contents through either reset. It must be loaded before the first
+snapshot whose result is used.
+
+APB transfers
+-------------
+
+The port is an APB3 slave with wait states. A transfer is taken into the
+clk domain by a four-phase request and acknowledge handshake, so that
+every transfer has wait states: a register access ends four to eight
+pclk cycles after its setup cycle, and a table access can take one slot
+of N cycles longer, because table lookups of the angle unit come first.
+apb_prdata is valid in the cycle in which apb_pready is high with a read.
+
+While presetn is low, and until its synchronized release two pclk cycles
+after presetn rises, apb_pready is low and no transfer is taken: a
+transfer offered then waits and is served once the reset has ended.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - snapshot fewer than N cycles after the last accepted one
+     - dropped, OVERRUN counts it, the earlier one is unaffected
+   * - snapshot of a group whose track write is outstanding
+     - repeat: processed, count 0, quality 0, no track update, REPEAT counts it
+   * - APB table access against table lookups
+     - lookups take the memory port and the access waits for a free cycle, at most one slot
+   * - table write while snapshots are in the angle unit
+     - the order is free: a result in flight may use the old or the new entry
+   * - configuration write (ORDER, GAIN, TABLE_END) while snapshots are in flight
+     - each unit takes the value at the edge at which it starts a snapshot (solve for ORDER at E+16, angle for TABLE_END at E+62, track for GAIN at E+64); the value lands in the clk domain between the first access cycle and the cycle in which apb_pready rises
+   * - counter write in the same cycle as an increment
+     - the counter reads 1 afterwards
+   * - APB transfer while the clk domain is in reset
+     - ends with apb_pslverr, reads 0, changes nothing
+   * - rst_n asserted during an APB transfer
+     - the transfer ends with apb_pslverr; a register write is lost with the reset, a table write leaves that entry either old or new and no other entry changed, so software must repeat it
+   * - rst_n alone
+     - clears the pipeline, window state, track busy flags, counters and configuration; results in flight are lost; the table is kept
+   * - presetn alone
+     - resets the APB slave and the bridge; processing goes on and the configuration is unchanged; a transfer in progress is abandoned
+   * - presetn pulse of one pclk cycle between two transfers
+     - the second transfer is served normally once the reset has ended, and the first completed before the pulse
+
+Test modes
+----------
+
+In scan shift mode scan_mode and scan_en are high and both clocks run at
+25 MHz. scan_mode replaces the synchronized resets by the reset pins and
+holds the unit clock gates open for shifting, and scan_en holds the
+memory enables low. The eight chains are stitched in the layout; chain 7
+holds the pclk domain alone.

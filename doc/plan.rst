@@ -1,0 +1,369 @@
+Arnica-DOA specification
+========================
+
+Arnica-DOA estimates up to three arrival angles for every range sample of
+the 64 channel groups of an interferometric swath bathymetry sonar. Each
+group is five stave rows high. Rows 1 to 4 are uniformly spaced at two
+wavelengths and row 5 lies half a wavelength from row 1, so the short
+baseline is one quarter of the long one. For an arrival at elevation
+angle theta the phase step between adjacent long-baseline rows is
+phi = 4 pi sin(theta), which wraps up to twice each way, and the phase
+between row 1 and row 5 is phi / 4, which does not wrap.
+
+The block is one flat level, ``arnica_doa``, in IHP SG13G2 with eight SRAM
+macros. It runs on clk at 120 MHz and takes one snapshot of a group at
+most every SLOT_CYCLES (N) cycles. Ports, registers and the result format
+are given in the interface specification (doc/interface.rst). This
+document gives the algorithm and its exact arithmetic, the pipeline, the
+memories, the floorplan and the clocking.
+
+Processing of one snapshot
+--------------------------
+
+For each accepted snapshot of group g the block
+
+1. reads the oldest of the group's last eight snapshots from the snapshot
+   memories and writes the new one in its place,
+2. updates the 22 window sums of the group (16 of rows 1 to 4 and 6 of
+   row 5 against rows 1, 2 and 3) by adding the products of the new
+   snapshot and subtracting those of the oldest,
+3. forms the forward-backward averaged 4 by 4 matrix, factors it by
+   LDL^H with an order test at each of its first three pivots, and takes
+   the prediction polynomial of the detected order (1 to 3),
+4. refines the polynomial's roots from the track predictions by two
+   simultaneous Newton steps (Weierstrass form),
+5. takes the phase of each root, isolates each arrival's short-baseline
+   phasor from the row-5 sums, picks the wrap of the long-baseline phase
+   that agrees with it, and maps the unwrapped phase to an angle through
+   the angle table with linear interpolation,
+6. packs the result and presents it exactly 90 cycles after the snapshot,
+7. updates one alpha-beta track per arrival in the track memory.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement integer arithmetic and every result
+below is exact unless a shift or a saturation is written. ``x >>> s`` is
+an arithmetic shift right (rounding toward minus infinity) and ``x << s``
+a shift left. ``sat(x, w)`` limits x to the w-bit signed range; where it
+changes x, the result is said to be clamped. ``bitlen(x)`` is the number
+of bits of a non-negative x (0 for 0). ``wrap(x)`` is x reduced to 16-bit
+two's complement. Phases are 16-bit binary angles in which 65536 is a
+full turn. Complex values in Q13 are pairs of 18-bit signed integers with
+13 fraction bits, and ``cmul(a, b)`` is their product with each part
+shifted by ``>>> 13`` and saturated to 18 bits::
+
+    cmul(a, b).re = sat((a.re b.re - a.im b.im) >>> 13, 18)
+    cmul(a, b).im = sat((a.re b.im + a.im b.re) >>> 13, 18)
+
+``conj`` negates the imaginary part, saturating at 18 bits.
+
+Products and window sums
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample r of a snapshot (r = 1 to 5) has the parts I_r and Q_r. The
+product of rows i and j is x_i conj(x_j), shifted right by 4::
+
+    re(i, j) = (I_i I_j + Q_i Q_j) >>> 4
+    im(i, j) = (Q_i I_j - I_i Q_j) >>> 4
+
+The 22 window sums are the sums of these parts over the last eight
+snapshots of the group: P_1 to P_4 (the real parts of (r, r)), C_ij for
+(i, j) = (2, 1), (3, 1), (4, 1), (3, 2), (4, 2), (4, 3) and C_5j for
+j = 1, 2, 3 (real and imaginary parts). A sum is updated by adding the
+new snapshot's part and subtracting the part of the snapshot that it
+replaces, in 32 bits. The part of the replaced snapshot is taken as zero
+while the group's fill count is below 8, and the old sums are taken as
+zero for the first snapshot after the group's valid bit was cleared. A
+window sum stays within 2^30 in magnitude, so no update overflows.
+
+Forward-backward average and normalisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forward-backward average F = R + J R* J of the 4 by 4 matrix is
+persymmetric and has six distinct entries, formed in 33 bits::
+
+    a = P_1 + P_4        b = P_2 + P_3
+    c = C_21 + C_43      d = 2 C_32
+    e = C_31 + C_42      f = 2 C_41
+
+The matrix M used below has M_11 = M_44 = a, M_22 = M_33 = b,
+M_21 = M_43 = c, M_31 = M_42 = e, M_32 = d and M_41 = f, with
+M_ji = conj(M_ij).
+
+All ten values are shifted by one amount so that the larger diagonal
+entry uses 17 bits. With n = bitlen(max(a, b)) and s = n - 17, each value
+v becomes ``sat(v >>> s, 18)`` for s >= 0 and ``sat(v << -s, 18)`` for
+s < 0. The six row-5 parts are normalised separately to 15 bits: with
+m5 the largest magnitude among them and s5 = bitlen(m5) - 15, each
+becomes ``v >>> s5`` or ``v << -s5`` in 16 bits (R51, R52, R53).
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(X)`` of a positive integer X gives a 16-bit mantissa r and the
+length n = bitlen(X), with 1/X close to r 2^(-14-n)::
+
+    m  = X << (17 - n)            for n <= 17
+    m  = X >> (n - 17)            for n > 17        (2^16 <= m < 2^17)
+    r0 = SEED[(m >> 10) & 63]
+    t  = (m r0) >> 16
+    r  = 2 r0 - ((t r0) >> 15)
+
+SEED[k] = floor(2^31 / (65536 + 1024 k + 512) + 0.5) for k = 0 to 63.
+
+LDL^H factorisation and order test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first three pivots of M = L D L^H are found column by column. Entries
+of L are Q13. For pivot p with value D_p and (r_p, n_p) = recip(D_p)::
+
+    L_ip = sat((M_ip r_p) >>> (1 + n_p), 18)     (each part, i > p)
+    M_ij <- M_ij - (L_ip conj(M_jp)) >>> 13       (i >= j > p)
+
+where the update forms each part of the complex product exactly, shifts
+it, subtracts and saturates the result to 18 bits. A diagonal update
+keeps only the real part, (L.re M.re + L.im M.im) >>> 13. The updates
+needed are, after pivot 1, M_22, M_32, M_42, M_33 and M_43, and after
+pivot 2, M_33 and M_43. D_1 = M_11, D_2 = M_22 and D_3 = M_33, each taken
+after the updates of the earlier pivots.
+
+With the order fraction F (register ORDER) and the floor 32, a pivot
+D_p (p > 1) is small when D_p <= 32 or 256 D_p < F D_1. The order m is
+
+- 0 when D_1 <= 32 (rank loss),
+- 1 when D_2 is small,
+- 2 when D_2 is not small and D_3 is small,
+- 3 otherwise.
+
+A pivot beyond the order is never used, so no small pivot is inverted.
+
+Prediction polynomial
+~~~~~~~~~~~~~~~~~~~~~
+
+The polynomial of order m is row m + 1 of L^-1. It is monic, and its
+roots lie close to exp(j phi_k) of the arrivals. With every product a
+``cmul`` and every sum saturated to 18 bits::
+
+    m = 1:  g0 = -L_21
+    m = 2:  g1 = -L_32
+            g0 = h0,   h0 = cmul(L_32, L_21) - L_31
+    m = 3:  g2 = -L_43
+            g1 = cmul(L_43, L_32) - L_42
+            g0 = (cmul(L_42, L_21) - L_41) - cmul(L_43, h0)
+
+The solve is clamped if any L entry or coefficient is clamped. Its
+quality figure is ``min(255, (D_m r_1) >> (6 + n_1))``, the weakest
+accepted pivot against the first in 1/256.
+
+Root refinement
+~~~~~~~~~~~~~~~
+
+For m = 1 the root is z_0 = -g0. For m = 2 and 3 the roots start at the
+seeds s_0 to s_(m-1) given by the track unit and take two simultaneous
+steps. In each step, for every root k, from the values of the previous
+step::
+
+    p_k   = polynomial at z_k, by Horner:
+            m = 3: t = z_k + g2;  t = cmul(t, z_k) + g1;  p = cmul(t, z_k) + g0
+            m = 2: t = z_k + g1;  p = cmul(t, z_k) + g0
+    den_k = z_k - z_j                              (m = 2)
+            cmul(z_k - z_i, z_k - z_j)             (m = 3; i < j the others)
+    E     = den.re^2 + den.im^2                    (exact)
+    w_k   = 0, and the step is clamped,            if E < 2^17
+    w_k   = sat((sat(num >>> (n - 16), 18) r) >>> 17, 18)   otherwise,
+            with (r, n) = recip(E) and num = p_k conj(den_k), each part
+            exact: num.re = p.re den.re + p.im den.im,
+                   num.im = p.im den.re - p.re den.im
+    z_k  <- sat(z_k - w_k, 18)
+
+Sums and differences are saturated to 18 bits. The root unit is clamped
+if any of its values is clamped. Root k belongs to track k.
+
+Angle
+~~~~~
+
+For every root k < m, the long-baseline phase is psi_k = vec(z_k), where
+``vec(x, y)`` is a 16-iteration CORDIC in vectoring mode::
+
+    if x < 0: X = -x, Y = -y, Z = -32768   else X = x, Y = y, Z = 0
+    for i = 0 to 15:
+        if Y >= 0: X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
+        else:      X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]
+    result wrap(Z)
+
+A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+X and Y are held in 21 bits, which never overflow.
+
+The short-baseline phase of arrival k filters the row-5 sums with the
+polynomial whose roots are the other arrivals, which leaves the
+arrival's own phasor rotated by a known angle::
+
+    m = 1:  phis = vec(R51)
+    m = 2:  g = R52 - cmul(conj(z_j), R51)
+            phis = vec(g) + vec(z_k - z_j)
+    m = 3:  u = conj(z_i + z_j),  v = conj(cmul(z_i, z_j))
+            g = R53 - cmul(u, R52) + cmul(v, R51)
+            phis = vec(g) + vec(z_k - z_i) + vec(z_k - z_j)
+
+with 18-bit saturation of every sum and difference and the phase sum
+taken by wrap. Of the four unwrapped candidates phi = psi + 65536 w, with
+w from -2 to 1 when psi >= 0 and from -1 to 2 when psi < 0, the one with
+the smallest ``|wrap((phi >>> 2) - phis)|`` is taken, the lowest w on a
+tie (|-32768| counts as 32768). phi lies in [-131072, 131071], which
+spans -4 pi to 4 pi.
+
+The table holds the angle at the lower edge of each of 512 equal steps
+of phi. With p = phi + 131072, k = p >> 9 and f = p & 511::
+
+    T0 = TABLE[k]
+    T1 = TABLE[k + 1],  or TABLE_END for k = 511
+    angle_k = sat(T0 + (((T1 - T0) f) >>> 9), 16)
+
+Result
+~~~~~~
+
+The count is m, except that it is 0 while the group's window is not yet
+full (fewer than eight snapshots since the valid bit was set, this one
+included) and for a repeated group. The quality is the solve's figure,
+and 0 when the count is 0 or the solve or the root unit was clamped.
+Angles with k >= count are 0.
+
+Tracks
+~~~~~~
+
+Each group has three track words in the track memory (words 0 to 2 of
+the group; word 3 is unused), each holding a valid flag, a phase psi and
+a rate, both 16-bit binary angles.
+
+The seeds are formed from the words as read. A track of a group whose
+valid bit was clear counts as invalid. The predicted phase of track k is
+wrap(psi + rate) for a valid track and the empty seed E_k otherwise,
+with E = 5461, 27307, -16384. Seed phases are then separated: s_0 is the
+prediction of track 0, and for k = 1, 2 the prediction c of track k is
+replaced by wrap(s_(k-1) + 21845) when |wrap(c - s_j)| < 2048 for some
+j < k. The seed value is rot(s_k), a 16-iteration CORDIC in rotation mode
+that gives 8192 (cos, sin) in Q13::
+
+    t = s; flip = 0
+    if t > 16384:  t = t - 32768, flip = 1
+    if t < -16384: t = t + 32768, flip = 1
+    X = 4975, Y = 0, Z = t
+    for i = 0 to 15:
+        if Z >= 0: X, Y, Z = X - (Y >>> i), Y + (X >>> i), Z - A[i]
+        else:      X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
+    result (-X, -Y) if flip else (X, Y)
+
+Every accepted snapshot that is not a repeat writes all three words. For
+k < count, a track that was valid moves to::
+
+    pred = wrap(psi + rate)
+    e    = wrap(psi_k - pred)
+    psi  = wrap(pred + ((ALPHA e) >>> 8))
+    rate = sat(rate + ((BETA e) >>> 8), 16)
+
+and a track that was not valid starts at psi = psi_k with rate 0. Tracks
+k >= count are written as zero (not valid). ALPHA and BETA are unsigned
+8-bit gains from register GAIN.
+
+Pipeline
+--------
+
+Latency is fixed at 90 cycles. Edges are counted from the edge E that
+samples snap_valid into the input register, and each unit starts a
+snapshot at a fixed edge whatever N is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work for one snapshot
+     - edges
+   * - input
+     - arnica_doa
+     - boundary registers, acceptance
+     - E to E+1
+   * - window
+     - doa_window
+     - group state lookup, oldest snapshot read, new one written to the same address
+     - E+1 to E+4
+   * - covariance
+     - doa_covariance
+     - 44 new and 44 old products, 22 sums read, updated and written, average and normalisation
+     - E+4 to E+16
+   * - solve
+     - doa_solve
+     - three pivots with reciprocals and order tests, polynomial
+     - E+16 to E+40
+   * - root
+     - doa_root
+     - two simultaneous Newton steps for up to three roots
+     - E+40 to E+62
+   * - angle
+     - doa_angle
+     - root phases, short-baseline phases, wrap choice, table interpolation
+     - E+62 to E+86
+   * - result
+     - doa_result
+     - count and quality rules, packing, output register
+     - E+86 to E+89
+   * - track
+     - doa_track
+     - seed read at E+24, seeds by E+40; update read at E+64, writes from E+76
+     - E+24 to about E+90
+
+res_valid is driven from a register loaded at edge E+89, so the outside
+samples it at E+90.
+
+The solve, root and angle units each hold K = ceil(L / N) engines, where
+L is the unit's length in cycles (24, 22 and 24). Accepted snapshots are
+dealt to the engines in turn, so an engine always finishes before its
+next snapshot arrives, at any spacing of N cycles or more. Each engine
+runs its own fixed schedule and has its own multipliers, so that the
+multiplier count of these units follows N. The covariance unit updates
+one sum word of each of its three memories per cycle and finishes in
+eight cycles at every N.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - holds
+     - address
+   * - u_snap0, u_snap1, u_snap2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - rows 1 and 2, rows 3 and 4, and row 5 (upper 32 bits unused) of the last eight snapshots
+     - {group, slot}
+   * - u_sum0, u_sum1, u_sum2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - the 22 window sums, eight, seven and seven per macro, read on port B and written on port A
+     - {group, word}
+   * - u_track
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - three track words per group
+     - {group, word}
+   * - u_table
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - the angle table
+     - step
+
+Every macro has its address, controls and write data in registers in
+front of its pins, and its read data is captured in registers at its
+pins. BIST inputs are tied off, A_DLY and B_DLY are tied to 1, the bit
+masks are all ones, and the memory enables are held low while scan_en is
+high. The per-group valid bit, write slot and fill count are registers
+reset by rst_n, so no memory needs clearing after reset. The table keeps
+its contents through either reset.
+
+The track memory has one port. Each snapshot reads the group's three
+words at E+24 to E+26 for the seeds and again at E+64 to E+66 for the
+update, and queues its three writes at E+76. A queued word is written at
+the first edge at which no read uses the port, in order, so that reads
+never wait. A group is busy from the acceptance of a snapshot that is not
+a repeat until the edge that writes its last word. A snapshot accepted
+while its group is busy is a repeat.

@@ -1,0 +1,92 @@
+package doa_pkg;
+
+  // number formats
+  localparam int SAMPLE_W = 16;
+  localparam int SUM_W = 32;
+  localparam int FB_W = 18;
+  localparam int Q_W = 18;
+  localparam int Q_FRAC = 13;
+  localparam int R5_W = 16;
+  localparam int PHASE_W = 16;
+  localparam int ANGLE_W = 16;
+
+  // pipeline edges, counted from the edge that samples snap_valid
+  localparam int EDGE_WINDOW = 1;
+  localparam int EDGE_COV = 4;
+  localparam int EDGE_SOLVE = 16;
+  localparam int EDGE_ROOT = 40;
+  localparam int EDGE_ANGLE = 62;
+  localparam int EDGE_DONE = 86;
+  localparam int EDGE_RESULT = 89;
+
+  // track memory port cycles
+  localparam int EDGE_SEED_READ = 24;
+  localparam int EDGE_UPDATE_READ = 64;
+  localparam int EDGE_TRACK_WRITE = 76;
+
+  // solve and root constants
+  localparam int PIVOT_FLOOR = 32;
+  localparam int STEP_FLOOR = 131072;
+  localparam int SEED_SEPARATION = 2048;
+  localparam logic signed [15:0] EMPTY_SEED0 = 16'sd5461;
+  localparam logic signed [15:0] EMPTY_SEED1 = 16'sd27307;
+  localparam logic signed [15:0] EMPTY_SEED2 = -16'sd16384;
+  localparam logic signed [15:0] SEED_OFFSET = 16'sd21845;
+
+  // register defaults
+  localparam logic [7:0] ORDER_DEFAULT = 8'd16;
+  localparam logic [7:0] ALPHA_DEFAULT = 8'd128;
+  localparam logic [7:0] BETA_DEFAULT = 8'd32;
+  localparam logic [15:0] TABLE_END_DEFAULT = 16'h5A00;
+
+  typedef struct packed {
+    logic signed [SAMPLE_W-1:0] q;
+    logic signed [SAMPLE_W-1:0] i;
+  } sample_t;
+
+  // row 5 at index 4
+  typedef sample_t [4:0] snapshot_t;
+
+  typedef struct packed {
+    logic signed [Q_W-1:0] im;
+    logic signed [Q_W-1:0] re;
+  } cq_t;
+
+  typedef struct packed {
+    logic signed [R5_W-1:0] im;
+    logic signed [R5_W-1:0] re;
+  } cr5_t;
+
+  // per-snapshot context that travels with the data
+  typedef struct packed {
+    logic [5:0] group;
+    logic first;
+    logic full;
+    logic repeated;
+  } context_t;
+
+  // forward-backward averaged matrix, block normalised
+  typedef struct packed {
+    logic signed [FB_W-1:0] a;
+    logic signed [FB_W-1:0] b;
+    cq_t c;
+    cq_t d;
+    cq_t e;
+    cq_t f;
+  } fb_t;
+
+  // row 5 against rows 1, 2 and 3, normalised
+  typedef struct packed {
+    cr5_t r53;
+    cr5_t r52;
+    cr5_t r51;
+  } r5_t;
+
+  // one track word
+  typedef struct packed {
+    logic valid;
+    logic signed [15:0] rate;
+    logic signed [15:0] psi;
+  } track_t;
+
+endpackage
