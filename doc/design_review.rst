@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added
+cases 15 to 19 later. Each finding below has its failing case, its
+severity, the fix taken into the specification (doc/plan.rst,
+doc/interface.rst) or the reason for none, and the test or run that
+covers it. Bench runs are those of tb/arnica_doa_tb.sv, and model runs
+those of tests/cases/make_vectors.py.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Two equal arrivals at sin(theta) 0.3 and -0.5 give R51 with phase -0.1 pi, which matches neither arrival, so both wraps resolve wrongly; an arrival 6 dB weaker is still wrong.
+     - serious
+     - Row 5 is correlated with rows 1, 2 and 3, and each arrival's short-baseline phasor is isolated by filtering (R51, R52, R53) with the polynomial of the other roots. One arrival uses R51 alone.
+     - Bench and model scenes with two and three separated arrivals of equal and unequal power (0.3 and -0.5; 0.1, 0.45 and -0.3)
+   * - 2
+     - One noiseless plane wave at 20 degrees (amplitude 20,000) gives pivots 2.0e8, -10.6 and +24, so the quadratic is taken and a negative pivot is inverted. Plus and minus 30 degrees of equal power and constant rows give D2 = 0.
+     - serious
+     - Order test at every pivot against a programmable fraction of the first, a fixed floor below which a pivot is rank loss and is never inverted, count 1 with a linear root, quality 0 on any clamp.
+     - Bench scenes: plane wave at 20 degrees, plus and minus 30 degrees, constant rows, all zero, one dead row
+   * - 3
+     - The single-port track memory is asked to read and write in one cycle under steady traffic (at 16 cycles the write of snapshot j-4 meets the read of snapshot j; at 13 cycles 65 = 5 x 13 collides).
+     - serious
+     - Reads at fixed edges, writes queued and written in cycles with no read, busy flag per group; the repeat rule follows from the real write edge.
+     - Model at 12, 13, 16 and 24 cycles with steady traffic; bench workload at 16 with track continuity
+   * - 4
+     - A one-cycle presetn pulse between two transfers: the clk half misses the short request low and the next write ends without being performed.
+     - serious
+     - Four-phase handshake, both resets synchronized into both domains, each half held in reset while either reset is active, requests only with the acknowledge low and the clk domain out of reset, apb_pslverr for a transfer that a reset meets.
+     - Bench: one-cycle presetn between transfers, rst_n during a transfer, access in the first cycle after each reset
+   * - 5
+     - rst_n in mid-traffic: the next snapshots subtract old products that were never added, so the sums stay wrong.
+     - serious
+     - Old sums taken as zero for the first snapshot after the group's valid bit clears, and the old product as zero while the fill count is below 8.
+     - Bench: rst_n in mid-traffic, then results equal the model's from a fresh window
+   * - 6
+     - Table loaded after reset before any snapshot: the table interface's gated clock never runs.
+     - serious
+     - The angle unit's clock gate also opens for a pending table request.
+     - Bench: table load and read-back before the first snapshot
+   * - 7
+     - u_snap2 overlapped u_sum2 by 0.04 um, and u_track and u_table stood 0.02 um apart with VSS facing VDD.
+     - serious
+     - 40 um between back-to-back macros; positions restated for the real core.
+     - Floorplan check in CI and the sign-off macros check
+   * - 8
+     - The sign-off command counts only registers in its latency and skew figures, so a tree with 2.9 ns at the SRAM clock pins would pass.
+     - serious
+     - A project script measures insertion delay at every sink, SRAM clock pins included, and skew across all sinks, at each corner.
+     - The clock script after each clock tree build
+   * - 9
+     - The planned-size setting of 66,000 cells lets the size check pass 99,000 cells.
+     - serious
+     - Not changed, because synthesis settings alone move the count by half. The size is held by choosing SLOT_CYCLES nearest 33,000 after the first synthesis, and the count is reported.
+     - Cell counts in runs/
+   * - 10
+     - A block drop of 2.9% plus a top-level drop of 0.4% gives 3.3% at the cells.
+     - minor
+     - Not changed: the block is one flat level, 3% is its share from its TopMetal1 feed points, and the integration notes state the feed pitch the top level must give.
+     - Sign-off ir check with feed points at the stated pitch
+   * - 11
+     - Six table reads and the phase step did not fit the angle unit's cycles.
+     - minor
+     - Roots staggered through the angle unit, latency budget restated per unit.
+     - Bench latency figure, exactly 90 in every run
+   * - 12
+     - Rows 1 and 4 stuck at -32768 give R11 = R44 = 2^30, whose sum wraps in 32 bits.
+     - minor
+     - The forward-backward average is formed at 33 bits.
+     - Bench scene with full-scale negative inputs
+   * - 13
+     - The SRAMs' clock-to-output and hold figures were stated too low (two-port clock-to-output 6.86 ns, address hold 1.38 ns at the slow corner).
+     - minor
+     - Figures corrected to 6.4 to 6.9 ns and 1.0 to 1.4 ns.
+     - SRAM read and hold paths in each timing report
+   * - 14
+     - A 2,160 by 1,440 um core with 20 um margins gives a 2,200 by 1,480 um die, which is not 3:2.
+     - minor
+     - The die is 3:2 and the core is derived from it.
+     - Floorplan check in CI
+   * - 15
+     - Two arrivals with long-baseline phases of +90 and -90 degrees from empty tracks (z^2 + 1): one default seed makes both Newton runs identical, and seed 1 lands on a zero derivative, so one arrival is lost for good.
+     - serious
+     - All roots step together in Weierstrass form, empty tracks have distinct seeds, coinciding seeds are separated, and root k updates track k.
+     - Bench scene z^2 + 1 from empty tracks; model self-check of two distinct roots
+   * - 16
+     - Snapshots spaced 17 cycles apart at N = 16 collide in a modulo schedule (steps 13 and 30 on one multiplier), and u_track reads meet earlier writes.
+     - serious
+     - No modulo schedule: the solve, root and angle units deal snapshots to ceil(L / N) engines in turn, every memory's access window is at most 12 cycles, and track writes wait for free cycles. Any spacing of N or more is legal.
+     - Bench run with off-grid gaps of 17, 23 and 31 cycles
+   * - 17
+     - An arrival at sin(theta) = 0.998 falls in the last table step, whose upper entry would be entry 512.
+     - serious
+     - Entry k is the lower edge of step k, and register TABLE_END holds the upper end point used in step 511.
+     - Bench scene at sin(theta) = 0.998
+   * - 18
+     - After rst_n, a group's first snapshot writes no track state at count 0, so snapshots 2 to 8 read track words from before the reset.
+     - serious
+     - Every accepted snapshot that is not a repeat writes all three track words, with a valid flag in each.
+     - Bench: a group's second and eighth snapshots after an rst_n pulse in traffic
+   * - 19
+     - A table write interrupted by rst_n after the memory write but before the acknowledge ends with apb_pslverr, yet the entry has changed.
+     - minor
+     - The interface states that such a write leaves that entry old or new and no other entry changed, and that software repeats it.
+     - Bench: rst_n between a table write and its acknowledge
+
+The plan's modulo schedule, the fourth track word and the single read of
+the track state were changed by cases 16 and 18. The engines of case 16
+add flops for the context that travels with each snapshot, and the
+second track read at E+64 replaces state that would otherwise be carried
+from E+24.
