@@ -419,3 +419,272 @@ def result_word(count, quality, angles, group):
 def default_table():
     table = [round(math.degrees(math.asin((k - 256) / 256)) * 256) for k in range(512)]
     return table, 23040
+
+
+def pack_snapshot(snapshot):
+    data = 0
+    for r, (i, q) in enumerate(snapshot):
+        data |= ((q & 0xFFFF) << 16 | (i & 0xFFFF)) << (32 * r)
+    return data
+
+
+def unpack_snapshot(data):
+    snapshot = []
+    for r in range(5):
+        word = (data >> (32 * r)) & 0xFFFFFFFF
+        snapshot.append((wrap(word & 0xFFFF), wrap(word >> 16)))
+    return snapshot
+
+
+def process(snapshot_state, order_fraction, seed_words, table, table_end):
+    """Run one snapshot from its normalised sums to its result fields."""
+    fb, r5, first, full, repeat, group = snapshot_state
+    solved = solve(fb, order_fraction)
+    seed_values = seeds(seed_words, first)
+    roots, root_clamp = root(solved["order"], solved["coef"], seed_values)
+    angles, psi = angle(solved["order"], roots, r5, table, table_end)
+    count = solved["order"] if full and not repeat else 0
+    clamp = solved["clamp"] or root_clamp
+    quality = solved["quality"] if count and not clamp else 0
+    angles = [a if k < count else 0 for k, a in enumerate(angles)]
+    return dict(solve=solved, seeds=seed_values, roots=roots, root_clamp=root_clamp,
+                psi=psi, count=count, quality=quality, angles=angles,
+                word=result_word(count, quality, angles, group))
+
+
+class Snapshot:
+    def __init__(self, edge, group, data, first, full, repeat, fb, r5):
+        self.edge = edge
+        self.group = group
+        self.data = data
+        self.first = first
+        self.full = full
+        self.repeat = repeat
+        self.fb = fb
+        self.r5 = r5
+        self.order_fraction = None
+        self.seed_words = [None, None, None]
+        self.update_words = [None, None, None]
+        self.table_end = None
+        self.alpha = None
+        self.beta = None
+        self.outcome = None
+        self.written = None
+
+
+class Model:
+    """The block at its ports, edge by edge.
+
+    Edge E is the edge that samples snap_valid: offer(E, ...) presents a
+    snapshot in the cycle before edge E and its result is sampled at
+    E + 90. set_reset(edge, level) drives rst_n from the cycle before
+    that edge on. write_config and clear_counter land in the clk domain
+    at the given edge, and a unit that starts at that edge or later uses
+    the new value.
+    """
+
+    CONFIG_NAMES = ("order", "alpha", "beta", "table_end")
+    COUNTER_NAMES = ("accepted", "overrun", "repeat")
+
+    def __init__(self, slot_cycles=16, table=None, keep_records=False):
+        if not 12 <= slot_cycles <= 24:
+            raise ValueError("slot_cycles must lie in 12 to 24")
+        self.slot_cycles = slot_cycles
+        if table is None:
+            table = default_table()[0]
+        self.table = [wrap(v) for v in table]
+        self.keep_records = keep_records
+        self.records = []
+        self.results = []
+        self.port_conflicts = []
+
+        # The hardware holds arbitrary values in track words that were
+        # never written. Only the first-snapshot rule makes them harmless,
+        # so the model starts them at zero.
+        self.track = [(0, 0, 0)] * 256
+
+        self.snapshots = [[None] * 8 for _ in range(64)]
+        self.sums = [[0] * 22 for _ in range(64)]
+
+        self.edge = -1
+        self.levels = [1, 1]
+        self.offers = {}
+        self.reset_events = {}
+        self.config_events = {}
+        self.table_events = {}
+        self.clear_events = {}
+        self._clear()
+
+    def _clear(self):
+        self.last_accept = None
+        self.group_valid = [False] * 64
+        self.write_slot = [0] * 64
+        self.fill = [0] * 64
+        self.busy = [False] * 64
+        self.inflight = []
+        self.write_queue = []
+        self.increments = {}
+        self.counters = dict.fromkeys(self.COUNTER_NAMES, 0)
+        self.config = dict(order=ORDER_DEFAULT, alpha=ALPHA_DEFAULT, beta=BETA_DEFAULT,
+                           table_end=TABLE_END_DEFAULT)
+
+    # stimulus
+
+    def _future(self, edge):
+        if edge <= self.edge:
+            raise ValueError(f"edge {edge} is already past (at {self.edge})")
+
+    def offer(self, edge, group, snapshot):
+        self._future(edge)
+        if isinstance(snapshot, int):
+            snapshot = unpack_snapshot(snapshot)
+        self.offers[edge] = (group & 63, [(wrap(i), wrap(q)) for i, q in snapshot])
+
+    def set_reset(self, edge, level):
+        self._future(edge)
+        self.reset_events[edge] = 1 if level else 0
+
+    def write_config(self, edge, name, value):
+        self._future(edge)
+        if name == "gain":
+            self.config_events.setdefault(edge, []).append(("alpha", value & 0xFF))
+            self.config_events.setdefault(edge, []).append(("beta", (value >> 8) & 0xFF))
+            return
+        if name not in self.CONFIG_NAMES:
+            raise ValueError(f"unknown configuration {name}")
+        width = 0xFFFF if name == "table_end" else 0xFF
+        self.config_events.setdefault(edge, []).append((name, value & width))
+
+    def clear_counter(self, edge, name):
+        self._future(edge)
+        if name not in self.COUNTER_NAMES:
+            raise ValueError(f"unknown counter {name}")
+        self.clear_events.setdefault(edge, []).append(name)
+
+    def write_table(self, index, value, edge=None):
+        if edge is None:
+            self.table[index] = wrap(value)
+            return
+        self._future(edge)
+        self.table_events.setdefault(edge, []).append((index, wrap(value)))
+
+    def run_until(self, edge):
+        while self.edge < edge:
+            self._step(self.edge + 1)
+        return self.results
+
+    # one edge
+
+    def _step(self, t):
+        self.edge = t
+        level = self.reset_events.pop(t, self.levels[-1])
+        history = self.levels
+        self.levels = [history[-1], level]
+        offer = self.offers.pop(t, None)
+        configs = self.config_events.pop(t, [])
+        table_writes = self.table_events.pop(t, [])
+        clears = self.clear_events.pop(t, [])
+
+        # the synchronized reset releases two edges after rst_n rises
+        if level == 0 or history[-1] == 0 or history[-2] == 0:
+            self._clear()
+            return
+
+        for name, value in configs:
+            self.config[name] = value
+        for index, value in table_writes:
+            self.table[index] = value
+        for name in clears:
+            self.counters[name] = 0
+        for name in self.increments.pop(t, []):
+            self.counters[name] = (self.counters[name] + 1) & 0xFFFFFFFF
+
+        for snap in self.inflight:
+            self._stage(snap, t)
+        self._track_port(t)
+
+        for snap in [s for s in self.inflight if s.edge + LATENCY == t]:
+            self.results.append((t, snap.outcome["word"]))
+            self.inflight.remove(snap)
+            if self.keep_records:
+                self.records.append(snap)
+
+        if offer is not None:
+            self._offer(t, *offer)
+
+    def _stage(self, snap, t):
+        age = t - snap.edge
+        if age == EDGE_SOLVE:
+            snap.order_fraction = self.config["order"]
+        elif age == EDGE_ANGLE:
+            snap.table_end = self.config["table_end"]
+            state = (snap.fb, snap.r5, snap.first, snap.full, snap.repeat, snap.group)
+            snap.outcome = process(state, snap.order_fraction, snap.seed_words,
+                                   self.table, snap.table_end)
+        elif age == EDGE_UPDATE_READ:
+            snap.alpha = self.config["alpha"]
+            snap.beta = self.config["beta"]
+        elif age == EDGE_TRACK_WRITE and not snap.repeat:
+            words = track_update(snap.update_words, snap.first, snap.outcome["count"],
+                                 snap.outcome["psi"], snap.alpha, snap.beta)
+            snap.written = words
+            for k, word in enumerate(words):
+                self.write_queue.append((snap.group, k, word))
+
+    def _track_port(self, t):
+        reads = []
+        for snap in self.inflight:
+            age = t - snap.edge
+            if EDGE_SEED_READ <= age < EDGE_SEED_READ + 3:
+                reads.append((snap, snap.seed_words, age - EDGE_SEED_READ))
+            elif EDGE_UPDATE_READ <= age < EDGE_UPDATE_READ + 3:
+                reads.append((snap, snap.update_words, age - EDGE_UPDATE_READ))
+
+        # A single-port memory cannot serve two reads at one edge. The
+        # model serves both and records the edge.
+        if len(reads) > 1:
+            self.port_conflicts.append((t, [(s.edge, s.group) for s, _, _ in reads]))
+        for snap, target, k in reads:
+            target[k] = self.track[4 * snap.group + k]
+
+        if not reads and self.write_queue:
+            group, k, word = self.write_queue.pop(0)
+            self.track[4 * group + k] = word
+            if k == 2:
+                self.busy[group] = False
+
+    def _offer(self, t, group, data):
+        if self.last_accept is not None and t - self.last_accept < self.slot_cycles:
+            self._count(t, "overrun")
+            return
+        self.last_accept = t
+        self._count(t, "accepted")
+        repeat = self.busy[group]
+        if repeat:
+            self._count(t, "repeat")
+        else:
+            self.busy[group] = True
+
+        # window state and sums
+        first = not self.group_valid[group]
+        if first:
+            self.group_valid[group] = True
+            self.write_slot[group] = 0
+            self.fill[group] = 0
+            self.sums[group] = [0] * 22
+        slot = self.write_slot[group]
+        if self.fill[group] == 8:
+            old = products(self.snapshots[group][slot])
+        else:
+            old = [0] * 22
+        self.sums[group] = update_sums(self.sums[group], products(data), old)
+        self.snapshots[group][slot] = data
+        self.write_slot[group] = (slot + 1) % 8
+        self.fill[group] = min(8, self.fill[group] + 1)
+        full = self.fill[group] == 8
+
+        fb, r5 = normalize(self.sums[group])
+        self.inflight.append(Snapshot(t, group, data, first, full, repeat, fb, r5))
+
+    def _count(self, t, name):
+        self.increments.setdefault(t + EDGE_COUNTER, []).append(name)
