@@ -1,0 +1,27 @@
+include = "signoff/arnica_doa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_2_yosys.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/arnica_doa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/arnica_doa_shift.sdc"]
