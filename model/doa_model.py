@@ -647,6 +647,7 @@ class Model:
         for snap, target, k in reads:
             target[k] = self.track[4 * snap.group + k]
 
+        # words queued at E+76 may already go out at that edge
         if not reads and self.write_queue:
             group, k, word = self.write_queue.pop(0)
             self.track[4 * group + k] = word
