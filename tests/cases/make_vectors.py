@@ -1,0 +1,818 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import pathlib
+import random
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+sys.path[:0] = [str(ROOT / "model"), str(HERE)]
+
+import doa_model  # noqa: E402
+import scene  # noqa: E402
+
+PERIOD = 8.333
+PCLK = 20.0
+SLOT = 16
+LATENCY = doa_model.LATENCY
+SYNC_MARGIN = 8
+
+TAG_SNAPSHOT = 0x01
+TAG_RESET = 0x02
+TAG_RESULT = 0x03
+TAG_APB = 0x04
+TAG_HEADER = 0x05
+TAG_SYNC = 0x06
+
+OP_READ = 0x00
+OP_WRITE = 0x01
+OP_PRESET = 0x02
+
+ERROR = 1 << 0
+ERROR_ALLOWED = 1 << 1
+IMMEDIATE = 1 << 2
+TABLE = 1 << 3
+RESET_MET = 1 << 4
+AFTER_PRESET = 1 << 5
+ALTERNATIVE = 1 << 6
+RANGE = 1 << 7
+ERROR_READS_ZERO = 1 << 8
+OVERLAP = 1 << 9
+NO_DATA = 1 << 10
+
+ID = 0x000
+CONFIG = 0x004
+ORDER = 0x008
+GAIN = 0x00C
+TABLE_END = 0x010
+ACCEPTED = 0x014
+OVERRUN = 0x018
+REPEAT = 0x01C
+TABLE_BASE = 0x800
+
+ID_VALUE = 0x41444F41
+COUNTERS = {ACCEPTED: "accepted", OVERRUN: "overrun", REPEAT: "repeat"}
+UNIT_START = {"order": doa_model.EDGE_SOLVE, "table_end": doa_model.EDGE_ANGLE,
+              "gain": doa_model.EDGE_UPDATE_READ}
+
+TABLE_VALUES, TABLE_END_VALUE = doa_model.default_table()
+
+
+def table_address(index):
+    return TABLE_BASE + 4 * index
+
+
+def field(value, lsb, width):
+    return (value & ((1 << width) - 1)) << lsb
+
+
+class VectorError(Exception):
+    pass
+
+
+class Run:
+    """Stimulus and expected results of one bench run."""
+
+    def __init__(self, name, workload=False):
+        self.name = name
+        self.workload = workload
+        self.model = doa_model.Model(slot_cycles=SLOT, table=[0] * 512)
+        self.pre = []
+        self.post = []
+        self.results = []
+        self.synced = False
+        self.base = 0
+        self.apb_ops = []
+        self.offers = {}
+        self.table = [None] * 512
+        self.probes = []
+        self.custom = []
+        self.last_edge = 0
+        self.conflicts_allowed = False
+
+        # apb timeline bounds in ns: early and late time of the falling pclk edge at which the bus is free
+        self.free_early = 0.0
+        self.free_late = 0.0
+
+        self.reset(1, 0)
+        self.reset(8, 1)
+        self.preset(4, not_before=0)
+
+    # edges and times
+
+    def model_edge(self, edge):
+        return edge + self.base if self.synced else edge
+
+    @staticmethod
+    def time(edge):
+        return edge * PERIOD
+
+    @staticmethod
+    def edge_after(time):
+        return math.ceil(time / PERIOD - 1e-9)
+
+    @staticmethod
+    def edge_before(time):
+        return math.floor(time / PERIOD + 1e-9)
+
+    def stream(self):
+        return self.post if self.synced else self.pre
+
+    # clk side
+
+    def offer(self, edge, group, snapshot):
+        data = doa_model.pack_snapshot(snapshot)
+        self.model.offer(self.model_edge(edge), group, snapshot)
+        self.offers[self.model_edge(edge)] = group
+        self.stream().append((edge, 0, TAG_SNAPSHOT, field(group, 208, 6) | data))
+        self.last_edge = max(self.last_edge, edge)
+
+    def reset(self, edge, level):
+        self.model.set_reset(self.model_edge(edge), level)
+        self.stream().append((edge, 1, TAG_RESET, field(level, 208, 1)))
+        self.last_edge = max(self.last_edge, edge)
+
+    # apb side
+
+    def _schedule(self, not_before, flags, cycles):
+        if flags & IMMEDIATE:
+            start_early, start_late = self.free_early, self.free_late
+        else:
+            start_early = max(self.time(not_before), self.free_early + PCLK)
+            start_late = max(self.time(not_before), self.free_late) + PCLK
+        setup_early = start_early + PCLK / 2
+        setup_late = start_late + PCLK / 2
+        return start_early, start_late, setup_early, setup_late
+
+    def _cycles(self, flags, low=None, high=None):
+        early, late = 4, 8
+        if flags & TABLE:
+            late = 8 + math.ceil(SLOT * PERIOD / PCLK)
+        if flags & AFTER_PRESET:
+            late += 3
+        if flags & RESET_MET:
+            early, late = 1, 64
+        if flags & (ERROR | ERROR_ALLOWED):
+            early = 1
+        return low or early, high or late
+
+    def apb(self, operation, address, data=0, flags=0, not_before=0, low=None, high=None,
+            expect=None, alternative=None):
+        if address >= TABLE_BASE and operation != OP_PRESET:
+            flags |= TABLE
+        early, late = self._cycles(flags, low, high)
+        start_early, start_late, setup_early, setup_late = self._schedule(not_before, flags, late)
+        end_late = setup_late + late * PCLK
+        self.free_early = setup_early + early * PCLK + PCLK / 2
+        self.free_late = end_late + PCLK / 2
+        op = dict(operation=operation, address=address, data=data, flags=flags,
+                  not_before=not_before, low=low or 0, high=high or 0,
+                  expect=expect, alternative=alternative,
+                  lo=self.edge_before(setup_early), hi=self.edge_after(end_late) + 1,
+                  setup_early=setup_early, setup_late=setup_late, end_late=end_late)
+        op["model_lo"] = self.model_edge(op["lo"])
+        op["model_hi"] = self.model_edge(op["hi"])
+        self.apb_ops.append(op)
+        self.stream().append((not_before, 2, TAG_APB, None, op))
+        self.last_edge = max(self.last_edge, op["hi"])
+        return op
+
+    def preset(self, length, not_before=0, flags=0):
+        start_early, start_late, _, _ = self._schedule(not_before, flags, 0)
+        op = dict(operation=OP_PRESET, address=0, data=length, flags=flags, not_before=not_before,
+                  low=0, high=0, expect=None, alternative=None,
+                  start_early=start_early, start_late=start_late,
+                  rise_early=start_early + length * PCLK, rise_late=start_late + length * PCLK)
+        if flags & OVERLAP:
+            self.free_early, self.free_late = start_early, start_late
+        else:
+            self.free_early, self.free_late = op["rise_early"], op["rise_late"]
+        self.apb_ops.append(op)
+        self.stream().append((not_before, 2, TAG_APB, None, op))
+        return op
+
+    def apb_free_edge(self):
+        return self.edge_after(self.free_late) + 1
+
+    def write(self, address, value, flags=0, not_before=0, lands=True, **bounds):
+        op = self.apb(OP_WRITE, address, value, flags, not_before, **bounds)
+        if lands:
+            self._land(op, address, value)
+        return op
+
+    def read(self, address, flags=0, not_before=0, expect=None, alternative=None, **bounds):
+        op = self.apb(OP_READ, address, 0, flags, not_before, expect=expect,
+                      alternative=alternative, **bounds)
+        if expect is None and not flags & (ERROR | NO_DATA):
+            self.probes.append(op)
+        return op
+
+    def _land(self, op, address, value):
+        edge = op["model_lo"]
+        if address >= TABLE_BASE:
+            index = (address - TABLE_BASE) >> 2
+            self.model.write_table(index, value & 0xFFFF, edge=edge)
+            return
+        name = {ORDER: "order", GAIN: "gain", TABLE_END: "table_end"}.get(address & 0xFFC)
+        if name is not None:
+            op["unit"] = name
+            self.model.write_config(edge, name, value)
+        elif address & 0xFFC in COUNTERS:
+            op["counter"] = True
+            self.model.clear_counter(edge, COUNTERS[address & 0xFFC])
+
+    def _check_landing(self):
+        for op in self.apb_ops:
+            if "unit" in op:
+                start = UNIT_START[op["unit"]]
+                clash = [e for e in self.offers if op["model_lo"] <= e + start <= op["model_hi"]]
+                what = f"{op['unit']} write landing in edges {op['lo']} to {op['hi']}"
+            elif "counter" in op or (op["operation"] == OP_READ and op["address"] & 0xFFC in COUNTERS
+                                     and not op["flags"] & (RANGE | NO_DATA | ERROR)):
+                edges = range(op["model_lo"] - doa_model.EDGE_COUNTER, op["model_hi"] + 1)
+                clash = [e for e in self.offers if e in edges]
+                what = f"counter access in edges {op['lo']} to {op['hi']}"
+            else:
+                continue
+            if clash:
+                raise VectorError(f"{self.name}: {what} meets the snapshot of edge {clash[0] - self.base}")
+
+    def probe(self, edge, action):
+        self.custom.append((self.model_edge(edge), action))
+
+    def load_table(self, values=TABLE_VALUES, not_before=24):
+        for index, value in enumerate(values):
+            flags = 0 if index == 0 else IMMEDIATE
+            self.write(table_address(index), value & 0xFFFF, flags, not_before)
+
+    def sync(self):
+        self.pre.append((None, 3, TAG_SYNC, 0))
+        self.base = self.apb_free_edge() + SYNC_MARGIN
+        self.synced = True
+        self.last_edge = 0
+        self.free_early = 0.0
+        self.free_late = 0.0
+
+    # expected values
+
+    def _state(self, address):
+        model = self.model
+        if address >= TABLE_BASE:
+            return model.table[(address - TABLE_BASE) >> 2] & 0xFFFF
+        address &= 0xFFC
+        if address == ID:
+            return ID_VALUE
+        if address == CONFIG:
+            return SLOT
+        if address == ORDER:
+            return model.config["order"]
+        if address == GAIN:
+            return model.config["alpha"] | model.config["beta"] << 8
+        if address == TABLE_END:
+            return model.config["table_end"] & 0xFFFF
+        if address in COUNTERS:
+            return model.counters[COUNTERS[address]]
+        raise VectorError(f"{self.name}: no register at {address:03x}")
+
+    def _resolve(self, end):
+        # A read is checked for a steady value up to the earliest landing of the next transfer.
+        points = []
+        following = {id(a): b for a, b in zip(self.apb_ops, self.apb_ops[1:])}
+        for op in self.probes:
+            last = op["model_hi"]
+            after = following.get(id(op))
+            if after is not None and "model_lo" in after:
+                last = max(op["model_lo"], min(last, after["model_lo"] - 1))
+            points.append((op["model_lo"], 0, op))
+            points.append((last, 1, op))
+        for edge, action in self.custom:
+            points.append((edge, 2, action))
+        points.sort(key=lambda p: (p[0], p[1]))
+        seen = {}
+        for edge, which, op in points:
+            self.model.run_until(edge)
+            if which == 2:
+                op(self.model)
+                continue
+            value = self._state(op["address"])
+            if which == 0:
+                seen[id(op)] = value
+            elif seen[id(op)] != value:
+                if op["flags"] & RANGE:
+                    op["expect"], op["alternative"] = sorted((seen[id(op)], value))
+                else:
+                    raise VectorError(f"{self.name}: register {op['address']:03x} changes from "
+                                      f"{seen[id(op)]} to {value} while it is read "
+                                      f"(edges {op['lo']} to {op['hi']})")
+            else:
+                op["expect"] = value
+        self.model.run_until(end)
+        for op in self.probes:
+            if op["expect"] is None:
+                raise VectorError(f"{self.name}: read of {op['address']:03x} was not resolved")
+
+    def finish(self, settle=120):
+        if not self.synced:
+            self.sync()
+        self._check_landing()
+        end = max(self.last_edge, max(self.offers, default=0) - self.base + LATENCY) + settle
+        self._resolve(end + self.base)
+        self.end = end
+        for edge, word in self.model.results:
+            self.results.append((edge - self.base, word))
+        if self.model.port_conflicts:
+            edges = sorted({edge - self.base for edge, _ in self.model.port_conflicts})
+            message = f"{self.name}: two reads of the track memory at one edge, at edges {edges[:6]}"
+            if not self.conflicts_allowed:
+                raise VectorError(message)
+            print(message, file=sys.stderr)
+        return self
+
+    # output
+
+    def _apb_record(self, op):
+        expect = op["expect"] or 0
+        alternative = op["alternative"]
+        flags = op["flags"]
+        if alternative is not None and not flags & RANGE:
+            flags |= ALTERNATIVE
+        value = (field(op["operation"], 208, 8) | field(flags, 192, 16) | field(op["address"], 176, 16)
+                 | field(op["data"], 144, 32) | field(expect, 112, 32) | field(alternative or 0, 80, 32)
+                 | field(op["high"], 72, 8) | field(op["low"], 64, 8))
+        return value
+
+    def lines(self):
+        body = []
+
+        def emit(phase):
+            clk = sorted((r for r in phase if r[2] in (TAG_SNAPSHOT, TAG_RESET)), key=lambda r: (r[0], r[1]))
+            for edge, _, tag, value in clk:
+                body.append(field(tag, 248, 8) | field(edge, 216, 32) | value)
+            for record in phase:
+                if record[2] == TAG_APB:
+                    body.append(field(TAG_APB, 248, 8) | field(record[0], 216, 32) | self._apb_record(record[4]))
+                elif record[2] == TAG_SYNC:
+                    body.append(field(TAG_SYNC, 248, 8))
+
+        emit(self.pre)
+        sync_index = len(body)
+        emit(self.post)
+        for edge, word in sorted(self.results):
+            body.append(field(TAG_RESULT, 248, 8) | field(edge, 216, 32) | field(edge - LATENCY, 184, 32)
+                        | field(word, 0, 64))
+        count = len(body) + 1
+        pre_ops = sum(1 for r in self.pre if r[2] == TAG_APB)
+        pre_limit = 2000 + pre_ops * 48
+        header = (field(TAG_HEADER, 248, 8) | field(self.end + 2000, 184, 32) | field(self.end, 152, 32)
+                  | field(int(self.workload), 144, 1) | field(count, 112, 32) | field(pre_limit, 80, 32)
+                  | field(sync_index, 48, 32))
+        out = ["// written by tests/cases/make_vectors.py"]
+        out.extend(f"{value:064x}" for value in [header] + body)
+        return out
+
+    def write_file(self, folder):
+        path = folder / f"{self.name}.hex"
+        path.write_text("\n".join(self.lines()) + "\n")
+        return path
+
+
+def arrivals(rng, count):
+    while True:
+        values = sorted(rng.uniform(-0.85, 0.85) for _ in range(count))
+        if all(b - a > 0.2 for a, b in zip(values, values[1:])):
+            return values
+
+
+def group_scenes(seed, groups=64, drift=0.0004):
+    rng = random.Random(seed)
+    scenes = []
+    for group in range(groups):
+        count = 1 + group % 3
+        sin_theta = arrivals(rng, count)
+        snr = [rng.uniform(22.0, 30.0) for _ in range(count)]
+        drifts = [rng.uniform(-drift, drift) for _ in range(count)]
+        scenes.append(scene.Scene(sin_theta, snr, drifts, amplitude=rng.uniform(4000, 12000),
+                                  seed=seed * 1000 + group))
+    return scenes
+
+
+def steady(run, scenes, start, count, groups, spacing=SLOT):
+    edge = start
+    for k in range(count):
+        group = groups[k % len(groups)]
+        run.offer(edge, group, scenes[group].next())
+        edge += spacing
+    return edge
+
+
+def quiet_counters(run, not_before):
+    for address in (ACCEPTED, OVERRUN, REPEAT):
+        run.read(address, not_before=not_before)
+        not_before = 0
+    return run.apb_free_edge()
+
+
+def workload(samples):
+    run = Run("workload", workload=True)
+    run.read(ID, not_before=24)
+    run.read(CONFIG, IMMEDIATE)
+    run.load_table(not_before=0)
+    run.sync()
+    scenes = group_scenes(1)
+    end = steady(run, scenes, 16, 64 * samples, list(range(64)))
+    quiet_counters(run, end + LATENCY + 16)
+    return run.finish()
+
+
+def reset_clk():
+    run = Run("reset_clk")
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(2, groups=8)
+
+    # configuration that the reset must clear
+    run.write(ORDER, 40, not_before=8)
+    run.write(GAIN, 0x40A0, IMMEDIATE)
+    run.write(TABLE_END, 0x5980, IMMEDIATE)
+    start = run.apb_free_edge() + 8
+
+    # eight groups in turn, so that every group has live tracks when rst_n falls
+    edge = steady(run, scenes, start, 8 * 12, list(range(8)))
+    low = edge - 40
+    run.reset(low, 0)
+    run.read(ID, ERROR | ERROR_READS_ZERO, not_before=low + 6, high=12)
+    run.write(ORDER, 99, ERROR, IMMEDIATE, lands=False, high=12)
+    high = run.apb_free_edge() + 16
+    run.reset(high, 1)
+
+    # the snapshots of the rising cycle and the next one fall into the reset, the third is the first accepted
+    run.offer(high, 5, scenes[5].next())
+    run.offer(high + 1, 6, scenes[6].next())
+    first = high + 2
+    run.offer(first, 3, scenes[3].next())
+
+    # access in the first pclk cycle after rst_n rises, which may still see the clk domain in reset
+    run.read(ORDER, ERROR_ALLOWED | ERROR_READS_ZERO, not_before=high, expect=doa_model.ORDER_DEFAULT)
+    run.read(ORDER, IMMEDIATE)
+    run.read(GAIN, IMMEDIATE)
+    run.read(TABLE_END, IMMEDIATE)
+
+    # group 3 again from an empty window, its second and eighth snapshots included
+    edge = steady(run, scenes, first + SLOT, 8 * 10, [0, 1, 2, 4, 5, 6, 7, 3])
+    quiet_counters(run, edge + LATENCY + 16)
+    return run.finish()
+
+
+
+
+def reset_apb():
+    run = Run("reset_apb")
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(3, groups=8)
+    run.write(ORDER, 24, not_before=8)
+    run.write(GAIN, 0x2090, IMMEDIATE)
+    run.write(TABLE_END, 0x5A10, IMMEDIATE)
+    start = run.apb_free_edge() + 8
+
+    # presetn alone in mid-traffic, then an access set up in the first cycle after it rises
+    end = steady(run, scenes, start, 8 * 16, list(range(8)))
+    run.preset(6, not_before=start + 400)
+    run.read(ORDER, IMMEDIATE | AFTER_PRESET)
+    run.read(GAIN, IMMEDIATE)
+    run.read(TABLE_END, IMMEDIATE)
+    run.read(ACCEPTED, IMMEDIATE | NO_DATA)
+
+    # a one-cycle presetn pulse between two transfers
+    run.write(ORDER, 48, not_before=end + LATENCY)
+    run.preset(1)
+    run.write(GAIN, 0x1C70, IMMEDIATE | AFTER_PRESET)
+    run.read(ORDER, IMMEDIATE)
+    run.read(GAIN, IMMEDIATE)
+
+    # a transfer offered while presetn is low waits for the release
+    run.preset(3, OVERLAP)
+    run.read(ORDER, IMMEDIATE, high=8 + 3 + 3)
+    run.read(ID, IMMEDIATE)
+
+    # traffic again with the configuration written across the pulses
+    start = run.apb_free_edge() + 8
+    end = steady(run, scenes, start, 8 * 3, list(range(8)))
+    quiet_counters(run, end + LATENCY + 16)
+    return run.finish()
+
+
+def reset_meets_apb():
+    run = Run("reset_meets_apb")
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(4, groups=4)
+
+    # rst_n falls 46 ns to 79 ns after the earliest setup, inside the access phase of a transfer
+    # that lasts at least four pclk cycles
+    def interrupted(address, value, delay):
+        start = run.apb_free_edge() + 8
+        op = run.write(address, value, ERROR | RESET_MET, not_before=start, lands=False, high=12)
+        run.reset(start + delay, 0)
+        high = max(run.apb_free_edge(), start + delay + 8) + 24
+        run.reset(high, 1)
+        return high
+
+    run.write(ORDER, 60, not_before=8)
+    high = interrupted(ORDER, 77, 6)
+    run.read(ORDER, not_before=high + 8)
+
+    for index, delay in ((137, 6), (300, 8), (421, 10)):
+        old = TABLE_VALUES[index] & 0xFFFF
+        new = old ^ 0x1555
+        high = interrupted(table_address(index), new, delay)
+        run.read(table_address(index), not_before=high + 8, expect=old, alternative=new)
+        for other in sorted({index - 1, index + 1} | {index ^ (1 << b) for b in range(9)}):
+            run.read(table_address(other), IMMEDIATE)
+        run.write(table_address(index), new, IMMEDIATE)
+        run.read(table_address(index), IMMEDIATE)
+
+    # traffic through the rewritten entries
+    start = run.apb_free_edge() + 8
+    end = steady(run, scenes, start, 4 * 12, list(range(4)))
+    quiet_counters(run, end + LATENCY + 16)
+    return run.finish()
+
+
+def registers():
+    run = Run("registers")
+
+    # reset values before anything else
+    run.read(ID, not_before=24)
+    for address in (CONFIG, ORDER, GAIN, TABLE_END, ACCEPTED, OVERRUN, REPEAT):
+        run.read(address, IMMEDIATE)
+
+    # read and write, unlisted bits, and the ignored low address bits
+    for address, values in ((ORDER, (0xFFFFFFFF, 0x5A, 0x10)),
+                            (GAIN, (0xFFFFFFFF, 0x3C81, 0x2080)),
+                            (TABLE_END, (0xFFFFFFFF, 0x1234, 0x5A00))):
+        for value in values:
+            run.write(address, value, IMMEDIATE)
+            run.read(address, IMMEDIATE)
+    run.write(ORDER | 3, 0x33, IMMEDIATE)
+    run.read(ORDER | 1, IMMEDIATE)
+    run.write(GAIN | 2, 0x7F01, IMMEDIATE)
+    run.read(GAIN | 3, IMMEDIATE)
+    for address in (ACCEPTED, OVERRUN, REPEAT):
+        run.write(address, 0xFFFFFFFF, IMMEDIATE)
+        run.read(address, IMMEDIATE)
+
+    # read-only registers keep their value whether or not the write is refused
+    run.write(ID, 0x12345678, IMMEDIATE | ERROR_ALLOWED, lands=False)
+    run.write(CONFIG, 0x1F, IMMEDIATE | ERROR_ALLOWED, lands=False)
+
+    # unmapped addresses end with an error and change nothing
+    for address in (0x020, 0x024, 0x100, 0x3FC, 0x400, 0x7FC):
+        run.read(address, IMMEDIATE | ERROR)
+        run.write(address, 0xFFFFFFFF, IMMEDIATE | ERROR, lands=False)
+    for address in (ID, CONFIG, ORDER, GAIN, TABLE_END, ACCEPTED, OVERRUN, REPEAT):
+        run.read(address, IMMEDIATE)
+
+    # table load and read-back before the first snapshot
+    run.load_table(not_before=0)
+    run.write(table_address(0) | 2, 0xFFFF1234, IMMEDIATE)
+    run.read(table_address(0), IMMEDIATE)
+    run.write(table_address(0), TABLE_VALUES[0] & 0xFFFF, IMMEDIATE)
+    for index in range(512):
+        run.read(table_address(index), IMMEDIATE)
+    run.sync()
+
+    # counters cleared between increments
+    scenes = group_scenes(5, groups=4)
+    edge = 16
+    for k in range(24):
+        run.offer(edge, k % 4, scenes[k % 4].next())
+        if k % 3 == 0:
+            run.offer(edge + 5, 0, scenes[0].next())
+        if k % 6 == 1:
+            run.offer(edge + 16, k % 4, scenes[k % 4].next())
+            edge += 16
+        edge += SLOT
+    edge = quiet_counters(run, edge + 16)
+    for address in (ACCEPTED, OVERRUN, REPEAT):
+        run.write(address, 0, not_before=edge)
+        edge = 0
+    edge = run.apb_free_edge() + 8
+    for k in range(10):
+        run.offer(edge, k % 4, scenes[k % 4].next())
+        run.offer(edge + 9, k % 4, scenes[k % 4].next())
+        edge += 2 * SLOT if k % 2 else SLOT
+    edge = quiet_counters(run, edge + 16)
+
+    # Snapshots offered in every cycle increment OVERRUN in 15 of each 16 cycles. The clear lands at
+    # an edge known only within its window, so the count afterwards is checked against the counts
+    # for the first and the last edge of that window.
+    burst = edge + 8
+    clear = run.write(OVERRUN, 0, not_before=burst + 40, lands=False)
+    for k in range(160):
+        run.offer(burst + k, k % 4, scenes[k % 4].next())
+    after = burst + 160 + 8
+    counts = {}
+    run.probe(clear["lo"] - 1, lambda model: counts.__setitem__("lo", model.counters["overrun"]))
+    run.probe(clear["hi"] - 1, lambda model: counts.__setitem__("hi", model.counters["overrun"]))
+    read = run.read(OVERRUN, RANGE, not_before=after, expect=0, alternative=0)
+
+    def bounds(model):
+        total = model.counters["overrun"]
+        read["expect"] = total - counts["hi"]
+        read["alternative"] = total - counts["lo"] + 1
+
+    run.probe(after, bounds)
+    run.write(OVERRUN, 0, IMMEDIATE)
+    run.read(OVERRUN, IMMEDIATE)
+    run.read(ACCEPTED, IMMEDIATE)
+    return run.finish()
+
+
+def gaps(run, scenes, edge, spacings, groups):
+    for k, spacing in enumerate(spacings):
+        group = groups[k % len(groups)]
+        run.offer(edge, group, scenes[group].next())
+        edge += spacing
+    return edge
+
+
+def traffic():
+    run = Run("traffic")
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(6, groups=16)
+
+    # warm the windows at the full rate
+    edge = steady(run, scenes, 16, 16 * 9, list(range(16)))
+
+    # overrun: 1, 8 and 15 cycles after an accepted snapshot, then the next one on time
+    for k in range(12):
+        group = k % 16
+        run.offer(edge, group, scenes[group].next())
+        run.offer(edge + (1, 8, 15)[k % 3], (group + 5) % 16, scenes[(group + 5) % 16].next())
+        edge += SLOT
+
+    # Off-grid gaps. Two accepted snapshots 38 to 42 cycles apart read the track memory at the same
+    # edge, so each 23-cycle gap sits between two 31-cycle gaps.
+    pattern = [17, 17, 31, 23, 31, 16, 17, 31, 23, 31, 31, 17, 16, 16, 31, 23, 31]
+    edge = gaps(run, scenes, edge, pattern * 3, list(range(16)))
+
+    # repeats: a group back after one to five snapshots
+    for back in (1, 2, 3, 4, 5, 6):
+        edge = gaps(run, scenes, edge, [SLOT] * (back + 1), [7] + list(range(8, 8 + back - 1)) + [7])
+        edge = steady(run, scenes, edge, 6, list(range(10, 16)))
+
+    quiet_counters(run, edge + LATENCY + 16)
+    return run.finish()
+
+
+def config():
+    run = Run("config")
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(7, groups=7)
+    scenes.append(scene.Scene([0.998], 30, seed=71))
+    groups = list(range(8))
+
+    # The units take ORDER at E+16, TABLE_END at E+62 and GAIN at E+64, and a write lands somewhere
+    # in the window of its transfer. Each write is placed in a gap of the traffic, and snapshots whose
+    # start edge for that register would fall in the window are left out.
+    writes = [(ORDER, 96), (GAIN, 0x08F0), (TABLE_END, 0x5500), (ORDER, 8), (GAIN, 0x6010),
+              (TABLE_END, 0x5A00), (ORDER, 160)]
+    windows = []
+    edge = 16 + 16 * 8 * 10
+    for address, value in writes:
+        op = run.write(address, value, not_before=edge)
+        name = {ORDER: "order", GAIN: "gain", TABLE_END: "table_end"}[address]
+        windows.append((op["lo"] - 1 - UNIT_START[name], op["hi"] + 1 - UNIT_START[name]))
+        run.read(address, IMMEDIATE)
+        edge += 16 * 8 * 4
+
+    end = edge + 16 * 8 * 2
+    edge = 16
+    count = 0
+    while edge < end:
+        if any(low <= edge <= high for low, high in windows):
+            edge += SLOT
+            continue
+        group = groups[count % 8]
+        run.offer(edge, group, scenes[group].next())
+        count += 1
+        edge += SLOT
+    quiet_counters(run, edge + LATENCY + 16)
+    return run.finish()
+
+
+def scenes_run():
+    run = Run("scenes")
+    run.load_table()
+    run.sync()
+    names = ["two_equal", "two_unequal", "three_equal", "three_unequal", "plane_wave_20", "pair_30",
+             "constant", "zero", "dead_row", "full_scale_negative", "quadrature_pair", "endfire"]
+    snapshots = {name: scene.special(name, 12, seed=11 + k) for k, name in enumerate(names)}
+    edge = 16
+    for k in range(12):
+        for group, name in enumerate(names):
+            run.offer(edge, 20 + group, snapshots[name][k])
+            edge += SLOT
+    quiet_counters(run, edge + LATENCY + 16)
+    return run.finish()
+
+
+def track_port():
+    run = Run("track_port")
+    run.conflicts_allowed = True
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(8, groups=4)
+    edge = steady(run, scenes, 16, 4 * 9, list(range(4)))
+
+    # the update read of the first snapshot and the seed read of the third meet at E+64 to E+66
+    edge = gaps(run, scenes, edge + 48, [17, 23, 48, 40, 48], [0, 1, 2, 3, 0])
+    edge = steady(run, scenes, edge, 4 * 3, list(range(4)))
+    quiet_counters(run, edge + LATENCY + 16)
+    return run.finish()
+
+
+def steady_check(slot_cycles, count=640):
+    """Steady traffic on the model alone: every snapshot accepted, every result 90 cycles later."""
+    model = doa_model.Model(slot_cycles=slot_cycles)
+    model.set_reset(1, 0)
+    model.set_reset(8, 1)
+    scenes = group_scenes(9)
+    offered = {}
+    edge = 16
+    for k in range(count):
+        group = k % 64
+        model.offer(edge, group, scenes[group].next())
+        offered[edge] = group
+        edge += slot_cycles
+    model.run_until(edge + LATENCY + 8)
+    faults = []
+    if model.counters["accepted"] != count or model.counters["overrun"] or model.counters["repeat"]:
+        faults.append(f"counters {model.counters} for {count} snapshots")
+    if len(model.results) != count:
+        faults.append(f"{len(model.results)} results for {count} snapshots")
+    for result_edge, word in model.results:
+        source = result_edge - LATENCY
+        if source not in offered:
+            faults.append(f"result at edge {result_edge} has no snapshot {LATENCY} edges before")
+        elif word >> 58 != offered[source]:
+            faults.append(f"result at edge {result_edge} is for group {word >> 58}, not {offered[source]}")
+    if model.port_conflicts:
+        edge, snaps = model.port_conflicts[0]
+        faults.append(f"{len(model.port_conflicts)} edges with two track reads, first at {edge} "
+                      f"(snapshots of edges {[s for s, _ in snaps]})")
+    return faults
+
+
+RUNS = {
+    "workload": None,
+    "reset_clk": reset_clk,
+    "reset_apb": reset_apb,
+    "reset_meets_apb": reset_meets_apb,
+    "registers": registers,
+    "traffic": traffic,
+    "config": config,
+    "scenes": scenes_run,
+    "track_port": track_port,
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="write the bench vectors from the reference model")
+    parser.add_argument("runs", nargs="*", help="runs to write (default all)")
+    parser.add_argument("--out", type=pathlib.Path, default=HERE)
+    parser.add_argument("--samples", type=int, default=24, help="range samples of each group in the workload")
+    parser.add_argument("--no-steady", action="store_true", help="skip the model-alone steady traffic check")
+    args = parser.parse_args(argv)
+
+    failed = False
+    for name in args.runs or list(RUNS):
+        try:
+            run = workload(args.samples) if name == "workload" else RUNS[name]()
+        except VectorError as error:
+            print(f"FAIL {error}", file=sys.stderr)
+            failed = True
+            continue
+        path = run.write_file(args.out)
+        print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: "
+              f"{sum(1 for r in run.pre + run.post if r[2] == TAG_SNAPSHOT)} snapshots, "
+              f"{len(run.results)} results, {len(run.apb_ops)} bus operations, {run.end} edges")
+
+    if not args.no_steady:
+        for slot_cycles in (12, 13, 16, 24):
+            faults = steady_check(slot_cycles)
+            for fault in faults[:4]:
+                print(f"FAIL steady traffic at SLOT_CYCLES {slot_cycles}: {fault}", file=sys.stderr)
+            if not faults:
+                print(f"steady traffic at SLOT_CYCLES {slot_cycles}: every snapshot accepted, "
+                      f"every result {LATENCY} cycles later")
+            failed = failed or bool(faults)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
