@@ -239,7 +239,10 @@ a rate, both 16-bit binary angles.
 The seeds are formed from the words as read. A track of a group whose
 valid bit was clear counts as invalid. The predicted phase of track k is
 wrap(psi + rate) for a valid track and the empty seed E_k otherwise,
-with E = 5461, 27307, -16384. Seed phases are then separated: s_0 is the
+with E = 3641, 25486, -20025 (20, 140 and 250 degrees). No two of these
+lie mirrored about either axis or opposite each other, because such a
+pair stays symmetric under the steps of a polynomial with that symmetry
+(z^2 + 1 from 30 and 150 degrees meets at the origin). Seed phases are then separated: s_0 is the
 prediction of track 0, and for k = 1, 2 the prediction c of track k is
 replaced by wrap(s_(k-1) + 21845) when |wrap(c - s_j)| < 2048 for some
 j < k. The seed value is rot(s_k), a 16-iteration CORDIC in rotation mode
@@ -254,8 +257,9 @@ that gives 8192 (cos, sin) in Q13::
         else:      X, Y, Z = X + (Y >>> i), Y - (X >>> i), Z + A[i]
     result (-X, -Y) if flip else (X, Y)
 
-Every accepted snapshot that is not a repeat writes all three words. For
-k < count, a track that was valid moves to::
+Every accepted snapshot that is not a repeat writes all three words,
+computed from the words read for its seeds. For k < count, a track that
+was valid moves to::
 
     pred = wrap(psi + rate)
     e    = wrap(psi_k - pred)
@@ -310,7 +314,7 @@ snapshot at a fixed edge whatever N is.
      - E+86 to E+89
    * - track
      - doa_track
-     - seed read at E+24, seeds by E+40; update read at E+64, writes from E+76
+     - read at E+24, seeds by E+40, gains sampled at E+64, writes from E+76
      - E+24 to about E+90
 
 res_valid is driven from a register loaded at edge E+89, so the outside
@@ -361,9 +365,12 @@ reset by rst_n, so no memory needs clearing after reset. The table keeps
 its contents through either reset.
 
 The track memory has one port. Each snapshot reads the group's three
-words at E+24 to E+26 for the seeds and again at E+64 to E+66 for the
-update, and queues its three writes at E+76. A queued word is written at
-the first edge at which no read uses the port, in order, so that reads
-never wait. A group is busy from the acceptance of a snapshot that is not
+words at E+24 to E+26, keeps them for its update, and queues its three
+writes at E+76. A queued word is written at the first edge at which no
+read uses the port (E+76 at the earliest), in order, so that reads never
+wait. Reads of two snapshots never meet, because snapshots are at least
+12 edges apart. The words kept from E+24 are still the group's words at
+E+76: the writes of an earlier snapshot of the group have landed before
+this one is accepted, and a later one is a repeat, which writes nothing. A group is busy from the acceptance of a snapshot that is not
 a repeat until the edge that writes its last word. A snapshot accepted
 while its group is busy is a repeat.

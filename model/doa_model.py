@@ -8,7 +8,7 @@ PIVOT_FLOOR = 32
 STEP_FLOOR = 1 << 17
 SEED_SEPARATION = 2048
 SEED_OFFSET = 21845
-EMPTY_SEEDS = (5461, 27307, -16384)
+EMPTY_SEEDS = (3641, 25486, -20025)
 
 ORDER_DEFAULT = 16
 ALPHA_DEFAULT = 128
@@ -625,7 +625,7 @@ class Model:
             snap.alpha = self.config["alpha"]
             snap.beta = self.config["beta"]
         elif age == EDGE_TRACK_WRITE and not snap.repeat:
-            words = track_update(snap.update_words, snap.first, snap.outcome["count"],
+            words = track_update(snap.seed_words, snap.first, snap.outcome["count"],
                                  snap.outcome["psi"], snap.alpha, snap.beta)
             snap.written = words
             for k, word in enumerate(words):
@@ -637,11 +637,8 @@ class Model:
             age = t - snap.edge
             if EDGE_SEED_READ <= age < EDGE_SEED_READ + 3:
                 reads.append((snap, snap.seed_words, age - EDGE_SEED_READ))
-            elif EDGE_UPDATE_READ <= age < EDGE_UPDATE_READ + 3:
-                reads.append((snap, snap.update_words, age - EDGE_UPDATE_READ))
 
-        # A single-port memory cannot serve two reads at one edge. The
-        # model serves both and records the edge.
+        # reads of snapshots 12 or more edges apart never meet
         if len(reads) > 1:
             self.port_conflicts.append((t, [(s.edge, s.group) for s, _, _ in reads]))
         for snap, target, k in reads:

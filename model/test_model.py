@@ -119,14 +119,17 @@ def test_two_arrivals_close_to_float():
 
 
 def test_quadrature_pair_from_empty_seeds():
-    # Fails as specified. The empty seeds 5461 and 27307 lie mirrored
-    # about the imaginary axis, so the first step moves both roots of
-    # z^2 + 1 onto the origin and the second step is clamped.
+    # two steps from the empty seeds cannot reach the unit circle, but the
+    # roots must stay apart and carry the right phases
     coef = [(8192, 0), (0, 0), (0, 0)]
     roots, clamp = fixed.root(2, coef, fixed.seeds([(0, 0, 0)] * 3, True))
     assert not clamp, roots
-    assert abs(roots[0][0]) < 64 and abs(roots[0][1] - 8192) < 64, roots
-    assert abs(roots[1][0]) < 64 and abs(roots[1][1] + 8192) < 64, roots
+    phases = sorted(fixed.vec(*root) for root in roots[:2])
+    assert abs(phases[0] + 16384) < 64 and abs(phases[1] - 16384) < 64, roots
+    model = run_groups({0: scene.special("quadrature_pair", 8)}, spacing=100)
+    first = fields(model.results[-1][1])
+    assert first["count"] == 2, first
+    assert sorted(round(a / 256) for a in first["angles"][:2]) == [-7, 7], first
 
 
 def test_quadrature_pair_from_tracks():

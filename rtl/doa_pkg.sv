@@ -19,7 +19,7 @@ package doa_pkg;
   localparam int EDGE_DONE = 86;
   localparam int EDGE_RESULT = 89;
 
-  // track memory port cycles
+  // track memory port cycles; the update reuses the words read for the seeds
   localparam int EDGE_SEED_READ = 24;
   localparam int EDGE_UPDATE_READ = 64;
   localparam int EDGE_TRACK_WRITE = 76;
@@ -28,9 +28,9 @@ package doa_pkg;
   localparam int PIVOT_FLOOR = 32;
   localparam int STEP_FLOOR = 131072;
   localparam int SEED_SEPARATION = 2048;
-  localparam logic signed [15:0] EMPTY_SEED0 = 16'sd5461;
-  localparam logic signed [15:0] EMPTY_SEED1 = 16'sd27307;
-  localparam logic signed [15:0] EMPTY_SEED2 = -16'sd16384;
+  localparam logic signed [15:0] EMPTY_SEED0 = 16'sd3641;
+  localparam logic signed [15:0] EMPTY_SEED1 = 16'sd25486;
+  localparam logic signed [15:0] EMPTY_SEED2 = -16'sd20025;
   localparam logic signed [15:0] SEED_OFFSET = 16'sd21845;
 
   // register defaults
