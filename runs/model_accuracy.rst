@@ -146,4 +146,6 @@ Unequal powers, arrivals closer than 90 degrees of long-baseline phase,
 sin(theta) beyond 0.8, SNR values other than 20 and 60 dB, and the
 effect of repeats and of resets on the tracks were not measured. The
 first results after the window fills, which start from the empty seeds,
-are left out, and so is the clamped case of z^2 + 1 from the empty seeds.
+are left out. The figures were made again after the empty seeds moved to
+20, 140 and 250 degrees and the track update began to reuse the words
+read for the seeds, and did not change.
