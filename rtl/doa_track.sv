@@ -27,7 +27,7 @@ module doa_track
   localparam int STEP_READ = EDGE_SEED_READ - EDGE_SOLVE - 2;
   localparam int STEP_WORD0 = STEP_READ + 3;
   localparam int STEP_ROTATE = STEP_WORD0 + 3;
-  localparam int STEP_SEED0 = STEP_ROTATE + 8;
+  localparam int STEP_SEED0 = STEP_ROTATE + 9;
 
   logic [SEED_STEPS-1:0] seed_step;
   logic [1:0]            update_pending;
@@ -56,6 +56,7 @@ module doa_track
   logic signed [15:0] seed_phase [3];
   logic signed [15:0] seed_candidate [3];
   logic signed [15:0] rotate_phase;
+  cq_t                seed_held [2];
   logic signed [17:0] rotate_x;
   logic signed [17:0] rotate_y;
   logic signed [15:0] read_prediction;
@@ -100,7 +101,7 @@ module doa_track
       write_pending <= 2'd0;
     end else begin
       seed_step <= {seed_step[SEED_STEPS-2:0], seed_request};
-      seed_valid <= seed_step[STEP_SEED0 + 2];
+      seed_valid <= seed_step[STEP_SEED0 + 1];
       update_step <= update_request;
       if (update_request) begin
         update_pending <= 2'd3;
@@ -198,7 +199,7 @@ module doa_track
     return difference > -16'sd2048 && difference < 16'sd2048;
   endfunction
 
-  assign close_to_0 = close(seed_candidate[seed_step[STEP_WORD0 + 3] ? 2 : 1], seed_phase[0]);
+  assign close_to_0 = close(seed_step[STEP_WORD0 + 3] ? seed_candidate[2] : seed_candidate[1], seed_phase[0]);
   assign close_to_1 = close(seed_candidate[2], seed_phase[1]);
 
   // seeds
@@ -222,23 +223,25 @@ module doa_track
       seed_phase[2] <= close_to_0 || close_to_1 ? seed_phase[1] + SEED_OFFSET : seed_candidate[2];
     end
 
-    if (seed_step[STEP_ROTATE - 1]) begin
-      rotate_phase <= seed_phase[0];
-    end
-    if (seed_step[STEP_ROTATE]) begin
-      rotate_phase <= seed_phase[1];
-    end
-    if (seed_step[STEP_ROTATE + 1]) begin
-      rotate_phase <= seed_phase[2];
+    for (int k = 0; k < 3; k++) begin
+      if (seed_step[STEP_ROTATE + k]) begin
+        rotate_phase <= seed_phase[k];
+      end
     end
 
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       if (seed_step[STEP_SEED0 + k]) begin
-        seeds[k].re <= rotate_x;
-        seeds[k].im <= rotate_y;
+        seed_held[k].re <= rotate_x;
+        seed_held[k].im <= rotate_y;
       end
     end
   end
+
+  // the last seed is presented straight from the rotator's output register
+  assign seeds[0] = seed_held[0];
+  assign seeds[1] = seed_held[1];
+  assign seeds[2].re = rotate_x;
+  assign seeds[2].im = rotate_y;
 
   doa_cordic_rot u_rotate (
     .clk(gated_clock),
