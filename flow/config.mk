@@ -1,0 +1,41 @@
+export DESIGN_NAME = arnica_doa
+export DESIGN_NICKNAME = arnica_doa
+export PLATFORM = ihp-sg13g2
+export DESIGN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(DESIGN_DIR)/..)
+
+# synthesized netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/n16/arnica_doa.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/arnica_doa_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# sram views, slow and fast corners
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+# the pin script stands in the footprint hook, which must not pull in the pad views
+export LOAD_ADDITIONAL_FILES = 0
+
+# floorplan
+OUTLINE_MK ?= $(PROJECT_DIR)/build/flow/outline.mk
+include $(OUTLINE_MK)
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

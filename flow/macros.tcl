@@ -1,0 +1,32 @@
+source $::env(DESIGN_DIR)/layout.tcl
+
+lassign [::layout::core_box] core_lx core_ly core_ux core_uy
+set plan [::layout::plan [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+foreach {name master_name orientation} $::layout::macros {
+    set inst [::layout::find_macro $name $master_name]
+    lassign [dict get $plan $name] x y
+    set x [expr {$core_lx + $x}]
+    set y [expr {$core_ly + $y}]
+    $inst setOrient $orientation
+    # setLocation takes the lower left corner of the turned outline, which MX leaves in place
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    utl::info FLW 901 "[format {%-8s %-32s %-3s at %8.2f %8.2f} $name $master_name $orientation $x $y]"
+}
+
+foreach {name master_name orientation} $::layout::macros {
+    set inst [::layout::find_macro $name $master_name]
+    set halo [expr {round($::layout::halo * $dbu)}]
+    set box [$inst getBBox]
+    foreach {other_name other_master other_orientation} $::layout::macros {
+        if {$other_name eq $name} continue
+        set other [[::layout::find_macro $other_name $other_master] getBBox]
+        set apart_x [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])}]
+        set apart_y [expr {max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+        if {max($apart_x, $apart_y) < $halo} {
+            utl::error FLW 902 "$name and $other_name are less than $::layout::halo um apart"
+        }
+    }
+}
