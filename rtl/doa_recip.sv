@@ -46,26 +46,28 @@ module doa_recip
   end
 
   // first newton product
-  logic [31:0] product;
-  logic [15:0] estimate_q;
+  // t = (m r0) >> 16 stays within 254 of 2^15 for every m, so only its
+  // low nine bits are kept and the product is formed to 25 bits.
+  logic [24:0] product;
+  logic signed [8:0] offset_q;
   logic [14:0] seed_d;
   logic [5:0] length_d;
 
-  assign product = {1'b1, normal_q} * seed_q;
+  assign product = 25'({1'b1, normal_q} * seed_q);
 
   always_ff @(posedge clk) begin
-    estimate_q <= product[31:16];
+    offset_q <= signed'(product[24:16]);
     seed_d <= seed_q;
     length_d <= length_q;
   end
 
-  // correction
-  logic [30:0] correction;
+  // correction, r = 2 r0 - ((t r0) >> 15) = r0 - ((t - 2^15) r0 >>> 15)
+  logic signed [24:0] correction;
 
-  assign correction = estimate_q * seed_d;
+  assign correction = offset_q * signed'({1'b0, seed_d});
 
   always_ff @(posedge clk) begin
-    mantissa <= {seed_d, 1'b0} - 16'(correction[30:15]);
+    mantissa <= 16'({1'b0, seed_d} - 16'(correction >>> 15));
     length <= length_d;
   end
 
