@@ -16,9 +16,8 @@ module doa_covariance
   output r5_t         solve_r5
 );
 
-  // Word w of every lane is read in the cycle after edge E+2+w, multiplied
-  // after E+4+w, updated after E+5+w and written from E+6+w on.
-  //
+  // word w of every lane is read in the cycle after edge E+2+w, multiplied
+  // after E+4+w, updated after E+5+w and written after E+6+w
   //   word  lane 0  lane 1  lane 2
   //   0     P1      P4      C51 re
   //   1     P2      P3      C51 im
@@ -90,8 +89,8 @@ module doa_covariance
     logic signed [31:0] product_a;
     logic signed [31:0] product_b;
     logic signed [32:0] total;
-    x_i = snapshot[select[5:3]];
-    x_j = snapshot[select[2:0]];
+    x_i = select[5] ? snapshot[4] : snapshot[select[4:3]];
+    x_j = select[2] ? snapshot[4] : snapshot[select[1:0]];
     if (select[6]) begin
       product_a = x_i.q * x_j.i;
       product_b = x_i.i * x_j.q;
@@ -120,8 +119,8 @@ module doa_covariance
     return wide[17:0];
   endfunction
 
-  // The row-5 parts never exceed m5 in magnitude, so they fit 16 bits
-  // after their shift and need no saturation.
+  // no row-5 part exceeds m5 in magnitude, so it fits 16 bits after its
+  // shift and needs no saturation
   function automatic logic signed [15:0] scale_r5(input logic signed [31:0] value, input logic signed [5:0] shift);
     logic signed [46:0] wide;
     wide = 47'(value);
@@ -159,19 +158,13 @@ module doa_covariance
 
   logic       read_active;
   logic [2:0] read_word;
-  logic       multiply_active;
   logic [2:0] multiply_word;
-  logic       update_active;
-  logic [2:0] update_word;
   logic       write_active;
   logic [2:0] write_word;
 
   assign read_active = |phase[7:0];
   assign read_word = encode(phase[7:0]);
-  assign multiply_active = |phase[9:2];
   assign multiply_word = encode(phase[9:2]);
-  assign update_active = |phase[10:3];
-  assign update_word = encode(phase[10:3]);
   assign write_active = |phase[11:4];
   assign write_word = encode(phase[11:4]);
 
@@ -185,8 +178,8 @@ module doa_covariance
     .gated_clock(gated_clock)
   );
 
-  // The group is loaded at E+2 and last used by the write of word 7 in
-  // the cycle after E+13, just before a snapshot 12 edges later loads it.
+  // the group is loaded at E+2 and last used by the write of word 7 in
+  // the cycle after E+13, just before a snapshot 12 edges later loads it
   logic [5:0] group_q;
   context_t   context_q;
 
@@ -203,18 +196,19 @@ module doa_covariance
   logic signed [28:0] new_part [3];
   logic signed [28:0] old_part [3];
 
+  // parts and sums are used in the cycle after they are loaded, so they
+  // load at every edge of the gated clock and need no enable
   always_ff @(posedge gated_clock) begin
-    if (multiply_active) begin
-      for (int lane = 0; lane < 3; lane++) begin
-        new_part[lane] <= part(cov_new, part_select(lane, multiply_word));
-        old_part[lane] <= part(cov_old, part_select(lane, multiply_word));
-      end
+    for (int lane = 0; lane < 3; lane++) begin
+      new_part[lane] <= part(cov_new, part_select(lane, multiply_word));
+      old_part[lane] <= part(cov_old, part_select(lane, multiply_word));
     end
   end
 
   // window sums
-  // A sum written from edge E+6+w reaches the macro at E+8+w, and the next
-  // snapshot of the group, 12 edges later at the least, reads it at E+16+w.
+  // a sum requested after edge E+6+w is written by the macro at E+8+w, and
+  // the next snapshot of the group, 12 edges later at the least, reads it
+  // at E+16+w, so no read can meet a write that is still queued
   logic [2:0][31:0] sum_read;
   logic [2:0][31:0] sum_q;
   logic [2:0]       lane_read;
@@ -225,9 +219,7 @@ module doa_covariance
 
   always_ff @(posedge gated_clock) begin
     for (int lane = 0; lane < 3; lane++) begin
-      if (update_active & ((lane == 0) | (update_word != 3'd7))) begin
-        sum_q[lane] <= (context_q.first ? 32'd0 : sum_read[lane]) + 32'(new_part[lane]) - 32'(old_part[lane]);
-      end
+      sum_q[lane] <= (context_q.first ? 32'd0 : sum_read[lane]) + 32'(new_part[lane]) - 32'(old_part[lane]);
     end
   end
 
@@ -279,22 +271,18 @@ module doa_covariance
   assign lane1_sum = (write_word >= 3'd6) ? lane0_sum : 33'(signed'(sum_q[1]));
 
   always_ff @(posedge gated_clock) begin
-    if (write_active) begin
-      pair_raw <= lane0_sum + lane1_sum;
-    end
+    pair_raw <= lane0_sum + lane1_sum;
     if (phase[5]) begin
       diagonal_a <= pair_raw;
     end
     if (phase[6]) begin
       diagonal_b <= pair_raw;
     end
-    if (phase[8] | phase[9]) begin
-      double_raw <= {sum_q[2], 1'b0};
-    end
+    double_raw <= {sum_q[2], 1'b0};
   end
 
   // block shift from the larger diagonal entry
-  // The shift lies in -17 to 15, so six-bit arithmetic is exact.
+  // the shift lies in -17 to 15, so six-bit arithmetic is exact
   logic signed [5:0] fb_shift;
 
   always_ff @(posedge gated_clock) begin
@@ -305,11 +293,11 @@ module doa_covariance
 
   // row-5 sums and their largest magnitude
   logic signed [31:0] r5_raw [6];
-  logic        [31:0]      r5_largest;
-  logic        [31:0]      magnitude1;
-  logic        [31:0]      magnitude2;
-  logic        [31:0]      largest_final;
-  logic signed [5:0]       r5_shift;
+  logic        [31:0] r5_largest;
+  logic        [31:0] magnitude1;
+  logic        [31:0] magnitude2;
+  logic        [31:0] largest_final;
+  logic signed [5:0]  r5_shift;
 
   assign magnitude1 = sum_q[1][31] ? -sum_q[1] : sum_q[1];
   assign magnitude2 = sum_q[2][31] ? -sum_q[2] : sum_q[2];
@@ -342,8 +330,8 @@ module doa_covariance
   end
 
   // normalised outputs
-  // The stream shifter takes c, e and f as they are formed and the second
-  // shifter takes a, b and d, so every entry leaves its own cycle.
+  // one shifter takes c, e and f as they are formed and the other takes
+  // a, b and d, so that two shifters serve the ten entries
   logic signed [17:0] stream_scaled;
   logic signed [17:0] held_scaled;
   logic signed [32:0] held_raw;

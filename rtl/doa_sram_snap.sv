@@ -33,10 +33,8 @@ module doa_sram_snap
 
   // address and write data
   always_ff @(posedge clk) begin
-    if (request) begin
-      address_q <= address;
-      write_data_q <= write_data;
-    end
+    address_q <= address;
+    write_data_q <= write_data;
   end
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (

@@ -35,16 +35,9 @@ module doa_sram_sum
 
   // addresses and write data
   always_ff @(posedge clk) begin
-    if (write_request) begin
-      write_address_q <= write_address;
-      write_data_q <= write_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_request) begin
-      read_address_q <= read_address;
-    end
+    write_address_q <= write_address;
+    write_data_q <= write_data;
+    read_address_q <= read_address;
   end
 
   // port a writes, port b reads

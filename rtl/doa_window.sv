@@ -42,8 +42,8 @@ module doa_window
   end
 
   // group state lookup
-  // The fill count equals the write slot until the slot wraps, so each
-  // group keeps only a full flag beside its slot.
+  // the fill count equals the write slot until the slot wraps, so each
+  // group keeps only a full flag beside its slot
   logic [63:0]      group_valid;
   logic [63:0]      group_full;
   logic [63:0][2:0] group_slot;
@@ -106,9 +106,8 @@ module doa_window
     .gated_clock(gated_clock)
   );
 
-  // cov_new and cov_context stay in these registers until the next
-  // acceptance, which comes at least 12 edges later and so after the last
-  // product cycle.
+  // cov_new and cov_context stay here until the next acceptance, which
+  // comes at least 12 edges later and so after the last product cycle
   always_ff @(posedge gated_clock) begin
     cov_new <= snap_data_q;
     context_q.group <= snap_group_q;
@@ -125,9 +124,9 @@ module doa_window
   assign cov_context = context_q;
 
   // snapshot memories
-  // The oldest snapshot is read in the acceptance cycle and the new one is
+  // the oldest snapshot is read in the acceptance cycle and the new one is
   // written to the same address in the next, so the macro samples the read
-  // at E+2 and the write at E+3.
+  // at E+2 and the write at E+3
   logic        snap_request;
   logic [8:0]  snap_address;
   logic [63:0] old_rows12;
