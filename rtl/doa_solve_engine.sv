@@ -14,9 +14,14 @@ module doa_solve_engine
   output context_t    result_context,
   output r5_t         result_r5,
   output logic [1:0]  result_order,
-  output cq_t [2:0]   result_coef,
   output logic        result_clamp,
-  output logic [7:0]  result_quality
+  output logic [7:0]  result_quality,
+  output cq_t         result_l21,
+  output cq_t         result_l32,
+  output cq_t         result_l43,
+  output cq_t         result_h0,
+  output cq_t         result_g1,
+  output cq_t         result_g0
 );
 
   localparam logic [4:0] LAST_STEP = 5'd23;
@@ -54,17 +59,6 @@ module doa_solve_engine
     return result;
   endfunction
 
-  function automatic cq_t negate(input cq_t value);
-    cq_t result;
-    result.re = limit(-40'(value.re)).value;
-    result.im = limit(-40'(value.im)).value;
-    return result;
-  endfunction
-
-  function automatic logic negate_clamps(input cq_t value);
-    return value.re == Q_MIN || value.im == Q_MIN;
-  endfunction
-
   // step counter
   logic [4:0] step;
 
@@ -84,12 +78,12 @@ module doa_solve_engine
   assign done = step == LAST_STEP;
 
   // matrix, factors and coefficients
+  // m43 starts as c and serves as m21 until its update in step 10, and l41
+  // holds f until step 5. g1 is formed in l42 and g0 in k0.
   logic signed [Q_W-1:0] m11;
   logic signed [Q_W-1:0] m22;
   logic signed [Q_W-1:0] m33;
-  cq_t m21;
   cq_t m31;
-  cq_t m41;
   cq_t m32;
   cq_t m42;
   cq_t m43;
@@ -109,7 +103,6 @@ module doa_solve_engine
   logic clamp_column1;
   logic clamp_column2;
   logic clamp_column3;
-  logic clamp_coef;
 
   // reciprocal of the current pivot
   logic [16:0] pivot;
@@ -182,9 +175,9 @@ module doa_solve_engine
 
       // l21 and l31 products
       5'd3: begin
-        factor_x[0] = m21.re;
+        factor_x[0] = m43.re;
         factor_y[0] = reciprocal;
-        factor_x[1] = m21.im;
+        factor_x[1] = m43.im;
         factor_y[1] = reciprocal;
         factor_x[2] = m31.re;
         factor_y[2] = reciprocal;
@@ -194,30 +187,30 @@ module doa_solve_engine
       5'd4: begin
         factor_x[0] = m31.im;
         factor_y[0] = reciprocal;
-        factor_x[1] = m41.re;
+        factor_x[1] = l41.re;
         factor_y[1] = reciprocal;
-        factor_x[2] = m41.im;
+        factor_x[2] = l41.im;
         factor_y[2] = reciprocal;
       end
 
       // m22, m32 re
       5'd5: begin
         factor_x[0] = l21.re;
-        factor_y[0] = m21.re;
+        factor_y[0] = m43.re;
         factor_x[1] = l21.im;
-        factor_y[1] = m21.im;
+        factor_y[1] = m43.im;
         factor_x[2] = l31.re;
-        factor_y[2] = m21.re;
+        factor_y[2] = m43.re;
       end
 
       // m32
       5'd6: begin
         factor_x[0] = l31.im;
-        factor_y[0] = m21.re;
+        factor_y[0] = m43.re;
         factor_x[1] = l31.re;
-        factor_y[1] = m21.im;
+        factor_y[1] = m43.im;
         factor_x[2] = l31.im;
-        factor_y[2] = m21.im;
+        factor_y[2] = m43.im;
         accumulate = ADD;
         pair_base = m22;
       end
@@ -225,11 +218,11 @@ module doa_solve_engine
       // m42
       5'd7: begin
         factor_x[0] = l41.re;
-        factor_y[0] = m21.re;
+        factor_y[0] = m43.re;
         factor_x[1] = l41.im;
-        factor_y[1] = m21.im;
+        factor_y[1] = m43.im;
         factor_x[2] = l41.im;
-        factor_y[2] = m21.re;
+        factor_y[2] = m43.re;
         pair_subtract = 1'b1;
         pair_base = m32.im;
         single_base = m32.re;
@@ -242,7 +235,7 @@ module doa_solve_engine
         factor_x[1] = l31.im;
         factor_y[1] = m31.im;
         factor_x[2] = l41.re;
-        factor_y[2] = m21.im;
+        factor_y[2] = m43.im;
         accumulate = SUBTRACT;
         pair_base = m42.re;
       end
@@ -417,16 +410,14 @@ module doa_solve_engine
   logic [5:0] scale_shift;
   logic [5:0] quality_shift;
   limited_t scaled [3];
-  logic signed [36:0] quality_product;
 
   assign scale_shift = {1'b0, length[4:0]} + 6'd1;
-  assign quality_shift = n1 + 6'd6;
-  assign quality_product = product[2] >>> quality_shift;
+  assign quality_shift = (step == 5'd18) ? n1 + 6'd6 : scale_shift;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      scaled[i] = limit(40'(product[i] >>> scale_shift));
-    end
+    scaled[0] = limit(40'(product[0] >>> scale_shift));
+    scaled[1] = limit(40'(product[1] >>> scale_shift));
+    scaled[2] = limit(40'(product[2] >>> quality_shift));
   end
 
   // combining units
@@ -467,19 +458,17 @@ module doa_solve_engine
       m11 <= start_fb.a;
       m22 <= start_fb.b;
       m33 <= start_fb.b;
-      m21 <= start_fb.c;
       m31 <= start_fb.e;
-      m41 <= start_fb.f;
       m32 <= start_fb.d;
       m42 <= start_fb.e;
       m43 <= start_fb.c;
+      l41 <= start_fb.f;
       fraction <= order_fraction;
       result_context <= start_context;
       result_r5 <= start_r5;
       clamp_column1 <= 1'b0;
       clamp_column2 <= 1'b0;
       clamp_column3 <= 1'b0;
-      clamp_coef <= 1'b0;
     end
 
     case (step)
@@ -583,54 +572,27 @@ module doa_solve_engine
         clamp_column3 <= clamp_column3 | scaled[0].clamp | scaled[1].clamp;
         if (result_order == 2'd0) begin
           result_quality <= 8'd0;
-        end else if (quality_product > 37'sd255) begin
+        end else if (scaled[2].value > 18'sd255) begin
           result_quality <= 8'd255;
         end else begin
-          result_quality <= quality_product[7:0];
-        end
-      end
-
-      5'd19: begin
-        if (result_order == 2'd3) begin
-          result_coef[2] <= negate(l43);
-          clamp_coef <= negate_clamps(l43);
-        end else begin
-          result_coef[2] <= '0;
+          result_quality <= scaled[2].value[7:0];
         end
       end
 
       5'd20: begin
-        if (result_order == 2'd3) begin
-          result_coef[1].re <= pair_result.value;
-          clamp_coef <= clamp_coef | pair_result.clamp;
-        end else if (result_order == 2'd2) begin
-          result_coef[1] <= negate(l32);
-          clamp_coef <= negate_clamps(l32);
-        end else begin
-          result_coef[1] <= '0;
-        end
+        l42.re <= pair_result.value;
+        clamp_column3 <= clamp_column3 | pair_result.clamp;
       end
 
       5'd21: begin
-        if (result_order == 2'd3) begin
-          result_coef[1].im <= single_result.value;
-          result_coef[0].re <= pair_result.value;
-          clamp_coef <= clamp_coef | single_result.clamp | pair_result.clamp;
-        end else if (result_order == 2'd2) begin
-          result_coef[0] <= h0;
-        end else if (result_order == 2'd1) begin
-          result_coef[0] <= negate(l21);
-          clamp_coef <= negate_clamps(l21);
-        end else begin
-          result_coef[0] <= '0;
-        end
+        l42.im <= single_result.value;
+        k0.re <= pair_result.value;
+        clamp_column3 <= clamp_column3 | single_result.clamp | pair_result.clamp;
       end
 
       5'd22: begin
-        if (result_order == 2'd3) begin
-          result_coef[0].im <= pair_result.value;
-          clamp_coef <= clamp_coef | pair_result.clamp;
-        end
+        k0.im <= pair_result.value;
+        clamp_column3 <= clamp_column3 | pair_result.clamp;
       end
 
       default: begin
@@ -641,10 +603,17 @@ module doa_solve_engine
   always_comb begin
     case (result_order)
       2'd0: result_clamp = 1'b0;
-      2'd1: result_clamp = clamp_column1 | clamp_coef;
-      2'd2: result_clamp = clamp_column1 | clamp_column2 | clamp_coef;
-      default: result_clamp = clamp_column1 | clamp_column2 | clamp_column3 | clamp_coef;
+      2'd1: result_clamp = clamp_column1;
+      2'd2: result_clamp = clamp_column1 | clamp_column2;
+      default: result_clamp = clamp_column1 | clamp_column2 | clamp_column3;
     endcase
   end
+
+  assign result_l21 = l21;
+  assign result_l32 = l32;
+  assign result_l43 = l43;
+  assign result_h0 = h0;
+  assign result_g1 = l42;
+  assign result_g0 = k0;
 
 endmodule
