@@ -51,7 +51,7 @@ def snapshot(rng):
     return [(sample(rng), sample(rng)) for _ in range(5)]
 
 
-def traffic(rng, cycles, slot_cycles):
+def traffic(rng, cycles, slot_cycles, start=2):
     """Offers, reset pin levels and the edges at which the pin is low."""
     pin = [1] * cycles
     for k in range(4):
@@ -64,7 +64,7 @@ def traffic(rng, cycles, slot_cycles):
 
     groups = rng.sample(range(64), 4)
     offers = {}
-    edge = 2
+    edge = start
     while edge < cycles - 130:
         offers[edge] = (rng.choice(groups), snapshot(rng))
         roll = rng.random()
