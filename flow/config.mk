@@ -27,6 +27,7 @@ export LOAD_ADDITIONAL_FILES = 0
 OUTLINE_MK ?= $(PROJECT_DIR)/build/flow/outline.mk
 include $(OUTLINE_MK)
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
@@ -34,7 +35,12 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+
+# clock tree, with the budgets renewed once the tree is built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -13,6 +13,7 @@ read_verilog $::env(NETLIST)
 link_design arnica_doa
 
 # cell area of the scan netlist, each flop counted as its scan twin
+# The floorplan gives every tied pin a tie cell of its own, so a tie cell counts once for each pin it drives.
 set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -24,6 +25,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         set master [$db findMaster [dict get $scan_twin [$master getName]]]
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match sg13g2_tie* [$master getName]]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+            }
+        }
+        set area [expr {$area * max($loads, 1)}]
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {

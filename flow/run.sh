@@ -5,8 +5,8 @@ set -euo pipefail
 stages=(synth floorplan place_gp place_dp)
 declare -A inputs=(
     [synth]="$NETLIST constraints/arnica_doa_func.sdc"
-    [floorplan]="flow/config.mk flow/layout.tcl flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
-    [place_gp]=""
+    [floorplan]="flow/config.mk flow/layout.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
+    [place_gp]="flow/scan_stitch.tcl"
     [place_dp]=""
 )
 declare -A targets=(
