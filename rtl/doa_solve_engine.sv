@@ -105,6 +105,8 @@ module doa_solve_engine
   logic clamp_column3;
 
   // reciprocal of the current pivot
+  // The pivot stays at the input until the next one is formed, so each
+  // reciprocal is valid from three steps after its pivot until then.
   logic [16:0] pivot;
   logic [15:0] mantissa;
   logic [5:0] length;
@@ -134,6 +136,8 @@ module doa_solve_engine
   assign reciprocal = signed'({2'b00, mantissa});
 
   // schedule
+  // Operands are set in the step of the multiply, and the products are
+  // combined and stored in the next step.
   logic signed [Q_W-1:0] factor_x [3];
   logic signed [Q_W-1:0] factor_y [3];
   accumulate_t accumulate;
