@@ -1,6 +1,8 @@
 module doa_track
   import doa_pkg::*;
-(
+#(
+  parameter int SLOT_CYCLES = 16
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -29,10 +31,15 @@ module doa_track
   localparam int STEP_ROTATE = STEP_WORD0 + 3;
   localparam int STEP_SEED0 = STEP_ROTATE + 9;
 
+  // words read at E+24 are kept until psi arrives at E+74, for every snapshot in between
+  localparam int KEPT_EDGES = EDGE_TRACK_WRITE - 1 - (EDGE_SEED_READ + 3);
+  localparam int KEPT = (KEPT_EDGES + SLOT_CYCLES - 1) / SLOT_CYCLES;
+  localparam int KEPT_W = KEPT > 1 ? $clog2(KEPT) : 1;
+
   logic [SEED_STEPS-1:0] seed_step;
-  logic [1:0]            update_pending;
   logic                  update_step;
-  logic [2:0]            update_tag [3];
+  logic [KEPT_W-1:0]     store_index;
+  logic [KEPT_W-1:0]     load_index;
   logic [1:0]            write_pending;
   logic                  gate_enable;
   logic                  gated_clock;
@@ -40,8 +47,6 @@ module doa_track
   // port requests
   logic        seed_read;
   logic [1:0]  seed_word;
-  logic        update_read;
-  logic [1:0]  update_word;
   logic        write_take;
   logic [1:0]  write_word;
   logic        port_request;
@@ -59,6 +64,7 @@ module doa_track
   cq_t                seed_held [2];
   logic signed [17:0] rotate_x;
   logic signed [17:0] rotate_y;
+  logic signed [15:0] read_sum;
   logic signed [15:0] read_prediction;
   logic signed [15:0] empty_seed;
   logic               close_to_0;
@@ -66,14 +72,13 @@ module doa_track
 
   // update datapath
   logic [5:0]         update_group;
-  logic               update_first;
   logic               update_full;
   logic               update_repeated;
   logic [7:0]         alpha_q;
   logic [7:0]         beta_q;
-  logic               word_valid [3];
-  logic signed [15:0] word_prediction [3];
-  logic signed [15:0] word_rate [3];
+  logic               kept_valid [KEPT][3];
+  logic signed [15:0] kept_prediction [KEPT][3];
+  logic signed [15:0] kept_rate [KEPT][3];
   logic [1:0]         track_count;
 
   // write stage, slot 0 is the next word to write
@@ -94,23 +99,19 @@ module doa_track
       seed_step <= '0;
       seed_valid <= 1'b0;
       update_step <= 1'b0;
-      update_pending <= 2'd0;
-      update_tag[0] <= 3'd0;
-      update_tag[1] <= 3'd0;
-      update_tag[2] <= 3'd0;
+      store_index <= '0;
+      load_index <= '0;
       write_pending <= 2'd0;
     end else begin
       seed_step <= {seed_step[SEED_STEPS-2:0], seed_request};
       seed_valid <= seed_step[STEP_SEED0 + 1];
       update_step <= update_request;
-      if (update_request) begin
-        update_pending <= 2'd3;
-      end else if (update_read) begin
-        update_pending <= update_pending - 2'd1;
+      if (seed_step[STEP_WORD0 + 2]) begin
+        store_index <= store_index == KEPT_W'(KEPT - 1) ? '0 : store_index + 1'b1;
       end
-      update_tag[0] <= {update_read, update_word};
-      update_tag[1] <= update_tag[0];
-      update_tag[2] <= update_tag[1];
+      if (psi_valid) begin
+        load_index <= load_index == KEPT_W'(KEPT - 1) ? '0 : load_index + 1'b1;
+      end
       if (psi_valid && !update_repeated) begin
         write_pending <= 2'd3;
       end else if (write_take) begin
@@ -134,29 +135,22 @@ module doa_track
     end
   end
 
-  // Seed reads keep their fixed edges. A snapshot accepted 38 to 42
-  // cycles after another meets its update read, so the update read moves
-  // to the next edges without a seed read, at most three edges later.
+  // reads keep their edges and writes take the free ones
   always_comb begin
     seed_read = |seed_step[STEP_READ +: 3];
     seed_word = {seed_step[STEP_READ + 2], seed_step[STEP_READ + 1]};
-    update_read = update_pending != 2'd0 && !seed_read;
-    update_word = 2'd3 - update_pending;
-    write_take = write_pending != 2'd0 && !seed_read && update_pending == 2'd0;
+    write_take = write_pending != 2'd0 && !seed_read;
     write_word = 2'd3 - write_pending;
-    port_request = seed_read | update_read | write_take;
+    port_request = seed_read | write_take;
     if (seed_read) begin
       port_address = {seed_group, seed_word};
-    end else if (update_read) begin
-      port_address = {update_group, update_word};
     end else begin
       port_address = {write_group, write_word};
     end
   end
 
   assign gate_enable = seed_request | (|seed_step) | update_request | update_step
-                     | (update_pending != 2'd0) | update_tag[0][2] | update_tag[1][2]
-                     | update_tag[2][2] | psi_valid | (write_pending != 2'd0);
+                     | psi_valid | (write_pending != 2'd0);
 
   doa_clock_gate u_gate (
     .clk(clk),
@@ -185,8 +179,9 @@ module doa_track
       3'b100: empty_seed = EMPTY_SEED2;
       default: empty_seed = EMPTY_SEED0;
     endcase
+    read_sum = read_word.psi + read_word.rate;
     if (read_word.valid && !seed_first) begin
-      read_prediction = read_word.psi + read_word.rate;
+      read_prediction = read_sum;
     end else begin
       read_prediction = empty_seed;
     end
@@ -250,11 +245,20 @@ module doa_track
     .y(rotate_y)
   );
 
-  // update words
+  // words kept for the update
+  always_ff @(posedge gated_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      if (seed_step[STEP_WORD0 + k]) begin
+        kept_valid[store_index][k] <= read_word.valid & ~seed_first;
+        kept_prediction[store_index][k] <= read_sum;
+        kept_rate[store_index][k] <= read_word.rate;
+      end
+    end
+  end
+
   always_ff @(posedge gated_clock) begin
     if (update_request) begin
       update_group <= update_context.group;
-      update_first <= update_context.first;
       update_full <= update_context.full;
       update_repeated <= update_context.repeated;
     end
@@ -262,14 +266,6 @@ module doa_track
     if (update_step) begin
       alpha_q <= alpha;
       beta_q <= beta;
-    end
-
-    for (int k = 0; k < 3; k++) begin
-      if (update_tag[2] == {1'b1, 2'(k)}) begin
-        word_valid[k] <= read_word.valid & ~update_first;
-        word_prediction[k] <= read_word.psi + read_word.rate;
-        word_rate[k] <= read_word.rate;
-      end
     end
   end
 
@@ -287,10 +283,10 @@ module doa_track
           slot_error[k] <= 16'sd0;
           slot_base[k] <= 16'sd0;
           slot_rate[k] <= 16'sd0;
-        end else if (word_valid[k]) begin
-          slot_error[k] <= psi[k] - word_prediction[k];
-          slot_base[k] <= word_prediction[k];
-          slot_rate[k] <= word_rate[k];
+        end else if (kept_valid[load_index][k]) begin
+          slot_error[k] <= psi[k] - kept_prediction[load_index][k];
+          slot_base[k] <= kept_prediction[load_index][k];
+          slot_rate[k] <= kept_rate[load_index][k];
         end else begin
           slot_error[k] <= 16'sd0;
           slot_base[k] <= psi[k];

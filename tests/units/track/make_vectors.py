@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import doa_model as model  # noqa: E402
 
 SEED_READ = model.EDGE_SEED_READ
-UPDATE_READ = model.EDGE_UPDATE_READ
+GAIN_EDGE = model.EDGE_UPDATE_READ
 TRACK_WRITE = model.EDGE_TRACK_WRITE
 
 
@@ -44,7 +44,6 @@ class Snapshot:
         self.full = full
         self.repeated = repeated
         self.seed_words = [None] * 3
-        self.update_words = []
         self.order = 0
         self.psi = [0, 0, 0]
         self.driven = []
@@ -63,11 +62,10 @@ class Bench:
         self.group_valid = [False] * 64
         self.fill = [0] * 64
         self.inflight = []
-        self.update_queue = []
         self.write_queue = []
         self.write_owner = None
         self.resets = []
-        self.stats = dict(accepted=0, repeats=0, conflicts=0, separated=0, late_writes=0, max_busy=0)
+        self.stats = dict(accepted=0, repeats=0, separated=0, delayed_writes=0, max_busy=0)
 
     def drive(self, cycle, snap=None, **fields):
         if cycle <= self.cycles:
@@ -117,16 +115,9 @@ class Bench:
         if seed:
             snap = seed[0]
             k = edge - snap.edge - SEED_READ
-            if self.update_queue and self.update_queue[0].edge + UPDATE_READ <= edge:
-                self.stats["conflicts"] += 1
             snap.seed_words[k] = word_fields(self.memory[4 * snap.group + k])
-            return (1, 4 * snap.group + k, 0)
-        if self.update_queue and self.update_queue[0].edge + UPDATE_READ <= edge:
-            snap = self.update_queue[0]
-            k = len(snap.update_words)
-            snap.update_words.append(word_fields(self.memory[4 * snap.group + k]))
-            if k == 2:
-                self.update_queue.pop(0)
+            if self.write_queue:
+                self.stats["delayed_writes"] += 1
             return (1, 4 * snap.group + k, 0)
         if self.write_queue:
             group, k, word, snap = self.write_queue.pop(0)
@@ -150,7 +141,6 @@ class Bench:
             self.busy = [False] * 64
             self.group_valid = [False] * 64
             self.inflight = []
-            self.update_queue = []
             self.write_queue = []
             self.write_owner = None
             return
@@ -170,17 +160,14 @@ class Bench:
                          for (valid, psi, rate), empty in zip(snap.seed_words, model.EMPTY_SEEDS)]
                 self.stats["separated"] += int(plain != seeds)
                 self.expected[edge].update(seed_valid=1, seeds=seeds)
-            if age == UPDATE_READ - 1:
-                self.update_queue.append(snap)
-            if age == UPDATE_READ:
+            if age == GAIN_EDGE:
                 snap.alpha = self.stimulus_value(edge - 1, "alpha")
                 snap.beta = self.stimulus_value(edge - 1, "beta")
             if age == TRACK_WRITE - 1:
-                assert len(snap.update_words) == 3, "update read not done before psi"
                 if not snap.repeated:
                     assert self.write_owner is None, f"write stage still busy at edge {edge}"
                     count = snap.order if snap.full else 0
-                    words = model.track_update(snap.update_words, snap.first, count,
+                    words = model.track_update(snap.seed_words, snap.first, count,
                                                snap.psi, snap.alpha, snap.beta)
                     for k, word in enumerate(words):
                         self.write_queue.append((snap.group, k, word, snap))

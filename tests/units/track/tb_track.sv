@@ -1,4 +1,6 @@
-module tb_track;
+module tb_track #(
+  parameter int SLOT_CYCLES = 16
+);
 
   import doa_pkg::*;
 
@@ -64,7 +66,9 @@ module tb_track;
 
   always #4 clk = ~clk;
 
-  doa_track dut (.*);
+  doa_track #(
+    .SLOT_CYCLES(SLOT_CYCLES)
+  ) dut (.*);
 
   task automatic report(input string what);
     errors++;
