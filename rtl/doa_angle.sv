@@ -217,7 +217,8 @@ module doa_angle
 
   assign difference = csub(minuend, subtrahend);
 
-  // filter of the other roots, three complex products a root
+  // filter of the other roots, three complex products a root, with the
+  // operands registered so that the multipliers start from flops
   cq_t pair_i;
   cq_t pair_j;
   cq_t filter_u;
@@ -234,32 +235,24 @@ module doa_angle
   logic signed [36:0] sum_im;
   logic signed [23:0] multiply_re;
   logic signed [23:0] multiply_im;
-  logic filter_w;
-  logic filter_u_step;
 
   assign pair_i = tick[64] ? roots[1] : roots[0];
-  assign pair_j = tick[70] ? roots[1] : roots[2];
-  assign filter_w = tick[64] | tick[67] | tick[70];
-  assign filter_u_step = tick[65] | tick[68] | tick[71];
+  assign pair_j = (tick[69] | tick[70]) ? roots[1] : roots[2];
+  assign filter_u = order_three ? conj(cadd(pair_i, pair_j)) : conj(pair_i);
 
   always_ff @(posedge gated_clock) begin
-    if (order_three) begin
-      filter_u <= conj(cadd(pair_i, pair_j));
+    if (tick[63]) begin
+      multiply_a <= angle_roots[1];
+      multiply_b <= angle_roots[2];
+    end else if (tick[66] | tick[69]) begin
+      multiply_a <= pair_i;
+      multiply_b <= pair_j;
+    end else if (tick[64] | tick[67] | tick[70]) begin
+      multiply_a <= filter_u;
+      multiply_b <= order_three ? widen(r5.r52) : widen(r5.r51);
     end else begin
-      filter_u <= conj(pair_i);
-    end
-  end
-
-  always_comb begin
-    if (filter_w) begin
-      multiply_a = pair_i;
-      multiply_b = pair_j;
-    end else if (filter_u_step) begin
-      multiply_a = filter_u;
-      multiply_b = order_three ? widen(r5.r52) : widen(r5.r51);
-    end else begin
-      multiply_a = multiply_held;
-      multiply_b = widen(r5.r51);
+      multiply_a <= conj(multiply_value);
+      multiply_b <= widen(r5.r51);
     end
   end
 
@@ -274,19 +267,11 @@ module doa_angle
   always_ff @(posedge gated_clock) begin
     multiply_re <= sum_re[36:13];
     multiply_im <= sum_im[36:13];
+    multiply_held <= multiply_value;
   end
 
   assign multiply_value.re = clamp18(multiply_re);
   assign multiply_value.im = clamp18(multiply_im);
-
-  // v is held conjugated, and the u product is held for the sum
-  always_ff @(posedge gated_clock) begin
-    if (tick[65] | tick[68] | tick[71]) begin
-      multiply_held <= conj(multiply_value);
-    end else begin
-      multiply_held <= multiply_value;
-    end
-  end
 
   always_comb begin
     if (!order_two) begin
