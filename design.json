@@ -32,7 +32,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "arnica_doa_tb", "files": ["tb/arnica_doa_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=reset_clk", "+test=reset_apb", "+test=reset_meets_apb", "+test=registers", "+test=traffic", "+test=config", "+test=scenes", "+test=track_port"]},
+            "plusargs": ["+test=workload", "+test=reset_clk", "+test=reset_apb", "+test=reset_meets_apb", "+test=registers", "+test=traffic", "+test=config", "+test=scenes"]},
   "spec": "doc/plan.rst",
   "model": "model/doa_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],

@@ -89,13 +89,13 @@ class Run:
         self.probes = []
         self.custom = []
         self.last_edge = 0
-        self.conflicts_allowed = False
 
         # apb timeline bounds in ns: early and late time of the falling pclk edge at which the bus is free
         self.free_early = 0.0
         self.free_late = 0.0
 
-        self.reset(1, 0)
+        # rst_n starts low in the bench, so only its release is a record
+        self.model.set_reset(1, 0)
         self.reset(8, 1)
         self.preset(4, not_before=0)
 
@@ -323,10 +323,7 @@ class Run:
             self.results.append((edge - self.base, word))
         if self.model.port_conflicts:
             edges = sorted({edge - self.base for edge, _ in self.model.port_conflicts})
-            message = f"{self.name}: two reads of the track memory at one edge, at edges {edges[:6]}"
-            if not self.conflicts_allowed:
-                raise VectorError(message)
-            print(message, file=sys.stderr)
+            raise VectorError(f"{self.name}: two reads of the track memory at one edge, at edges {edges[:6]}")
         return self
 
     # output
@@ -442,7 +439,7 @@ def reset_clk():
     low = edge - 40
     run.reset(low, 0)
     run.read(ID, ERROR | ERROR_READS_ZERO, not_before=low + 6, high=12)
-    run.write(ORDER, 99, ERROR, IMMEDIATE, lands=False, high=12)
+    run.write(ORDER, 99, ERROR | IMMEDIATE, lands=False, high=12)
     high = run.apb_free_edge() + 16
     run.reset(high, 1)
 
@@ -492,7 +489,7 @@ def reset_apb():
     run.read(GAIN, IMMEDIATE)
 
     # a transfer offered while presetn is low waits for the release
-    run.preset(3, OVERLAP)
+    run.preset(3, flags=OVERLAP)
     run.read(ORDER, IMMEDIATE, high=8 + 3 + 3)
     run.read(ID, IMMEDIATE)
 
@@ -507,10 +504,10 @@ def reset_meets_apb():
     run = Run("reset_meets_apb")
     run.load_table()
     run.sync()
-    scenes = group_scenes(4, groups=4)
+    scenes = group_scenes(4, groups=8)
 
-    # rst_n falls 46 ns to 79 ns after the earliest setup, inside the access phase of a transfer
-    # that lasts at least four pclk cycles
+    # rst_n falls 16 ns to 69 ns after the setup edge, so inside the access phase, which lasts at
+    # least four pclk cycles
     def interrupted(address, value, delay):
         start = run.apb_free_edge() + 8
         op = run.write(address, value, ERROR | RESET_MET, not_before=start, lands=False, high=12)
@@ -535,7 +532,7 @@ def reset_meets_apb():
 
     # traffic through the rewritten entries
     start = run.apb_free_edge() + 8
-    end = steady(run, scenes, start, 4 * 12, list(range(4)))
+    end = steady(run, scenes, start, 8 * 10, list(range(8)))
     quiet_counters(run, end + LATENCY + 16)
     return run.finish()
 
@@ -621,7 +618,7 @@ def registers():
     def bounds(model):
         total = model.counters["overrun"]
         read["expect"] = total - counts["hi"]
-        read["alternative"] = total - counts["lo"] + 1
+        read["alternative"] = total - counts["lo"]
 
     run.probe(after, bounds)
     run.write(OVERRUN, 0, IMMEDIATE)
@@ -654,9 +651,8 @@ def traffic():
         run.offer(edge + (1, 8, 15)[k % 3], (group + 5) % 16, scenes[(group + 5) % 16].next())
         edge += SLOT
 
-    # Off-grid gaps. Two accepted snapshots 38 to 42 cycles apart read the track memory at the same
-    # edge, so each 23-cycle gap sits between two 31-cycle gaps.
-    pattern = [17, 17, 31, 23, 31, 16, 17, 31, 23, 31, 31, 17, 16, 16, 31, 23, 31]
+    # off-grid gaps, with 17 + 23 putting two snapshots 40 edges apart
+    pattern = [17, 23, 31, 17, 17, 16, 23, 23, 31, 31, 17, 16, 16, 23, 17, 31]
     edge = gaps(run, scenes, edge, pattern * 3, list(range(16)))
 
     # repeats: a group back after one to five snapshots
@@ -721,21 +717,6 @@ def scenes_run():
     return run.finish()
 
 
-def track_port():
-    run = Run("track_port")
-    run.conflicts_allowed = True
-    run.load_table()
-    run.sync()
-    scenes = group_scenes(8, groups=4)
-    edge = steady(run, scenes, 16, 4 * 9, list(range(4)))
-
-    # the update read of the first snapshot and the seed read of the third meet at E+64 to E+66
-    edge = gaps(run, scenes, edge + 48, [17, 23, 48, 40, 48], [0, 1, 2, 3, 0])
-    edge = steady(run, scenes, edge, 4 * 3, list(range(4)))
-    quiet_counters(run, edge + LATENCY + 16)
-    return run.finish()
-
-
 def steady_check(slot_cycles, count=640):
     """Steady traffic on the model alone: every snapshot accepted, every result 90 cycles later."""
     model = doa_model.Model(slot_cycles=slot_cycles)
@@ -777,7 +758,6 @@ RUNS = {
     "traffic": traffic,
     "config": config,
     "scenes": scenes_run,
-    "track_port": track_port,
 }
 
 
@@ -785,7 +765,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="write the bench vectors from the reference model")
     parser.add_argument("runs", nargs="*", help="runs to write (default all)")
     parser.add_argument("--out", type=pathlib.Path, default=HERE)
-    parser.add_argument("--samples", type=int, default=24, help="range samples of each group in the workload")
+    parser.add_argument("--samples", type=int, default=96, help="range samples of each group in the workload")
     parser.add_argument("--no-steady", action="store_true", help="skip the model-alone steady traffic check")
     args = parser.parse_args(argv)
 
@@ -800,7 +780,8 @@ def main(argv=None):
         path = run.write_file(args.out)
         print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: "
               f"{sum(1 for r in run.pre + run.post if r[2] == TAG_SNAPSHOT)} snapshots, "
-              f"{len(run.results)} results, {len(run.apb_ops)} bus operations, {run.end} edges")
+              f"{len(run.results)} results, {len(run.apb_ops)} bus operations, {run.end} edges, "
+              f"counters at the end {run.model.counters}")
 
     if not args.no_steady:
         for slot_cycles in (12, 13, 16, 24):
