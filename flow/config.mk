@@ -25,7 +25,7 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan
 OUTLINE_MK ?= $(PROJECT_DIR)/build/flow/outline.mk
-include $(OUTLINE_MK)
+-include $(OUTLINE_MK)
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl

@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+    read_lef $sram/lef/$macro.lef
+}
+read_def $::env(DEF_IN)
+
+# cells, macros and pins, with the supply straps shown but not the rails
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/Metal5" visible true
+gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+save_image -resolution 2.0 $::env(PICTURE_OUT)
