@@ -1,0 +1,285 @@
+Floorplan and clocking
+======================
+
+Arnica-DOA is one flat block with eight SRAM macros. Data enters on the
+west edge, flows east through the covariance, solve, root and angle
+units, and leaves on the east edge. The floorplan follows that flow. The
+snapshot memories and the sum memories form a stack on the west side with
+a band of logic beside each group, the track and table memories stand on
+the east edge next to the units that read them, and the APB, clock, reset
+and scan pins share one window on the north edge.
+
+Every number in this chapter is derived by the flow from the synthesized
+netlist and the macro LEFs (``flow/outline.tcl`` and ``flow/layout.tcl``),
+so the layout follows the netlist when it changes. The figures given here
+are those of the netlist synthesized at SLOT_CYCLES = 24.
+
+Outline
+-------
+
+The die is a 3:2 rectangle and the core lies 20 um inside it on every
+side. The core is sized so that the standard cells of the scan netlist and
+the macros fill 53% of it. The scan netlist counts every flop as its scan
+twin (sg13g2_sdfrbp) and every tied pin with a tie cell of its own, as the
+floorplan leaves them.
+
+With core width W and height H in um, the die is W + 40 by H + 40, so the
+3:2 ratio gives W = 1.5 H + 20. The core area A = (cells + macros) / 0.53
+then fixes H as the root of 1.5 H^2 + 20 H - A = 0. H is rounded to whole
+rows (3.78 um) and W to whole sites (0.48 um). Rows start on whole sites
+counted from the origin, so the die is moved off the origin by what the
+20 um margins leave over (0.16 um in x and 2.68 um in y), which keeps all
+four margins exactly 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells of the scan netlist
+     - 1,406,701 um2
+   * - macros (3 x 512x64, 3 x 512x32 two-port, 256x48, 512x16)
+     - 1,018,417 um2
+   * - core
+     - 2,628.00 by 1,738.80 um (4.570 mm2)
+   * - die
+     - 2,668.00 by 1,778.80 um, lower left corner at (0.16, 2.68)
+   * - starting utilization
+     - 53.07%
+
+Macros
+------
+
+No macro is turned by 90 degrees, because the SRAM supply pins run
+north-south on Metal4 and are joined by east-west Metal5 straps. The
+signal pins of every SRAM lie on its bottom edge, so a macro whose pins
+must face north is mirrored (MX). Each macro keeps a 40 um halo free of
+cells, and macros that stand back to back keep 40 um between them,
+because their Metal4 supply pins would otherwise short.
+
+The west stack holds, from the south, u_snap0, the snapshot band, u_snap2,
+u_sum2, the sum band and u_sum0. Its fixed height is two snapshot macros
+(191.34 um each), two sum macros (219.77 um each) and five 40 um gaps,
+1,022.22 um in all. The two bands share the rest of the core height, so
+each band is b = (H - 1,022.22) / 2 high, 358.29 um in this core. Lower
+edges are rounded up to whole rows and x positions to whole sites, so no
+gap falls below 40 um.
+
+Positions are the lower left corners of the placed outlines in core
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - rule
+     - position (um)
+     - pins face
+   * - u_snap0
+     - MX
+     - core origin
+     - 0, 0
+     - north, into the snapshot band
+   * - u_snap1
+     - MX
+     - 40 um east of u_snap0
+     - 824.64, 0
+     - north, into the snapshot band
+   * - u_snap2
+     - R0
+     - above the snapshot band
+     - 0, 631.26
+     - south, into the snapshot band
+   * - u_sum2
+     - MX
+     - 40 um above u_snap2
+     - 0, 865.62
+     - north, into the sum band
+   * - u_sum0
+     - R0
+     - flush with the north edge
+     - 0, 1,519.03
+     - south, into the sum band
+   * - u_sum1
+     - R0
+     - flush north, east of the pin window
+     - 995.52, 1,519.03
+     - south, into the sum band
+   * - u_track
+     - R0
+     - flush east, 125 um above u_snap2
+     - 2,031.52, 759.78
+     - south, to the track and result logic
+   * - u_table
+     - MX
+     - flush east, 40 um above u_track
+     - 2,391.20, 922.32
+     - north, to the angle logic
+
+u_snap1 ends at x = 1,609.12, so the south edge east of x = 1,650 stays
+free of macros. The ECO revision can then bring res_* out there, close to
+the result unit in the south-east. The macro hook checks every pair of
+macros for the 40 um gap before the flow goes on, and the floorplan check
+repeats it on the placed design.
+
+Bands and units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (core y, um)
+     - contents
+   * - snapshot band
+     - 231.34 to 591.26
+     - input registers, window unit, snapshot memory interfaces
+   * - sum band
+     - 1,125.39 to 1,479.03
+     - sum memory interfaces
+   * - east of u_snap2 and u_sum2
+     - 631.26 to 1,085.39
+     - covariance multipliers, where the two bands meet
+   * - centre
+     -
+     - solve and root units
+   * - north-east, above u_table
+     - 1,113.66 to 1,738.80
+     - angle unit
+   * - south-east, below u_track
+     - 0 to 719.78
+     - track and result units
+
+Placement is not fenced. The units settle into these regions through
+their connections to the pins and macros.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - window (core coordinates, um)
+     - order
+   * - snap_data, snap_group, snap_valid
+     - west, Metal3
+     - y 231.34 to 591.26 (the snapshot band)
+     - snap_data bit 0 southmost, rows 1 to 5 from the south, then snap_group and snap_valid
+   * - res_data, res_valid
+     - east, Metal3
+     - y 231.34 to 719.78 (snapshot band to 40 um below u_track)
+     - bit 0 southmost, res_valid last
+   * - APB, clk, pclk, resets, scan
+     - north, Metal2
+     - x 725.49 to 955.52 (between the halos of u_sum0 and u_sum1)
+     - APB inputs, pclk, presetn, scan_mode, scan_en, clk, rst_n, scan_in, scan_out, APB outputs
+
+The north window is 230 um wide, which gives the 103 pins a pitch of
+2.2 um. u_sum1 is placed to leave exactly that window, and clk takes the
+middle place, 51 pins from either end. The 167 snapshot pins stand at a
+pitch of 2.15 um and the 65 result pins at 7.5 um.
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps running east-west
+over the whole core and every SRAM, and TopMetal1 stripes running
+north-south, which are the block's supply pins. TopMetal2 belongs to the
+top level and carries nothing. VDD and VDDARRAY of each SRAM join VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - joins
+   * - Metal1
+     - east-west
+     - 0.44
+     - 3.78 (rows)
+     - cell rails
+   * - Metal4
+     - north-south
+     - 2.2
+     - 75.6
+     - Metal1 to Metal5, under the TopMetal1 stripes
+   * - Metal5
+     - east-west
+     - 2.2
+     - 30.24
+     - SRAM Metal4 pins, Metal4 straps, TopMetal1
+   * - TopMetal1
+     - north-south
+     - 2.2
+     - 75.6
+     - block supply pins
+
+Metal1 and Metal5 run the same way, so the rails reach the Metal5 straps
+through Metal4 straps laid under the TopMetal1 stripes, where the via
+stacks to TopMetal1 already stand. The Metal5 pitch is eight rows. Each
+strap is centred on a rail of its own net (VSS straps three rows below the
+VDD straps), because a strap beside a rail of the other net leaves no room
+for that rail's vias.
+
+Clocking
+--------
+
+clk and pclk enter at the north window and are asynchronous. The APB
+bridge crosses between them through two-flop synchronizers under a
+four-phase handshake, and each reset is released through its own
+synchronizer. The constraints bound these crossings to one clk period
+(8.333 ns) and remove their hold checks. scan_mode and scan_en are held
+low in functional operation and high in scan shift, where both clocks run
+at 25 MHz.
+
+The clk tree runs from the pin to the centre of the core and branches to
+the four quadrants. Leaf clusters have at most eight sinks, the kit's
+fanout limit. The eleven SRAM clock pins (one for each single-port macro,
+two for each two-port macro) sit on short branches and are planned to
+arrive 0.35 ns before the mean arrival at the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at the slow corner
+     - figure
+   * - SRAM clock to read data
+     - 6.4 to 6.9 ns
+   * - SRAM input hold
+     - 1.0 to 1.4 ns
+   * - period less setup uncertainty
+     - 8.083 ns
+   * - read path with the 5% late derate
+     - up to 7.25 ns
+
+With the SRAM clock 0.35 ns early, a read path has about 1.0 ns for the
+capture flop's setup and the wire from the SRAM pins, against 0.65 ns with
+no offset. The same offset takes 0.35 ns off every SRAM input hold check,
+and the inputs that still miss get hold delay cells. The planned insertion
+delay is at most 2.4 ns at the slow corner with 0.5 ns of skew across all
+sinks, SRAM clock pins included, against the limits of 2.7 ns and 0.6 ns.
+
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the tree is built and the budgets follow
+it.
+
+Scan
+----
+
+After the floorplan every flop is rebuilt as the scan flop of its drive
+with its scan enable on scan_en. After global placement the flops are
+split by clock source and stitched by location: seven chains on clk and
+chain 7 on pclk alone, so no chain changes clock and no lockup latch is
+needed. Each chain follows a serpentine order over horizontal strips and
+takes a compact region. No chain ends on a synchronizer's first stage
+(the register named meta in doa_sync and doa_reset_sync). The last flop
+of each chain drives its scan_out in place of the tie cell of the RTL.
+
+The scan target is eight chains of at most 700 flops. The clk domain of
+the netlist at SLOT_CYCLES = 24 holds more than 4,900 flops, so its seven
+chains exceed that length, and the floorplan check reports it.
