@@ -7,7 +7,8 @@ module doa_cordic_vec
   output logic signed [15:0] phase
 );
 
-  localparam int WIDTH = 21;
+  // 20 bits hold the largest magnitude that 18-bit operands reach, 305,251
+  localparam int WIDTH = 20;
   localparam int STAGES = 8;
 
   localparam logic [15:0] ATAN [16] = '{
