@@ -81,7 +81,7 @@ module doa_angle
 
   // Every resource is used at fixed edges of a snapshot and within a span
   // of at most 12 edges: the vectoring CORDIC takes its twelve operands at
-  // E+63 to E+74, the complex multiplier runs from E+64 to E+73, the table
+  // E+63 to E+74, the complex multiplier runs from E+63 to E+73, the table
   // port from E+76 to E+83 and the interpolation multiplier from E+79 to
   // E+86. Every holding register is read at most 12 edges after it is
   // loaded. Snapshots start at least 12 cycles apart, so two of them never
