@@ -178,7 +178,9 @@ module arnica_doa
   logic [7:0]               alpha;
   logic [7:0]               beta;
 
-  doa_track u_track (
+  doa_track #(
+    .SLOT_CYCLES(SLOT_CYCLES)
+  ) u_track (
     .clk(clk),
     .rst_n(clk_rst_n),
     .scan_en(scan_en),
