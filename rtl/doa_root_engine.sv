@@ -22,18 +22,18 @@ module doa_root_engine
   output r5_t        done_r5
 );
 
-  // phases of one newton step
-  localparam logic [3:0] DIFFERENCE = 4'd1;
-  localparam logic [3:0] CROSS = 4'd2;
-  localparam logic [3:0] SQUARE = 4'd3;
-  localparam logic [3:0] OUTER = 4'd4;
-  localparam logic [3:0] OUTER_SUM = 4'd5;
-  localparam logic [3:0] INNER = 4'd6;
-  localparam logic [3:0] INNER_SUM = 4'd7;
-  localparam logic [3:0] NUMERATOR = 4'd8;
-  localparam logic [3:0] NUMERATOR_SUM = 4'd9;
-  localparam logic [3:0] NORMALISE = 4'd10;
-  localparam logic [3:0] UPDATE = 4'd11;
+  // phases of one newton step, one hot
+  localparam int DIFFERENCE = 0;
+  localparam int CROSS = 1;
+  localparam int SQUARE = 2;
+  localparam int OUTER = 3;
+  localparam int OUTER_SUM = 4;
+  localparam int INNER = 5;
+  localparam int INNER_SUM = 6;
+  localparam int NUMERATOR = 7;
+  localparam int NUMERATOR_SUM = 8;
+  localparam int NORMALISE = 9;
+  localparam int UPDATE = 10;
 
   localparam int ACC_W = 37;
   localparam cq_t ONE = '{im: 18'sd0, re: 18'sd8192};
@@ -53,29 +53,29 @@ module doa_root_engine
   endfunction
 
   // step counter
-  logic [3:0] phase;
-  logic       last_step;
+  logic [UPDATE:DIFFERENCE] phase;
+  logic                     last_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      phase <= DIFFERENCE;
+      phase <= 11'(1) << DIFFERENCE;
       last_step <= 1'b0;
     end else if (!busy) begin
       if (start) begin
         busy <= 1'b1;
-        phase <= CROSS;
+        phase <= 11'(1) << CROSS;
       end
-    end else if (phase == UPDATE) begin
-      phase <= DIFFERENCE;
+    end else if (phase[UPDATE]) begin
+      phase <= 11'(1) << DIFFERENCE;
       last_step <= ~last_step;
       busy <= ~last_step;
     end else begin
-      phase <= phase + 4'd1;
+      phase <= phase << 1;
     end
   end
 
-  assign done = busy & last_step & (phase == UPDATE);
+  assign done = busy & last_step & phase[UPDATE];
 
   // snapshot fields
   context_t   context_q;
@@ -102,6 +102,24 @@ module doa_root_engine
 
   assign cubic = busy ? (order_q == 2'd3) : (start_order == 2'd3);
 
+  // horner addend, g1 after the first product and g0 after the second
+  cq_t addend;
+  cq_t addend_q;
+  cq_t addend_high_q;
+  cq_t addend_low_q;
+
+  assign addend = phase[OUTER_SUM] ? coef_q[1] : coef_q[0];
+
+  always_ff @(posedge gated_clock) begin
+    if (phase[OUTER_SUM] || phase[INNER_SUM]) begin
+      addend_q <= addend;
+      addend_high_q.re <= limit(40'sd131071 + 40'(addend.re));
+      addend_high_q.im <= limit(40'sd131071 + 40'(addend.im));
+      addend_low_q.re <= limit(-40'sd131072 + 40'(addend.re));
+      addend_low_q.im <= limit(-40'sd131072 + 40'(addend.im));
+    end
+  end
+
   // shared reciprocal
   logic [35:0] energy [3];
   logic [35:0] recip_value;
@@ -109,9 +127,9 @@ module doa_root_engine
   logic [5:0]  recip_length;
 
   always_comb begin
-    unique case (phase)
-      OUTER_SUM: recip_value = energy[0];
-      INNER: recip_value = energy[1];
+    unique case (1'b1)
+      phase[OUTER_SUM]: recip_value = energy[0];
+      phase[INNER]: recip_value = energy[1];
       default: recip_value = energy[2];
     endcase
   end
@@ -132,15 +150,11 @@ module doa_root_engine
   for (genvar k = 0; k < 3; k++) begin : g_lane
     localparam int FIRST = (k == 0) ? 1 : 0;
     localparam int SECOND = (k == 2) ? 1 : 2;
-    localparam logic [3:0] RESULT_PHASE = NUMERATOR + 4'(k);
+    localparam int RESULT_PHASE = NUMERATOR + k;
 
     cq_t own;
-    cq_t first_other;
-    cq_t second_other;
 
-    assign own = busy ? roots[k] : start_seeds[k];
-    assign first_other = busy ? roots[FIRST] : start_seeds[FIRST];
-    assign second_other = busy ? roots[SECOND] : start_seeds[SECOND];
+    assign own = roots[k];
 
     logic signed [ACC_W-1:0] acc_re;
     logic signed [ACC_W-1:0] acc_im;
@@ -150,72 +164,96 @@ module doa_root_engine
     logic [35:0] energy_q;
     logic        small_q;
     logic [15:0] mantissa_q;
-    logic [5:0]  length_q;
+    logic [4:0]  shift_q;
     logic        clamp_q;
 
-    // differences to the other roots
-    cq_t  first_difference;
-    cq_t  second_difference;
-    logic difference_clamp;
+    // differences to the other roots, from the ports and from the roots side by side
+    logic signed [18:0] seed_first_re_sum;
+    logic signed [18:0] seed_first_im_sum;
+    logic signed [18:0] seed_second_re_sum;
+    logic signed [18:0] seed_second_im_sum;
+    logic signed [18:0] root_first_re_sum;
+    logic signed [18:0] root_first_im_sum;
+    logic signed [18:0] root_second_re_sum;
+    logic signed [18:0] root_second_im_sum;
+    logic signed [18:0] first_re_sum;
+    logic signed [18:0] first_im_sum;
+    logic signed [18:0] second_re_sum;
+    logic signed [18:0] second_im_sum;
+    cq_t                first_difference;
+    cq_t                second_difference;
+    logic               difference_clamp;
 
-    assign first_difference.re = limit(40'(own.re) - 40'(first_other.re));
-    assign first_difference.im = limit(40'(own.im) - 40'(first_other.im));
-    assign second_difference.re = cubic ? limit(40'(own.re) - 40'(second_other.re)) : ONE.re;
-    assign second_difference.im = cubic ? limit(40'(own.im) - 40'(second_other.im)) : ONE.im;
-    assign difference_clamp = beyond(40'(own.re) - 40'(first_other.re))
-                            | beyond(40'(own.im) - 40'(first_other.im))
-                            | cubic & beyond(40'(own.re) - 40'(second_other.re))
-                            | cubic & beyond(40'(own.im) - 40'(second_other.im));
+    assign seed_first_re_sum = 19'(start_seeds[k].re) - 19'(start_seeds[FIRST].re);
+    assign seed_first_im_sum = 19'(start_seeds[k].im) - 19'(start_seeds[FIRST].im);
+    assign seed_second_re_sum = 19'(start_seeds[k].re) - 19'(start_seeds[SECOND].re);
+    assign seed_second_im_sum = 19'(start_seeds[k].im) - 19'(start_seeds[SECOND].im);
+    assign root_first_re_sum = 19'(roots[k].re) - 19'(roots[FIRST].re);
+    assign root_first_im_sum = 19'(roots[k].im) - 19'(roots[FIRST].im);
+    assign root_second_re_sum = 19'(roots[k].re) - 19'(roots[SECOND].re);
+    assign root_second_im_sum = 19'(roots[k].im) - 19'(roots[SECOND].im);
+    assign first_re_sum = busy ? root_first_re_sum : seed_first_re_sum;
+    assign first_im_sum = busy ? root_first_im_sum : seed_first_im_sum;
+    assign second_re_sum = busy ? root_second_re_sum : seed_second_re_sum;
+    assign second_im_sum = busy ? root_second_im_sum : seed_second_im_sum;
+    assign first_difference.re = limit(first_re_sum);
+    assign first_difference.im = limit(first_im_sum);
+    assign second_difference.re = cubic ? limit(second_re_sum) : ONE.re;
+    assign second_difference.im = cubic ? limit(second_im_sum) : ONE.im;
+    assign difference_clamp = beyond(first_re_sum) | beyond(first_im_sum)
+                            | cubic & (beyond(second_re_sum) | beyond(second_im_sum));
 
     // denominator and first horner term
-    logic signed [ACC_W-1:0] acc_re_scaled;
-    logic signed [ACC_W-1:0] acc_im_scaled;
-    cq_t  den;
-    cq_t  outer;
-    logic scale_clamp;
-    logic square_clamp;
+    logic signed [23:0] re_scaled;
+    logic signed [23:0] im_scaled;
+    logic signed [18:0] outer_re_sum;
+    logic signed [18:0] outer_im_sum;
+    cq_t                den;
+    cq_t                outer;
+    logic               scale_clamp;
+    logic               square_clamp;
 
-    assign acc_re_scaled = acc_re >>> 13;
-    assign acc_im_scaled = acc_im >>> 13;
-    assign den.re = limit(40'(acc_re_scaled));
-    assign den.im = limit(40'(acc_im_scaled));
-    assign outer.re = cubic ? limit(40'(own.re) + 40'(coef_q[2].re)) : ONE.re;
-    assign outer.im = cubic ? limit(40'(own.im) + 40'(coef_q[2].im)) : ONE.im;
-    assign scale_clamp = beyond(40'(acc_re_scaled)) | beyond(40'(acc_im_scaled));
-    assign square_clamp = scale_clamp
-                        | cubic & beyond(40'(own.re) + 40'(coef_q[2].re))
-                        | cubic & beyond(40'(own.im) + 40'(coef_q[2].im));
+    assign re_scaled = acc_re[ACC_W-1:13];
+    assign im_scaled = acc_im[ACC_W-1:13];
+    assign den.re = limit(re_scaled);
+    assign den.im = limit(im_scaled);
+    assign scale_clamp = beyond(re_scaled) | beyond(im_scaled);
+    assign outer_re_sum = 19'(own.re) + 19'(coef_q[2].re);
+    assign outer_im_sum = 19'(own.im) + 19'(coef_q[2].im);
+    assign outer.re = cubic ? limit(outer_re_sum) : ONE.re;
+    assign outer.im = cubic ? limit(outer_im_sum) : ONE.im;
+    assign square_clamp = scale_clamp | cubic & (beyond(outer_re_sum) | beyond(outer_im_sum));
 
-    // horner sums, g1 after the first product and g0 after the second
-    cq_t  addend;
-    cq_t  horner;
-    logic horner_clamp;
+    // horner sum, from the low bits when the product is in range and from the addend alone when it is clamped
+    logic signed [18:0] horner_re_sum;
+    logic signed [18:0] horner_im_sum;
+    cq_t                horner;
+    logic               horner_clamp;
 
-    assign addend = (phase == INNER) ? coef_q[1] : coef_q[0];
-    assign horner.re = limit(40'(den.re) + 40'(addend.re));
-    assign horner.im = limit(40'(den.im) + 40'(addend.im));
-    assign horner_clamp = scale_clamp
-                        | beyond(40'(den.re) + 40'(addend.re))
-                        | beyond(40'(den.im) + 40'(addend.im));
+    assign horner_re_sum = 19'(signed'(re_scaled[Q_W-1:0])) + 19'(addend_q.re);
+    assign horner_im_sum = 19'(signed'(im_scaled[Q_W-1:0])) + 19'(addend_q.im);
+    assign horner.re = !beyond(re_scaled) ? limit(horner_re_sum)
+                     : re_scaled[23] ? addend_low_q.re : addend_high_q.re;
+    assign horner.im = !beyond(im_scaled) ? limit(horner_im_sum)
+                     : im_scaled[23] ? addend_low_q.im : addend_high_q.im;
+    assign horner_clamp = scale_clamp | beyond(horner_re_sum) | beyond(horner_im_sum);
 
     // numerator scaled to the length of the energy
-    logic [5:0]              length;
-    logic [4:0]              shift;
-    logic signed [ACC_W-1:0] num_re_scaled;
-    logic signed [ACC_W-1:0] num_im_scaled;
-    cq_t                     num;
-    logic                    normalise_clamp;
+    logic [4:0]         shift;
+    logic signed [36:0] num_re_scaled;
+    logic signed [36:0] num_im_scaled;
+    cq_t                num;
+    logic               normalise_clamp;
 
     // lane 2 reads the reciprocal in this same cycle, before its own copy is loaded
-    assign length = (k == 2) ? recip_length : length_q;
-    assign shift = 5'(length - 6'd16);
+    assign shift = (k == 2) ? 5'(recip_length - 6'd16) : shift_q;
     assign num_re_scaled = acc_re >>> shift;
     assign num_im_scaled = acc_im >>> shift;
-    assign num.re = limit(40'(num_re_scaled));
-    assign num.im = limit(40'(num_im_scaled));
-    assign normalise_clamp = ~small_q & (beyond(40'(num_re_scaled)) | beyond(40'(num_im_scaled)));
+    assign num.re = limit(num_re_scaled);
+    assign num.im = limit(num_im_scaled);
+    assign normalise_clamp = ~small_q & (beyond(num_re_scaled) | beyond(num_im_scaled));
 
-    // multipliers
+    // multiplier operands
     logic signed [Q_W-1:0] re_a;
     logic signed [Q_W-1:0] re_b;
     logic signed [Q_W-1:0] im_a;
@@ -223,8 +261,6 @@ module doa_root_engine
     logic                  load;
     logic                  re_subtract;
     logic                  im_subtract;
-    logic signed [35:0]    re_product;
-    logic signed [35:0]    im_product;
 
     always_comb begin
       re_a = operand_q.im;
@@ -234,118 +270,150 @@ module doa_root_engine
       load = 1'b1;
       re_subtract = 1'b0;
       im_subtract = 1'b0;
-      unique case (phase)
-        DIFFERENCE: begin
+      unique case (1'b1)
+        phase[DIFFERENCE]: begin
           re_a = first_difference.re;
           re_b = second_difference.re;
           im_a = first_difference.re;
           im_b = second_difference.im;
         end
-        CROSS: begin
+        phase[CROSS]: begin
           load = 1'b0;
           re_subtract = 1'b1;
         end
-        SQUARE: begin
+        phase[SQUARE]: begin
           re_a = den.re;
           re_b = den.re;
           im_a = den.im;
           im_b = den.im;
         end
-        OUTER, INNER: begin
-          re_a = (phase == INNER) ? horner.re : operand_q.re;
+        phase[OUTER]: begin
+          re_a = operand_q.re;
           re_b = own.re;
-          im_a = (phase == INNER) ? horner.re : operand_q.re;
+          im_a = operand_q.re;
           im_b = own.im;
         end
-        OUTER_SUM, INNER_SUM: begin
+        phase[INNER]: begin
+          re_a = horner.re;
+          re_b = own.re;
+          im_a = horner.re;
+          im_b = own.im;
+        end
+        phase[OUTER_SUM], phase[INNER_SUM]: begin
           re_b = own.im;
           im_b = own.re;
           load = 1'b0;
           re_subtract = 1'b1;
         end
-        NUMERATOR: begin
+        phase[NUMERATOR]: begin
           re_a = horner.re;
           re_b = den_q.re;
           im_a = horner.im;
           im_b = den_q.re;
         end
-        NUMERATOR_SUM: begin
+        phase[NUMERATOR_SUM]: begin
           re_b = den_q.im;
           im_a = operand_q.re;
           im_b = den_q.im;
           load = 1'b0;
           im_subtract = 1'b1;
         end
-        default: begin
+        phase[UPDATE]: begin
           re_a = operand_q.re;
           re_b = Q_W'(mantissa_q);
           im_a = operand_q.im;
           im_b = Q_W'(mantissa_q);
+          load = 1'b0;
+          re_subtract = 1'b1;
+          im_subtract = 1'b1;
         end
+        default: ;
       endcase
     end
 
-    assign re_product = re_a * re_b;
-    assign im_product = im_a * im_b;
+    // multiply and accumulate
+    logic signed [ACC_W-1:0] re_base;
+    logic signed [ACC_W-1:0] im_base;
+    logic signed [ACC_W-1:0] re_sum;
+    logic signed [ACC_W-1:0] im_sum;
+    logic signed [ACC_W-1:0] re_result;
+    logic signed [ACC_W-1:0] im_result;
 
-    always_ff @(posedge gated_clock) begin
+    // the update forms z - (p >>> 17) as ((z << 17) + 2^17 - 1 - p) >>> 17, so that it needs no adder of its own
+    always_comb begin
       if (load) begin
-        acc_re <= ACC_W'(re_product);
-        acc_im <= ACC_W'(im_product);
+        re_base = '0;
+        im_base = '0;
+      end else if (phase[UPDATE]) begin
+        re_base = {{2{own.re[Q_W-1]}}, own.re, 17'h1ffff};
+        im_base = {{2{own.im[Q_W-1]}}, own.im, 17'h1ffff};
       end else begin
-        acc_re <= re_subtract ? acc_re - ACC_W'(re_product) : acc_re + ACC_W'(re_product);
-        acc_im <= im_subtract ? acc_im - ACC_W'(im_product) : acc_im + ACC_W'(im_product);
+        re_base = acc_re;
+        im_base = acc_im;
       end
     end
 
-    // correction and update
-    cq_t  correction;
-    cq_t  stepped;
-    logic update_clamp;
+    // a - p is taken as ~(~a + p), so that one tree serves both signs
+    assign re_sum = (re_subtract ? ~re_base : re_base) + re_a * re_b;
+    assign im_sum = (im_subtract ? ~im_base : im_base) + im_a * im_b;
+    assign re_result = re_subtract ? ~re_sum : re_sum;
+    assign im_result = im_subtract ? ~im_sum : im_sum;
 
-    // the mantissa is below 2^16 and the operand within 18 bits, so the correction always fits
-    assign correction.re = Q_W'(re_product >>> 17);
-    assign correction.im = Q_W'(im_product >>> 17);
-    assign stepped.re = limit(40'(own.re) - 40'(correction.re));
-    assign stepped.im = limit(40'(own.im) - 40'(correction.im));
-    assign update_clamp = ~small_q & (beyond(40'(own.re) - 40'(correction.re))
-                                    | beyond(40'(own.im) - 40'(correction.im)));
+    always_ff @(posedge gated_clock) begin
+      acc_re <= re_result;
+      acc_im <= im_result;
+    end
+
+    // root update
+    logic signed [19:0] stepped_re_sum;
+    logic signed [19:0] stepped_im_sum;
+    cq_t                stepped;
+    logic               update_clamp;
+
+    assign stepped_re_sum = re_result[ACC_W-1:17];
+    assign stepped_im_sum = im_result[ACC_W-1:17];
+    assign stepped.re = limit(stepped_re_sum);
+    assign stepped.im = limit(stepped_im_sum);
+    // the top three bits disagree exactly when the update leaves 18 bits, and inverting them changes nothing,
+    // so the test reads the sums ahead of their inversion
+    assign update_clamp = ~small_q & ((re_sum[ACC_W-1:34] != {3{re_sum[ACC_W-1]}})
+                                    | (im_sum[ACC_W-1:34] != {3{im_sum[ACC_W-1]}}));
     assign updated[k] = small_q ? own : stepped;
 
     // lane registers
     logic phase_clamp;
 
     always_comb begin
-      unique case (phase)
-        DIFFERENCE: phase_clamp = difference_clamp;
-        SQUARE: phase_clamp = square_clamp;
-        OUTER_SUM: phase_clamp = ~|energy_q[35:17];
-        INNER, NUMERATOR: phase_clamp = horner_clamp;
-        NORMALISE: phase_clamp = normalise_clamp;
+      unique case (1'b1)
+        phase[DIFFERENCE]: phase_clamp = difference_clamp;
+        phase[SQUARE]: phase_clamp = square_clamp;
+        phase[OUTER_SUM]: phase_clamp = ~|energy_q[35:17];
+        phase[INNER], phase[NUMERATOR]: phase_clamp = horner_clamp;
+        phase[NORMALISE]: phase_clamp = normalise_clamp;
         default: phase_clamp = 1'b0;
       endcase
     end
 
     always_ff @(posedge gated_clock) begin
       clamp_q <= (busy & clamp_q) | phase_clamp;
-      unique case (phase)
-        DIFFERENCE: begin
+      unique case (1'b1)
+        phase[DIFFERENCE]: begin
           operand_q <= first_difference;
           factor_q <= second_difference;
         end
-        SQUARE: begin
+        phase[SQUARE]: begin
           den_q <= den;
           operand_q <= outer;
         end
-        OUTER: energy_q <= 36'(acc_re + acc_im);
-        OUTER_SUM: small_q <= ~|energy_q[35:17];
-        INNER, NUMERATOR: operand_q <= horner;
-        NORMALISE: operand_q <= num;
+        phase[OUTER]: energy_q <= 36'(acc_re + acc_im);
+        phase[OUTER_SUM]: small_q <= ~|energy_q[35:17];
+        phase[INNER], phase[NUMERATOR]: operand_q <= horner;
+        phase[NORMALISE]: operand_q <= num;
         default: ;
       endcase
-      if (phase == RESULT_PHASE) begin
+      if (phase[RESULT_PHASE]) begin
         mantissa_q <= recip_mantissa;
-        length_q <= recip_length;
+        shift_q <= 5'(recip_length - 6'd16);
       end
     end
 
@@ -356,7 +424,7 @@ module doa_root_engine
   always_ff @(posedge gated_clock) begin
     if (start) begin
       roots <= start_seeds;
-    end else if (busy && phase == UPDATE) begin
+    end else if (busy && phase[UPDATE]) begin
       roots <= updated;
     end
   end
