@@ -18,6 +18,15 @@ SLOT = 16
 LATENCY = doa_model.LATENCY
 SYNC_MARGIN = 8
 
+# Every record is 256 bits: tag [255:248] and edge [247:216], then by tag
+#   snapshot   group [213:208], snap_data [159:0]
+#   reset      rst_n level [208]
+#   result     snapshot edge [215:184], alternative word [127:64] if [128], res_data [63:0]
+#   apb        operation [215:208], flags [207:192], paddr [191:176], pwdata or presetn cycles [175:144],
+#              expected [143:112], alternative or upper bound [111:80], longest [79:72], shortest [71:64]
+#   header     watchdog [215:184], end [183:152], workload [144], records [143:112],
+#              set-up watchdog [111:80], index of the sync record [79:48]
+# Edges after the sync record count from the base edge that the bench sets once the set-up transfers end.
 TAG_SNAPSHOT = 0x01
 TAG_RESET = 0x02
 TAG_RESULT = 0x03
@@ -56,7 +65,7 @@ COUNTERS = {ACCEPTED: "accepted", OVERRUN: "overrun", REPEAT: "repeat"}
 UNIT_START = {"order": doa_model.EDGE_SOLVE, "table_end": doa_model.EDGE_ANGLE,
               "gain": doa_model.EDGE_UPDATE_READ}
 
-TABLE_VALUES, TABLE_END_VALUE = doa_model.default_table()
+TABLE_VALUES = doa_model.default_table()[0]
 
 
 def table_address(index):
@@ -85,7 +94,6 @@ class Run:
         self.base = 0
         self.apb_ops = []
         self.offers = {}
-        self.table = [None] * 512
         self.probes = []
         self.custom = []
         self.last_edge = 0
@@ -135,7 +143,7 @@ class Run:
 
     # apb side
 
-    def _schedule(self, not_before, flags, cycles):
+    def _schedule(self, not_before, flags):
         if flags & IMMEDIATE:
             start_early, start_late = self.free_early, self.free_late
         else:
@@ -162,7 +170,7 @@ class Run:
         if address >= TABLE_BASE and operation != OP_PRESET:
             flags |= TABLE
         early, late = self._cycles(flags, low, high)
-        start_early, start_late, setup_early, setup_late = self._schedule(not_before, flags, late)
+        start_early, start_late, setup_early, setup_late = self._schedule(not_before, flags)
         end_late = setup_late + late * PCLK
         self.free_early = setup_early + early * PCLK + PCLK / 2
         self.free_late = end_late + PCLK / 2
@@ -179,7 +187,7 @@ class Run:
         return op
 
     def preset(self, length, not_before=0, flags=0):
-        start_early, start_late, _, _ = self._schedule(not_before, flags, 0)
+        start_early, start_late, _, _ = self._schedule(not_before, flags)
         op = dict(operation=OP_PRESET, address=0, data=length, flags=flags, not_before=not_before,
                   low=0, high=0, expect=None, alternative=None,
                   start_early=start_early, start_late=start_late,
