@@ -22,3 +22,38 @@ endef
 # router and flow
 PNR_EXE := $(shell command -v laypnr)
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
+
+# equivalence check
+EQUIV_THREADS := 8
+EQUIV_WALL_S := 2400
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# $(call equivalence,work_dir,netlist,stages_dir,slot_cycles): the work folder must be a real path, with the inputs one folder below
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/inputs
+gatesyn ref --top arnica_doa $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -G SLOT_CYCLES=$(4) \
+  -o $(1)/inputs/reference.v --findings $(1)/inputs/reference.found $(RTL_FILES) > $(1)/reference.log 2>&1 \
+  || { tail -20 $(1)/reference.log; exit 1; }
+cp $(2) $(1)/inputs/netlist.v
+cp -r $(3) $(1)/inputs/stages
+{ echo "input_paths:"; \
+  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+  echo "verilog_design1_top: 'arnica_doa'"; \
+  echo "verilog_design2_top: 'arnica_doa'"; \
+  echo "liberty_files: [$(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'pclk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "hints: ['inputs/stages']"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  echo "report_json: 'equivalence.json'"; \
+  echo "log_file: 'equivalence.log'"; } > $(1)/job.yaml
+cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+endef
