@@ -7,10 +7,9 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist R
 }
 read_def $::env(DEF_IN)
 
-# cells, macros and pins, with the supply straps shown but not the rails
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-save_image -resolution 2.0 $::env(PICTURE_OUT)
+# macros, halos and pins, without wires or the grid
+save_image -width 640 \
+    -display_option {Layers/* true} \
+    -display_option {Nets/* false} \
+    -display_option {Instances/* true} \
+    [file normalize $::env(PICTURE_OUT)]
