@@ -2,8 +2,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD := build
-SLOT_CYCLES ?= 16
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SLOT_CYCLES ?= 24
+# design.json's files, then any unit file in rtl/ that it does not list yet
+RTL_FILES := $(shell python3 -c 'import json, glob; f = json.load(open("design.json"))["files"]; print(" ".join(f + sorted(set(glob.glob("rtl/*.sv")) - set(f))))')
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -48,3 +49,53 @@ place-gp: $(FLOW_NETLIST)
 
 place: $(FLOW_NETLIST)
 	$(RUN_STAGES) place_dp
+
+# equivalence of the placed netlist to the RTL
+EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_DIR := $(realpath $(BUILD))/equivalence
+
+.PHONY: equivalence
+equivalence:
+	mkdir -p $(FLOW_DIR)/netlist
+	LAYOUT_DB=$(FLOW_DIR)/results/$(EQUIV_STAGE).odb NETLIST_OUT=$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v \
+	  $(PNR_EXE) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log; exit 1; }
+	$(call equivalence,$(EQUIV_DIR),$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+
+# early sign-off of the constraints on the placed design
+EARLY_STAGE ?= 3_3_place_gp
+
+.PHONY: early
+early:
+	LAYOUT_DB=$(FLOW_DIR)/results/$(EARLY_STAGE).odb DEF_OUT=$(FLOW_DIR)/results/$(EARLY_STAGE).def \
+	  $(PNR_EXE) -exit flow/def.tcl > $(FLOW_DIR)/results/$(EARLY_STAGE).def.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/results/$(EARLY_STAGE).def.log; exit 1; }
+	signoff run signoff/arnica_doa.toml -j $(FLOW_THREADS) --early $(FLOW_DIR)/results/$(EARLY_STAGE).def --out $(BUILD)/signoff/early
+
+# floorplan and scan targets
+CHECK_STAGE_DB ?= 3_place
+
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_STAGE=floorplan LAYOUT_DB=$(FLOW_DIR)/results/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=placed LAYOUT_DB=$(FLOW_DIR)/results/$(CHECK_STAGE_DB).odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# continuous integration
+.PHONY: bench-signoff ci
+bench-signoff:
+	signoff run signoff/arnica_doa.toml -j $(FLOW_THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+ci: bench-signoff
+	$(MAKE) --no-print-directory place-gp
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE_DB=3_3_place_gp
+
+# layout picture of the placed design
+PICTURE := runs/arnica_doa_placed.png
+
+.PHONY: picture
+picture:
+	test -f $(FLOW_DIR)/results/3_place.def -a $(FLOW_DIR)/results/3_place.def -nt $(FLOW_DIR)/results/3_place.odb || LAYOUT_DB=$(FLOW_DIR)/results/3_place.odb DEF_OUT=$(FLOW_DIR)/results/3_place.def \
+	  $(PNR_EXE) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1
+	DEF_IN=$(FLOW_DIR)/results/3_place.def PICTURE_OUT=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
