@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run that decided something. Synthesis rows give the
+synthesis estimate of slack, layout rows the slow-corner slack at the
+stage reached with ideal clocks, 5% derates and 0.25 ns setup
+uncertainty. Area is the standard cell and macro area, and for layout
+rows the core area follows in parentheses. The records beside this file
+give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+     - record
+   * - SLOT_CYCLES = 16, first synthesis of the full RTL
+     - synthesis
+     - -1.14
+     -
+     -
+     -
+     -
+     - 2.774
+     - slot_cycles.rst
+   * - SLOT_CYCLES = 12
+     - synthesis
+     - -0.69
+     -
+     -
+     -
+     -
+     - 2.764
+     - slot_cycles.rst
+   * - SLOT_CYCLES = 24
+     - synthesis
+     - -0.26
+     -
+     -
+     -
+     -
+     - 2.239
+     - slot_cycles.rst
+   * - SLOT_CYCLES = 24, flow to detailed placement
+     - detailed placement
+     - -0.310
+     - -3.627
+     - -0.645 (before the tree)
+     - 0.0996 (global placement)
+     - not routed
+     - 2.440 (core 4.570)
+     - placed_n24.rst
