@@ -160,7 +160,6 @@ module doa_root_engine
     logic signed [ACC_W-1:0] acc_im;
     cq_t         operand_q;
     cq_t         factor_q;
-    cq_t         den_q;
     logic [35:0] energy_q;
     logic        small_q;
     logic [15:0] mantissa_q;
@@ -198,8 +197,8 @@ module doa_root_engine
     assign second_im_sum = busy ? root_second_im_sum : seed_second_im_sum;
     assign first_difference.re = limit(first_re_sum);
     assign first_difference.im = limit(first_im_sum);
-    assign second_difference.re = cubic ? limit(second_re_sum) : ONE.re;
-    assign second_difference.im = cubic ? limit(second_im_sum) : ONE.im;
+    assign second_difference.re = limit(second_re_sum);
+    assign second_difference.im = limit(second_im_sum);
     assign difference_clamp = beyond(first_re_sum) | beyond(first_im_sum)
                             | cubic & (beyond(second_re_sum) | beyond(second_im_sum));
 
@@ -215,14 +214,15 @@ module doa_root_engine
 
     assign re_scaled = acc_re[ACC_W-1:13];
     assign im_scaled = acc_im[ACC_W-1:13];
-    assign den.re = limit(re_scaled);
-    assign den.im = limit(im_scaled);
+    // a quadratic takes the first difference as it stands
+    assign den.re = cubic ? limit(re_scaled) : operand_q.re;
+    assign den.im = cubic ? limit(im_scaled) : operand_q.im;
     assign scale_clamp = beyond(re_scaled) | beyond(im_scaled);
     assign outer_re_sum = 19'(own.re) + 19'(coef_q[2].re);
     assign outer_im_sum = 19'(own.im) + 19'(coef_q[2].im);
     assign outer.re = cubic ? limit(outer_re_sum) : ONE.re;
     assign outer.im = cubic ? limit(outer_im_sum) : ONE.im;
-    assign square_clamp = scale_clamp | cubic & (beyond(outer_re_sum) | beyond(outer_im_sum));
+    assign square_clamp = cubic & (scale_clamp | beyond(outer_re_sum) | beyond(outer_im_sum));
 
     // horner sum, from the low bits when the product is in range and from the addend alone when it is clamped
     logic signed [18:0] horner_re_sum;
@@ -253,7 +253,7 @@ module doa_root_engine
     assign num.im = limit(num_im_scaled);
     assign normalise_clamp = ~small_q & (beyond(num_re_scaled) | beyond(num_im_scaled));
 
-    // multiplier operands
+    // multiplier operands: a.re against b in the first cycle of a product, a.im against b swapped in the second
     logic signed [Q_W-1:0] re_a;
     logic signed [Q_W-1:0] re_b;
     logic signed [Q_W-1:0] im_a;
@@ -267,7 +267,7 @@ module doa_root_engine
       re_b = factor_q.im;
       im_a = operand_q.im;
       im_b = factor_q.re;
-      load = 1'b1;
+      load = 1'b0;
       re_subtract = 1'b0;
       im_subtract = 1'b0;
       unique case (1'b1)
@@ -276,54 +276,37 @@ module doa_root_engine
           re_b = second_difference.re;
           im_a = first_difference.re;
           im_b = second_difference.im;
+          load = 1'b1;
         end
-        phase[CROSS]: begin
-          load = 1'b0;
-          re_subtract = 1'b1;
-        end
+        phase[CROSS]: re_subtract = 1'b1;
         phase[SQUARE]: begin
           re_a = den.re;
           re_b = den.re;
           im_a = den.im;
           im_b = den.im;
+          load = 1'b1;
         end
-        phase[OUTER]: begin
-          re_a = operand_q.re;
+        phase[OUTER], phase[INNER]: begin
+          re_a = phase[INNER] ? horner.re : operand_q.re;
           re_b = own.re;
-          im_a = operand_q.re;
+          im_a = phase[INNER] ? horner.re : operand_q.re;
           im_b = own.im;
-        end
-        phase[INNER]: begin
-          re_a = horner.re;
-          re_b = own.re;
-          im_a = horner.re;
-          im_b = own.im;
+          load = 1'b1;
         end
         phase[OUTER_SUM], phase[INNER_SUM]: begin
           re_b = own.im;
           im_b = own.re;
-          load = 1'b0;
           re_subtract = 1'b1;
         end
         phase[NUMERATOR]: begin
           re_a = horner.re;
-          re_b = den_q.re;
-          im_a = horner.im;
-          im_b = den_q.re;
-        end
-        phase[NUMERATOR_SUM]: begin
-          re_b = den_q.im;
-          im_a = operand_q.re;
-          im_b = den_q.im;
-          load = 1'b0;
+          re_b = factor_q.re;
+          im_a = horner.re;
+          im_b = factor_q.im;
+          load = 1'b1;
           im_subtract = 1'b1;
         end
         phase[UPDATE]: begin
-          re_a = operand_q.re;
-          re_b = Q_W'(mantissa_q);
-          im_a = operand_q.im;
-          im_b = Q_W'(mantissa_q);
-          load = 1'b0;
           re_subtract = 1'b1;
           im_subtract = 1'b1;
         end
@@ -402,13 +385,16 @@ module doa_root_engine
           factor_q <= second_difference;
         end
         phase[SQUARE]: begin
-          den_q <= den;
           operand_q <= outer;
+          factor_q <= den;
         end
         phase[OUTER]: energy_q <= 36'(acc_re + acc_im);
         phase[OUTER_SUM]: small_q <= ~|energy_q[35:17];
         phase[INNER], phase[NUMERATOR]: operand_q <= horner;
-        phase[NORMALISE]: operand_q <= num;
+        phase[NORMALISE]: begin
+          operand_q.im <= Q_W'((k == 2) ? recip_mantissa : mantissa_q);
+          factor_q <= '{im: num.re, re: num.im};
+        end
         default: ;
       endcase
       if (phase[RESULT_PHASE]) begin
