@@ -83,13 +83,13 @@ module doa_root
   end
 
   // output registers
-  int finished;
+  logic [TURN_W-1:0] finished;
 
   always_comb begin
-    finished = 0;
+    finished = '0;
     for (int e = 1; e < ENGINES; e++) begin
       if (done[e]) begin
-        finished = e;
+        finished = TURN_W'(e);
       end
     end
   end

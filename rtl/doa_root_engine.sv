@@ -195,12 +195,12 @@ module doa_root_engine
     assign first_im_sum = busy ? root_first_im_sum : seed_first_im_sum;
     assign second_re_sum = busy ? root_second_re_sum : seed_second_re_sum;
     assign second_im_sum = busy ? root_second_im_sum : seed_second_im_sum;
-    assign first_difference.re = limit(first_re_sum);
-    assign first_difference.im = limit(first_im_sum);
-    assign second_difference.re = limit(second_re_sum);
-    assign second_difference.im = limit(second_im_sum);
-    assign difference_clamp = beyond(first_re_sum) | beyond(first_im_sum)
-                            | cubic & (beyond(second_re_sum) | beyond(second_im_sum));
+    assign first_difference.re = limit(40'(first_re_sum));
+    assign first_difference.im = limit(40'(first_im_sum));
+    assign second_difference.re = limit(40'(second_re_sum));
+    assign second_difference.im = limit(40'(second_im_sum));
+    assign difference_clamp = beyond(40'(first_re_sum)) | beyond(40'(first_im_sum))
+                            | cubic & (beyond(40'(second_re_sum)) | beyond(40'(second_im_sum)));
 
     // denominator and first horner term
     logic signed [23:0] re_scaled;
@@ -215,14 +215,14 @@ module doa_root_engine
     assign re_scaled = acc_re[ACC_W-1:13];
     assign im_scaled = acc_im[ACC_W-1:13];
     // a quadratic takes the first difference as it stands
-    assign den.re = cubic ? limit(re_scaled) : operand_q.re;
-    assign den.im = cubic ? limit(im_scaled) : operand_q.im;
-    assign scale_clamp = beyond(re_scaled) | beyond(im_scaled);
+    assign den.re = cubic ? limit(40'(re_scaled)) : operand_q.re;
+    assign den.im = cubic ? limit(40'(im_scaled)) : operand_q.im;
+    assign scale_clamp = beyond(40'(re_scaled)) | beyond(40'(im_scaled));
     assign outer_re_sum = 19'(own.re) + 19'(coef_q[2].re);
     assign outer_im_sum = 19'(own.im) + 19'(coef_q[2].im);
-    assign outer.re = cubic ? limit(outer_re_sum) : ONE.re;
-    assign outer.im = cubic ? limit(outer_im_sum) : ONE.im;
-    assign square_clamp = cubic & (scale_clamp | beyond(outer_re_sum) | beyond(outer_im_sum));
+    assign outer.re = cubic ? limit(40'(outer_re_sum)) : ONE.re;
+    assign outer.im = cubic ? limit(40'(outer_im_sum)) : ONE.im;
+    assign square_clamp = cubic & (scale_clamp | beyond(40'(outer_re_sum)) | beyond(40'(outer_im_sum)));
 
     // horner sum, from the low bits when the product is in range and from the addend alone when it is clamped
     logic signed [18:0] horner_re_sum;
@@ -232,11 +232,11 @@ module doa_root_engine
 
     assign horner_re_sum = 19'(signed'(re_scaled[Q_W-1:0])) + 19'(addend_q.re);
     assign horner_im_sum = 19'(signed'(im_scaled[Q_W-1:0])) + 19'(addend_q.im);
-    assign horner.re = !beyond(re_scaled) ? limit(horner_re_sum)
+    assign horner.re = !beyond(40'(re_scaled)) ? limit(40'(horner_re_sum))
                      : re_scaled[23] ? addend_low_q.re : addend_high_q.re;
-    assign horner.im = !beyond(im_scaled) ? limit(horner_im_sum)
+    assign horner.im = !beyond(40'(im_scaled)) ? limit(40'(horner_im_sum))
                      : im_scaled[23] ? addend_low_q.im : addend_high_q.im;
-    assign horner_clamp = scale_clamp | beyond(horner_re_sum) | beyond(horner_im_sum);
+    assign horner_clamp = scale_clamp | beyond(40'(horner_re_sum)) | beyond(40'(horner_im_sum));
 
     // numerator scaled to the length of the energy
     logic [4:0]         shift;
@@ -249,9 +249,9 @@ module doa_root_engine
     assign shift = (k == 2) ? 5'(recip_length - 6'd16) : shift_q;
     assign num_re_scaled = acc_re >>> shift;
     assign num_im_scaled = acc_im >>> shift;
-    assign num.re = limit(num_re_scaled);
-    assign num.im = limit(num_im_scaled);
-    assign normalise_clamp = ~small_q & (beyond(num_re_scaled) | beyond(num_im_scaled));
+    assign num.re = limit(40'(num_re_scaled));
+    assign num.im = limit(40'(num_im_scaled));
+    assign normalise_clamp = ~small_q & (beyond(40'(num_re_scaled)) | beyond(40'(num_im_scaled)));
 
     // multiplier operands: a.re against b in the first cycle of a product, a.im against b swapped in the second
     logic signed [Q_W-1:0] re_a;
@@ -306,6 +306,7 @@ module doa_root_engine
           load = 1'b1;
           im_subtract = 1'b1;
         end
+        phase[NUMERATOR_SUM]: ;
         phase[UPDATE]: begin
           re_subtract = 1'b1;
           im_subtract = 1'b1;
@@ -355,8 +356,8 @@ module doa_root_engine
 
     assign stepped_re_sum = re_result[ACC_W-1:17];
     assign stepped_im_sum = im_result[ACC_W-1:17];
-    assign stepped.re = limit(stepped_re_sum);
-    assign stepped.im = limit(stepped_im_sum);
+    assign stepped.re = limit(40'(stepped_re_sum));
+    assign stepped.im = limit(40'(stepped_im_sum));
     // the top three bits disagree exactly when the update leaves 18 bits, and inverting them changes nothing,
     // so the test reads the sums ahead of their inversion
     assign update_clamp = ~small_q & ((re_sum[ACC_W-1:34] != {3{re_sum[ACC_W-1]}})
@@ -370,7 +371,7 @@ module doa_root_engine
       unique case (1'b1)
         phase[DIFFERENCE]: phase_clamp = difference_clamp;
         phase[SQUARE]: phase_clamp = square_clamp;
-        phase[OUTER_SUM]: phase_clamp = ~|energy_q[35:17];
+        phase[OUTER_SUM]: phase_clamp = energy_q < 36'(STEP_FLOOR);
         phase[INNER], phase[NUMERATOR]: phase_clamp = horner_clamp;
         phase[NORMALISE]: phase_clamp = normalise_clamp;
         default: phase_clamp = 1'b0;
@@ -389,7 +390,7 @@ module doa_root_engine
           factor_q <= den;
         end
         phase[OUTER]: energy_q <= 36'(acc_re + acc_im);
-        phase[OUTER_SUM]: small_q <= ~|energy_q[35:17];
+        phase[OUTER_SUM]: small_q <= energy_q < 36'(STEP_FLOOR);
         phase[INNER], phase[NUMERATOR]: operand_q <= horner;
         phase[NORMALISE]: begin
           operand_q.im <= Q_W'((k == 2) ? recip_mantissa : mantissa_q);
