@@ -5,7 +5,7 @@ namespace eval ::layout {
     variable site_width 0.48
     variable row_height 3.78
 
-    # instance, macro, orientation; the order is the order of the derivation below
+    # instance, macro and orientation of each planned macro
     variable macros {
         u_snap0 RM_IHPSG13_1P_512x64_c2_bm_bist MX
         u_snap1 RM_IHPSG13_1P_512x64_c2_bm_bist MX
