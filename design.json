@@ -14,7 +14,9 @@
     "rtl/doa_cordic_rot.sv",
     "rtl/doa_window.sv",
     "rtl/doa_covariance.sv",
+    "rtl/doa_solve_engine.sv",
     "rtl/doa_solve.sv",
+    "rtl/doa_root_engine.sv",
     "rtl/doa_root.sv",
     "rtl/doa_angle.sv",
     "rtl/doa_track.sv",
@@ -25,19 +27,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "arnica_doa_tb", "files": ["tb/arnica_doa_tb.sv"], "inc": [], "data": ["tests/cases"],
-            "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=reset_clk", "+test=reset_apb", "+test=reset_meets_apb", "+test=registers", "+test=traffic", "+test=config", "+test=scenes"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "arnica_doa_tb",
+    "files": [
+      "tb/arnica_doa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_meets_apb",
+      "+test=registers",
+      "+test=traffic",
+      "+test=config",
+      "+test=scenes"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/doa_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/arnica_doa_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_snapshot", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/arnica_doa_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_snapshot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
