@@ -30,7 +30,7 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# $(call equivalence,work_dir,netlist,stages_dir,slot_cycles): the work folder must be a real path, with the inputs one folder below
+# $(call equivalence,work_dir,netlist,stages_dir,slot_cycles): the check refuses paths through links, so it runs from the resolved work folder with its inputs one folder below
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/inputs
 gatesyn ref --top arnica_doa $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -G SLOT_CYCLES=$(4) \
@@ -55,5 +55,5 @@ cp -r $(3) $(1)/inputs/stages
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
   echo "report_json: 'equivalence.json'"; \
   echo "log_file: 'equivalence.log'"; } > $(1)/job.yaml
-cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+cd $(1) && cd "$$(pwd -P)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 endef
