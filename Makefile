@@ -52,7 +52,7 @@ place: $(FLOW_NETLIST)
 
 # equivalence of the placed netlist to the RTL
 EQUIV_STAGE ?= 3_3_place_gp
-EQUIV_DIR := $(realpath $(BUILD))/equivalence
+EQUIV_DIR := $(BUILD)/equivalence
 
 .PHONY: equivalence
 equivalence:
