@@ -1,0 +1,88 @@
+# insertion delay at every clock sink, SRAM clock pins included, and skew
+# across all sinks of one clock, for one corner per session
+#
+# environment: CORNER_LIBS (Liberty files of the corner), TECH_LEF, CELL_LEFS,
+# DESIGN_DEF, SDC_FILE, SPEF_FILE (optional), CLOCK, LATENCY_LIMIT, SKEW_LIMIT,
+# REPORT (per-sink table written here)
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(DESIGN_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+set clock_name $::env(CLOCK)
+set latency_limit $::env(LATENCY_LIMIT)
+set skew_limit $::env(SKEW_LIMIT)
+
+# sinks: register clock pins and the SRAM clock pins
+set sinks {}
+set candidates [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK] [get_pins -hierarchical */B_CLK]]
+foreach pin $candidates {
+  set clocks [get_property $pin clocks]
+  if {$clocks eq "" || [lsearch -exact [get_property $clocks full_name] $clock_name] < 0} {
+    continue
+  }
+  set name [get_full_name $pin]
+  if {![info exists seen($name)]} {
+    set seen($name) 1
+    lappend sinks $pin
+  }
+}
+if {[llength $sinks] == 0} {
+  puts "CLOCK FAIL no sinks found for $clock_name"
+  exit 1
+}
+
+set latest 0.0
+set earliest 1e9
+set latest_pin ""
+set earliest_pin ""
+set table [open $::env(REPORT) w]
+puts $table "pin\tcell\tlatest_ns\tearliest_ns"
+foreach pin $sinks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    puts "CLOCK FAIL [get_full_name $pin] has no clock arrival"
+    exit 1
+  }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  puts $table "[get_full_name $pin]\t$cell\t[format %.4f $late]\t[format %.4f $early]"
+  if {$late > $latest} {
+    set latest $late
+    set latest_pin [get_full_name $pin]
+  }
+  if {$early < $earliest} {
+    set earliest $early
+    set earliest_pin [get_full_name $pin]
+  }
+}
+close $table
+
+set skew [expr {$latest - $earliest}]
+puts [format "clock %s sinks %d insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
+  $clock_name [llength $sinks] $latest $latest_pin $earliest $earliest_pin $skew]
+set verdict PASS
+if {$latest > $latency_limit} {
+  puts [format "CLOCK FAIL insertion %.3f ns over %.3f ns" $latest $latency_limit]
+  set verdict FAIL
+}
+if {$skew > $skew_limit} {
+  puts [format "CLOCK FAIL skew %.3f ns over %.3f ns" $skew $skew_limit]
+  set verdict FAIL
+}
+puts "CLOCK $verdict"
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -1,0 +1,9 @@
+CHECK_CELLS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
+
+# no control output unknown after reset, in a four-state simulation of the RTL
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	$(SIM) $(SIM_FLAGS) $(SRAM_MODELS) $(CHECK_CELLS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv --top xcheck_tb \
+	  > $(BUILD)/xcheck/xcheck.log 2>&1; status=$$?; grep '^XCHECK' $(BUILD)/xcheck/xcheck.log | tail -5; \
+	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
