@@ -25,3 +25,10 @@ sdc = ["constraints/arnica_doa_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/arnica_doa_shift.sdc"]
+
+# scan chains are stitched in the layout; in functional mode the test inputs rest at 0
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
