@@ -50,6 +50,8 @@ cp -r $(3) $(1)/inputs/stages
   echo "clock: ['clk', 'pclk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, presetn: 0}"; \
+  echo "reset_cycles: 3"; \
   echo "hints: ['inputs/stages']"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
