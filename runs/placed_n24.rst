@@ -64,4 +64,25 @@ flow settings with MAX_ROUTING_LAYER = TopMetal1 and a 20 um halo gave::
     FAIL macro halo is 20 20 um
     floorplan check (floorplan): 2 failed
 
+The early sign-off on the DEF after global placement and stitching passed
+its constraint checks in both modes::
+
+    PASS  constrained  19 of 19 items passed, 133 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  exceptions   3 of 3 items passed, 133 s
+    PASS  sdc          21 of 21 items passed, 134 s
+
+The equivalence check of the netlist after global placement against the
+RTL ended without a verdict after 27 minutes::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (595)
+    diagnosis: registers without partner (none found): ... candidate u_angle.u_vec.stage[0][36]$_DFF_P_ ...
+    Verdict: INCONCLUSIVE (exit 2): ... name the reset, which may be presetn=0, rst_n=0
+
+The netlist had been synthesized before the root and angle units changed,
+while the reference was built from the RTL as it stood, so the two
+designs were not the same and the differing points are expected. The job
+now names both resets. The check has not yet been run on a netlist and a
+reference of one RTL, so equivalence is unproven.
+
 The clock tree, routing, DRC and the full sign-off were not run.
