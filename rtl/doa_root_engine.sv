@@ -25,14 +25,14 @@ module doa_root_engine
   // phases of one newton step, one hot
   localparam int DIFFERENCE = 0;
   localparam int CROSS = 1;
-  localparam int SQUARE = 2;
-  localparam int OUTER = 3;
-  localparam int OUTER_SUM = 4;
-  localparam int INNER = 5;
-  localparam int INNER_SUM = 6;
-  localparam int NUMERATOR = 7;
-  localparam int NUMERATOR_SUM = 8;
-  localparam int NORMALISE = 9;
+  localparam int CROSS_SUM = 2;
+  localparam int SQUARE = 3;
+  localparam int OUTER = 4;
+  localparam int OUTER_SUM = 5;
+  localparam int INNER = 6;
+  localparam int INNER_SUM = 7;
+  localparam int NUMERATOR = 8;
+  localparam int NUMERATOR_SUM = 9;
   localparam int UPDATE = 10;
 
   localparam int ACC_W = 37;
@@ -50,6 +50,17 @@ module doa_root_engine
 
   function automatic logic beyond(input logic signed [39:0] value);
     return value > 40'sd131071 || value < -40'sd131072;
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [35:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int k = 0; k < 36; k++) begin
+      if (value[k]) begin
+        length = 6'(k + 1);
+      end
+    end
+    return length;
   endfunction
 
   // step counter
@@ -96,22 +107,26 @@ module doa_root_engine
     end
   end
 
-  // the first phase runs from the ports, because the start arrives in that cycle
+  // only the differences of the first step come from the ports, because the start arrives in that cycle
   logic cubic;
+  logic cubic_start;
   cq_t  [2:0] roots;
+  cq_t  [2:0] difference_roots;
 
-  assign cubic = busy ? (order_q == 2'd3) : (start_order == 2'd3);
+  assign cubic = order_q == 2'd3;
+  assign cubic_start = busy ? cubic : (start_order == 2'd3);
+  assign difference_roots = busy ? roots : start_seeds;
 
-  // horner addend, g1 after the first product and g0 after the second
+  // horner addend, g1 for the first sum and g0 for the second
   cq_t addend;
   cq_t addend_q;
   cq_t addend_high_q;
   cq_t addend_low_q;
 
-  assign addend = phase[OUTER_SUM] ? coef_q[1] : coef_q[0];
+  assign addend = phase[OUTER] ? coef_q[1] : coef_q[0];
 
   always_ff @(posedge gated_clock) begin
-    if (phase[OUTER_SUM] || phase[INNER_SUM]) begin
+    if (phase[OUTER] || phase[INNER]) begin
       addend_q <= addend;
       addend_high_q.re <= limit(40'sd131071 + 40'(addend.re));
       addend_high_q.im <= limit(40'sd131071 + 40'(addend.im));
@@ -121,6 +136,7 @@ module doa_root_engine
   end
 
   // shared reciprocal
+  // lane 2 gets its reciprocal only in the update cycle, so it finds its own shift from the energy
   logic [35:0] energy [3];
   logic [35:0] recip_value;
   logic [15:0] recip_mantissa;
@@ -150,7 +166,6 @@ module doa_root_engine
   for (genvar k = 0; k < 3; k++) begin : g_lane
     localparam int FIRST = (k == 0) ? 1 : 0;
     localparam int SECOND = (k == 2) ? 1 : 2;
-    localparam int RESULT_PHASE = NUMERATOR + k;
 
     cq_t own;
 
@@ -166,15 +181,7 @@ module doa_root_engine
     logic [4:0]  shift_q;
     logic        clamp_q;
 
-    // differences to the other roots, from the ports and from the roots side by side
-    logic signed [18:0] seed_first_re_sum;
-    logic signed [18:0] seed_first_im_sum;
-    logic signed [18:0] seed_second_re_sum;
-    logic signed [18:0] seed_second_im_sum;
-    logic signed [18:0] root_first_re_sum;
-    logic signed [18:0] root_first_im_sum;
-    logic signed [18:0] root_second_re_sum;
-    logic signed [18:0] root_second_im_sum;
+    // differences to the other roots
     logic signed [18:0] first_re_sum;
     logic signed [18:0] first_im_sum;
     logic signed [18:0] second_re_sum;
@@ -183,137 +190,47 @@ module doa_root_engine
     cq_t                second_difference;
     logic               difference_clamp;
 
-    assign seed_first_re_sum = 19'(start_seeds[k].re) - 19'(start_seeds[FIRST].re);
-    assign seed_first_im_sum = 19'(start_seeds[k].im) - 19'(start_seeds[FIRST].im);
-    assign seed_second_re_sum = 19'(start_seeds[k].re) - 19'(start_seeds[SECOND].re);
-    assign seed_second_im_sum = 19'(start_seeds[k].im) - 19'(start_seeds[SECOND].im);
-    assign root_first_re_sum = 19'(roots[k].re) - 19'(roots[FIRST].re);
-    assign root_first_im_sum = 19'(roots[k].im) - 19'(roots[FIRST].im);
-    assign root_second_re_sum = 19'(roots[k].re) - 19'(roots[SECOND].re);
-    assign root_second_im_sum = 19'(roots[k].im) - 19'(roots[SECOND].im);
-    assign first_re_sum = busy ? root_first_re_sum : seed_first_re_sum;
-    assign first_im_sum = busy ? root_first_im_sum : seed_first_im_sum;
-    assign second_re_sum = busy ? root_second_re_sum : seed_second_re_sum;
-    assign second_im_sum = busy ? root_second_im_sum : seed_second_im_sum;
+    assign first_re_sum = 19'(difference_roots[k].re) - 19'(difference_roots[FIRST].re);
+    assign first_im_sum = 19'(difference_roots[k].im) - 19'(difference_roots[FIRST].im);
+    assign second_re_sum = 19'(difference_roots[k].re) - 19'(difference_roots[SECOND].re);
+    assign second_im_sum = 19'(difference_roots[k].im) - 19'(difference_roots[SECOND].im);
     assign first_difference.re = limit(40'(first_re_sum));
     assign first_difference.im = limit(40'(first_im_sum));
     assign second_difference.re = limit(40'(second_re_sum));
     assign second_difference.im = limit(40'(second_im_sum));
     assign difference_clamp = beyond(40'(first_re_sum)) | beyond(40'(first_im_sum))
-                            | cubic & (beyond(40'(second_re_sum)) | beyond(40'(second_im_sum)));
+                            | cubic_start & (beyond(40'(second_re_sum)) | beyond(40'(second_im_sum)));
 
-    // denominator and first horner term
-    logic signed [23:0] re_scaled;
-    logic signed [23:0] im_scaled;
+    // first horner term
     logic signed [18:0] outer_re_sum;
     logic signed [18:0] outer_im_sum;
-    cq_t                den;
     cq_t                outer;
-    logic               scale_clamp;
-    logic               square_clamp;
+    logic               outer_clamp;
 
-    assign re_scaled = acc_re[ACC_W-1:13];
-    assign im_scaled = acc_im[ACC_W-1:13];
-    // a quadratic takes the first difference as it stands
-    assign den.re = cubic ? limit(40'(re_scaled)) : operand_q.re;
-    assign den.im = cubic ? limit(40'(im_scaled)) : operand_q.im;
-    assign scale_clamp = beyond(40'(re_scaled)) | beyond(40'(im_scaled));
     assign outer_re_sum = 19'(own.re) + 19'(coef_q[2].re);
     assign outer_im_sum = 19'(own.im) + 19'(coef_q[2].im);
     assign outer.re = cubic ? limit(40'(outer_re_sum)) : ONE.re;
     assign outer.im = cubic ? limit(40'(outer_im_sum)) : ONE.im;
-    assign square_clamp = cubic & (scale_clamp | beyond(40'(outer_re_sum)) | beyond(40'(outer_im_sum)));
+    assign outer_clamp = cubic & (beyond(40'(outer_re_sum)) | beyond(40'(outer_im_sum)));
 
-    // horner sum, from the low bits when the product is in range and from the addend alone when it is clamped
-    logic signed [18:0] horner_re_sum;
-    logic signed [18:0] horner_im_sum;
-    cq_t                horner;
-    logic               horner_clamp;
-
-    assign horner_re_sum = 19'(signed'(re_scaled[Q_W-1:0])) + 19'(addend_q.re);
-    assign horner_im_sum = 19'(signed'(im_scaled[Q_W-1:0])) + 19'(addend_q.im);
-    assign horner.re = !beyond(40'(re_scaled)) ? limit(40'(horner_re_sum))
-                     : re_scaled[23] ? addend_low_q.re : addend_high_q.re;
-    assign horner.im = !beyond(40'(im_scaled)) ? limit(40'(horner_im_sum))
-                     : im_scaled[23] ? addend_low_q.im : addend_high_q.im;
-    assign horner_clamp = scale_clamp | beyond(40'(horner_re_sum)) | beyond(40'(horner_im_sum));
-
-    // numerator scaled to the length of the energy
-    logic [4:0]         shift;
-    logic signed [36:0] num_re_scaled;
-    logic signed [36:0] num_im_scaled;
-    cq_t                num;
-    logic               normalise_clamp;
-
-    // lane 2 reads the reciprocal in this same cycle, before its own copy is loaded
-    assign shift = (k == 2) ? 5'(recip_length - 6'd16) : shift_q;
-    assign num_re_scaled = acc_re >>> shift;
-    assign num_im_scaled = acc_im >>> shift;
-    assign num.re = limit(40'(num_re_scaled));
-    assign num.im = limit(40'(num_im_scaled));
-    assign normalise_clamp = ~small_q & (beyond(40'(num_re_scaled)) | beyond(40'(num_im_scaled)));
-
-    // multiplier operands: a.re against b in the first cycle of a product, a.im against b swapped in the second
+    // multiplier operands, loaded a cycle ahead so that no selection sits in front of the multiplier:
+    // a.re against b in the first cycle of a product, a.im against b swapped in the second
+    logic signed [Q_W-1:0] re_a_q;
+    logic signed [Q_W-1:0] re_b_q;
+    logic signed [Q_W-1:0] im_a_q;
+    logic signed [Q_W-1:0] im_b_q;
     logic signed [Q_W-1:0] re_a;
-    logic signed [Q_W-1:0] re_b;
     logic signed [Q_W-1:0] im_a;
-    logic signed [Q_W-1:0] im_b;
     logic                  load;
     logic                  re_subtract;
     logic                  im_subtract;
 
-    always_comb begin
-      re_a = operand_q.im;
-      re_b = factor_q.im;
-      im_a = operand_q.im;
-      im_b = factor_q.re;
-      load = 1'b0;
-      re_subtract = 1'b0;
-      im_subtract = 1'b0;
-      unique case (1'b1)
-        phase[DIFFERENCE]: begin
-          re_a = first_difference.re;
-          re_b = second_difference.re;
-          im_a = first_difference.re;
-          im_b = second_difference.im;
-          load = 1'b1;
-        end
-        phase[CROSS]: re_subtract = 1'b1;
-        phase[SQUARE]: begin
-          re_a = den.re;
-          re_b = den.re;
-          im_a = den.im;
-          im_b = den.im;
-          load = 1'b1;
-        end
-        phase[OUTER], phase[INNER]: begin
-          re_a = phase[INNER] ? horner.re : operand_q.re;
-          re_b = own.re;
-          im_a = phase[INNER] ? horner.re : operand_q.re;
-          im_b = own.im;
-          load = 1'b1;
-        end
-        phase[OUTER_SUM], phase[INNER_SUM]: begin
-          re_b = own.im;
-          im_b = own.re;
-          re_subtract = 1'b1;
-        end
-        phase[NUMERATOR]: begin
-          re_a = horner.re;
-          re_b = factor_q.re;
-          im_a = horner.re;
-          im_b = factor_q.im;
-          load = 1'b1;
-          im_subtract = 1'b1;
-        end
-        phase[NUMERATOR_SUM]: ;
-        phase[UPDATE]: begin
-          re_subtract = 1'b1;
-          im_subtract = 1'b1;
-        end
-        default: ;
-      endcase
-    end
+    // lane 2 takes its reciprocal straight from the divider in the update
+    assign re_a = (k == 2 && phase[UPDATE]) ? Q_W'(recip_mantissa) : re_a_q;
+    assign im_a = (k == 2 && phase[UPDATE]) ? Q_W'(recip_mantissa) : im_a_q;
+    assign load = phase[CROSS] | phase[SQUARE] | phase[OUTER] | phase[INNER] | phase[NUMERATOR];
+    assign re_subtract = phase[CROSS_SUM] | phase[OUTER_SUM] | phase[INNER_SUM] | phase[UPDATE];
+    assign im_subtract = phase[NUMERATOR] | phase[UPDATE];
 
     // multiply and accumulate
     logic signed [ACC_W-1:0] re_base;
@@ -338,8 +255,8 @@ module doa_root_engine
     end
 
     // a - p is taken as ~(~a + p), so that one tree serves both signs
-    assign re_sum = (re_subtract ? ~re_base : re_base) + re_a * re_b;
-    assign im_sum = (im_subtract ? ~im_base : im_base) + im_a * im_b;
+    assign re_sum = (re_subtract ? ~re_base : re_base) + re_a * re_b_q;
+    assign im_sum = (im_subtract ? ~im_base : im_base) + im_a * im_b_q;
     assign re_result = re_subtract ? ~re_sum : re_sum;
     assign im_result = im_subtract ? ~im_sum : im_sum;
 
@@ -347,6 +264,50 @@ module doa_root_engine
       acc_re <= re_result;
       acc_im <= im_result;
     end
+
+    // scaled product and denominator
+    logic signed [23:0] re_scaled;
+    logic signed [23:0] im_scaled;
+    cq_t                den;
+    logic               scale_clamp;
+
+    assign re_scaled = re_result[ACC_W-1:13];
+    assign im_scaled = im_result[ACC_W-1:13];
+    // a quadratic takes the first difference as it stands
+    assign den.re = cubic ? limit(40'(re_scaled)) : operand_q.re;
+    assign den.im = cubic ? limit(40'(im_scaled)) : operand_q.im;
+    assign scale_clamp = beyond(40'(re_scaled)) | beyond(40'(im_scaled));
+
+    // horner sum, from the low bits when the product is in range and from the addend alone when it is clamped
+    logic signed [18:0] horner_re_sum;
+    logic signed [18:0] horner_im_sum;
+    cq_t                horner;
+    logic               horner_clamp;
+
+    assign horner_re_sum = 19'(signed'(re_scaled[Q_W-1:0])) + 19'(addend_q.re);
+    assign horner_im_sum = 19'(signed'(im_scaled[Q_W-1:0])) + 19'(addend_q.im);
+    assign horner.re = !beyond(40'(re_scaled)) ? limit(40'(horner_re_sum))
+                     : re_scaled[23] ? addend_low_q.re : addend_high_q.re;
+    assign horner.im = !beyond(40'(im_scaled)) ? limit(40'(horner_im_sum))
+                     : im_scaled[23] ? addend_low_q.im : addend_high_q.im;
+    assign horner_clamp = scale_clamp | beyond(40'(horner_re_sum)) | beyond(40'(horner_im_sum));
+
+    // numerator scaled to the length of the energy
+    logic [4:0]         shift;
+    logic [15:0]        mantissa;
+    logic signed [36:0] num_re_scaled;
+    logic signed [36:0] num_im_scaled;
+    cq_t                num;
+    logic               normalise_clamp;
+
+    // lane 1 reads the reciprocal in this same cycle, before a copy could be loaded
+    assign shift = (k == 1) ? 5'(recip_length - 6'd16) : shift_q;
+    assign mantissa = (k == 0) ? mantissa_q : recip_mantissa;
+    assign num_re_scaled = re_result >>> shift;
+    assign num_im_scaled = im_result >>> shift;
+    assign num.re = limit(40'(num_re_scaled));
+    assign num.im = limit(40'(num_im_scaled));
+    assign normalise_clamp = ~small_q & (beyond(40'(num_re_scaled)) | beyond(40'(num_im_scaled)));
 
     // root update
     logic signed [19:0] stepped_re_sum;
@@ -370,10 +331,13 @@ module doa_root_engine
     always_comb begin
       unique case (1'b1)
         phase[DIFFERENCE]: phase_clamp = difference_clamp;
-        phase[SQUARE]: phase_clamp = square_clamp;
-        phase[OUTER_SUM]: phase_clamp = energy_q < 36'(STEP_FLOOR);
-        phase[INNER], phase[NUMERATOR]: phase_clamp = horner_clamp;
-        phase[NORMALISE]: phase_clamp = normalise_clamp;
+        phase[CROSS_SUM]: phase_clamp = cubic & scale_clamp;
+        phase[SQUARE]: phase_clamp = outer_clamp;
+        phase[OUTER_SUM]: phase_clamp = horner_clamp | (energy_q < 36'(STEP_FLOOR));
+        phase[INNER_SUM]: phase_clamp = horner_clamp;
+        phase[NUMERATOR_SUM]: phase_clamp = normalise_clamp;
+        // the first update's clamp is kept here, and the last one reaches done_clamp directly
+        phase[UPDATE]: phase_clamp = update_clamp;
         default: phase_clamp = 1'b0;
       endcase
     end
@@ -382,25 +346,71 @@ module doa_root_engine
       clamp_q <= (busy & clamp_q) | phase_clamp;
       unique case (1'b1)
         phase[DIFFERENCE]: begin
+          re_a_q <= first_difference.re;
+          re_b_q <= second_difference.re;
+          im_a_q <= first_difference.re;
+          im_b_q <= second_difference.im;
           operand_q <= first_difference;
           factor_q <= second_difference;
         end
-        phase[SQUARE]: begin
-          operand_q <= outer;
+        phase[CROSS], phase[NUMERATOR]: begin
+          re_a_q <= operand_q.im;
+          re_b_q <= factor_q.im;
+          im_a_q <= operand_q.im;
+          im_b_q <= factor_q.re;
+        end
+        phase[CROSS_SUM]: begin
+          re_a_q <= den.re;
+          re_b_q <= den.re;
+          im_a_q <= den.im;
+          im_b_q <= den.im;
           factor_q <= den;
         end
-        phase[OUTER]: energy_q <= 36'(acc_re + acc_im);
-        phase[OUTER_SUM]: small_q <= energy_q < 36'(STEP_FLOOR);
-        phase[INNER], phase[NUMERATOR]: operand_q <= horner;
-        phase[NORMALISE]: begin
-          operand_q.im <= Q_W'((k == 2) ? recip_mantissa : mantissa_q);
-          factor_q <= '{im: num.re, re: num.im};
+        phase[SQUARE]: begin
+          re_a_q <= outer.re;
+          re_b_q <= own.re;
+          im_a_q <= outer.re;
+          im_b_q <= own.im;
+          operand_q <= outer;
+        end
+        phase[OUTER], phase[INNER]: begin
+          re_a_q <= operand_q.im;
+          re_b_q <= own.im;
+          im_a_q <= operand_q.im;
+          im_b_q <= own.re;
+          if (phase[OUTER]) begin
+            energy_q <= 36'(acc_re + acc_im);
+          end
+        end
+        phase[OUTER_SUM]: begin
+          re_a_q <= horner.re;
+          re_b_q <= own.re;
+          im_a_q <= horner.re;
+          im_b_q <= own.im;
+          operand_q <= horner;
+          small_q <= energy_q < 36'(STEP_FLOOR);
+        end
+        phase[INNER_SUM]: begin
+          re_a_q <= horner.re;
+          re_b_q <= factor_q.re;
+          im_a_q <= horner.re;
+          im_b_q <= factor_q.im;
+          operand_q <= horner;
+        end
+        phase[NUMERATOR_SUM]: begin
+          re_a_q <= Q_W'(mantissa);
+          re_b_q <= num.re;
+          im_a_q <= Q_W'(mantissa);
+          im_b_q <= num.im;
         end
         default: ;
       endcase
-      if (phase[RESULT_PHASE]) begin
+      if (k == 0 && phase[NUMERATOR]) begin
         mantissa_q <= recip_mantissa;
         shift_q <= 5'(recip_length - 6'd16);
+      end
+      if (k == 2 && phase[OUTER_SUM]) begin
+        shift_q <= 5'(bit_length(energy_q) - 6'd16);
       end
     end
 
