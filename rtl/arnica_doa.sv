@@ -1,7 +1,7 @@
 module arnica_doa
   import doa_pkg::*;
 #(
-  parameter int SLOT_CYCLES = 16
+  parameter int SLOT_CYCLES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
