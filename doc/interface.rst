@@ -274,10 +274,17 @@ APB transfers
 
 The port is an APB3 slave with wait states. A transfer is taken into the
 clk domain by a four-phase request and acknowledge handshake, so that
-every transfer has wait states: a register access ends four to eight
-pclk cycles after its setup cycle, and a table access can take one slot
-of N cycles longer, because table lookups of the angle unit come first.
-apb_prdata is valid in the cycle in which apb_pready is high with a read.
+every transfer has wait states: a register access ends four to six pclk
+cycles after its setup cycle (apb_pready high in that cycle), and a table
+access ends seven to fifteen cycles after it, because table lookups of
+the angle unit come first. apb_prdata is valid in the cycle in which
+apb_pready is high with a read. Writes to the read-only registers ID and
+CONFIG end without error and change nothing.
+
+After rst_n rises, the pclk side learns that the clk domain has left
+reset through two synchronizers in series. A transfer whose setup cycle
+starts before the fourth rising pclk edge after rst_n rises can still
+end with apb_pslverr; every later one is served.
 
 While presetn is low, and until its synchronized release two pclk cycles
 after presetn rises, apb_pready is low and no transfer is taken: a

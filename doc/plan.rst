@@ -320,14 +320,25 @@ snapshot at a fixed edge whatever N is.
 res_valid is driven from a register loaded at edge E+89, so the outside
 samples it at E+90.
 
-The solve, root and angle units each hold K = ceil(L / N) engines, where
-L is the unit's length in cycles (24, 22 and 24). Accepted snapshots are
-dealt to the engines in turn, so an engine always finishes before its
-next snapshot arrives, at any spacing of N cycles or more. Each engine
-runs its own fixed schedule and has its own multipliers, so that the
-multiplier count of these units follows N. The covariance unit updates
-one sum word of each of its three memories per cycle and finishes in
-eight cycles at every N.
+The solve and root units each hold K = ceil(L / N) engines, where L is
+the unit's length in cycles (24 and 22). Accepted snapshots are dealt to
+the engines in turn, so an engine always finishes before its next
+snapshot arrives, at any spacing of N cycles or more. Each engine runs
+its own fixed schedule and has its own multipliers, so the multiplier
+count of these units follows N. The angle unit has one pipeline whose
+vectoring CORDIC, complex multiplier, table port and interpolation
+multiplier are each used at fixed edges within 12 edges of a snapshot's
+start, so snapshots 12 or more edges apart never meet in it. The
+covariance unit updates one sum word of each of its three memories per
+cycle and finishes in eight cycles at every N. The track unit keeps the
+words read for each snapshot until its update, in ceil(48 / N) entries.
+
+SLOT_CYCLES is 24 in the delivered block. At 12 to 21 the solve, root
+and angle units need two engines each and the block synthesizes to about
+138,000 cells, over the size bound of the sign-off limits, while at 24
+every unit has one engine (runs/slot_cycles.rst). The block then takes a
+snapshot every 24 cycles at most, 5 million snapshots a second, which
+serves 42 of the 64 groups at the full range-sample rate.
 
 Memories
 --------
