@@ -82,35 +82,54 @@ module doa_covariance
     return {imaginary, row_i, row_j};
   endfunction
 
-  // one part of x_i conj(x_j)
-  function automatic logic signed [28:0] part(input snapshot_t snapshot, input logic [6:0] select);
-    sample_t           x_i;
-    sample_t           x_j;
-    logic signed [31:0] product_a;
-    logic signed [31:0] product_b;
-    logic signed [32:0] total;
-    x_i = select[5] ? snapshot[4] : snapshot[select[4:3]];
-    x_j = select[2] ? snapshot[4] : snapshot[select[1:0]];
-    if (select[6]) begin
-      product_a = x_i.q * x_j.i;
-      product_b = x_i.i * x_j.q;
-      total = product_a - product_b;
-    end else begin
-      product_a = x_i.i * x_j.i;
-      product_b = x_i.q * x_j.q;
-      total = product_a + product_b;
+  // words of a lane at which a multiplier operand takes a candidate
+  // operand 0 multiplies x_j.i and operand 1 multiplies x_j.q, both from row i (candidate 2 r is I_r and
+  // 2 r + 1 is Q_r), and operand 2 is row j itself (candidate r)
+  function automatic logic [7:0] operand_words(input int lane, input int operand, input int candidate);
+    logic [7:0] words;
+    logic [6:0] select;
+    int         row_i;
+    int         row_j;
+    int         imaginary;
+    words = '0;
+    for (int word = 0; word < 8; word++) begin
+      select = part_select(lane, 3'(word));
+      row_i = int'(select[5:3]);
+      row_j = int'(select[2:0]);
+      imaginary = int'(select[6]);
+      if (lane == 0 || word < 7) begin
+        if (operand == 0) begin
+          words[word] = candidate == 2 * row_i + imaginary;
+        end else if (operand == 1) begin
+          words[word] = candidate == 2 * row_i + 1 - imaginary;
+        end else begin
+          words[word] = candidate == row_j;
+        end
+      end
     end
+    return words;
+  endfunction
+
+  function automatic logic [15:0] candidate_value(input snapshot_t snapshot, input int candidate);
+    return candidate[0] ? snapshot[candidate / 2].q : snapshot[candidate / 2].i;
+  endfunction
+
+  // one part of x_i conj(x_j)
+  // an imaginary part subtracts the second product as ~second x_j.q + x_j.q, so that one tree serves both
+  function automatic logic signed [28:0] part(input logic signed [15:0] first, input logic signed [15:0] second,
+                                              input sample_t column, input logic subtract);
+    logic signed [15:0] second_signed;
+    logic signed [32:0] total;
+    second_signed = subtract ? ~second : second;
+    total = 33'(first * column.i) + 33'(second_signed * column.q) + (subtract ? 33'(column.q) : 33'sd0);
     return total[32:4];
   endfunction
 
-  function automatic logic signed [17:0] scale_fb(input logic signed [32:0] value, input logic signed [5:0] shift);
+  // v >>> (n - 17) and v << (17 - n) are both (v << 17) >>> n, so one right shift by the length serves
+  function automatic logic signed [17:0] scale_fb(input logic signed [32:0] value, input logic [5:0] length);
     logic signed [49:0] wide;
-    wide = 50'(value);
-    if (shift < 0) begin
-      wide = wide <<< (-shift);
-    end else begin
-      wide = wide >>> shift;
-    end
+    wide = 50'(value) <<< 17;
+    wide = wide >>> length;
     if (wide > 50'sd131071) begin
       return 18'sd131071;
     end else if (wide < -50'sd131072) begin
@@ -121,14 +140,10 @@ module doa_covariance
 
   // no row-5 part exceeds m5 in magnitude, so it fits 16 bits after its
   // shift and needs no saturation
-  function automatic logic signed [15:0] scale_r5(input logic signed [31:0] value, input logic signed [5:0] shift);
+  function automatic logic signed [15:0] scale_r5(input logic signed [31:0] value, input logic [5:0] length);
     logic signed [46:0] wide;
-    wide = 47'(value);
-    if (shift < 0) begin
-      wide = wide <<< (-shift);
-    end else begin
-      wide = wide >>> shift;
-    end
+    wide = 47'(value) <<< 15;
+    wide = wide >>> length;
     return wide[15:0];
   endfunction
 
@@ -158,13 +173,11 @@ module doa_covariance
 
   logic       read_active;
   logic [2:0] read_word;
-  logic [2:0] multiply_word;
   logic       write_active;
   logic [2:0] write_word;
 
   assign read_active = |phase[7:0];
   assign read_word = encode(phase[7:0]);
-  assign multiply_word = encode(phase[9:2]);
   assign write_active = |phase[11:4];
   assign write_word = encode(phase[11:4]);
 
@@ -182,26 +195,115 @@ module doa_covariance
   // the cycle after E+13, just before a snapshot 12 edges later loads it
   logic [5:0] group_q;
   context_t   context_q;
+  logic [2:0] lane_first_q;
 
+  // each lane keeps its own copy of the first flag, which clears 32 bits of the sum
   always_ff @(posedge gated_clock) begin
     if (accept_valid) begin
       group_q <= accept_group;
     end
     if (cov_start) begin
       context_q <= cov_context;
+      lane_first_q <= {3{cov_context.first}};
     end
   end
 
   // products
+  // operands are chosen at the edge ahead from the next word, so that only an and-or of the
+  // snapshot ports sits in front of each multiplier
   logic signed [28:0] new_part [3];
   logic signed [28:0] old_part [3];
 
-  // parts and sums are used in the cycle after they are loaded, so they
-  // load at every edge of the gated clock and need no enable
-  always_ff @(posedge gated_clock) begin
-    for (int lane = 0; lane < 3; lane++) begin
-      new_part[lane] <= part(cov_new, part_select(lane, multiply_word));
-      old_part[lane] <= part(cov_old, part_select(lane, multiply_word));
+  for (genvar lane = 0; lane < 3; lane++) begin : g_lane
+    logic [15:0] new_first [10];
+    logic [15:0] new_second [10];
+    logic [15:0] old_first [10];
+    logic [15:0] old_second [10];
+    sample_t     new_column [5];
+    sample_t     old_column [5];
+    logic        subtract_q;
+
+    for (genvar candidate = 0; candidate < 10; candidate++) begin : g_candidate
+      localparam logic [7:0] FIRST_WORDS = operand_words(lane, 0, candidate);
+      localparam logic [7:0] SECOND_WORDS = operand_words(lane, 1, candidate);
+
+      logic first_select_q;
+      logic second_select_q;
+
+      if (FIRST_WORDS != '0) begin : g_first
+        always_ff @(posedge gated_clock) begin
+          first_select_q <= |(phase[8:1] & FIRST_WORDS);
+        end
+      end else begin : g_no_first
+        assign first_select_q = 1'b0;
+      end
+
+      if (SECOND_WORDS != '0) begin : g_second
+        always_ff @(posedge gated_clock) begin
+          second_select_q <= |(phase[8:1] & SECOND_WORDS);
+        end
+      end else begin : g_no_second
+        assign second_select_q = 1'b0;
+      end
+
+      assign new_first[candidate] = first_select_q ? candidate_value(cov_new, candidate) : 16'd0;
+      assign new_second[candidate] = second_select_q ? candidate_value(cov_new, candidate) : 16'd0;
+      assign old_first[candidate] = first_select_q ? candidate_value(cov_old, candidate) : 16'd0;
+      assign old_second[candidate] = second_select_q ? candidate_value(cov_old, candidate) : 16'd0;
+    end
+
+    for (genvar row = 0; row < 5; row++) begin : g_column
+      localparam logic [7:0] COLUMN_WORDS = operand_words(lane, 2, row);
+
+      logic column_select_q;
+
+      if (COLUMN_WORDS != '0) begin : g_used
+        always_ff @(posedge gated_clock) begin
+          column_select_q <= |(phase[8:1] & COLUMN_WORDS);
+        end
+      end else begin : g_unused
+        assign column_select_q = 1'b0;
+      end
+
+      assign new_column[row] = column_select_q ? cov_new[row] : '0;
+      assign old_column[row] = column_select_q ? cov_old[row] : '0;
+    end
+
+    always_ff @(posedge gated_clock) begin
+      subtract_q <= part_select(lane, encode(phase[8:1]))[6];
+    end
+
+    logic [15:0] new_first_operand;
+    logic [15:0] new_second_operand;
+    logic [15:0] old_first_operand;
+    logic [15:0] old_second_operand;
+    sample_t     new_column_operand;
+    sample_t     old_column_operand;
+
+    always_comb begin
+      new_first_operand = '0;
+      new_second_operand = '0;
+      old_first_operand = '0;
+      old_second_operand = '0;
+      for (int candidate = 0; candidate < 10; candidate++) begin
+        new_first_operand |= new_first[candidate];
+        new_second_operand |= new_second[candidate];
+        old_first_operand |= old_first[candidate];
+        old_second_operand |= old_second[candidate];
+      end
+      new_column_operand = '0;
+      old_column_operand = '0;
+      for (int row = 0; row < 5; row++) begin
+        new_column_operand |= new_column[row];
+        old_column_operand |= old_column[row];
+      end
+    end
+
+    // parts and sums are used in the cycle after they are loaded, so they
+    // load at every edge of the gated clock and need no enable
+    always_ff @(posedge gated_clock) begin
+      new_part[lane] <= part(new_first_operand, new_second_operand, new_column_operand, subtract_q);
+      old_part[lane] <= part(old_first_operand, old_second_operand, old_column_operand, subtract_q);
     end
   end
 
@@ -219,7 +321,7 @@ module doa_covariance
 
   always_ff @(posedge gated_clock) begin
     for (int lane = 0; lane < 3; lane++) begin
-      sum_q[lane] <= (context_q.first ? 32'd0 : sum_read[lane]) + 32'(new_part[lane]) - 32'(old_part[lane]);
+      sum_q[lane] <= (lane_first_q[lane] ? 32'd0 : sum_read[lane]) + 32'(new_part[lane]) - 32'(old_part[lane]);
     end
   end
 
@@ -281,32 +383,30 @@ module doa_covariance
     double_raw <= {sum_q[2], 1'b0};
   end
 
-  // block shift from the larger diagonal entry
-  // the shift lies in -17 to 15, so six-bit arithmetic is exact
-  logic signed [5:0] fb_shift;
+  // length of the larger diagonal entry
+  logic [5:0] fb_length;
 
   always_ff @(posedge gated_clock) begin
     if (phase[6]) begin
-      fb_shift <= bit_length((diagonal_a > pair_raw) ? diagonal_a : pair_raw) - 6'd17;
+      fb_length <= bit_length((diagonal_a > pair_raw) ? diagonal_a : pair_raw);
     end
   end
 
-  // row-5 sums and their largest magnitude
+  // row-5 sums and the length of their largest magnitude
+  // the length of the largest magnitude is that of the or of all magnitudes, which needs no compare
   logic signed [31:0] r5_raw [6];
-  logic        [31:0] r5_largest;
+  logic        [31:0] r5_bits;
   logic        [31:0] magnitude1;
   logic        [31:0] magnitude2;
-  logic        [31:0] largest_final;
-  logic signed [5:0]  r5_shift;
+  logic        [5:0]  r5_length;
 
   assign magnitude1 = sum_q[1][31] ? -sum_q[1] : sum_q[1];
   assign magnitude2 = sum_q[2][31] ? -sum_q[2] : sum_q[2];
-  assign largest_final = (magnitude1 > magnitude2) ? magnitude1 : magnitude2;
 
   always_ff @(posedge gated_clock) begin
     if (phase[4]) begin
       r5_raw[0] <= sum_q[2];
-      r5_largest <= magnitude2;
+      r5_bits <= magnitude2;
     end
     if (phase[5]) begin
       r5_raw[1] <= sum_q[2];
@@ -318,14 +418,12 @@ module doa_covariance
       r5_raw[3] <= sum_q[2];
     end
     if (phase[5] | phase[6] | phase[7]) begin
-      if (magnitude2 > r5_largest) begin
-        r5_largest <= magnitude2;
-      end
+      r5_bits <= r5_bits | magnitude2;
     end
     if (phase[10]) begin
       r5_raw[4] <= sum_q[1];
       r5_raw[5] <= sum_q[2];
-      r5_shift <= bit_length(33'((largest_final > r5_largest) ? largest_final : r5_largest)) - 6'd15;
+      r5_length <= bit_length(33'(r5_bits | magnitude1 | magnitude2));
     end
   end
 
@@ -340,14 +438,14 @@ module doa_covariance
   logic signed [15:0] r5_first_scaled;
   logic signed [15:0] r5_second_scaled;
 
-  assign stream_scaled = scale_fb(pair_raw, fb_shift);
+  assign stream_scaled = scale_fb(pair_raw, fb_length);
   assign held_raw = phase[7] ? diagonal_a : (phase[8] ? diagonal_b : double_raw);
-  assign held_scaled = scale_fb(held_raw, fb_shift);
+  assign held_scaled = scale_fb(held_raw, fb_length);
 
   assign r5_first_raw = phase[11] ? r5_raw[0] : (phase[12] ? r5_raw[2] : r5_raw[4]);
   assign r5_second_raw = phase[11] ? r5_raw[1] : (phase[12] ? r5_raw[3] : r5_raw[5]);
-  assign r5_first_scaled = scale_r5(r5_first_raw, r5_shift);
-  assign r5_second_scaled = scale_r5(r5_second_raw, r5_shift);
+  assign r5_first_scaled = scale_r5(r5_first_raw, r5_length);
+  assign r5_second_scaled = scale_r5(r5_second_raw, r5_length);
 
   always_ff @(posedge gated_clock) begin
     if (phase[7]) begin
