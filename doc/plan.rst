@@ -229,6 +229,27 @@ included) and for a repeated group. The quality is the solve's figure,
 and 0 when the count is 0 or the solve or the root unit was clamped.
 Angles with k >= count are 0.
 
+Limits of the method
+~~~~~~~~~~~~~~~~~~~~
+
+The bit-exact model and its double-precision twin agree to a few
+thousandths of a degree, so the limits below belong to the method and
+not to the arithmetic (runs/model_accuracy.rst gives the figures).
+
+- The row-5 filter removes the other arrivals only as far as their cross
+  terms average out over the eight-snapshot window. With three arrivals
+  of equal power at 20 dB, 7.65% of the results take a wrong wrap.
+- Two arrivals whose long-baseline phases coincide, such as two equal
+  arrivals at plus and minus 30 degrees, give one root, and their
+  short-baseline phasors cancel. The block reports one arrival near 0
+  degrees with quality 255.
+- A dead row breaks the shift structure of the rows. With row 3 dead and
+  one arrival at 10 degrees the block reports two arrivals, 10.0 and
+  67.4 degrees (scene dead_row of tests/cases/scene.py, 30 dB).
+- Near endfire the table's linear interpolation departs from asin: at
+  sin(theta) = 0.998 the loaded table gives 87.1 degrees for 86.4.
+
+
 Tracks
 ~~~~~~
 
