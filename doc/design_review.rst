@@ -27,7 +27,7 @@ those of tests/cases/make_vectors.py.
      - One noiseless plane wave at 20 degrees (amplitude 20,000) gives pivots 2.0e8, -10.6 and +24, so the quadratic is taken and a negative pivot is inverted. Plus and minus 30 degrees of equal power and constant rows give D2 = 0.
      - serious
      - Order test at every pivot against a programmable fraction of the first, a fixed floor below which a pivot is rank loss and is never inverted, count 1 with a linear root, quality 0 on any clamp.
-     - Bench scenes: plane wave at 20 degrees, plus and minus 30 degrees, constant rows, all zero, one dead row
+     - Bench scenes: plane wave at 20 degrees, plus and minus 30 degrees (one arrival reported, the two cannot be told apart; see the specification, Limits of the method), constant rows, all zero, one dead row
    * - 3
      - The single-port track memory is asked to read and write in one cycle under steady traffic (at 16 cycles the write of snapshot j-4 meets the read of snapshot j; at 13 cycles 65 = 5 x 13 collides).
      - serious
@@ -96,7 +96,7 @@ those of tests/cases/make_vectors.py.
    * - 16
      - Snapshots spaced 17 cycles apart at N = 16 collide in a modulo schedule (steps 13 and 30 on one multiplier), and u_track reads meet earlier writes.
      - serious
-     - No modulo schedule: the solve, root and angle units deal snapshots to ceil(L / N) engines in turn, every memory's access window is at most 12 cycles, and track writes wait for free cycles. Any spacing of N or more is legal.
+     - No modulo schedule: the solve and root units deal snapshots to ceil(L / N) engines in turn, the angle unit uses each resource at fixed edges within 12 edges of a start, every memory's access window is at most 12 cycles, the track words are read once per snapshot, and track writes wait for free cycles. Any spacing of N or more is legal.
      - Bench run with off-grid gaps of 17, 23 and 31 cycles
    * - 17
      - An arrival at sin(theta) = 0.998 falls in the last table step, whose upper entry would be entry 512.
@@ -114,8 +114,11 @@ those of tests/cases/make_vectors.py.
      - The interface states that such a write leaves that entry old or new and no other entry changed, and that software repeats it.
      - Bench: rst_n between a table write and its acknowledge
 
-The plan's modulo schedule, the fourth track word and the single read of
-the track state were changed by cases 16 and 18. The engines of case 16
+The plan's modulo schedule and the fourth track word were changed by
+cases 16 and 18. A second track read, added for the update, met the seed
+read of a snapshot about 40 edges later on the single port; the model's
+port check found it at steady spacings of 13, 14, 19 and 20 cycles, and
+the update now reuses the words read for the seeds. The engines of case 16
 add flops for the context that travels with each snapshot, and the
 second track read at E+64 replaces state that would otherwise be carried
 from E+24.
