@@ -423,7 +423,7 @@ module doa_covariance
     if (phase[10]) begin
       r5_raw[4] <= sum_q[1];
       r5_raw[5] <= sum_q[2];
-      r5_length <= bit_length(33'(r5_bits | magnitude1 | magnitude2));
+      r5_length <= bit_length({1'b0, r5_bits | magnitude1 | magnitude2});
     end
   end
 
