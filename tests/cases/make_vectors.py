@@ -3,6 +3,7 @@ import argparse
 import math
 import pathlib
 import random
+import re
 import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
@@ -12,9 +13,19 @@ sys.path[:0] = [str(ROOT / "model"), str(HERE)]
 import doa_model  # noqa: E402
 import scene  # noqa: E402
 
+
+
+def slot_cycles():
+    text = (ROOT / "rtl" / "arnica_doa.sv").read_text()
+    match = re.search(r"parameter\s+int\s+SLOT_CYCLES\s*=\s*(\d+)", text)
+    if match is None:
+        sys.exit("make_vectors.py: no SLOT_CYCLES default in rtl/arnica_doa.sv")
+    return int(match.group(1))
+
+
 PERIOD = 8.333
 PCLK = 20.0
-SLOT = 16
+SLOT = slot_cycles()
 LATENCY = doa_model.LATENCY
 SYNC_MARGIN = 8
 
@@ -24,8 +35,8 @@ SYNC_MARGIN = 8
 #   result     snapshot edge [215:184], alternative word [127:64] if [128], res_data [63:0]
 #   apb        operation [215:208], flags [207:192], paddr [191:176], pwdata or presetn cycles [175:144],
 #              expected [143:112], alternative or upper bound [111:80], longest [79:72], shortest [71:64]
-#   header     watchdog [215:184], end [183:152], workload [144], records [143:112],
-#              set-up watchdog [111:80], index of the sync record [79:48]
+#   header     watchdog [215:184], end [183:152], scan_mode [145], workload [144], records [143:112],
+#              set-up watchdog [111:80], index of the sync record [79:48], SLOT_CYCLES [47:40]
 # Edges after the sync record count from the base edge that the bench sets once the set-up transfers end.
 TAG_SNAPSHOT = 0x01
 TAG_RESET = 0x02
@@ -83,9 +94,10 @@ class VectorError(Exception):
 class Run:
     """Stimulus and expected results of one bench run."""
 
-    def __init__(self, name, workload=False):
+    def __init__(self, name, workload=False, scan_mode=False):
         self.name = name
         self.workload = workload
+        self.scan_mode = scan_mode
         self.model = doa_model.Model(slot_cycles=SLOT, table=[0] * 512)
         self.pre = []
         self.post = []
@@ -106,6 +118,9 @@ class Run:
         self.model.set_reset(1, 0)
         self.reset(8, 1)
         self.preset(4, not_before=0)
+
+        # the bench stops at once if the block was built for another slot
+        self.read(CONFIG, not_before=24)
 
     # edges and times
 
@@ -137,7 +152,9 @@ class Run:
         self.last_edge = max(self.last_edge, edge)
 
     def reset(self, edge, level):
-        self.model.set_reset(self.model_edge(edge), level)
+        # In scan mode the pin releases the clk domain directly, two edges ahead of the synchronizer.
+        model_edge = self.model_edge(edge) - (2 if level and self.scan_mode else 0)
+        self.model.set_reset(model_edge, level)
         self.stream().append((edge, 1, TAG_RESET, field(level, 208, 1)))
         self.last_edge = max(self.last_edge, edge)
 
@@ -370,8 +387,8 @@ class Run:
         pre_ops = sum(1 for r in self.pre if r[2] == TAG_APB)
         pre_limit = 2000 + pre_ops * 48
         header = (field(TAG_HEADER, 248, 8) | field(self.end + 2000, 184, 32) | field(self.end, 152, 32)
-                  | field(int(self.workload), 144, 1) | field(count, 112, 32) | field(pre_limit, 80, 32)
-                  | field(sync_index, 48, 32))
+                  | field(int(self.scan_mode), 145, 1) | field(int(self.workload), 144, 1) | field(count, 112, 32) | field(pre_limit, 80, 32)
+                  | field(sync_index, 48, 32) | field(SLOT, 40, 8))
         out = ["// written by tests/cases/make_vectors.py"]
         out.extend(f"{value:064x}" for value in [header] + body)
         return out
@@ -420,8 +437,7 @@ def quiet_counters(run, not_before):
 
 def workload(samples):
     run = Run("workload", workload=True)
-    run.read(ID, not_before=24)
-    run.read(CONFIG, IMMEDIATE)
+    run.read(ID, IMMEDIATE)
     run.load_table(not_before=0)
     run.sync()
     scenes = group_scenes(1)
@@ -549,7 +565,7 @@ def registers():
     run = Run("registers")
 
     # reset values before anything else
-    run.read(ID, not_before=24)
+    run.read(ID, IMMEDIATE)
     for address in (CONFIG, ORDER, GAIN, TABLE_END, ACCEPTED, OVERRUN, REPEAT):
         run.read(address, IMMEDIATE)
 
@@ -596,8 +612,8 @@ def registers():
         if k % 3 == 0:
             run.offer(edge + 5, 0, scenes[0].next())
         if k % 6 == 1:
-            run.offer(edge + 16, k % 4, scenes[k % 4].next())
-            edge += 16
+            run.offer(edge + SLOT, k % 4, scenes[k % 4].next())
+            edge += SLOT
         edge += SLOT
     edge = quiet_counters(run, edge + 16)
     for address in (ACCEPTED, OVERRUN, REPEAT):
@@ -610,7 +626,7 @@ def registers():
         edge += 2 * SLOT if k % 2 else SLOT
     edge = quiet_counters(run, edge + 16)
 
-    # Snapshots offered in every cycle increment OVERRUN in 15 of each 16 cycles. The clear lands at
+    # Snapshots offered in every cycle increment OVERRUN in all but one cycle of each slot. The clear lands at
     # an edge known only within its window, so the count afterwards is checked against the counts
     # for the first and the last edge of that window.
     burst = edge + 8
@@ -652,21 +668,30 @@ def traffic():
     # warm the windows at the full rate
     edge = steady(run, scenes, 16, 16 * 9, list(range(16)))
 
-    # overrun: 1, 8 and 15 cycles after an accepted snapshot, then the next one on time
+    # overrun: early, mid-slot and last-cycle offers after an accepted snapshot, then the next one on time
+    late = (1, SLOT // 2, SLOT - 1)
     for k in range(12):
         group = k % 16
         run.offer(edge, group, scenes[group].next())
-        run.offer(edge + (1, 8, 15)[k % 3], (group + 5) % 16, scenes[(group + 5) % 16].next())
+        run.offer(edge + late[k % 3], (group + 5) % 16, scenes[(group + 5) % 16].next())
         edge += SLOT
 
-    # off-grid gaps, with 17 + 23 putting two snapshots 40 edges apart
-    pattern = [17, 23, 31, 17, 17, 16, 23, 23, 31, 31, 17, 16, 16, 23, 17, 31]
+    # Off-grid gaps. Pairs that add up to 50 to 54 put the track reads of one snapshot on the queued
+    # writes of the one two places before it, so the writes wait for the port.
+    pattern = [25, 29, 31, 37, 47, 25, 25, 24, 29, 24, 26, 28, 24, 27, 31, 24]
     edge = gaps(run, scenes, edge, pattern * 3, list(range(16)))
 
     # repeats: a group back after one to five snapshots
     for back in (1, 2, 3, 4, 5, 6):
         edge = gaps(run, scenes, edge, [SLOT] * (back + 1), [7] + list(range(8, 8 + back - 1)) + [7])
         edge = steady(run, scenes, edge, 6, list(range(10, 16)))
+
+    # a group back just before and just after its last track write, which comes later where the
+    # snapshot between has its track reads on the same edges
+    for total in range(74, 84):
+        for middle in [m for m in (2 * SLOT, 52) if total - m >= SLOT]:
+            edge = gaps(run, scenes, edge, [SLOT, middle - SLOT, total - middle], [6, 8, 9])
+            edge = gaps(run, scenes, edge, [SLOT] * 6, [6] + list(range(10, 15)))
 
     quiet_counters(run, edge + LATENCY + 16)
     return run.finish()
@@ -686,15 +711,15 @@ def config():
     writes = [(ORDER, 96), (GAIN, 0x08F0), (TABLE_END, 0x5500), (ORDER, 8), (GAIN, 0x6010),
               (TABLE_END, 0x5A00), (ORDER, 160)]
     windows = []
-    edge = 16 + 16 * 8 * 10
+    edge = 16 + SLOT * 8 * 10
     for address, value in writes:
         op = run.write(address, value, not_before=edge)
         name = {ORDER: "order", GAIN: "gain", TABLE_END: "table_end"}[address]
         windows.append((op["lo"] - 1 - UNIT_START[name], op["hi"] + 1 - UNIT_START[name]))
         run.read(address, IMMEDIATE)
-        edge += 16 * 8 * 4
+        edge += SLOT * 8 * 4
 
-    end = edge + 16 * 8 * 2
+    end = edge + SLOT * 8 * 2
     edge = 16
     count = 0
     while edge < end:
