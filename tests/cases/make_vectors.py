@@ -750,6 +750,115 @@ def scenes_run():
     return run.finish()
 
 
+def scan_mode():
+    run = Run("scan_mode", scan_mode=True)
+    run.load_table()
+    run.sync()
+    scenes = group_scenes(8, groups=8)
+
+    # full windows, then rst_n low in mid-traffic
+    edge = steady(run, scenes, 16, 8 * 9, list(range(8)))
+    low = edge - 40
+    run.reset(low, 0)
+    run.read(ID, ERROR | ERROR_READS_ZERO, not_before=low + 6, high=12)
+    high = run.apb_free_edge() + 16
+    run.offer(high - 1, 4, scenes[4].next())
+    run.reset(high, 1)
+
+    # the reset pin acts directly, so the snapshot of the rising cycle is accepted and the bus
+    # serves the clk domain at once
+    run.offer(high, 5, scenes[5].next())
+    run.read(ORDER, not_before=high)
+    run.read(ACCEPTED, IMMEDIATE)
+    edge = steady(run, scenes, run.apb_free_edge() + 8, 8 * 9, [0, 1, 2, 3, 4, 6, 7, 5])
+
+    # presetn alone in mid-traffic, and a transfer that waits while it is low
+    run.preset(4, not_before=edge - 8 * SLOT)
+    run.read(GAIN, IMMEDIATE, high=8)
+    run.preset(3, not_before=edge + LATENCY, flags=OVERLAP)
+    run.read(ORDER, IMMEDIATE, high=8 + 3)
+    run.write(GAIN, 0x3050, IMMEDIATE)
+    edge = steady(run, scenes, run.apb_free_edge() + 8, 8 * 3, list(range(8)))
+    quiet_counters(run, edge + LATENCY + 16)
+    return run.finish()
+
+
+def step_energies(order, coef, seed_values):
+    """Energy of every Newton step of the root unit, as doa_model.root forms it."""
+    flag = doa_model.Flag()
+    z = list(seed_values[:order])
+    energies = []
+    for _ in range(2):
+        updated = []
+        for k in range(order):
+            others = [j for j in range(order) if j != k]
+            p = doa_model._polynomial(order, coef, z[k], flag)
+            den = doa_model.csub(z[k], z[others[0]], flag)
+            if order == 3:
+                den = doa_model.cmul(den, doa_model.csub(z[k], z[others[1]], flag), flag)
+            energy = den[0] ** 2 + den[1] ** 2
+            energies.append(energy)
+            w = doa_model.ZERO
+            if energy >= doa_model.STEP_FLOOR:
+                r, n = doa_model.recip(energy)
+                num = (p[0] * den[0] + p[1] * den[1], p[1] * den[0] - p[0] * den[1])
+                w = tuple(doa_model.sat((doa_model.sat(part >> (n - 16), doa_model.Q_W, flag) * r) >> 17,
+                                        doa_model.Q_W, flag) for part in num)
+            updated.append(doa_model.csub(z[k], w, flag))
+        z = updated
+    if z != list(doa_model.root(order, coef, seed_values)[0][:order]):
+        raise VectorError("step_energies no longer follows doa_model.root")
+    return energies
+
+
+def close_roots():
+    run = Run("close_roots")
+    run.model.keep_records = True
+    run.load_table()
+    run.write(ORDER, 1, IMMEDIATE)
+    run.write(GAIN, 0xFF80, IMMEDIATE)
+    run.sync()
+
+    # Two arrivals 0.01 to 0.012 apart in sin(theta) leave roots so close that the second Newton
+    # step meets the step floor, and some steps land just above it. The noise group drives the
+    # track rates into their limits at the highest beta.
+    names = ["close_pair_10", "close_pair_12", "close_pair_12_quiet", "noise_floor"]
+    seeds = [0, 11, 8, 3]
+    snapshots = [scene.special(name, 32, seed=seed) for name, seed in zip(names, seeds)]
+    edge = 16
+    for k in range(32):
+        for group in range(4):
+            run.offer(edge, group, snapshots[group][k])
+            edge += SLOT
+    quiet_counters(run, edge + LATENCY + 16)
+    run.finish()
+
+    # the cases must really reach the boundaries they are here for
+    below = near = rate_high = rate_low = 0
+    beta = 0xFF
+    for snap in run.model.records:
+        outcome = snap.outcome
+        if not outcome["count"]:
+            continue
+        solved = outcome["solve"]
+        if solved["order"] >= 2:
+            energies = step_energies(solved["order"], solved["coef"], outcome["seeds"])
+            below += any(e < doa_model.STEP_FLOOR for e in energies)
+            if outcome["quality"] and not solved["clamp"] and not outcome["root_clamp"]:
+                near += any(doa_model.STEP_FLOOR <= e < doa_model.STEP_FLOOR + 4096 for e in energies)
+        for k in range(0 if snap.first or snap.repeat else outcome["count"]):
+            valid, psi, rate = snap.seed_words[k]
+            if valid:
+                error = doa_model.wrap(outcome["psi"][k] - doa_model.wrap(psi + rate))
+                rate_high += rate + ((beta * error) >> 8) > 32767
+                rate_low += rate + ((beta * error) >> 8) < -32768
+    print(f"close_roots: {below} results below the step floor, {near} unclamped within 4096 above it, "
+          f"track rate limited {rate_high} times high and {rate_low} times low")
+    if not (below and near and rate_high and rate_low):
+        raise VectorError("close_roots: a boundary case was not reached")
+    return run
+
+
 def steady_check(slot_cycles, count=640):
     """Steady traffic on the model alone: every snapshot accepted, every result 90 cycles later."""
     model = doa_model.Model(slot_cycles=slot_cycles)
@@ -791,6 +900,8 @@ RUNS = {
     "traffic": traffic,
     "config": config,
     "scenes": scenes_run,
+    "scan_mode": scan_mode,
+    "close_roots": close_roots,
 }
 
 

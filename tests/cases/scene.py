@@ -121,6 +121,13 @@ SPECIAL = {
                       [0.1, 0.45, -0.3]),
     "quadrature_pair": (quadrature_pair_scene, [0.125, -0.125]),
     "endfire": (lambda n, seed=1: Scene([0.998], 30, seed=seed).take(n), [0.998]),
+    "close_pair_10": (lambda n, seed=1: Scene([0.2, 0.21], 35, amplitude=12000, seed=seed).take(n),
+                      [0.2, 0.21]),
+    "close_pair_12": (lambda n, seed=1: Scene([0.2, 0.212], 35, amplitude=12000, seed=seed).take(n),
+                      [0.2, 0.212]),
+    "close_pair_12_quiet": (lambda n, seed=1: Scene([0.2, 0.212], 40, amplitude=12000, seed=seed).take(n),
+                            [0.2, 0.212]),
+    "noise_floor": (lambda n, seed=1: Scene([0.3], 0, amplitude=8000, seed=seed).take(n), [0.3]),
 }
 
 
