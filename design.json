@@ -69,7 +69,9 @@
       "+test=registers",
       "+test=traffic",
       "+test=config",
-      "+test=scenes"
+      "+test=scenes",
+      "+test=scan_mode",
+      "+test=close_roots"
     ]
   },
   "spec": "doc/plan.rst",
