@@ -7,7 +7,7 @@ SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/*_
     RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_512x16_c2_bm_bist.v)
 
 # synthesis
-SYNTH_THREADS := 8
+SYNTH_THREADS := $(THREADS)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION = $(shell gatesyn --version)
 
@@ -23,8 +23,15 @@ endef
 PNR_EXE := $(shell command -v laypnr)
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
 
+# $(call check_placed,layout_db,sdc,record): clocked and timed endpoints, macros and supply after global placement
+# Under --no-guess a constraint that matches nothing or an unconstrained endpoint stops the run, which then ends with 2.
+define check_placed
+LAYOUT_DB=$(1) LAYOUT_SDC=$(2) $(PNR_EXE) -threads $(THREADS) --no-guess --run-record $(3).json -exit tools/check_placed.tcl > $(3).log 2>&1; \
+  status=$$?; grep -h '^Check \|^The run ends\|ERROR' $(3).log; exit $$status
+endef
+
 # equivalence check
-EQUIV_THREADS := 8
+EQUIV_THREADS := $(THREADS)
 EQUIV_WALL_S := 2400
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
