@@ -3,16 +3,22 @@ SHELL := /bin/bash
 
 BUILD := build
 SLOT_CYCLES ?= 24
+# every tool takes its thread count from here, and CI pins it at 4
+THREADS ?= 8
 # design.json's files, then any unit file in rtl/ that it does not list yet
 RTL_FILES := $(shell python3 -c 'import json, glob; f = json.load(open("design.json"))["files"]; print(" ".join(f + sorted(set(glob.glob("rtl/*.sv")) - set(f))))')
 
 include tools/tools.mk
 -include tb/bench.mk
+-include tests/checks.mk
 
 .PHONY: help
 help:
 	@echo "make synth          synthesize the block at SLOT_CYCLES=$(SLOT_CYCLES)"
 	@echo "make slot-sweep     synthesize at SLOT_CYCLES 12, 16 and 24 and count the cells"
+	@echo "make place-gp       run the flow through global placement and scan stitching, and check the result"
+	@echo "make equivalence    prove the netlist after global placement equal to the RTL"
+	@echo "make ci             run every check of CI on 4 threads and time each step"
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth/n$(SLOT_CYCLES)
@@ -32,7 +38,7 @@ slot-sweep:
 # layout
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_THREADS := 8
+FLOW_THREADS := $(THREADS)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)/results LOG_DIR=$(CURDIR)/$(FLOW_DIR)/logs \
   REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects \
@@ -46,16 +52,18 @@ floorplan: $(FLOW_NETLIST)
 
 place-gp: $(FLOW_NETLIST)
 	$(RUN_STAGES) place_gp
+	$(call check_placed,$(FLOW_DIR)/results/3_3_place_gp.odb,constraints/arnica_doa_func.sdc,$(FLOW_DIR)/logs/3_3_place_gp.check)
 
 place: $(FLOW_NETLIST)
 	$(RUN_STAGES) place_dp
 
 # equivalence of the placed netlist to the RTL
+# The layout is brought up to date first, so that the netlist and the reference come from the same RTL.
 EQUIV_STAGE ?= 3_3_place_gp
 EQUIV_DIR := $(BUILD)/equivalence
 
 .PHONY: equivalence
-equivalence:
+equivalence: place-gp
 	mkdir -p $(FLOW_DIR)/netlist
 	LAYOUT_DB=$(FLOW_DIR)/results/$(EQUIV_STAGE).odb NETLIST_OUT=$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v \
 	  $(PNR_EXE) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log 2>&1 \
@@ -70,7 +78,7 @@ early:
 	LAYOUT_DB=$(FLOW_DIR)/results/$(EARLY_STAGE).odb DEF_OUT=$(FLOW_DIR)/results/$(EARLY_STAGE).def \
 	  $(PNR_EXE) -exit flow/def.tcl > $(FLOW_DIR)/results/$(EARLY_STAGE).def.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/results/$(EARLY_STAGE).def.log; exit 1; }
-	signoff run signoff/arnica_doa.toml -j $(FLOW_THREADS) --early $(FLOW_DIR)/results/$(EARLY_STAGE).def --out $(BUILD)/signoff/early
+	$(call signoff_run,--early $(FLOW_DIR)/results/$(EARLY_STAGE).def,$(BUILD)/signoff/early)
 
 # floorplan and scan targets
 CHECK_STAGE_DB ?= 3_place
@@ -80,16 +88,34 @@ check-floorplan:
 	CHECK_STAGE=floorplan LAYOUT_DB=$(FLOW_DIR)/results/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
 	CHECK_STAGE=placed LAYOUT_DB=$(FLOW_DIR)/results/$(CHECK_STAGE_DB).odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
 
+# sign-off runs pass on exit 0 with a partial or open verdict
+define signoff_run
+mkdir -p $(2)
+set -o pipefail; signoff run signoff/arnica_doa.toml -j $(THREADS) $(1) --out $(2) | tee $(2).log
+tail -1 $(2).log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
+endef
+
 # continuous integration
+comma := ,
+CI_STEPS := bench-signoff xcheck synth place-gp equivalence early check-floorplan
+
 .PHONY: bench-signoff ci
 bench-signoff:
-	signoff run signoff/arnica_doa.toml -j $(FLOW_THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)mutants,$(BUILD)/signoff/bench)
 
-ci: bench-signoff
-	$(MAKE) --no-print-directory place-gp
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE_DB=3_3_place_gp
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step THREADS=4 CHECK_STAGE_DB=3_3_place_gp; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # layout picture of the placed design
 PICTURE := runs/arnica_doa_placed.png
@@ -99,3 +125,4 @@ picture:
 	test -f $(FLOW_DIR)/results/3_place.def -a $(FLOW_DIR)/results/3_place.def -nt $(FLOW_DIR)/results/3_place.odb || LAYOUT_DB=$(FLOW_DIR)/results/3_place.odb DEF_OUT=$(FLOW_DIR)/results/3_place.def \
 	  $(PNR_EXE) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1
 	DEF_IN=$(FLOW_DIR)/results/3_place.def PICTURE_OUT=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+-include flow/backend.mk
