@@ -190,8 +190,8 @@ was cleared. A snapshot whose group's previous track update has not yet
 been written (see the specification, Memories) is a repeat: it is
 processed and updates the window, but its result has count 0 and
 quality 0, its track update is skipped, and REPEAT counts it. At a
-spacing of 16 cycles a repeat occurs when one group comes back within
-about five snapshots.
+spacing of 24 cycles a group that comes back within three snapshots (78
+cycles) is a repeat.
 
 Registers
 ---------
@@ -325,7 +325,8 @@ Test modes
 ----------
 
 In scan shift mode scan_mode and scan_en are high and both clocks run at
-25 MHz. scan_mode replaces the synchronized resets by the reset pins and
-holds the unit clock gates open for shifting, and scan_en holds the
-memory enables low. The eight chains are stitched in the layout; chain 7
+25 MHz. scan_mode replaces the synchronized resets by the reset pins, so
+that with scan_mode high a snapshot offered in the cycle in which rst_n
+rises is accepted. scan_en holds the unit clock gates open for shifting
+and the memory enables low. The eight chains are stitched in the layout; chain 7
 holds the pclk domain alone.
