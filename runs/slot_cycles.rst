@@ -46,3 +46,10 @@ of changed RTL at 24 gave 93,574 cells and 7,675 registers, which the
 layout below uses.
 
 The three runs are repeated by ``make slot-sweep``.
+
+After the root and covariance units were given shorter paths, the RTL as
+of commit 831ac40 synthesized at 24 to 91,015 cells and 7,690 registers
+(area 2,215,335 um2 with the macros), by ``make synth SLOT_CYCLES=24``
+from commit 7ab2f8a. The synthesis estimate met 8.333 ns by 0.02 ns; the
+synthesis trades any spare time for area, so this figure does not show
+the margin. The size check allows 99,000 cells.
