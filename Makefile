@@ -66,7 +66,7 @@ EQUIV_DIR := $(BUILD)/equivalence
 equivalence: place-gp
 	mkdir -p $(FLOW_DIR)/netlist
 	LAYOUT_DB=$(FLOW_DIR)/results/$(EQUIV_STAGE).odb NETLIST_OUT=$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v \
-	  $(PNR_EXE) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log 2>&1 \
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log; exit 1; }
 	$(call equivalence,$(EQUIV_DIR),$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
 
@@ -76,7 +76,7 @@ EARLY_STAGE ?= 3_3_place_gp
 .PHONY: early
 early:
 	LAYOUT_DB=$(FLOW_DIR)/results/$(EARLY_STAGE).odb DEF_OUT=$(FLOW_DIR)/results/$(EARLY_STAGE).def \
-	  $(PNR_EXE) -exit flow/def.tcl > $(FLOW_DIR)/results/$(EARLY_STAGE).def.log 2>&1 \
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/def.tcl > $(FLOW_DIR)/results/$(EARLY_STAGE).def.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/results/$(EARLY_STAGE).def.log; exit 1; }
 	$(call signoff_run,--early $(FLOW_DIR)/results/$(EARLY_STAGE).def,$(BUILD)/signoff/early)
 
@@ -85,8 +85,8 @@ CHECK_STAGE_DB ?= 3_place
 
 .PHONY: check-floorplan
 check-floorplan:
-	CHECK_STAGE=floorplan LAYOUT_DB=$(FLOW_DIR)/results/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
-	CHECK_STAGE=placed LAYOUT_DB=$(FLOW_DIR)/results/$(CHECK_STAGE_DB).odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=floorplan LAYOUT_DB=$(FLOW_DIR)/results/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=placed LAYOUT_DB=$(FLOW_DIR)/results/$(CHECK_STAGE_DB).odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # sign-off runs pass on exit 0 with a partial or open verdict
 define signoff_run
@@ -123,6 +123,6 @@ PICTURE := runs/arnica_doa_placed.png
 .PHONY: picture
 picture:
 	test -f $(FLOW_DIR)/results/3_place.def -a $(FLOW_DIR)/results/3_place.def -nt $(FLOW_DIR)/results/3_place.odb || LAYOUT_DB=$(FLOW_DIR)/results/3_place.odb DEF_OUT=$(FLOW_DIR)/results/3_place.def \
-	  $(PNR_EXE) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1
 	DEF_IN=$(FLOW_DIR)/results/3_place.def PICTURE_OUT=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 -include flow/backend.mk

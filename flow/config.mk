@@ -32,16 +32,26 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export DONT_USE_CELLS += sg13g2_dfrbp_1 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 
-# clock tree, with the budgets renewed once the tree is built
+# clock tree: an own trunk to the quadrant taps, trees below them, srams hung early
+# The hook builds the tree, so the flow's own call only keeps it.
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

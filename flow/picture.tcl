@@ -7,9 +7,12 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist R
 }
 read_def $::env(DEF_IN)
 
-# macros, halos and pins, without wires or the grid
+# macros, cells and pins, with the supply grid if asked, without signal wires
+set grid [expr {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID)}]
 save_image -width 640 \
     -display_option {Layers/* true} \
     -display_option {Nets/* false} \
+    -display_option [list Nets/Power $grid] \
+    -display_option [list Nets/Ground $grid] \
     -display_option {Instances/* true} \
     [file normalize $::env(PICTURE_OUT)]

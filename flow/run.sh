@@ -2,24 +2,36 @@
 # usage: flow/run.sh LAST_STAGE, with FLOW_DIR, NETLIST, ORFS_MAKE and PNR_EXE set by make
 set -euo pipefail
 
-stages=(synth floorplan place_gp place_dp)
+stages=(synth floorplan place_gp place_dp cts grt route final)
 declare -A inputs=(
     [synth]="$NETLIST constraints/arnica_doa_func.sdc"
-    [floorplan]="flow/config.mk flow/layout.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
+    [floorplan]="flow/config.mk flow/tracks.tcl flow/layout.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
     [place_gp]="flow/scan_stitch.tcl"
     [place_dp]=""
+    [cts]="flow/clock_tree.tcl flow/post_cts.tcl"
+    [grt]="flow/fastroute.tcl"
+    [route]="flow/fill.tcl"
+    [final]=""
 )
 declare -A targets=(
     [synth]="do-yosys do-1_synth"
     [floorplan]="do-floorplan"
     [place_gp]="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
     [place_dp]="do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+    [cts]="do-4_1_cts do-4_cts"
+    [grt]="do-5_1_grt"
+    [route]="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+    [final]="do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 )
 declare -A outputs=(
     [synth]="1_synth.odb"
     [floorplan]="2_floorplan.odb"
     [place_gp]="3_3_place_gp.odb"
     [place_dp]="3_place.odb"
+    [cts]="4_cts.odb"
+    [grt]="5_1_grt.odb"
+    [route]="5_route.odb"
+    [final]="6_final.gds"
 )
 
 last=$1

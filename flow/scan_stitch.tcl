@@ -150,6 +150,7 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 lappend chains [by_location [dict get $domains pclk] 2]
 
 set chain 0
+set lengths {}
 foreach flops $chains {
     # an over-long chain is stitched all the same, so that the layout goes on and the floorplan check reports it
     if {[llength $flops] > $chain_limit} {
@@ -167,5 +168,11 @@ foreach flops $chains {
     }
     drive_scan_out $chain [lindex $flops end]
     utl::info FLW 934 "chain $chain: [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+    lappend lengths [format %04x [llength $flops]]
     incr chain
 }
+
+# chain lengths for the shift simulation, one hexadecimal line a chain
+set out [open $::env(RESULTS_DIR)/scan_lengths.hex w]
+puts $out [join $lengths "\n"]
+close $out

@@ -1,0 +1,56 @@
+# clock tree, routing and the final layout, each stage after the one before
+.PHONY: cts grt route final
+cts grt route final: $(FLOW_NETLIST)
+	$(RUN_STAGES) $@
+
+# clock insertion delay and skew of a saved stage, one corner a session
+# The tree is judged on the placement, on the global routes (a database the router reads) or on extracted wires.
+CLOCK_STAGE ?= 4_cts
+CLOCK_DESIGN ?= $(FLOW_DIR)/results/$(CLOCK_STAGE).def
+CLOCK_PARASITICS ?= placement
+CLOCK_LATENCY_LIMIT ?= 2.7
+CLOCK_SKEW_LIMIT ?= 0.6
+CLOCK_DIR := $(BUILD)/clock/$(CLOCK_STAGE)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+CORNER_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+$(FLOW_DIR)/results/%.def: $(FLOW_DIR)/results/%.odb
+	LAYOUT_DB=$< DEF_OUT=$@ $(PNR_EXE) -exit flow/def.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DESIGN)
+	mkdir -p $(CLOCK_DIR)
+	status=0; $(foreach corner,slow fast,$(foreach clock,clk pclk, \
+	  CORNER_LIBS="$(CORNER_LIBS_$(corner))" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
+	  DESIGN=$< SDC_FILE=constraints/arnica_doa_func.sdc PARASITICS=$(CLOCK_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK=$(clock) LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(CLOCK_DIR)/$(corner).$(clock).tsv \
+	  $(PNR_EXE) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$(corner).$(clock).log 2>&1 || status=1; \
+	  echo "$(corner): $$(grep -h '^clock\|^CLOCK' $(CLOCK_DIR)/$(corner).$(clock).log | tr '\n' ' ')";)) \
+	exit $$status
+
+# scan shift through every chain of the routed netlist
+SCAN_NETLIST ?= $(FLOW_DIR)/results/6_final.v
+SCAN_LENGTHS ?= $(FLOW_DIR)/results/scan_lengths.hex
+SCAN_DIR := $(BUILD)/scan
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# The kit's models give every cell a delay of zero, so flops behind a deeper branch of the tree would take the new value of their
+# neighbours. A run-time copy gives clock to output 0.1 ns.
+.PHONY: scan-shift
+scan-shift:
+	mkdir -p $(SCAN_DIR)
+	sed 's/\((posedge CLK => (Q[_N]* : D))\) = (0.0,0.0)/\1 = (0.1,0.1)/' $(CELL_MODEL_DIR)/sg13g2_stdcell.v > $(SCAN_DIR)/cells.v
+	$(SIM) $(SIM_FLAGS) -notimingchecks $(SRAM_MODELS) $(CELL_MODEL_DIR)/sg13g2_udp.v $(SCAN_DIR)/cells.v $(SCAN_NETLIST) \
+	  tests/scan/scan_shift_tb.sv --top scan_shift_tb +lengths=$(SCAN_LENGTHS) > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	  grep '^SCAN' $(SCAN_DIR)/scan_shift.log; [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
+
+# picture of the routed layout with its grid
+ROUTED_PICTURE := runs/arnica_doa_routed.png
+
+.PHONY: picture-routed
+picture-routed: $(FLOW_DIR)/results/6_final.def
+	DEF_IN=$< PICTURE_OUT=$(ROUTED_PICTURE) PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl

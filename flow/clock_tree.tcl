@@ -1,0 +1,267 @@
+source $::env(DESIGN_DIR)/layout.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# a chain of buffers along the points, the first at the first point and count more spread evenly to the last; returns the last net
+proc trunk {net name points count} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    for {set index 0} {$index <= $count} {incr index} {
+        set along [expr {$count ? $length * $index / $count : 0.0}]
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            lassign $from x y
+            lassign $to next_x next_y
+            set span [expr {abs($next_x - $x) + abs($next_y - $y)}]
+            if {$along <= $span + 1e-6} break
+            set along [expr {$along - $span}]
+        }
+        set share [expr {$span > 0 ? min(1.0, $along / $span) : 0.0}]
+        set inst [odb::dbInst_create $block $master "clk_${name}_buffer$index"]
+        $inst setLocation [expr {round(($x + ($next_x - $x) * $share) * $dbu)}] [expr {round(($y + ($next_y - $y) * $share) * $dbu)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block "clk_${name}_$index"]
+        $net setSigType CLOCK
+        [$inst findITerm X] connect $net
+        lappend ::trunk_cells $inst
+    }
+    return $net
+}
+
+proc distance {from to} {
+    expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}
+}
+
+proc location_um {iterm} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# late clock arrivals of the flops below a net, through buffers and clock gates
+proc flop_arrivals {net} {
+    set arrivals {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match sg13g2_sdf* $master_name]} {
+                lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+            } elseif {[string match *gcp* $master_name]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[string match *_buf_* $master_name]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# the clock nets below a root, through buffers of the tree, each with its depth in inverters
+proc tree_nets {root} {
+    set found [list [list $root 0]]
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {![regexp {_(buf|inv)_} $master_name kind]} continue
+            set output [[$iterm getInst] findITerm [expr {[string match *inv* $kind] ? "Y" : "X"}]]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set next [list [$output getNet] [expr {$inversions + [string match *inv* $kind]}]]
+            lappend found $next
+            lappend queue $next
+        }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+# sram clock pins leave the tree and join it again after it is built
+set clk_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend sram_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+utl::info FLW 940 "[llength $sram_pins] sram clock pins held off the tree"
+
+# trunk from the north pin to the core centre, a buffer every 800 um or less
+# The trunk runs on the upper layers, where a long span costs less than another buffer.
+set spacing 800.0
+set ::trunk_cells {}
+lassign [::layout::core_box] core_lx core_ly core_ux core_uy
+set centre [list [expr {($core_lx + $core_ux) / 2.0}] [expr {($core_ly + $core_uy) / 2.0}]]
+lassign $centre centre_x centre_y
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set path [list [list $pin_x [expr {$core_uy - 10.0}]] [list $pin_x $centre_y] $centre]
+set trunk_end [trunk $clk_net trunk $path [expr {int(ceil(([distance [lindex $path 0] [lindex $path 1]] + [distance [lindex $path 1] $centre]) / $spacing))}]]
+
+# sinks by quadrant, each branch aimed at the centroid of its own sinks
+set sinks [dict create sw {} se {} nw {} ne {}]
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isOutputSignal] || [lsearch -exact $::trunk_cells [$iterm getInst]] >= 0} continue
+    lassign [location_um $iterm] x y
+    dict lappend sinks [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}] $iterm
+}
+set targets {}
+set branch_count 1
+dict for {quadrant iterms} $sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [location_um $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set target [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    dict set targets $quadrant $target
+    set branch_count [expr {max($branch_count, int(ceil([distance $centre $target] / $spacing)))}]
+}
+
+# the four branches take the same number of buffers, so that their delays stay alike
+set tap_nets {}
+dict for {quadrant iterms} $sinks {
+    set target [dict get $targets $quadrant]
+    set tap [trunk $trunk_end $quadrant [list $centre [list $centre_x [lindex $target 1]] $target] $branch_count]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    lappend tap_nets [$tap getName]
+    utl::info FLW 941 [format "branch %s: %d sinks, tap at %.0f %.0f" $quadrant [llength $iterms] {*}$target]
+}
+set_dont_touch [get_cells [lmap inst $::trunk_cells { $inst getName }]]
+
+# trees behind the clock gates first, so that the trees below the taps see their delay and balance against it
+# The trees take no inverters, because the flow splits a tree's inverters at the registers after this hook.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.3 -no_inverters
+clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm pclk] getNet] getName]] -sink_clustering_size 8 -max_skew 0.3 -no_inverters -clone_clock_gates
+estimate_parasitics -placement
+
+# the branches are evened out, a buffer in front of a tap for each 0.12 ns that its flops come early on average
+set tap_means {}
+foreach tap $tap_nets {
+    set arrivals [flop_arrivals [$block findNet $tap]]
+    dict set tap_means $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+dict for {tap mean} $tap_means {
+    set count [expr {int(round(($latest - $mean) / 0.12))}]
+    set driver [[driver_of [$block findNet $tap]] getInst]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $tap -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name ${tap}_balance$index -net_name ${tap}_balance$index
+    }
+    utl::info FLW 946 [format "%s: flops %.3f ns on average, %d buffers added" $tap $mean $count]
+}
+estimate_parasitics -placement
+
+# sram clocks lead the flops by about 0.35 ns, which gives the read paths that much more of the period
+set lead 0.35
+set buffer_delay 0.15
+set flop_pins [all_registers -clock_pins -edge_triggered]
+set total 0.0
+set count 0
+foreach pin $flop_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+    set total [expr {$total + $arrival}]
+    incr count
+}
+set target [expr {$total / $count - $lead}]
+utl::info FLW 942 [format "mean flop clock arrival %.3f ns, sram clock target %.3f ns" [expr {$target + $lead}] $target]
+
+set index 0
+foreach entry $sram_pins {
+    lassign $entry iterm root
+    lassign [location_um $iterm] pin_x pin_y
+    # the rows start 40 um off a macro, so the new buffers go just beyond that on the side of the pins
+    set macro_box [[$iterm getInst] getBBox]
+    set below [expr {$pin_y * $dbu < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    set buffer_at [list $pin_x [expr {$below ? $pin_y - 42.0 : $pin_y + 42.0}]]
+    set best ""
+    set best_score 1e9
+    foreach candidate [tree_nets $root] {
+        lassign $candidate net inversions
+        if {$inversions % 2} continue
+        set loads 0
+        foreach term [$net getITerms] {
+            incr loads [$term isInputSignal]
+        }
+        if {$loads > 6} continue
+        set driver [driver_of $net]
+        if {$driver eq "" || [regexp {_buf_[12]$} [[[$driver getInst] getMaster] getName]]} continue
+        set arrival [late_arrival $driver]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+        set score [expr {abs($arrival + $buffer_delay - $target) + 0.0005 * [distance [location_um $driver] [list $pin_x $pin_y]]}]
+        if {$score < $best_score} {
+            set best $net
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 944 "no clock net with room for [pin_name $iterm]"
+    }
+    $iterm connect $best
+    set name "sram_clock$index"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [pin_name $iterm]] -location $buffer_at \
+        -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    # a short lead is stretched by a buffer at a time in front of the pin
+    for {set extra 0} {$extra < 4 && [late_arrival $iterm] < $target - 0.06} {incr extra} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [pin_name $iterm]] -location $buffer_at \
+            -buffer_name ${name}_delay$extra -net_name ${name}_delay$extra
+        estimate_parasitics -placement
+    }
+    utl::info FLW 943 [format "%s from %s, arrival %.3f ns" [pin_name $iterm] [$best getName] [late_arrival $iterm]]
+    incr index
+}
+
+# a small buffer of the tree left with a long wire is sized up, because its slow edge makes its registers late
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.2} {
+        utl::info FLW 945 "[$inst getName] sized up from [[$inst getMaster] getName]"
+        replace_cell [$inst getName] sg13g2_buf_8
+    }
+}
+global_connect
