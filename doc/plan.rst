@@ -406,3 +406,32 @@ E+76: the writes of an earlier snapshot of the group have landed before
 this one is accepted, and a later one is a repeat, which writes nothing. A group is busy from the acceptance of a snapshot that is not
 a repeat until the edge that writes its last word. A snapshot accepted
 while its group is busy is a repeat.
+
+Implementation
+--------------
+
+The block is implemented flat, as one level with no hardened partition,
+so timing is signed off on the whole layout at once and no flat timing
+across a hierarchy is needed.
+
+The RTL is frozen at commit 831ac40, the last commit that changes rtl/.
+From then on an RTL change needs its reason from a report, a review or a
+failing test, named in its commit. The frozen floorplan, derived from the
+netlist of that RTL at SLOT_CYCLES = 24 (doc/floorplan.rst), has these
+outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - die
+     - 2,668.00
+     - 1,778.80
+     - 4.746
+   * - core
+     - 2,628.00
+     - 1,738.80
+     - 4.570
