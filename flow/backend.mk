@@ -3,6 +3,8 @@
 cts grt route final: $(FLOW_NETLIST)
 	$(RUN_STAGES) $@
 
+SIDE_THREADS := 2
+
 # clock insertion delay and skew of a saved stage, one corner a session
 # The tree is judged on the placement, on the global routes (a database the router reads) or on extracted wires.
 CLOCK_STAGE ?= 4_cts
@@ -18,7 +20,7 @@ CORNER_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(for
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 $(FLOW_DIR)/results/%.def: $(FLOW_DIR)/results/%.odb
-	LAYOUT_DB=$< DEF_OUT=$@ $(PNR_EXE) -exit flow/def.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	LAYOUT_DB=$< DEF_OUT=$@ $(PNR_EXE) -threads $(SIDE_THREADS) -exit flow/def.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 .PHONY: clock-report
 clock-report: $(CLOCK_DESIGN)
@@ -28,7 +30,7 @@ clock-report: $(CLOCK_DESIGN)
 	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
 	  DESIGN=$< SDC_FILE=constraints/arnica_doa_func.sdc PARASITICS=$(CLOCK_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  CLOCK=$(clock) LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(CLOCK_DIR)/$(corner).$(clock).tsv \
-	  $(PNR_EXE) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$(corner).$(clock).log 2>&1 || status=1; \
+	  $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$(corner).$(clock).log 2>&1 || status=1; \
 	  echo "$(corner): $$(grep -h '^clock\|^CLOCK' $(CLOCK_DIR)/$(corner).$(clock).log | tr '\n' ' ')";)) \
 	exit $$status
 

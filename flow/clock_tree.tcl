@@ -187,8 +187,14 @@ dict for {tap mean} $tap_means {
     set count [expr {int(round(($latest - $mean) / 0.12))}]
     set driver [[driver_of [$block findNet $tap]] getInst]
     lassign [$driver getLocation] x y
+    set loads {}
+    foreach iterm [[$block findNet $tap] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [pin_name $iterm]
+        }
+    }
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sg13g2_buf_16 -net $tap -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name ${tap}_balance$index -net_name ${tap}_balance$index
     }
     utl::info FLW 946 [format "%s: flops %.3f ns on average, %d buffers added" $tap $mean $count]
@@ -197,7 +203,6 @@ estimate_parasitics -placement
 
 # sram clocks lead the flops by about 0.35 ns, which gives the read paths that much more of the period
 set lead 0.35
-set buffer_delay 0.15
 set flop_pins [all_registers -clock_pins -edge_triggered]
 set total 0.0
 set count 0
@@ -210,6 +215,8 @@ foreach pin $flop_pins {
 set target [expr {$total / $count - $lead}]
 utl::info FLW 942 [format "mean flop clock arrival %.3f ns, sram clock target %.3f ns" [expr {$target + $lead}] $target]
 
+# each sram pin gets a buffer of its own from the latest tree net within 600 um whose arrival, with the buffer
+# and the wire, is not after the target, or else from the earliest
 set index 0
 foreach entry $sram_pins {
     lassign $entry iterm root
@@ -218,11 +225,10 @@ foreach entry $sram_pins {
     set macro_box [[$iterm getInst] getBBox]
     set below [expr {$pin_y * $dbu < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
     set buffer_at [list $pin_x [expr {$below ? $pin_y - 42.0 : $pin_y + 42.0}]]
-    set best ""
-    set best_score 1e9
+    set candidates {}
     foreach candidate [tree_nets $root] {
         lassign $candidate net inversions
-        if {$inversions % 2} continue
+        if {$inversions % 2 || [string match sram_clock* [$net getName]]} continue
         set loads 0
         foreach term [$net getITerms] {
             incr loads [$term isInputSignal]
@@ -231,24 +237,30 @@ foreach entry $sram_pins {
         set driver [driver_of $net]
         if {$driver eq "" || [regexp {_buf_[12]$} [[[$driver getInst] getMaster] getName]]} continue
         set arrival [late_arrival $driver]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
-        set score [expr {abs($arrival + $buffer_delay - $target) + 0.0005 * [distance [location_um $driver] [list $pin_x $pin_y]]}]
-        if {$score < $best_score} {
-            set best $net
-            set best_score $score
-        }
+        set span [distance [location_um $driver] [list $pin_x $pin_y]]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e3 || $span > 600.0} continue
+        lappend candidates [list $net [expr {$arrival + 0.15 + 0.0003 * $span}]]
     }
-    if {$best eq ""} {
+    if {![llength $candidates]} {
         utl::error FLW 944 "no clock net with room for [pin_name $iterm]"
     }
-    $iterm connect $best
     set name "sram_clock$index"
+    set candidates [lsort -real -index 1 $candidates]
+    set chosen [lindex $candidates 0]
+    foreach candidate $candidates {
+        if {[lindex $candidate 1] <= $target} {
+            set chosen $candidate
+        }
+    }
+    set best [lindex $chosen 0]
+    $iterm connect $best
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [pin_name $iterm]] -location $buffer_at \
         -buffer_name $name -net_name $name
     estimate_parasitics -placement
-    # a short lead is stretched by a buffer at a time in front of the pin
-    for {set extra 0} {$extra < 4 && [late_arrival $iterm] < $target - 0.06} {incr extra} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [pin_name $iterm]] -location $buffer_at \
+    # a long lead is cut by a cell at a time in front of the pin, a delay cell while over 0.4 ns is left
+    for {set extra 0} {$extra < 10 && [late_arrival $iterm] < $target - 0.06} {incr extra} {
+        set cell [expr {[late_arrival $iterm] < $target - 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+        insert_buffer -buffer_cell $cell -load_pins [list [pin_name $iterm]] -location $buffer_at \
             -buffer_name ${name}_delay$extra -net_name ${name}_delay$extra
         estimate_parasitics -placement
     }

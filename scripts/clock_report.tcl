@@ -1,25 +1,23 @@
-# insertion delay at every clock sink, SRAM clock pins included, and skew
-# across all sinks of one clock, for one corner per session
-#
-# environment: CORNER_LIBS (Liberty files of the corner), TECH_LEF, CELL_LEFS,
-# DESIGN_DEF, SDC_FILE, SPEF_FILE (optional), CLOCK, LATENCY_LIMIT, SKEW_LIMIT,
-# REPORT (per-sink table written here)
-
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
   read_lef $lef
 }
 foreach lib $::env(CORNER_LIBS) {
   read_liberty $lib
 }
-read_def $::env(DESIGN_DEF)
+if {[string match *.odb $::env(DESIGN)]} {
+  read_db $::env(DESIGN)
+} else {
+  read_def $::env(DESIGN)
+}
 
+# parasitics: a SPEF file, or estimates from the placement or the global routes
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  read_spef $::env(SPEF_FILE)
+if {[file exists $::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  estimate_parasitics -$::env(PARASITICS)
 }
 set_propagated_clock [all_clocks]
 
@@ -46,10 +44,12 @@ if {[llength $sinks] == 0} {
   exit 1
 }
 
+# skew is the spread of the late arrivals, each sink under the same derate; the early arrivals are listed beside them
 set latest 0.0
 set earliest 1e9
 set latest_pin ""
 set earliest_pin ""
+set earliest_early 1e9
 set table [open $::env(REPORT) w]
 puts $table "pin\tcell\tlatest_ns\tearliest_ns"
 foreach pin $sinks {
@@ -65,16 +65,17 @@ foreach pin $sinks {
     set latest $late
     set latest_pin [get_full_name $pin]
   }
-  if {$early < $earliest} {
-    set earliest $early
+  if {$late < $earliest} {
+    set earliest $late
     set earliest_pin [get_full_name $pin]
   }
+  set earliest_early [expr {min($earliest_early, $early)}]
 }
 close $table
 
 set skew [expr {$latest - $earliest}]
-puts [format "clock %s sinks %d insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
-  $clock_name [llength $sinks] $latest $latest_pin $earliest $earliest_pin $skew]
+puts [format "clock %s sinks %d insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns (%.3f ns from early to late)" \
+  $clock_name [llength $sinks] $latest $latest_pin $earliest $earliest_pin $skew [expr {$latest - $earliest_early}]]
 set verdict PASS
 if {$latest > $latency_limit} {
   puts [format "CLOCK FAIL insertion %.3f ns over %.3f ns" $latest $latency_limit]

@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
-  localparam int MAX_LENGTH = 1024;
+  localparam int MAX_LENGTH = 2048;
   localparam int SHIFTS = MAX_LENGTH + 256;
 
   logic clk = 1'b0;
