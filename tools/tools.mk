@@ -32,11 +32,12 @@ endef
 
 # equivalence check
 EQUIV_THREADS := $(THREADS)
-EQUIV_WALL_S := 2400
+EQUIV_WALL_S := 900
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
+# The root unit's unique case statements leave x in the reference for phase codes that never occur, so the netlist may give any value there.
 # $(call equivalence,work_dir,netlist,stages_dir,slot_cycles): the check refuses paths through links, so it runs from the resolved work folder with its inputs one folder below
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/inputs
@@ -52,7 +53,7 @@ cp -r $(3) $(1)/inputs/stages
   echo "verilog_design2_top: 'arnica_doa'"; \
   echo "liberty_files: [$(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  echo "golden_x: dont_care"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk', 'pclk']"; \
   echo "control_rule: off"; \
