@@ -97,7 +97,7 @@ endef
 
 # continuous integration
 comma := ,
-CI_STEPS := bench-signoff xcheck synth place-gp equivalence early check-floorplan
+CI_STEPS := bench-signoff xcheck synth place-gp equivalence early place check-floorplan
 
 .PHONY: bench-signoff ci
 bench-signoff:
@@ -107,7 +107,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step THREADS=4 CHECK_STAGE_DB=3_3_place_gp; then \
+	  if $(MAKE) --no-print-directory $$step THREADS=4; then \
 	    result=passed; passed=$$((passed + 1)); \
 	  else \
 	    result=FAILED; failed=$$((failed + 1)); \
