@@ -215,8 +215,8 @@ foreach pin $flop_pins {
 set target [expr {$total / $count - $lead}]
 utl::info FLW 942 [format "mean flop clock arrival %.3f ns, sram clock target %.3f ns" [expr {$target + $lead}] $target]
 
-# each sram pin gets a buffer of its own from the latest tree net within 600 um whose arrival, with the buffer
-# and the wire, is not after the target, or else from the earliest
+# each sram pin gets a buffer of its own from the latest tree net whose arrival, with the buffer and the wire,
+# is not after the target, or else from the earliest; nets within 600 um come first
 set index 0
 foreach entry $sram_pins {
     lassign $entry iterm root
@@ -238,8 +238,12 @@ foreach entry $sram_pins {
         if {$driver eq "" || [regexp {_buf_[12]$} [[[$driver getInst] getMaster] getName]]} continue
         set arrival [late_arrival $driver]
         set span [distance [location_um $driver] [list $pin_x $pin_y]]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e3 || $span > 600.0} continue
-        lappend candidates [list $net [expr {$arrival + 0.15 + 0.0003 * $span}]]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
+        lappend candidates [list $net [expr {$arrival + 0.15 + 0.0003 * $span}] $span]
+    }
+    set near [lmap candidate $candidates { expr {[lindex $candidate 2] <= 600.0 ? [list $candidate] : [continue]} }]
+    if {[llength $near]} {
+        set candidates [concat {*}$near]
     }
     if {![llength $candidates]} {
         utl::error FLW 944 "no clock net with room for [pin_name $iterm]"

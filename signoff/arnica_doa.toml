@@ -1,10 +1,14 @@
-include = "signoff/arnica_doa.limits.toml"
+include = ["signoff/arnica_doa.limits.toml", "signoff/arnica_doa_feeds.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
+
+# static drop from the workload run in functional mode, fed at the top level's straps (arnica_doa_feeds.toml)
+[power]
+mode = "func"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
