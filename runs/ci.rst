@@ -1,0 +1,231 @@
+CI runs
+=======
+
+``make ci`` runs every check of the block on 4 threads and prints the
+wall time of each step. A step that fails does not stop the ones after
+it, and the run ends with a line of the form ``ci: 7 passed, 1 failed``
+and exit 1 if any step failed. The run below was made as CI makes it, by
+``bash .ci/run`` in a fresh clone of main at c0911d4, under ``env -i``
+with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
+no standard input and no HOME. The tool messages behind the lines quoted
+here are kept in tools/excerpts.rst.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it judges
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - lock, design, bench and mutants in the sign-off command, which must
+       end SIGNOFF PARTIAL or OPEN with exit 0
+     - passed
+     - 427
+   * - xcheck
+     - no control output unknown after reset in a four-state simulation
+     - passed
+     - 3
+   * - synth
+     - synthesis at SLOT_CYCLES = 24
+     - passed
+     - 69
+   * - place-gp
+     - the flow through global placement and scan stitching, then the
+       placed design check
+     - passed
+     - 98
+   * - equivalence
+     - the netlist after global placement proved equal to the RTL
+     - FAILED
+     - 902
+   * - early
+     - the early sign-off on the DEF after global placement
+     - passed
+     - 130
+   * - place
+     - repair and detailed placement
+     - passed
+     - 15
+   * - check-floorplan
+     - outline, margins, utilization, macros, pins, supply and scan chains
+     - passed
+     - 2
+
+The whole run, with the package install, took 1,654 s and ended
+``ci: 7 passed, 1 failed`` with exit 2 from ``.ci/run``. The equivalence
+step takes most of it only because it runs to its bound. The early
+sign-off passed its constraint checks in both modes::
+
+    PASS  exceptions   3 of 3 items passed, 127 s
+    PASS  constrained  19 of 19 items passed, 127 s
+    PASS  sdc          21 of 21 items passed, 127 s
+
+Sign-off of the function
+------------------------
+
+The bench step now also draws the mutants, and its verdict is judged by
+the exit status and by the last line, so a FAIL that no pending row
+carries stops CI. On the committed main every bench run passes and the
+mutants meet both bars, so the mutant row has left signoff/pending::
+
+    PASS  bench        14 of 14 items passed, 19 s
+    PASS  mutants      2 of 2 items passed, 424 s
+    SIGNOFF PARTIAL arnica_doa (not signed off): 4 passed; ...
+
+On a copy whose design.json names a file that does not exist, the same
+recipe fails and make stops with exit 2::
+
+    FAIL  design       2 of 4 items passed, 0 s
+    SIGNOFF FAIL arnica_doa (not signed off): 1 passed; failed: design; ...
+
+The survivors are the table enable (u_angle.u_table.enable_q stuck at 1),
+one bit of the Horner clamp constant in the root engine, and the clock
+gate enables of the track and covariance units.
+
+Placed design check
+-------------------
+
+Before this change nothing made ``make place-gp`` fail on a bad
+constraint, an untimed endpoint, a misplaced macro or an open supply. The
+flow's own setup check only prints counts, and its supply check is
+switched off. After global placement and scan stitching the target now
+reads the placed database with the source constraints and judges four
+things, each of which was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - constraints without the output delays of res_valid and res_data
+     - stopped, 65 unconstrained endpoints, first res_data[0]
+   * - a false path from a port that does not exist (snap_strobe)
+     - stopped, the port is not found
+   * - u_track moved onto u_table and out of the core
+     - failed, the macros overlap and u_track leaves the core
+   * - the VDD! pin of u_table disconnected
+     - failed, one supply pin on no supply net
+   * - the VDD straps over u_table removed
+     - failed, two macro pins of u_table cut off from VDD
+
+The standard cells are not yet legal at this stage, so they are taken off
+the rows before the grid is checked, and the grid check then covers the
+straps and the macro pins. The good layout passes all four in 3 s.
+
+Equivalence
+-----------
+
+The last recorded attempt compared a netlist of older RTL with a
+reference of newer RTL, so its 595 differing points said nothing. In CI
+the netlist and the reference are now built from the same checkout, and
+``make equivalence`` depends on ``make place-gp`` so that a changed RTL
+file rebuilds the netlist first. The check is bounded at 900 s.
+
+Built from one commit, the whole block still does not settle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - x of the reference
+     - wall time (s)
+     - end
+   * - whole block
+     - must hold for every value
+     - 1,342
+     - no verdict, 470 differing points, all in the root unit
+   * - whole block
+     - may take any value
+     - 1,159
+     - no verdict
+   * - doa_window alone
+     - must hold for every value
+     - 4
+     - proved
+   * - doa_root alone, without hints
+     - must hold for every value
+     - 507
+     - no verdict, the same 470 points
+   * - doa_root alone, without hints
+     - may take any value
+     - 532
+     - no verdict, 910 points undecided
+   * - doa_root alone, hints of its own synthesis
+     - may take any value
+     - 293
+     - no verdict, 658 points undecided
+
+The differing points vanish once the x that the root unit's unique case
+statements leave in the reference may take any value, which is the
+reading of those statements, so the job now allows it. What remains is
+that the root engine's data registers (cones of some 11,000 gates over
+124 inputs and registers) are neither proved nor shown to differ, and no
+simulation found a case where the two designs part. Three registers of
+the reference have no partner in the netlist, and the undecided points
+rest on them.
+
+Taking the block unit by unit needs the units kept under their RTL ports
+in synthesis. A synthesis with the six large units kept in place cost
+0.35% in cells (91,015 against 90,694) and still met the estimated
+clock, and doa_window then proved in 4 s, but doa_root did not settle
+alone either, so the flat synthesis was kept. The equivalence step fails
+until the root unit can be proved.
+
+Floorplan and scan check
+------------------------
+
+CI used to run the check on the layout after global placement, where
+cells still sit in the macro halos, so it failed there for a reason that
+detailed placement removes::
+
+    FAIL 1074 cells inside the 40 um halos
+    PENDING chain 0 holds 1088 flops (check_floorplan_chains)
+    floorplan check (placed): 1 failed
+
+CI now runs ``make place`` first and checks the detailed placement. The
+chain lengths are reported as pending through the row
+``check_floorplan_chains`` in signoff/pending and no longer fail the
+check. Other misses still fail it. On a copy of the flow settings with
+MAX_ROUTING_LAYER = TopMetal1 the check of the same layout gives::
+
+    FAIL highest signal layer is TopMetal1
+    floorplan check (placed): 1 failed
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - sign-off of the function
+     - lock, design, bench
+     - lock, design, bench, mutants, with the verdict judged
+   * - faults that fail make place-gp
+     - none of the four
+     - unmatched constraint, untimed endpoint, illegal macro, open supply
+   * - equivalence
+     - netlist and reference of different RTL, 27 minutes, no verdict
+     - same RTL, 900 s bound, no verdict (root unit)
+   * - floorplan check stage
+     - global placement, failing on the halos
+     - detailed placement
+   * - four-state reset check
+     - not in CI
+     - in CI, passes
+   * - threads
+     - 8 for every tool
+     - 4 for every tool in CI (THREADS)
+
+Open
+----
+
+- The equivalence of the root unit is unproved, so CI fails at that step.
+- The flow's outline step and the back-end fragment call the router
+  without a thread count, so these take the tool's default.
