@@ -4,7 +4,7 @@ CI runs
 ``make ci`` runs every check of the block on 4 threads and prints the
 wall time of each step. A step that fails does not stop the ones after
 it, and the run ends with a line of the form ``ci: 7 passed, 1 failed``
-and exit 1 if any step failed. The run below was made as CI makes it, by
+and make fails if any step failed. The run below was made as CI makes it, by
 ``bash .ci/run`` in a fresh clone of main at c0911d4, under ``env -i``
 with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
