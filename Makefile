@@ -68,6 +68,17 @@ equivalence: place-gp
 	LAYOUT_DB=$(FLOW_DIR)/results/$(EQUIV_STAGE).odb NETLIST_OUT=$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v \
 	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log; exit 1; }
+	@status=0; $(MAKE) --no-print-directory equivalence-proof || status=$$?; \
+	  if grep -q '^equivalence_placed ' signoff/pending; then \
+	    if [ $$status -eq 0 ]; then echo "equivalence: proved, so the row equivalence_placed must leave signoff/pending"; exit 1; fi; \
+	    echo "PENDING equivalence: not proved (exit $$status), open in signoff/pending"; \
+	  else \
+	    exit $$status; \
+	  fi
+
+# an unproved or undecided check fails here; only the caller above may report it as open
+.PHONY: equivalence-proof
+equivalence-proof:
 	$(call equivalence,$(EQUIV_DIR),$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
 
 # early sign-off of the constraints on the placed design
