@@ -112,7 +112,7 @@ CI_STEPS := bench-signoff xcheck synth place-gp equivalence early place check-fl
 
 .PHONY: bench-signoff ci
 bench-signoff:
-	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)mutants,$(BUILD)/signoff/bench)
+	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(BUILD)/signoff/bench)
 
 ci:
 	@passed=0; failed=0; \
