@@ -25,7 +25,7 @@ $(FLOW_DIR)/results/%.def: $(FLOW_DIR)/results/%.odb
 .PHONY: clock-report
 clock-report: $(CLOCK_DESIGN)
 	mkdir -p $(CLOCK_DIR)
-	status=0; $(foreach corner,slow fast,$(foreach clock,clk pclk, \
+	@status=0; $(foreach corner,slow fast,$(foreach clock,clk pclk, \
 	  CORNER_LIBS="$(CORNER_LIBS_$(corner))" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
 	  DESIGN=$< SDC_FILE=constraints/arnica_doa_func.sdc PARASITICS=$(CLOCK_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \

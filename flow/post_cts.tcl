@@ -21,4 +21,25 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# every switching input gets a buffer of its own at the pin, since the stitch and repair leave some ports on logic
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk pclk scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
+    set logic 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![regexp {_(buf_|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set buffer_name "input_[string map {[ _ ] {}} $name]"
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] -location $location -buffer_name $buffer_name -net_name $buffer_name
+    utl::info FLW 951 "$name buffered at the pin"
+}
+set_dont_touch [get_cells -quiet input_*]
+
 detailed_placement

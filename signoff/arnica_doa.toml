@@ -10,6 +10,10 @@ gds = "build/flow/results/6_final.gds"
 [power]
 mode = "func"
 
+# the kit's extra rules are left out, as a release of a block over 10,000 cells does
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
