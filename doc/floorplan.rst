@@ -226,6 +226,20 @@ strap is centred on a rail of its own net (VSS straps three rows below the
 VDD straps), because a strap beside a rail of the other net leaves no room
 for that rail's vias.
 
+The top level feeds the TopMetal1 stripes from TopMetal2 straps that run
+east-west across the block, every 150 um for each net. The static drop
+is computed for that pitch, with a feed point at every crossing of a
+strap with a stripe of its net (``flow/feed_points.py`` lists them from
+the routed DEF). With a stripe fed every 150 um, no point of it lies more
+than 75 um of TopMetal1 from a feed, so the drop sits almost wholly in
+the Metal5 straps, the Metal4 straps and the rails below them, and a
+finer top-level pitch would gain little. The block's share of the static
+drop is 3% of the supply.
+
+At the workload's power of 92.7 mW (functional mode, typical corner) the
+sign-off computed a static drop of 0.91 mV, 0.08% of the supply, with
+the feed points above.
+
 Clocking
 --------
 
@@ -237,11 +251,23 @@ synchronizer. The constraints bound these crossings to one clk period
 low in functional operation and high in scan shift, where both clocks run
 at 25 MHz.
 
-The clk tree runs from the pin to the centre of the core and branches to
-the four quadrants. Leaf clusters have at most eight sinks, the kit's
-fanout limit. The eleven SRAM clock pins (one for each single-port macro,
-two for each two-port macro) sit on short branches and are planned to
-arrive 0.35 ns before the mean arrival at the flops.
+The clk tree starts with a trunk of sg13g2_buf_16 cells from the pin to
+the centre of the core, one at least every 800 um, and splits there into
+four branches that end at the centroid of each quadrant's sinks. The
+branches hold the same number of cells. The tree builder grows the trees
+behind the seven clock gates first and the trees below the four taps
+after them, so that the tap trees see the delay behind the gates and
+balance against it. Leaf clusters have at most eight sinks, the kit's
+fanout limit, and the trees are built of buffers alone. A tap whose flops
+still come early on average gets one sg13g2_buf_16 in front of it for
+every 0.12 ns. The repairs that follow leave the tree's cells alone.
+
+The eleven SRAM clock pins (one for each single-port macro, two for each
+two-port macro) are taken off the tree before it is built. Each then gets
+a buffer of its own, fed from the latest tree net near the macro whose
+arrival with the buffer and its wire is not after the target, and delay
+cells make up what is left. The target is 0.35 ns before the mean arrival
+at the flops.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +286,47 @@ arrive 0.35 ns before the mean arrival at the flops.
 With the SRAM clock 0.35 ns early, a read path has about 1.0 ns for the
 capture flop's setup and the wire from the SRAM pins, against 0.65 ns with
 no offset. The same offset takes 0.35 ns off every SRAM input hold check,
-and the inputs that still miss get hold delay cells. The planned insertion
-delay is at most 2.4 ns at the slow corner with 0.5 ns of skew across all
-sinks, SRAM clock pins included, against the limits of 2.7 ns and 0.6 ns.
+and the inputs that still miss get hold delay cells. Hold into the SRAMs
+is repaired to a margin of 0.1 ns and hold at the flops to 0.05 ns.
+
+Insertion delay is at most 2.7 ns at every sink and skew at most 0.6 ns
+across all sinks of one clock, SRAM clock pins included, at the slow and
+the fast corner. Skew here is the spread of the late arrivals of one
+corner. The same spread between early and late arrivals, with the 5%
+derates, is larger by about a tenth of the insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block, flow extraction
+     - slow corner (ns)
+     - fast corner (ns)
+   * - clk flops, earliest to latest
+     - 1.938 to 2.247 (mean 2.107)
+     - 0.875 to 0.996 (mean 0.946)
+   * - clk SRAM clock pins
+     - 1.594 to 2.042
+     - 0.712 to 0.894
+   * - clk insertion delay
+     - 2.247
+     - 0.996
+   * - clk skew
+     - 0.653
+     - 0.284
+   * - pclk insertion delay and skew
+     - 0.566 and 0.001
+     - 0.258 and 0.002
+
+At the slow corner the clk skew misses its limit by 53 ps, because the
+clock buffers of u_sum2 (1.594 ns) and of port A of u_sum1 (1.641 ns)
+came out earlier on the routed wires than on the placement estimate that
+placed them. One more buffer in front of each of these three pins would
+bring them within the limit.
+
+pclk has a tree of its own for its 71 flops. scan_en reaches every scan
+flop, clock gate and memory wrapper through a buffer tree that placement
+repair builds for the fanout limit. It is constant in both modes, so the
+tree carries no timing, only slew, load and fanout limits.
 
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built and the budgets follow

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. Synthesis rows give the
 synthesis estimate of slack, layout rows the slow-corner slack at the
-stage reached with ideal clocks, 5% derates and 0.25 ns setup
-uncertainty. Area is the standard cell and macro area, and for layout
+stage reached with 5% derates and 0.25 ns setup uncertainty, with ideal
+clocks before the clock tree and the built tree after it. Hold is the
+worst over both corners unless a corner is named. Area is the standard cell and macro area, and for layout
 rows the core area follows in parentheses. The records beside this file
 give the paths, causes and fixes.
 
@@ -56,3 +57,30 @@ give the paths, causes and fixes.
      - not routed
      - 2.440 (core 4.570)
      - placed_n24.rst
+   * - SLOT_CYCLES = 24, clock tree rounds on commit a06bb8e, last round
+     - global routing
+     - +0.542 (repair estimate)
+     - 0.0
+     - +0.056
+     - none beyond the adjusted capacity
+     - not routed
+     - 2.44 (core 4.570)
+     - clock_tree.rst
+   * - SLOT_CYCLES = 24, frozen RTL 831ac40, first routed layout
+     - sign-off timing (--only slack,electrical)
+     - +0.172
+     - 0.0
+     - +0.041 (fast corner)
+     - none beyond the adjusted capacity
+     - 0
+     - 2.451 (core 4.531)
+     - routed_n24.rst
+   * - SLOT_CYCLES = 24, frozen RTL 831ac40, routed with input buffers, whole sign-off
+     - sign-off
+     - +0.154
+     - 0.0
+     - +0.054 (fast corner)
+     - none beyond the adjusted capacity
+     - 0
+     - 2.451 (core 4.531)
+     - routed_n24.rst

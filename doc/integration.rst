@@ -1,0 +1,186 @@
+Arnica-DOA integration notes
+============================
+
+Arnica-DOA is delivered as one hard block in IHP SG13G2 with eight SRAM
+macros inside it. Its signals use Metal1 to Metal5, its supply pins are
+the TopMetal1 stripes of its grid, and TopMetal2 is left free for the top
+level. This chapter gives what the top level needs to place, supply and
+time the block. The derivation of the outline, the macro positions and
+the grid is in the floorplan chapter (doc/floorplan.rst).
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 2,656.96 by 1,771.24, lower left corner at (0.16, 2.68) in the block's own coordinates
+   * - core
+     - 20.00 inside the die on every side
+   * - highest signal layer
+     - Metal5
+   * - supply pin layer
+     - TopMetal1
+
+The block must be placed without rotation (R0), so that its north-south
+supply stripes cross the top level's east-west TopMetal2 straps and its
+data enters on the west and leaves on the east.
+
+Pins
+----
+
+Coordinates are the centres of the first and last pin of each group, in
+the die, in um. Pins are spread evenly between them in the order given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - window
+     - order
+   * - snap_data, snap_group, snap_valid
+     - west, Metal3
+     - y 255.10 to 609.16
+     - snap_data bit 0 southmost, then snap_group and snap_valid
+   * - res_data, res_valid
+     - east, Metal3
+     - y 257.62 to 735.16
+     - res_data bit 0 southmost, res_valid last
+   * - APB, clocks, resets, scan
+     - north, Metal2
+     - x 746.56 to 974.56, clk at 860.80
+     - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, pclk, presetn, scan_mode, scan_en, clk, rst_n, scan_in, scan_out, apb_prdata, apb_pready, apb_pslverr
+
+Supply
+------
+
+VSS has 35 and VDD 34 TopMetal1 stripes, 2.2 um wide, running
+north-south over the whole core height (die y 22.68 to 1,753.92). The
+stripes of one net stand 75.6 um apart. The VSS stripes are centred at
+die x 33.76 to 2,604.16 and the VDD stripes at x 71.56 to 2,566.36. The SRAM array
+supplies (VDD!, VDDARRAY!) are joined to VDD inside the block.
+
+The top level feeds the block from TopMetal2 straps that run east-west
+across it, with TopVia2 at every crossing with a stripe of the same net.
+The static drop of the block was computed for straps every 150 um for
+each net, VDD straps at 37.5 um and VSS straps at 112.5 um above the
+die's lower edge (408 VDD and 385 VSS feed points, one at each
+crossing). At the workload's power of 92.7 mW the
+block's own static drop was 0.91 mV (0.08% of the supply), against its
+share of 3%. A wider strap pitch than 150 um is not covered by that
+analysis.
+
+Clocks
+------
+
+clk and pclk are asynchronous to each other. Each has a tree of its own
+inside the block, and the top level balances its own clock tree against
+the insertion delays below, taken from the pin to the clock pins of the
+registers and SRAMs on the routed and extracted block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay, earliest to latest sink (ns)
+     - skew (ns)
+   * - clk
+     - slow (1.08 V, 125 C)
+     - 1.594 to 2.247
+     - 0.653
+   * - clk
+     - fast (1.32 V, -40 C)
+     - 0.712 to 0.996
+     - 0.284
+   * - pclk
+     - slow
+     - 0.564 to 0.566
+     - 0.001
+   * - pclk
+     - fast
+     - 0.256 to 0.258
+     - 0.002
+
+The clk flops alone span 1.938 to 2.247 ns at the slow corner (mean
+2.107 ns) and 0.875 to 0.996 ns at the fast corner (mean 0.946 ns). The
+limits are 2.7 ns of insertion delay and 0.6 ns of skew, so the slow
+corner's clk skew is 53 ps over its limit.
+
+The SRAM clock pins arrive about 0.35 ns before the mean of the flops on
+purpose, and they set the earliest sink of clk.
+
+Port timing
+-----------
+
+Every budget below is the delay outside the block, counted from the mean
+clock arrival at the block's registers. The block thus meets them
+whatever the insertion delay of the top level's own tree, provided the
+top level's clock reaches the block's clock pin and the port registers
+on the other side with the skew it allows for. Inputs are driven by an
+sg13g2_buf_2 and outputs carry 20 fF. clk and pclk are driven by an
+sg13g2_buf_8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min and max (ns)
+     - output delay, min and max (ns)
+   * - snap_valid, snap_group, snap_data
+     - clk
+     - 0.0, 3.3
+     -
+   * - res_valid, res_data
+     - clk
+     -
+     - 0.0, 3.3
+   * - APB inputs
+     - pclk
+     - 0.0, 8.0
+     -
+   * - apb_prdata, apb_pready, apb_pslverr
+     - pclk
+     -
+     - 0.0, 8.0
+   * - every port in scan shift
+     - clk (scan_in[0] to [6], scan_out[0] to [6]) or pclk (scan_in[7], scan_out[7])
+     - 0.0, 10.0
+     - 0.0, 10.0
+
+rst_n and presetn are asserted asynchronously and released through
+synchronizers inside the block, so only their wire delay to the block's
+flops is bounded (8.333 ns). scan_mode and scan_en must be held low in
+functional operation. In scan shift both are high and both clocks run at
+25 MHz.
+
+Scan
+----
+
+The block holds eight scan chains. Chains 0 to 6 are clocked by clk and
+chain 7 by pclk alone, so no chain changes clock and no lockup latch is
+needed at the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - clk
+     - 1,088 each
+   * - 6
+     - clk
+     - 1,083
+   * - 7
+     - pclk
+     - 71
+
+Each chain runs from scan_in[n] to scan_out[n] and shifts on the rising
+edge. The clk chains are longer than the target of 700 flops.

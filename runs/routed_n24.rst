@@ -1,0 +1,161 @@
+Routed block at SLOT_CYCLES = 24
+================================
+
+The netlist of 90,694 cells and 7,682 registers was synthesized from the
+frozen RTL (commit 831ac40) and taken through the whole flow on eight
+threads: floorplan, placement, scan stitch, the clock tree with repair at
+both corners and in both modes, global and detailed routing, fill and the
+GDS. Placement took about four minutes, the clock tree stage about five,
+global routing under a minute and detailed routing 35 seconds. The
+floorplan check gave a die of 2,656.96 by 1,771.24 um and a starting
+utilization of 52.70%, within 0.5 points of 53%::
+
+    ok   die 2656.96 by 1771.24 um, ratio 1.5001
+    ok   starting utilization 52.70% (cells 1369061 um2, macros 1018417 um2)
+
+Routing
+-------
+
+Global routing left no overflow beyond the adjusted capacity (27.8% of
+the Metal2 to Metal5 tracks in use), and detailed routing ended with no
+violation. Antenna repair found 160 nets at global routing and none were
+left after detailed routing::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Timing
+------
+
+The sign-off timing of the first routed layout (``--only
+slack,electrical``) passed setup and hold in both modes at every corner.
+It failed one electrical item: nine inputs (apb_psel and scan_in[0] to
+scan_in[7]) reached logic with no buffer at the pin, because the scan
+stitch connects the first flop of each chain to its port and repair had
+taken the input buffer of apb_psel out. The clock tree stage now puts an
+sg13g2_buf_2 at every such input after its repairs and keeps it there.
+
+The layout that went to the whole sign-off met setup and hold in both
+modes at every corner, on the sign-off's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack (ns)
+     - hold slack (ns)
+   * - func
+     - slow
+     - +0.154
+     - +0.194
+   * - func
+     - fast
+     - +4.074
+     - +0.054
+   * - shift
+     - slow
+     - +27.544
+     - +0.194
+   * - shift
+     - fast
+     - +28.901
+     - +0.061
+
+Before and after the input buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (ns)
+     - hold (ns)
+     - ports with no buffer
+   * - first routed
+     - +0.172
+     - +0.041
+     - 9 inputs
+   * - with input buffers
+     - +0.154
+     - +0.054
+     - 3 outputs (scan_out[3], scan_out[5], scan_out[6])
+
+The outputs left are scan outputs that the last flop of a chain drives
+directly, because the stitch puts that flop in place of the tie cell of
+the RTL. The same step that buffers the inputs should buffer these
+outputs, which was not yet done.
+
+Clock tree
+----------
+
+``make clock-report`` on the flow's extraction of this layout gave 2.247
+ns of insertion delay and 0.653 ns of skew at the slow corner (SRAM clock
+pins included) and 0.996 ns and 0.284 ns at the fast corner. The slow
+skew misses 0.6 ns by 53 ps, because the clock buffers of u_sum2 and of
+port A of u_sum1 landed earlier than planned (runs/clock_tree.rst). The
+sign-off's own clock check, on the registers, passed with a mean latency
+of 2.132 ns and 0.298 ns of skew at the slow corner.
+
+Scan
+----
+
+The stitch built seven clk chains of 1,083 to 1,088 flops and a pclk
+chain of 71. The shift simulation of the routed netlist found every chain
+at its stitched length::
+
+    SCAN chain 0 length 1088 PASS
+    SCAN chain 6 length 1083 PASS
+    SCAN chain 7 length 71 PASS
+    SCAN PASS
+
+A copy of the netlist with the scan input of u_covariance.phase[10]
+tied low made the simulation fail on the chain that holds it::
+
+    SCAN chain 4 length -1, expected 1088 FAIL
+
+The chains still hold more than the target of 700 flops.
+
+Sign-off
+--------
+
+``signoff run signoff/arnica_doa.toml --out build/signoff/full -j 8``
+ran once on this layout and took about 45 minutes. DRC, LVS, routing,
+antennas, the grid, the static drop, timing, equivalence and the
+simulations on the netlists passed::
+
+    PASS  slack        39 of 39 items passed, 721 s
+    PASS  ir           2 of 2 items passed, 1818 s
+    PASS  lvs          13 of 13 items passed, 2503 s
+    PASS  drc          3 of 3 items passed, 2606 s
+    FAIL  structure    5 of 6 items passed, 100 s
+            fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input": apb_paddr[0], apb_paddr[1], apb_pwdata[16], apb_pwdata[17], apb_pwdata[18] and 13 more
+    FAIL  crossings    1 of 2 items passed, 207 s
+            fail unlisted/func: 1966 crossings with no [[crossing]] entry: presetn (asynchronous) to u_preset_clk.release_n (clk), ...
+    FAIL  electrical   18 of 19 items passed, 713 s
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[3], scan_out[5], scan_out[6]
+    SIGNOFF FAIL arnica_doa (not signed off): 26 passed; failed: structure, crossings, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells
+     - 101,138
+   * - utilization (cells and macros over the core)
+     - 54.1%
+   * - signal wire
+     - 5,508 mm, 786,630 vias
+   * - router violations, DRC markers
+     - 0, 0
+   * - power in the workload run
+     - 92.7 mW (clock 26.5 mW)
+   * - static drop
+     - 0.91 mV (0.08%)
+
+The structure and crossings items need entries in the sign-off
+configuration (the unread APB bits under [[allow]], the reset and bridge
+crossings under [[crossing]]) and are not layout faults. The record item
+failed because runs/signoff.csv has not been written with ``--record``.
+The DRC ran without the kit's extra rules and without density.
