@@ -42,4 +42,28 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch [get_cells -quiet input_*]
 
+# every output whose net has logic on it gets a buffer of its own at the pin: the stitch joins some scan_out ports
+# straight to the last flop of a chain, whose output also feeds its functional loads
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {_buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer_name "output_[string map {[ _ ] {}} $name]"
+    set port_net [odb::dbNet_create $block $buffer_name]
+    $bterm disconnect
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 952 "$name buffered at the pin"
+}
+set_dont_touch [get_cells -quiet output_*]
+global_connect
+
 detailed_placement
