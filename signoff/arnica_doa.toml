@@ -3,8 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/eco/results/6_final.def"
+gds = "build/flow/eco/results/6_final.gds"
+
+# the ECO on the routed block (flow/eco_clock.tcl) adds clock buffers ahead of three SRAM clock pins and nothing else
+[frozen]
+start = "build/flow/results/6_final.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 # static drop from the workload run in functional mode, fed at the top level's straps (arnica_doa_feeds.toml)
 [power]
