@@ -31,21 +31,28 @@ counted from the origin, so the die is moved off the origin by what the
 20 um margins leave over (0.16 um in x and 2.68 um in y), which keeps all
 four margins exactly 20 um.
 
+The figures below are those that the flow derived from the netlist of
+the frozen RTL (commit 831ac40) at SLOT_CYCLES = 24 (build/flow/outline.mk,
+written by flow/outline.tcl). The floorplan check measured 52.70% (cells 1,369,061 um2) on the
+floorplan database itself (runs/routed_n24.rst), so the derivation's
+estimate of the scan netlist lies 11,663 um2 above the cells that the
+floorplan holds.
+
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells of the scan netlist
-     - 1,406,701 um2
+     - 1,380,724 um2
    * - macros (3 x 512x64, 3 x 512x32 two-port, 256x48, 512x16)
      - 1,018,417 um2
    * - core
-     - 2,628.00 by 1,738.80 um (4.570 mm2)
+     - 2,616.96 by 1,731.24 um (4.531 mm2), 458 rows
    * - die
-     - 2,668.00 by 1,778.80 um, lower left corner at (0.16, 2.68)
+     - 2,656.96 by 1,771.24 um (4.706 mm2), lower left corner at (0.16, 2.68)
    * - starting utilization
-     - 53.07%
+     - 52.95%
 
 Macros
 ------

@@ -418,7 +418,10 @@ The RTL is frozen at commit 831ac40, the last commit that changes rtl/.
 From then on an RTL change needs its reason from a report, a review or a
 failing test, named in its commit. The frozen floorplan, derived from the
 netlist of that RTL at SLOT_CYCLES = 24 (doc/floorplan.rst), has these
-outlines:
+outlines, as the flow derives them (build/flow/outline.mk: die from
+(0.16, 2.68) to (2,657.12, 1,773.92) um, core 20 um inside it on the
+placement grid) and as the routed layout and the floorplan check show
+them:
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +431,10 @@ outlines:
      - height (um)
      - area (mm2)
    * - die
-     - 2,668.00
-     - 1,778.80
-     - 4.746
+     - 2,656.96
+     - 1,771.24
+     - 4.706
    * - core
-     - 2,628.00
-     - 1,738.80
-     - 4.570
+     - 2,616.96
+     - 1,731.24
+     - 4.531
