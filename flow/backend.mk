@@ -4,6 +4,8 @@ cts grt route final: $(FLOW_NETLIST)
 	$(RUN_STAGES) $@
 
 SIDE_THREADS := 2
+# the ECO stage writes the final layout here
+ECO_DIR := $(FLOW_DIR)/eco
 
 # clock insertion delay and skew of a saved stage, one corner a session
 # The tree is judged on the placement, on the global routes (a database the router reads) or on extracted wires.
@@ -35,7 +37,7 @@ clock-report: $(CLOCK_DESIGN)
 	exit $$status
 
 # scan shift through every chain of the routed netlist
-SCAN_NETLIST ?= $(FLOW_DIR)/results/6_final.v
+SCAN_NETLIST ?= $(ECO_DIR)/results/6_final.v
 SCAN_LENGTHS ?= $(FLOW_DIR)/results/scan_lengths.hex
 SCAN_DIR := $(BUILD)/scan
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -54,11 +56,10 @@ scan-shift:
 ROUTED_PICTURE := runs/arnica_doa_routed.png
 
 .PHONY: picture-routed
-picture-routed: $(FLOW_DIR)/results/6_final.def
+picture-routed: $(ECO_DIR)/results/6_final.def
 	DEF_IN=$< PICTURE_OUT=$(ROUTED_PICTURE) PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # ECO on the routed block (flow/eco_clock.tcl): the final layout then stands in $(FLOW_DIR)/eco/results
-ECO_DIR := $(FLOW_DIR)/eco
 ORFS_ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(ECO_DIR) RESULTS_DIR=$(CURDIR)/$(ECO_DIR)/results LOG_DIR=$(CURDIR)/$(ECO_DIR)/logs \
   REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
@@ -71,3 +72,14 @@ eco: final
 	  ECO_SDC=constraints/arnica_doa_func.sdc SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
 	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) SKEW_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(CURDIR)/flow flow/eco.sh
+
+$(ECO_DIR)/results/6_final.def: eco
+
+# every result from the committed files: the final layout, the project's own checks on it, its picture and the whole sign-off
+.PHONY: rebuild
+rebuild: eco
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=eco CLOCK_DESIGN=$(ECO_DIR)/results/6_final.def CLOCK_PARASITICS=$(ECO_DIR)/results/6_final.spef
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory picture-routed
+	mkdir -p $(BUILD)/signoff/full
+	set -o pipefail; signoff run signoff/arnica_doa.toml -j $(THREADS) --out $(BUILD)/signoff/full | tee $(BUILD)/signoff/full.log
