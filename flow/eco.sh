@@ -13,10 +13,10 @@ if [ -f "$eco_dir/results/6_final.gds" ] && [ "$(cat "$eco_dir/stamp" 2>/dev/nul
 fi
 rm -f "$eco_dir/stamp"
 echo "flow: running eco"
-ECO_IN="$FLOW_DIR/results/6_final.odb" ECO_OUT="$eco_dir/results/6_1_fill.odb" ECO_SPEF="$FLOW_DIR/results/6_final.spef" \
+ECO_IN="$FLOW_DIR/results/6_final.odb" ECO_START="$eco_dir/results/eco_start.def" ECO_OUT="$eco_dir/results/6_1_fill.odb" ECO_SPEF="$FLOW_DIR/results/6_final.spef" \
     "$PNR_EXE" -threads "$ECO_THREADS" -exit flow/eco_clock.tcl > "$eco_dir/logs/eco_clock.log" 2>&1 \
     || { tail -20 "$eco_dir/logs/eco_clock.log"; exit 1; }
-grep -h "FLW-096" "$eco_dir/logs/eco_clock.log"
+grep -h "FLW-09[56]" "$eco_dir/logs/eco_clock.log"
 cp "$FLOW_DIR/results/6_final.sdc" "$eco_dir/results/6_1_fill.sdc"
 cp "$FLOW_DIR/results/6_final.sdc" "$eco_dir/results/5_route.sdc"
 $ORFS_ECO_MAKE do-6_final.sdc do-6_report do-gds

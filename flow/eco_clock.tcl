@@ -2,7 +2,7 @@
 # gets buffers in front of it, one at a time, until its slow-corner arrival is within the limit of the latest sink.
 # Only the new buffers are placed; every other cell keeps its place, and only the nets whose pins changed are routed again.
 #
-# ECO_IN, ECO_OUT: routed database in and out; ECO_SDC: constraints; ECO_SPEF: the flow's extraction of ECO_IN
+# ECO_IN, ECO_OUT: routed database in and out; ECO_START: DEF of the routed block with the renamed nets only; ECO_SDC: constraints; ECO_SPEF: the flow's extraction of ECO_IN
 # SLOW_LIBS, FAST_LIBS: Liberty of each corner; SKEW_LIMIT, SKEW_MARGIN (ns); ECO_THREADS; MIN_ROUTING_LAYER, MAX_ROUTING_LAYER;
 # FILL_CELLS; PLATFORM_DIR
 
@@ -23,6 +23,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# A Verilog netlist cannot hold a net and an instance of one name, which the port buffers of the clock tree stage give
+# (output_scan_out_3 both). Such a net takes the suffix _net; the layout with only this change is the ECO's start.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        set old_name [$net getName]
+        $net rename "${old_name}_net"
+        utl::info FLW 965 "net $old_name renamed ${old_name}_net"
+    }
+}
+write_def $::env(ECO_START)
 set skew_limit $::env(SKEW_LIMIT)
 set margin $::env(SKEW_MARGIN)
 

@@ -6,9 +6,10 @@ synth = "build/flow/results/1_2_yosys.v"
 def = "build/flow/eco/results/6_final.def"
 gds = "build/flow/eco/results/6_final.gds"
 
-# the ECO on the routed block (flow/eco_clock.tcl) adds clock buffers ahead of three SRAM clock pins and nothing else
+# the ECO on the routed block (flow/eco_clock.tcl) renames the nets that share an instance's name, which is its start,
+# and then adds clock buffers ahead of three SRAM clock pins and nothing else
 [frozen]
-start = "build/flow/results/6_final.def"
+start = "build/flow/eco/results/eco_start.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 
 # static drop from the workload run in functional mode, fed at the top level's straps (arnica_doa_feeds.toml)
