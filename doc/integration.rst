@@ -74,6 +74,18 @@ block's own static drop was 0.91 mV (0.08% of the supply), against its
 share of 3%. A wider strap pitch than 150 um is not covered by that
 analysis.
 
+Antennas at the block's edge
+----------------------------
+
+The block's own antenna check covers its wires only. A router's abstract
+of the block carries no antenna values on its pins, so a top-level net
+that enters the block, or that the block drives into top-level gates,
+can break the antenna rule in the merged GDS while the top's own antenna
+check passes. The top level should place an sg13g2_antennanp beside the
+pin of every block input it drives and beside every top-level gate that
+a block output drives, before its global routing, and check the merged
+GDS with the kit's antenna deck.
+
 Clocks
 ------
 

@@ -223,9 +223,33 @@ Before and after
      - 8 for every tool
      - 4 for every tool in CI (THREADS)
 
+Run on commit 6912f0c
+---------------------
+
+The same run as CI makes it, in a fresh clone of main at 6912f0c (the
+whole sign-off's structure and crossing entries in), took 1,532 s with
+the package install and ended ``ci: 8 passed, 0 failed`` with exit 0::
+
+    ci: bench-signoff passed in 388 s
+    ci: xcheck passed in 1 s
+    ci: synth passed in 38 s
+    ci: place-gp passed in 40 s
+    ci: equivalence passed in 894 s
+    ci: early passed in 143 s
+    ci: place passed in 21 s
+    ci: check-floorplan passed in 2 s
+
+The equivalence step passes only as an open item: the check itself ended
+with no verdict (exit 2), and the step reported
+``PENDING equivalence: not proved (exit 2), open in signoff/pending``,
+which it does only while the row equivalence_placed stands there. The
+floorplan check likewise reported the scan chains as pending
+(``PENDING chain 0 holds 1088 flops (check_floorplan_chains)``).
+
 Open
 ----
 
-- The equivalence of the root unit is unproved, so CI fails at that step.
+- The equivalence of the whole block is unproved (signoff/pending,
+  equivalence_placed), so CI carries that step as an open item.
 - The flow's outline step and the back-end fragment call the router
   without a thread count, so these take the tool's default.
