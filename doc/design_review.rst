@@ -97,7 +97,7 @@ those of tests/cases/make_vectors.py.
      - Snapshots spaced 17 cycles apart at N = 16 collide in a modulo schedule (steps 13 and 30 on one multiplier), and u_track reads meet earlier writes.
      - serious
      - No modulo schedule: the solve and root units deal snapshots to ceil(L / N) engines in turn, the angle unit uses each resource at fixed edges within 12 edges of a start, every memory's access window is at most 12 cycles, the track words are read once per snapshot, and track writes wait for free cycles. Any spacing of N or more is legal.
-     - Bench run with off-grid gaps of 17, 23 and 31 cycles
+     - Bench run traffic at N = 24 with off-grid gaps of 24 to 47 cycles, including pairs whose track reads meet the queued writes of an earlier snapshot
    * - 17
      - An arrival at sin(theta) = 0.998 falls in the last table step, whose upper entry would be entry 512.
      - serious
