@@ -84,3 +84,12 @@ give the paths, causes and fixes.
      - 0
      - 2.451 (core 4.531)
      - routed_n24.rst
+   * - SLOT_CYCLES = 24, frozen RTL 831ac40, output buffers and clock ECO, whole sign-off with --record
+     - sign-off (SIGNOFF PASS)
+     - +0.162
+     - 0.0
+     - +0.013 (fast corner)
+     - none beyond the adjusted capacity
+     - 0
+     - 2.451 (core 4.531)
+     - routed_n24.rst

@@ -159,3 +159,84 @@ configuration (the unread APB bits under [[allow]], the reset and bridge
 crossings under [[crossing]]) and are not layout faults. The record item
 failed because runs/signoff.csv has not been written with ``--record``.
 The DRC ran without the kit's extra rules and without density.
+
+Final layout and its sign-off
+-----------------------------
+
+Three changes followed the run above. The sign-off configuration lists
+the 18 unread APB inputs under [[allow]] and the crossings under five
+[[crossing]] entries; on this layout structure and crossings then passed
+(``--only structure,crossings``). The clock tree stage buffers every
+output that meets logic at its pin, and the flow ran again from the tree
+(``make route final``); electrical then passed 19 of 19 items. The clock
+report of that layout still gave 0.654 ns of skew at the slow corner,
+u_sum2's two clock pins at 1.587 ns against the latest flop at 2.240 ns.
+
+The ECO (``make eco``, flow/eco_clock.tcl) reads the routed block and
+its extraction, puts one sg13g2_buf_1 ahead of each SRAM clock pin whose
+arrival lies under the latest sink less 0.6 ns and a margin of 0.05 ns,
+legalizes only those cells, routes the touched nets again and writes the
+final layout to build/flow/eco. It also renames the nets that the port
+buffers gave an instance's name (output_scan_out_3 and two more), which
+had stopped the sign-off's netlist reader on a first run of the ECO's
+layout. Its log::
+
+    [INFO FLW-0963] u_covariance.u_sum1.u_macro/A_CLK: 1.643 ns extracted, about 1.769 ns with 1 buffers (floor 1.690 ns)
+    [INFO FLW-0963] u_covariance.u_sum2.u_macro/A_CLK: 1.587 ns extracted, about 1.714 ns with 1 buffers (floor 1.690 ns)
+    [INFO FLW-0963] u_covariance.u_sum2.u_macro/B_CLK: 1.587 ns extracted, about 1.715 ns with 1 buffers (floor 1.690 ns)
+
+``make clock-report`` on the ECO's extraction::
+
+    slow: clock clk sinks 7622 insertion 2.240 ns ..., earliest 1.700 ns at u_covariance.u_sum0.u_macro/B_CLK, skew 0.540 ns ... CLOCK PASS
+    fast: clock clk sinks 7622 insertion 0.995 ns ..., earliest 0.761 ns at u_covariance.u_sum0.u_macro/B_CLK, skew 0.234 ns ... CLOCK PASS
+
+``make scan-shift`` on the final netlist passed every chain at its
+length (``SCAN PASS``). The whole sign-off of the final layout,
+``signoff run signoff/arnica_doa.toml -j 8 --record``, took 40 minutes
+and wrote runs/signoff.csv::
+
+    PASS  structure    7 of 7 items passed, 136 s
+    PASS  crossings    6 of 6 items passed, 278 s
+    PASS  equiv        6 of 6 items passed, 480 s
+    PASS  electrical   19 of 19 items passed, 510 s
+    PASS  slack        39 of 39 items passed, 516 s
+    PASS  gatesim      20 of 20 items passed, 551 s
+    PASS  frozen       5 of 5 items passed, 759 s
+    PASS  mutants      2 of 2 items passed, 919 s
+    PASS  power        4 of 4 items passed, 1042 s
+    PASS  ir           2 of 2 items passed, 1545 s
+    PASS  rtl          7 of 7 items passed, 2086 s
+    PASS  lvs          13 of 13 items passed, 2295 s
+    PASS  drc          3 of 3 items passed, 2390 s
+    SIGNOFF PASS arnica_doa: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst over modes and corners
+     - +0.162 ns
+   * - hold slack, worst
+     - +0.013 ns, func mode at the fast corner, u_sum1.write_address_q[6] to u_sum1's A_ADDR[6]
+   * - cells in the netlist
+     - 90,686
+   * - signal wire
+     - 5,510 mm
+   * - power in the workload run (typical corner)
+     - 92.65 mW (clock 26.5 mW, SRAMs 6.1 mW)
+   * - static drop
+     - 0.076% on VDD, 0.069% on VSS (0.91 mV)
+   * - DRC markers
+     - 0 of 590 rules, without the kit's extra rules and density
+
+The ECO cost hold margin at the SRAM that it delays: hold into u_sum1's
+address pins at the fast corner fell from +0.054 ns to +0.013 ns. It
+passes, but it is the thinnest margin of the block; a further ECO round
+would add hold buffers on those pins.
+
+The [frozen] check compares the final layout with the ECO's start (the
+routed block with the renamed nets only) and passed on ports, logic,
+pins, pin order and outline. The project's own checks that stay open are
+in signoff/pending: the scan chain length and the equivalence check of
+the placed netlist.
