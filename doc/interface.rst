@@ -117,16 +117,16 @@ Ports
      - scan shift enable, 0 in functional operation
    * - scan_in
      - in
-     - 8
+     - 13
      -
      - north
      - scan chain inputs
    * - scan_out
      - out
-     - 8
+     - 13
      -
      - north
-     - scan chain outputs, 0 in the RTL; chain 7 holds the pclk domain
+     - scan chain outputs, 0 in the RTL; chains 0 to 11 hold the clk domain, chain 12 the pclk domain
 
 Number formats
 --------------
@@ -328,5 +328,6 @@ In scan shift mode scan_mode and scan_en are high and both clocks run at
 25 MHz. scan_mode replaces the synchronized resets by the reset pins, so
 that with scan_mode high a snapshot offered in the cycle in which rst_n
 rises is accepted. scan_en holds the unit clock gates open for shifting
-and the memory enables low. The eight chains are stitched in the layout; chain 7
-holds the pclk domain alone.
+and the memory enables low. The thirteen chains are stitched in the layout. Chains 0 to 11
+hold the clk domain, at most 700 flops each, and chain 12 holds the pclk
+domain alone, so no chain changes clock and no lockup latch is needed.

@@ -22,8 +22,8 @@ module arnica_doa
   output logic         apb_pslverr,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [12:0]  scan_in,
+  output logic [12:0]  scan_out
 );
 
   // resets
@@ -355,6 +355,6 @@ module arnica_doa
   );
 
   // chains are stitched in the layout
-  assign scan_out = 8'd0;
+  assign scan_out = 13'd0;
 
 endmodule

@@ -19,7 +19,7 @@ module xcheck_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
-  wire [7:0] scan_out;
+  wire [12:0] scan_out;
   int unknown = 0;
 
   always #4.1665 clk = ~clk;
@@ -45,7 +45,7 @@ module xcheck_tb;
     .apb_pslverr(apb_pslverr),
     .scan_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(8'd0),
+    .scan_in(13'd0),
     .scan_out(scan_out)
   );
 
