@@ -37,17 +37,17 @@ set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {apb_paddr[*] apb_psel apb_
 set_output_delay {*}$pclk_arrival -max 8.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# scan ports, chain 7 on pclk
-set clk_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan ports, chain 12 on pclk
+set clk_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set clk_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_input_delay {*}$clk_arrival -max 3.3 $clk_chains
 set_input_delay {*}$clk_arrival -min 0.0 $clk_chains
 set_output_delay {*}$clk_arrival -max 3.3 $clk_chain_outputs
 set_output_delay {*}$clk_arrival -min 0.0 $clk_chain_outputs
-set_input_delay {*}$pclk_arrival -max 3.3 [get_ports {scan_in[7]}]
-set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$pclk_arrival -max 3.3 [get_ports {scan_out[7]}]
-set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$pclk_arrival -max 3.3 [get_ports {scan_in[12]}]
+set_input_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay {*}$pclk_arrival -max 3.3 [get_ports {scan_out[12]}]
+set_output_delay {*}$pclk_arrival -min 0.0 [get_ports {scan_out[12]}]
 
 # resets
 # rst_n is asserted asynchronously and released through its synchronizers, so only its wire delay is bounded
