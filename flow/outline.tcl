@@ -41,19 +41,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# a 3:2 die with the core 20 um inside it, rows and sites whole
-# Rows start on whole sites counted from the origin, so the die is moved off the origin by what that leaves over.
-set core_area [expr {($cell_area + $macro_area) / $::layout::utilization}]
-set margin $::layout::margin
-set core_lx [::layout::snap_up $margin $::layout::site_width]
-set core_ly [::layout::snap_up $margin $::layout::row_height]
-set height [expr {(-$margin + sqrt($margin * $margin + 6 * $core_area)) / 3}]
-set height [expr {round($height / $::layout::row_height) * $::layout::row_height}]
-set width [expr {1.5 * ($height + 2 * $margin) - 2 * $margin}]
-set width [expr {round($width / $::layout::site_width) * $::layout::site_width}]
+# fixed outline of the RTL freeze, 20 um margins, rows and sites whole
+# The die stays off the origin by what whole sites and rows leave of the margins, as it was when the figures were derived.
+set die {0.16 2.68 2657.12 1773.92}
+set core {20.16 22.68 2637.12 1753.92}
+lassign $core core_lx core_ly core_ux core_uy
+set utilization [expr {100 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
 
 set out [open $::env(OUTLINE_MK) w]
-puts $out [format "# cells %.0f um2, macros %.0f um2, %.2f%% of the core" $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
-puts $out [format "export DIE_AREA = %.2f %.2f %.2f %.2f" [expr {$core_lx - $margin}] [expr {$core_ly - $margin}] [expr {$core_lx + $width + $margin}] [expr {$core_ly + $height + $margin}]]
-puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_lx $core_ly [expr {$core_lx + $width}] [expr {$core_ly + $height}]]
+puts $out [format "# fixed outline, cells %.0f um2, macros %.0f um2, %.2f%% of the core" $cell_area $macro_area $utilization]
+puts $out [format "export DIE_AREA = %.2f %.2f %.2f %.2f" {*}$die]
+puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" {*}$core]
 close $out

@@ -47,7 +47,13 @@ lassign [dict get $plan north_window] low high
 set apb_inputs [concat [bits apb_paddr 12] apb_psel apb_penable apb_pwrite [bits apb_pwdata 32]]
 set apb_outputs [concat [bits apb_prdata 32] apb_pready apb_pslverr]
 set north_west [concat $apb_inputs pclk presetn scan_mode scan_en]
-set north_east [concat rst_n [bits scan_in 8] [bits scan_out 8] $apb_outputs]
+set north_east [list rst_n]
+
+# the scan ports fill in on both sides of clk, so that it keeps the middle place
+set scan [concat [bits scan_in 13] [bits scan_out 13]]
+set west_share [expr {([llength $north_west] + [llength $north_east] + [llength $scan] + [llength $apb_outputs]) / 2 - [llength $north_west]}]
+lappend north_west {*}[lrange $scan 0 [expr {$west_share - 1}]]
+lappend north_east {*}[lrange $scan $west_share end] {*}$apb_outputs
 if {[llength $north_west] != [llength $north_east]} {
     utl::error FLW 911 "clk is not in the middle of the north pins"
 }

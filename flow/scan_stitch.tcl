@@ -1,8 +1,8 @@
-# stitch the scan flops by location into seven clk chains and one pclk chain
+# stitch the scan flops by location into twelve clk chains and one pclk chain
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_limit 700
-set clk_chains 7
+set clk_chains 12
 
 # the clock port that a clock pin's net comes from, through buffers and clock gates
 proc clock_source {net} {
@@ -141,11 +141,12 @@ proc drive_scan_out {chain source} {
     }
 }
 
-set clk_flops [by_location [dict get $domains clk] 14]
-set per_chain [expr {int(ceil(double([llength $clk_flops]) / $clk_chains))}]
+# two strips a chain, and lengths that differ by one flop at most
+set clk_flops [by_location [dict get $domains clk] [expr {2 * $clk_chains}]]
+set total [llength $clk_flops]
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
-    lappend chains [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    lappend chains [lrange $clk_flops [expr {$chain * $total / $clk_chains}] [expr {($chain + 1) * $total / $clk_chains - 1}]]
 }
 lappend chains [by_location [dict get $domains pclk] 2]
 

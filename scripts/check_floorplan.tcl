@@ -53,34 +53,33 @@ set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 
-# outline
-set ratio [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
-expect {abs($ratio - 1.5) <= 0.002} [format "die %.2f by %.2f um, ratio %.4f" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $ratio]
-foreach side {west south east north} inner [list $core_lx $core_ly $die_ux $die_uy] outer [list $die_lx $die_ly $core_ux $core_uy] {
-    expect {[near [expr {$inner - $outer}] 20.0 0.01]} [format "core %.2f um inside the die on the %s" [expr {$inner - $outer}] $side]
-}
+# fixed outline of the RTL freeze
+set die_wanted {0.16 2.68 2657.12 1773.92}
+set core_wanted {20.16 22.68 2637.12 1753.92}
+set die [list $die_lx $die_ly $die_ux $die_uy]
+set core [list $core_lx $core_ly $core_ux $core_uy]
+expect {[lmap a $die b $die_wanted { near $a $b 0.005 }] eq {1 1 1 1}} [format "die %.2f %.2f %.2f %.2f, %.2f by %.2f um" {*}$die [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+expect {[lmap a $core b $core_wanted { near $a $b 0.005 }] eq {1 1 1 1}} [format "core %.2f %.2f %.2f %.2f, %.2f by %.2f um" {*}$core [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 
-# starting utilization, counted on the floorplan once the flops are scan flops
-if {$::env(CHECK_STAGE) eq "floorplan"} {
-    set cell_area 0.0
-    set macro_area 0.0
-    set plain_flops 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } else {
-            set cell_area [expr {$cell_area + $area}]
-        }
-        if {[string match sg13g2_df* [$master getName]]} {
-            incr plain_flops
-        }
+# utilization of the core, measured and not judged, since the outline no longer follows the netlist
+set cell_area 0.0
+set macro_area 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
     }
-    set utilization [expr {100 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-    expect {abs($utilization - 53.0) <= 0.5} [format "starting utilization %.2f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-    expect {$plain_flops == 0} "$plain_flops flops without scan after the floorplan"
+    if {[string match sg13g2_df* [$master getName]]} {
+        incr plain_flops
+    }
 }
+set utilization [expr {100 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
+puts [format "note utilization %.2f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+expect {$plain_flops == 0} "$plain_flops flops without scan after the floorplan"
 
 if {$::env(CHECK_STAGE) eq "placed"} {
     # macros: name, orientation, where it must sit
@@ -282,12 +281,18 @@ if {$::env(CHECK_STAGE) eq "placed"} {
         }
         return 0
     }
+    set chains 13
+    foreach bus {scan_in scan_out} {
+        set width [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] "$bus\\\[*"]]
+        expect {$width == $chains} "$bus has $width bits"
+    }
     set stitched {}
-    for {set chain 0} {$chain < 8} {incr chain} {
+    for {set chain 0} {$chain < $chains} {incr chain} {
         set flops {}
         set domains {}
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        while {1} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+        while {$net ne "NULL"} {
             set next [next_flops $net]
             if {[llength $next] != 1} break
             set inst [lindex $next 0]
@@ -296,13 +301,12 @@ if {$::env(CHECK_STAGE) eq "placed"} {
             lappend flops $inst
             dict set domains [clock_source [[$inst findITerm CLK] getNet]] 1
             set net [[$inst findITerm Q] getNet]
-            if {$net eq "NULL"} break
         }
         set length [llength $flops]
         set item chains
         expect {$length > 0 && $length <= 700} "chain $chain holds $length flops"
         set item general
-        set wanted [expr {$chain == 7 ? "pclk" : "clk"}]
+        set wanted [expr {$chain == $chains - 1 ? "pclk" : "clk"}]
         expect {[dict keys $domains] eq $wanted} "chain $chain is clocked by [dict keys $domains]"
         if {$length} {
             set last [lindex $flops end]
