@@ -9,16 +9,42 @@ a band of logic beside each group, the track and table memories stand on
 the east edge next to the units that read them, and the APB, clock, reset
 and scan pins share one window on the north edge.
 
-Every number in this chapter is derived by the flow from the synthesized
-netlist and the macro LEFs (``flow/outline.tcl`` and ``flow/layout.tcl``),
-so the layout follows the netlist when it changes. The figures given here
-are those of the netlist synthesized at SLOT_CYCLES = 24.
+The die and core are fixed figures of the flow (``flow/outline.tcl``).
+The macro positions, bands and pin windows are derived from the core and
+the macro LEFs (``flow/layout.tcl``). The figures given here are those of
+the netlist synthesized at SLOT_CYCLES = 24.
 
 Outline
 -------
 
 The die is a 3:2 rectangle and the core lies 20 um inside it on every
-side. The core is sized so that the standard cells of the scan netlist and
+side. Both were derived once, from the netlist of the frozen RTL, and have
+been fixed figures of the flow since then. A later netlist does not resize
+them but moves the utilization instead, so the top level and the ECO
+revision can plan around one outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - die
+     - 2,656.96 by 1,771.24 um (4.706 mm2), from (0.16, 2.68) to (2,657.12, 1,773.92)
+   * - core
+     - 2,616.96 by 1,731.24 um (4.531 mm2), from (20.16, 22.68) to (2,637.12, 1,753.92), 458 rows
+   * - utilization of the netlist with thirteen scan chains
+     - 52.81% on the floorplan, 52.74% placed
+
+The floorplan check fails a layout whose die or core differs from these
+figures by more than 5 nm, and reports the utilization that it measures
+on the floorplan and on the placed design. ``flow/outline.tcl`` writes the
+outline for the flow and also notes the utilization of the scan netlist
+that it estimates.
+
+Derivation at the RTL freeze
+----------------------------
+
+The core was sized so that the standard cells of the scan netlist and
 the macros fill 53% of it. The scan netlist counts every flop as its scan
 twin (sg13g2_sdfrbp) and every tied pin with a tie cell of its own, as the
 floorplan leaves them.
@@ -31,12 +57,11 @@ counted from the origin, so the die is moved off the origin by what the
 20 um margins leave over (0.16 um in x and 2.68 um in y), which keeps all
 four margins exactly 20 um.
 
-The figures below are those that the flow derived from the netlist of
-the frozen RTL (commit 831ac40) at SLOT_CYCLES = 24 (build/flow/outline.mk,
-written by flow/outline.tcl). The floorplan check measured 52.70% (cells 1,369,061 um2) on the
-floorplan database itself (runs/routed_n24.rst), so the derivation's
-estimate of the scan netlist lies 11,663 um2 above the cells that the
-floorplan holds.
+The figures below are those derived from the netlist of the frozen RTL
+(commit 831ac40) at SLOT_CYCLES = 24. The floorplan check measured 52.70%
+(cells 1,369,061 um2) on the floorplan database itself
+(runs/routed_n24.rst), so the derivation's estimate of the scan netlist
+lies 11,663 um2 above the cells that the floorplan holds.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +72,6 @@ floorplan holds.
      - 1,380,724 um2
    * - macros (3 x 512x64, 3 x 512x32 two-port, 256x48, 512x16)
      - 1,018,417 um2
-   * - core
-     - 2,616.96 by 1,731.24 um (4.531 mm2), 458 rows
-   * - die
-     - 2,656.96 by 1,771.24 um (4.706 mm2), lower left corner at (0.16, 2.68)
    * - starting utilization
      - 52.95%
 
@@ -182,11 +203,12 @@ Pins
    * - APB, clk, pclk, resets, scan
      - north, Metal2
      - x 725.49 to 955.52 (between the halos of u_sum0 and u_sum1)
-     - APB inputs, pclk, presetn, scan_mode, scan_en, clk, rst_n, scan_in, scan_out, APB outputs
+     - APB inputs, pclk, presetn, scan_mode, scan_en, scan_in[4:0], clk, rst_n, scan_in[12:5], scan_out, APB outputs
 
-The north window is 230 um wide, which gives the 103 pins a pitch of
-2.2 um. u_sum1 is placed to leave exactly that window, and clk takes the
-middle place, 51 pins from either end. The 167 snapshot pins stand at a
+The north window is 230 um wide, which gives the 113 pins a pitch of
+2.04 um. u_sum1 is placed to leave exactly that window, and clk takes the
+middle place, 56 pins from either end. The scan ports are split around
+clk so that both sides hold the same number of pins. The 167 snapshot pins stand at a
 pitch of 2.15 um and the 65 result pins at 7.5 um.
 
 Power grid
@@ -255,8 +277,8 @@ bridge crosses between them through two-flop synchronizers under a
 four-phase handshake, and each reset is released through its own
 synchronizer. The constraints bound these crossings to one clk period
 (8.333 ns) and remove their hold checks. scan_mode and scan_en are held
-low in functional operation and high in scan shift, where both clocks run
-at 25 MHz.
+low in functional operation. In scan shift both clocks run at 25 MHz,
+scan_mode is held high, and scan_en is timed as an input.
 
 The clk tree starts with a trunk of sg13g2_buf_16 cells from the pin to
 the centre of the core, one at least every 800 um, and splits there into
@@ -331,9 +353,14 @@ placed them. One more buffer in front of each of these three pins would
 bring them within the limit.
 
 pclk has a tree of its own for its 71 flops. scan_en reaches every scan
-flop, clock gate and memory wrapper through a buffer tree that placement
-repair builds for the fanout limit. It is constant in both modes, so the
-tree carries no timing, only slew, load and fanout limits.
+flop, clock gate and memory enable through a buffer tree that placement
+repair builds for the fanout limit. In scan shift it has an input delay
+of 0 to 10 ns against the mean arrival of each clock (pclk by
+-add_delay), so the tree is timed for setup and hold at every SE pin,
+clock gate test enable and SRAM MEN pin in both domains. The hold checks
+at the eleven MEN pins (1.0 to 1.4 ns at the slow corner) are new with
+this timing, and the hold repair after the clock tree covers them. Functional mode holds
+scan_en low by case analysis.
 
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the tree is built and the budgets follow
@@ -344,13 +371,34 @@ Scan
 
 After the floorplan every flop is rebuilt as the scan flop of its drive
 with its scan enable on scan_en. After global placement the flops are
-split by clock source and stitched by location: seven chains on clk and
-chain 7 on pclk alone, so no chain changes clock and no lockup latch is
-needed. Each chain follows a serpentine order over horizontal strips and
-takes a compact region. No chain ends on a synchronizer's first stage
-(the register named meta in doa_sync and doa_reset_sync). The last flop
-of each chain drives its scan_out in place of the tie cell of the RTL.
+split by clock source and stitched by location into thirteen chains of at
+most 700 flops: chains 0 to 11 on clk and chain 12 on pclk alone, so no
+chain changes clock and no lockup latch is needed. The clk flops follow a
+serpentine order over 24 horizontal strips, two for each chain, and the
+order is cut into twelve parts whose lengths differ by one flop at most,
+so each chain takes a compact region. No chain ends on a synchronizer's
+first stage (the register named meta in doa_sync and doa_reset_sync). The
+last flop of each chain drives its scan_out in place of the tie cell of
+the RTL.
 
-The scan target is eight chains of at most 700 flops. The clk domain of
-the netlist at SLOT_CYCLES = 24 holds more than 4,900 flops, so its seven
-chains exceed that length, and the floorplan check reports it.
+The stitch writes the length of each chain to results/scan_lengths.hex in
+the flow folder, one hexadecimal line a chain from chain 0, and the scan
+shift simulation expects each scan_out to repeat its scan_in exactly that
+many shift cycles later. The floorplan check traces every chain from its
+scan_in and fails one that is longer than 700 flops, changes clock, ends
+on a synchronizer's first stage or misses its scan_out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 11
+     - clk
+     - 634 or 635 (7,611 flops)
+   * - 12
+     - pclk
+     - 71
+
+One pattern load at 25 MHz then takes 635 shift cycles, 25.4 us.

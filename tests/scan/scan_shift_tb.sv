@@ -2,8 +2,8 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 8;
-  localparam int MAX_LENGTH = 2048;
+  localparam int CHAINS = 13;
+  localparam int MAX_LENGTH = 1024;
   localparam int SHIFTS = MAX_LENGTH + 256;
 
   logic clk = 1'b0;
