@@ -11,6 +11,7 @@ ROOT = HERE.parents[1]
 sys.path[:0] = [str(ROOT / "model"), str(HERE)]
 
 import doa_model  # noqa: E402
+import horner_edge  # noqa: E402
 import scene  # noqa: E402
 
 
@@ -830,14 +831,26 @@ def close_roots():
         for group in range(4):
             run.offer(edge, group, snapshots[group][k])
             edge += SLOT
+    edge = quiet_counters(run, edge + LATENCY + 16)
+
+    # A cubic whose root 0 meets the lowest Horner sum that is not clamped. The group comes back
+    # every fourth slot with the units idle in between.
+    run.write(GAIN, horner_edge.GAIN, not_before=edge)
+    edge = run.apb_free_edge() + 8
+    for data in horner_edge.snapshots():
+        run.offer(edge, 4, data)
+        edge += 4 * SLOT
     quiet_counters(run, edge + LATENCY + 16)
     run.finish()
 
     # the cases must really reach the boundaries they are here for
-    below = near = rate_high = rate_low = 0
+    below = near = rate_high = rate_low = horner = 0
     beta = 0xFF
     for snap in run.model.records:
         outcome = snap.outcome
+        if snap.group == 4:
+            horner += horner_edge.at_edge(outcome)
+            continue
         if not outcome["count"]:
             continue
         solved = outcome["solve"]
@@ -853,8 +866,9 @@ def close_roots():
                 rate_high += rate + ((beta * error) >> 8) > 32767
                 rate_low += rate + ((beta * error) >> 8) < -32768
     print(f"close_roots: {below} results below the step floor, {near} unclamped within 4096 above it, "
-          f"track rate limited {rate_high} times high and {rate_low} times low")
-    if not (below and near and rate_high and rate_low):
+          f"track rate limited {rate_high} times high and {rate_low} times low, "
+          f"{horner} at the lowest Horner sum")
+    if not (below and near and rate_high and rate_low and horner):
         raise VectorError("close_roots: a boundary case was not reached")
     return run
 
