@@ -1,0 +1,83 @@
+# ECO revision: the result pins on the south edge, on the base's final layout
+# REVISION_BASE names the base's final results; its flow folder gives the outline and the synthesized netlist.
+REVISION_BASE ?= $(FLOW_DIR)/eco/results
+REVISION_FLOW = $(patsubst %/eco/results,%,$(REVISION_BASE))
+REVISION_DIR := $(BUILD)/revision
+REVISION_BASE_SDC ?= constraints/arnica_doa_func.sdc
+REVISION_SDC ?= constraints/arnica_doa_eco_func.sdc
+REVISION_RESULTS := $(REVISION_DIR)/results
+
+$(REVISION_SDC): $(REVISION_BASE_SDC) flow/revision_sdc.sh
+	flow/revision_sdc.sh $< $@
+
+ORFS_REVISION_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(REVISION_DIR) RESULTS_DIR=$(CURDIR)/$(REVISION_RESULTS) LOG_DIR=$(CURDIR)/$(REVISION_DIR)/logs \
+  REPORTS_DIR=$(CURDIR)/$(REVISION_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(REVISION_DIR)/objects \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(REVISION_FLOW)/results/1_2_yosys.v OUTLINE_MK=$(CURDIR)/$(REVISION_FLOW)/outline.mk \
+  NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+
+.PHONY: revision
+revision: $(REVISION_SDC)
+	BASE_DIR=$(REVISION_BASE) REVISION_DIR=$(REVISION_DIR) PNR_EXE=$(PNR_EXE) ORFS_REVISION_MAKE='$(ORFS_REVISION_MAKE)' \
+	  REVISION_THREADS=$(THREADS) REVISION_SDC=$(REVISION_SDC) SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
+	  BUFFER_CELL=sg13g2_buf_4 BUFFER_SPACING=200 HOLD_SLACK_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(CURDIR)/flow flow/revision.sh
+
+$(REVISION_RESULTS)/6_final.def $(REVISION_RESULTS)/6_final.v: revision
+
+# clock network, macros, other pins and the count of changed cells against the base
+REVISION_CELL_CAP := 1000
+REVISION_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)
+# $(call compare_revision,revision_def,report)
+define compare_revision
+LEFS="$(REVISION_LEFS)" BASE_DEF=$(REVISION_BASE)/6_final.def REVISION_DEF=$(1) REPORT=$(2) CELL_CAP=$(REVISION_CELL_CAP) \
+  $(PNR_EXE) -threads $(THREADS) -exit scripts/compare_revision.tcl > $(2).log 2>&1
+endef
+
+.PHONY: revision-compare
+revision-compare: $(REVISION_RESULTS)/6_final.def
+	mkdir -p $(REVISION_DIR)/reports
+	@status=0; $(call compare_revision,$<,$(REVISION_DIR)/reports/compare.rpt) || status=$$?; \
+	  grep -h '^compare' $(REVISION_DIR)/reports/compare.rpt.log; exit $$status
+
+# four doctored copies of the revision, each of which the comparison must fail
+REVISION_NEGATIVE_DIR := $(REVISION_DIR)/negative
+REVISION_FAULTS := resized removed moved leaf
+
+.PHONY: revision-compare-negative
+revision-compare-negative: $(REVISION_RESULTS)/6_final.def
+	mkdir -p $(REVISION_NEGATIVE_DIR)
+	LEFS="$(REVISION_LEFS)" DEF_IN=$< OUT_DIR=$(REVISION_NEGATIVE_DIR) $(PNR_EXE) -threads $(THREADS) -exit tests/revision/doctor.tcl \
+	  > $(REVISION_NEGATIVE_DIR)/doctor.log 2>&1 || { tail -20 $(REVISION_NEGATIVE_DIR)/doctor.log; exit 1; }
+	@failed=0; for fault in $(REVISION_FAULTS); do \
+	  if $(call compare_revision,$(REVISION_NEGATIVE_DIR)/$$fault.def,$(REVISION_NEGATIVE_DIR)/$$fault.rpt); then \
+	    echo "revision-compare-negative: $$fault passed the comparison"; failed=1; \
+	  elif ! grep -q '^compare: FAIL' $(REVISION_NEGATIVE_DIR)/$$fault.rpt.log; then \
+	    echo "revision-compare-negative: $$fault ended without a verdict"; tail -5 $(REVISION_NEGATIVE_DIR)/$$fault.rpt.log; failed=1; \
+	  else \
+	    echo "revision-compare-negative: $$fault fails as it must: $$(grep -h '^difference' $(REVISION_NEGATIVE_DIR)/$$fault.rpt | head -1)"; \
+	  fi; \
+	done; exit $$failed
+
+# the revision's netlist against the RTL
+.PHONY: revision-equivalence
+revision-equivalence: $(REVISION_RESULTS)/6_final.v
+	$(call equivalence,$(REVISION_DIR)/equivalence,$<,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+
+# insertion delay and skew on the revision's own extraction
+.PHONY: revision-clock
+revision-clock: $(REVISION_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=revision CLOCK_DESIGN=$< CLOCK_PARASITICS=$(REVISION_RESULTS)/6_final.spef
+
+# the south-east corner with the new pins and chains
+REVISION_PICTURE := runs/arnica_doa_revision_se.png
+
+.PHONY: revision-picture
+revision-picture: $(REVISION_RESULTS)/6_final.def
+	DEF_IN=$< PICTURE_OUT=$(REVISION_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/revision_picture.tcl
+
+.PHONY: revision-signoff
+revision-signoff: revision
+	mkdir -p $(REVISION_DIR)/signoff
+	set -o pipefail; signoff run signoff/arnica_doa_eco.toml -D base=$(REVISION_FLOW) -j $(THREADS) --out $(REVISION_DIR)/signoff \
+	  | tee $(REVISION_DIR)/signoff.log
