@@ -438,3 +438,97 @@ them:
      - 2,616.96
      - 1,731.24
      - 4.531
+
+Size
+----
+
+The block's size per unit at SLOT_CYCLES = 24 is measured by one
+synthesis that keeps the units, the memory wrappers and the clock gates
+as modules of their own (``make synth-units``, tools/synth_units.tcl of
+commit 5ebe13d, RTL of commit 112bbaa). Engines, reciprocals and CORDICs
+are counted in the unit that holds them, and the input registers and
+reset synchronizers of the top level with the window unit. The budget is
+the estimate at N = 16 (Arnica-DOA architecture, section Cell budget at
+N = 16). Area is standard cell area. The eight macros are counted among
+the cells of the memory wrappers and add 1,018,417 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+     - budget (cells)
+   * - window and input
+     - 2,300
+     - 680
+     - 49,698
+     - 1,500
+   * - covariance
+     - 22,292
+     - 997
+     - 254,043
+     - 9,000
+   * - solve
+     - 14,254
+     - 1,090
+     - 179,451
+     - 8,500
+   * - root
+     - 28,169
+     - 1,557
+     - 337,868
+     - 7,000
+   * - angle
+     - 14,528
+     - 1,110
+     - 187,723
+     - 3,000
+   * - track
+     - 8,337
+     - 1,072
+     - 127,275
+     - 2,000
+   * - result
+     - 351
+     - 131
+     - 8,763
+     - 1,000
+   * - APB and registers
+     - 1,097
+     - 266
+     - 21,387
+     - 1,000
+   * - memory wrappers and clock gates
+     - 1,949
+     - 779
+     - 50,542
+     -
+   * - total
+     - 93,277
+     - 7,682
+     - 1,216,750
+     - 33,000
+
+The table sums to 2,020 cells (2.2%) more than the flat synthesis of the
+same RTL, which gives 91,257 cells and the same 7,682 registers, because
+logic is not merged or restructured across the kept module borders.
+
+The estimate fell short in the five arithmetic units. The budget was set
+at N = 16, where the solve, root and angle units hold two engines each,
+yet at N = 24 with one engine each these five units hold 87,580 cells
+against 29,500 budgeted. The root unit is four times its budget, the
+angle and track units more than four times, the covariance unit 2.5
+times and the solve unit 1.7 times. The registers alone take half the
+budget of the track unit (1,072 of 2,000) and more than a third of that
+of the angle unit (1,110 of 3,000), which left little for the rotation
+CORDIC and gain multipliers of the track unit, or for the vectoring
+CORDIC, complex multiplier and interpolation multiplier of the angle
+pipeline. The covariance unit forms
+its 44 new and 44 old products in eight cycles at every N (see
+Pipeline), so its size does not follow N. The memory wrappers and clock
+gates had no budget. Window and input, result, APB and registers come
+within about 800 cells of theirs. The estimate did not count an engine
+per unit holding its own multipliers, reciprocal and state for a whole
+schedule.
