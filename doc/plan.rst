@@ -101,16 +101,22 @@ becomes ``v >>> s5`` or ``v << -s5`` in 16 bits (R51, R52, R53).
 Reciprocal
 ~~~~~~~~~~
 
-``recip(X)`` of a positive integer X gives a 16-bit mantissa r and the
-length n = bitlen(X), with 1/X close to r 2^(-14-n)::
+``recip(X)`` of a non-negative integer X gives a 16-bit mantissa r and
+the length n = bitlen(X), with 1/X close to r 2^(-14-n) for X > 0::
 
-    m  = X << (17 - n)            for n <= 17
+    m  = X << (17 - n)            for 1 <= n <= 17
     m  = X >> (n - 17)            for n > 17        (2^16 <= m < 2^17)
+    m  = 2^16                     for X = 0
     r0 = SEED[(m >> 10) & 63]
     t  = (m r0) >> 16
     r  = 2 r0 - ((t r0) >> 15)
 
 SEED[k] = floor(2^31 / (65536 + 1024 k + 512) + 0.5) for k = 0 to 63.
+
+recip(0) is (32767, 0), the mantissa of recip(1) with length 0. The
+solve and root units form a reciprocal of every pivot and every step
+energy on their schedules, also of those that are never used, so X = 0
+does occur. The rules below never use such a result.
 
 LDL^H factorisation and order test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,8 +263,15 @@ Each group has three track words in the track memory (words 0 to 2 of
 the group; word 3 is unused), each holding a valid flag, a phase psi and
 a rate, both 16-bit binary angles.
 
-The seeds are formed from the words as read. A track of a group whose
-valid bit was clear counts as invalid. The predicted phase of track k is
+The seeds are formed from the words as read. Every track counts as
+invalid for the snapshot that finds its group's valid bit clear (the
+group's first snapshot) and for a repeat. A repeat can be accepted before
+the first snapshot since reset has written the group's words, and then
+reads words that were never written. Its seeds are the empty seeds,
+its count is 0 and it writes nothing, so no result and no track word
+depends on a word that was never written. A later snapshot of the group
+that is not a repeat is accepted only after the first snapshot's last
+write. The predicted phase of track k is
 wrap(psi + rate) for a valid track and the empty seed E_k otherwise,
 with E = 3641, 25486, -20025 (20, 140 and 250 degrees). No two of these
 lie mirrored about either axis or opposite each other, because such a

@@ -98,7 +98,9 @@ def cmul(a, b, flag=None):
 
 def recip(x):
     n = bitlen(x)
-    if n <= 17:
+    if n == 0:
+        m = 1 << 16
+    elif n <= 17:
         m = x << (17 - n)
     else:
         m = x >> (n - 17)
@@ -278,10 +280,10 @@ def solve(fb, order_fraction):
     return dict(order=order, coef=coef, clamp=flag.set, quality=quality, pivots=pivots)
 
 
-def seeds(words, first):
+def seeds(words, empty):
     predicted = []
     for k, (valid, psi, rate) in enumerate(words):
-        if valid and not first:
+        if valid and not empty:
             predicted.append(wrap(psi + rate))
         else:
             predicted.append(EMPTY_SEEDS[k])
@@ -440,7 +442,7 @@ def process(snapshot_state, order_fraction, seed_words, table, table_end):
     """Run one snapshot from its normalised sums to its result fields."""
     fb, r5, first, full, repeat, group = snapshot_state
     solved = solve(fb, order_fraction)
-    seed_values = seeds(seed_words, first)
+    seed_values = seeds(seed_words, first or repeat)
     roots, root_clamp = root(solved["order"], solved["coef"], seed_values)
     angles, psi = angle(solved["order"], roots, r5, table, table_end)
     count = solved["order"] if full and not repeat else 0
@@ -499,8 +501,9 @@ class Model:
         self.port_conflicts = []
 
         # The hardware holds arbitrary values in track words that were
-        # never written. Only the first-snapshot rule makes them harmless,
-        # so the model starts them at zero.
+        # never written. A group's first snapshot and every repeat take
+        # all tracks as empty, so no result depends on them, and the
+        # model starts them at zero.
         self.track = [(0, 0, 0)] * 256
 
         self.snapshots = [[None] * 8 for _ in range(64)]

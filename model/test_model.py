@@ -45,6 +45,10 @@ def test_recip_against_division():
         assert abs(r * 2.0 ** (-14 - n) * x - 1) < 2 ** -13, x
 
 
+def test_recip_of_zero():
+    assert fixed.recip(0) == (fixed.recip(1)[0], 0) == (32767, 0)
+
+
 def test_vec_against_atan2():
     rng = random.Random(4)
     for _ in range(20000):
@@ -164,6 +168,31 @@ def test_overrun_and_repeat():
     # after the busy flag of the snapshot at 10 cleared at edge 88
     assert model.counters == dict(accepted=7, overrun=1, repeat=1)
     assert [edge for edge, _ in model.results] == [e + 90 for e in (10, 26, 42, 58, 74, 90, 106)]
+
+
+def test_repeats_ignore_unwritten_tracks():
+    # the repeats at 34 and 58 read the words before the first snapshot writes them at 86
+    snapshots = scene.Scene([0.3, -0.5], snr_db=40, seed=7).take(12)
+    edges = [10, 34, 58] + [106 + 100 * k for k in range(9)]
+    runs = []
+    for start in ("zero", "random"):
+        model = fixed.Model(keep_records=True)
+        if start == "random":
+            rng = random.Random(5)
+            model.track = [(1, rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                           for _ in range(256)]
+        for edge, snapshot in zip(edges, snapshots):
+            model.offer(edge, 0, snapshot)
+        model.run_until(edges[-1] + fixed.LATENCY)
+        runs.append(model)
+    zero, scrambled = runs
+    assert [snap.repeat for snap in zero.records] == [False, True, True] + [False] * 9
+    assert zero.records[1].seed_words != scrambled.records[1].seed_words
+    assert zero.results == scrambled.results
+    assert [fields(word)["count"] for _, word in zero.results][-3:] == [2, 2, 2]
+    for a, b in zip(zero.records, scrambled.records):
+        assert (a.outcome["seeds"], a.outcome["roots"], a.written) \
+            == (b.outcome["seeds"], b.outcome["roots"], b.written), a.edge
 
 
 def test_reset_loses_two_cycles():
