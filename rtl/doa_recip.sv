@@ -42,7 +42,7 @@ module doa_recip
   always_ff @(posedge clk) begin
     normal_q <= stage[0][PADDED-2 -: 16];
     seed_q <= SEED[stage[0][PADDED-2 -: 6]];
-    length_q <= 6'(WIDTH - zeros);
+    length_q <= |value ? 6'(WIDTH - zeros) : 6'd0;
   end
 
   // first newton product
