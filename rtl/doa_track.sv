@@ -57,7 +57,7 @@ module doa_track
 
   // seed datapath
   logic [5:0]         seed_group;
-  logic               seed_first;
+  logic               seed_empty;
   logic signed [15:0] seed_phase [3];
   logic signed [15:0] seed_candidate [3];
   logic signed [15:0] rotate_phase;
@@ -180,7 +180,7 @@ module doa_track
       default: empty_seed = EMPTY_SEED0;
     endcase
     read_sum = read_word.psi + read_word.rate;
-    if (read_word.valid && !seed_first) begin
+    if (read_word.valid && !seed_empty) begin
       read_prediction = read_sum;
     end else begin
       read_prediction = empty_seed;
@@ -201,7 +201,7 @@ module doa_track
   always_ff @(posedge gated_clock) begin
     if (seed_request) begin
       seed_group <= seed_context.group;
-      seed_first <= seed_context.first;
+      seed_empty <= seed_context.first | seed_context.repeated;
     end
 
     if (seed_step[STEP_WORD0]) begin
@@ -249,7 +249,7 @@ module doa_track
   always_ff @(posedge gated_clock) begin
     for (int k = 0; k < 3; k++) begin
       if (seed_step[STEP_WORD0 + k]) begin
-        kept_valid[store_index][k] <= read_word.valid & ~seed_first;
+        kept_valid[store_index][k] <= read_word.valid & ~seed_empty;
         kept_prediction[store_index][k] <= read_sum;
         kept_rate[store_index][k] <= read_word.rate;
       end

@@ -155,9 +155,10 @@ class Bench:
             if age == 2 and not snap.repeated:
                 self.busy[snap.group] = True
             if age == 40:
-                seeds = model.seeds(snap.seed_words, snap.first)
-                plain = [model.rot(model.wrap(psi + rate) if valid and not snap.first else empty)
-                         for (valid, psi, rate), empty in zip(snap.seed_words, model.EMPTY_SEEDS)]
+                empty = snap.first or snap.repeated
+                seeds = model.seeds(snap.seed_words, empty)
+                plain = [model.rot(model.wrap(psi + rate) if valid and not empty else empty_seed)
+                         for (valid, psi, rate), empty_seed in zip(snap.seed_words, model.EMPTY_SEEDS)]
                 self.stats["separated"] += int(plain != seeds)
                 self.expected[edge].update(seed_valid=1, seeds=seeds)
             if age == GAIN_EDGE:
