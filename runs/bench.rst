@@ -41,6 +41,15 @@ Two runs were added for the survivors of the last mutant run:
   step within 4096 above it, and the track rate is limited both high and
   low.
 
+A fifth group of twelve snapshots (tests/cases/horner_edge.py) was later
+added to close_roots after its traffic, with GAIN back at its default and the
+units idle between the group's snapshots, which come every fourth slot. Its
+samples were tuned in the model so that the twelfth snapshot gives a cubic
+whose second Newton step forms the imaginary Horner sum of root 0 as exactly
+-131072, the lowest value that is not clamped. The result is counted, not
+clamped and of quality 2. The generator refuses to write the file unless
+such a result is present.
+
 Runs
 ----
 
@@ -98,10 +107,10 @@ Runs
      - 4570
      - resets acting directly in scan mode
    * - close_roots
-     - 128
-     - 128
-     - 3386
-     - step floor, near-floor steps, track rate limits
+     - 140
+     - 140
+     - 4752
+     - step floor, near-floor steps, track rate limits, lowest Horner sum
 
 The ten runs take 2.6 s of simulation in Verilator. The model-alone check
 of steady traffic still passes at 12, 13, 16 and 24 cycles.
@@ -116,11 +125,14 @@ Figures
      - 16, eight runs
      - 24, eight runs
      - 24, ten runs
+     - 24, Horner group
    * - cycles per snapshot
      - 16.00
      - 24.00
      - 24.00
+     - 24.00
    * - latency (cycles)
+     - 90
      - 90
      - 90
      - 90
@@ -128,21 +140,27 @@ Figures
      -
      - 99.72% (1401 of 1405)
      - 100% (1405 of 1405)
+     - 100% (1405 of 1405)
    * - branches covered
      -
      - 98.77% (561 of 568)
      - 99.47% (565 of 568)
+     - 99.65% (568 of 570)
    * - mutants caught, all
      - 25 of 30
      - 27 of 30
      - 28 of 30
+     - 29 of 30
    * - mutants caught, control
      -
      - 18 of 20
      - 18 of 20
+     - 18 of 20
 
-The 16-cycle figures are those of the last run before the move. From the
-final sign-off output::
+The 16-cycle figures are those of the last run before the move. The last
+column was measured on RTL that already holds the zero-operand reciprocal
+and the empty seeds of repeats, which add two branches. From the sign-off
+output of the ten runs::
 
     coverage lines pass 100 % (at least 90), 1405 of 1405 covered
     coverage branches pass 99.472 % (at least 90), 565 of 568 covered
@@ -151,36 +169,145 @@ final sign-off output::
     17,all,caught,test=scan_mode,"rtl/doa_reset_sync.sv:24: u_preset_clk.reset_n stuck at 0 ..."
     28,all,caught,test=close_roots,"rtl/doa_root_engine.sv:46: bit 1 of the value after 'return -18'sd131072;' ..."
 
+and of the runs with the Horner group::
+
+    coverage lines pass 100 % (at least 90), 1405 of 1405 covered
+    coverage branches pass 99.649 % (at least 90), 568 of 570 covered; not rtl/doa_root.sv:37 (cond_else), rtl/doa_solve.sv:34 (cond_else)
+    mutants all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    22,all,caught,test=close_roots,"rtl/doa_root_engine.sv:52: bit 1 of a constant inverted in 'value < -40'sd131072' ..."
+
 Uncovered branches and survivors
 --------------------------------
 
-Three branches are not reached. The wrap of the engine turn in doa_solve
+Two branches are not reached. The wrap of the engine turn in doa_solve
 and doa_root (the else arm at doa_solve.sv:34 and doa_root.sv:37) cannot be
 taken with one engine, which is what SLOT_CYCLES = 24 builds. The lead
-saturation of the real part (doa_solve.sv:149) needs the last L entry to
-saturate at -131072. The close_roots run reaches it on the imaginary part only.
+saturation of the real part (doa_solve.sv:149), which needs the last L
+entry to saturate at -131072, was missed by the ten runs and is reached in
+the last measurement.
 
-Four mutants survive:
+The last two mutant runs drew the same survivors, with these verdicts:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - reason it stays
-   * - u_root lane 0, bit 1 of -131072 in the Horner clamp test
-     - The test differs only for a Horner sum of exactly -131072 or -131071
-       in a result that is otherwise unclamped and has a quality above 0.
-       Over 240 close-pair scenes of 32 snapshots at ORDER 0 and 1, the
-       lowest such sum was -31623, because a coefficient large enough to
-       reach -131072 comes from a clamped L entry.
-   * - u_angle.u_table.enable_q stuck at 1
-     - The extra reads return the entry last addressed. The lookups and the
-       bus read take the read data only in the cycle after their own read,
-       so no port shows the change.
-   * - u_track.gate_enable stuck at 1
-     - A clock-gate enable held high changes only power.
-   * - u_covariance.u_clock_gate.enable stuck at 1
-     - A clock-gate enable held high changes only power.
+     - before the Horner group
+     - after it
+   * - 22, u_root lane 0, bit 1 of -131072 in the Horner clamp test
+     - survived
+     - caught by close_roots
+   * - 7, u_angle.u_table.enable_q stuck at 1
+     - survived
+     - survived, proved equivalent below
+   * - 97, u_track.gate_enable stuck at 1
+     - survived
+     - survived, proved equivalent below
+   * - 102, u_covariance.u_clock_gate.enable stuck at 1
+     - survived
+     - survived, proved equivalent below
+
+Mutant 22 makes the imaginary Horner sum of lane 0 count as clamped at
+-131072 and -131071. Random close-pair scenes never came near that sum,
+because a coefficient that large came from a clamped L entry. The Horner
+group reaches it without any clamp, and the mutant turns the quality of that
+result from 2 into 0::
+
+    BENCH FAIL close_roots edge 16809: result of edge 16720: expected 100bdf38bbf9f07b, seen 1003df38bbf9f07b
+
+Equivalent mutants
+------------------
+
+The other three survivors cannot change any output of the block, from any
+start state, with scan_en at 0 as the sign-off holds it. The proofs below
+are written arguments over the RTL and were not checked by a formal tool.
+The sign-off's own proof of each ended without a verdict within its limit,
+and a miter of one unit needs the SRAM contents of both copies to be equal,
+which a property over the unit's ports cannot state. Edges are counted as
+in the RTL comments, and a register loaded at an edge holds the new value
+in the cycle after it.
+
+u_track.gate_enable stuck at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of doa_track on the gated clock, apart from the rotator
+u_rotate, loads only under seed_request, a bit of seed_step,
+update_request, update_step, psi_valid or write_take, and write_take
+implies write_pending != 0. Each of these is a term of gate_enable, so the
+original gate passes every edge at which one of them loads, and at every
+other edge they hold in both designs. The mutant therefore differs only in
+the rotator's pipeline (stage[0] to stage[6], x and y), which has no enable.
+
+Let S be the edge that samples seed_request. seed_step keeps the gate open
+from S to S+23. rotate_phase loads at S+13, S+14 and S+15 and then holds
+until the next request. The rotator is a feed-forward pipeline of eight
+registers, so after eight edges that both designs see with the same
+rotate_phase its state is the same in both, whatever it was before. That is
+the case from S+8 on. From S+23 on, eight edges have passed with the last
+rotate_phase, both pipelines hold the rotation of that phase, and the
+mutant's further edges keep it there. The pipelines can therefore differ
+only after rst_n has cut a seed sequence short, until S+8 of the next
+request.
+
+The rotator is read at three edges, all after S+8. seed_held loads x and y
+at S+22 and S+23, and the root unit takes seeds[2] at its start edge, S+24
+(EDGE_ROOT - EDGE_SOLVE). The next request comes at S+24 or later, because
+accepted snapshots are at least SLOT_CYCLES apart. So seeds, seed_valid,
+track_busy and the track memory's pins are the same in both designs at
+every edge at which they are read.
+
+u_covariance.u_clock_gate.enable stuck at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate's enable is ``accept_valid | (|phase)``. Let A be the edge that
+samples accept_valid, so that phase[k] is high after A+k and the gate
+passes A to A+14. The registers with a load condition (group_q, context_q,
+lane_first_q, the diagonals, the lengths, r5_raw, r5_bits and the outputs
+solve_fb, solve_r5 and solve_context) load under accept_valid, cov_start or
+a bit of phase. cov_start is accept_valid delayed by three edges in
+doa_window, which is phase[2] under the same reset, so each condition is a
+term of the enable and these registers are the same in both designs.
+
+The registers without a condition are the operand selects, subtract_q,
+new_part, old_part, sum_q, pair_raw and double_raw. In the original they
+reach their idle values before the gate closes. The selects are 0 from
+A+10, the parts 0 from A+11, sum_q is lane_first_q ? 0 : sum_read from A+12
+(the last window read lands at A+10), and pair_raw and double_raw follow at
+A+13. At A+14, the last edge that the gate passes, the whole set already
+equals what further edges would load, so the mutant's extra edges change
+nothing.
+
+The set differs only when rst_n clears phase in mid-sequence, which leaves
+the original with stale values. At the next acceptance edge A the selects
+load 0 in both designs, the parts are equal from A+1, sum_q from A+2, and
+pair_raw and double_raw from A+3. Their first readers load at A+5 (r5_raw,
+r5_bits and the write data of word 0 for the sum memories) and A+6
+(diagonal_a), so they never see a stale value. The write data pins of the
+sum memories follow sum_q at every edge, but they differ only while A_MEN
+is low.
+
+u_angle.u_table.enable_q stuck at 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With enable_q held at 1 the table macro is enabled at every edge of the
+angle unit's gated clock, and read_pending is ~write_q. address_q,
+write_data_q and write_q (request & write) are unchanged. In the original
+write_q implies enable_q, so both designs write the same words at the same
+edges, and the table contents are always equal.
+
+Let a read request be sampled at edge k. Both designs read address_q at
+k+1, where the contents are equal, both have read_pending high after k+1,
+and both load read_data at k+2 with the same word. The mutant's other reads
+return the word at address_q and change read_data only at edges at which
+the original holds it.
+
+Every reader of table_read takes it in the cycle after k+2 for its own read
+request. Interpolation reads it at ticks 79, 80, 82, 83, 85 and 86 for the
+lookups at ticks 76, 77, 79, 80, 82 and 83, and tbl_read_data loads it at
+access[2], three edges after a read was served. The gated clock runs at all
+of these edges through tick_q and access. No output of the block can
+therefore tell the two designs apart.
 
 The step floor mutant of the 16-cycle draw (bit 12 of STEP_FLOOR) is not in
 the draw at 24. The same change made by hand in a copy of the RTL fails
@@ -218,6 +345,26 @@ Each new check was run once on a bad input:
    * - close_roots in the generator
      - every scene seed raised by one
      - ``FAIL close_roots: a boundary case was not reached``
+   * - Horner group in the generator
+     - bit 4 of row 1's I sample of the twelfth snapshot inverted
+     - ``0 at the lowest Horner sum``, then ``FAIL close_roots: a boundary
+       case was not reached``
+   * - Horner group in the bench
+     - mutant 22 of the sign-off's draw
+     - 1 error, as above
+
+Open items
+----------
+
+Under the simulator every run passes but scan_mode, which fails one bus
+read, the ORDER read that waits while presetn is low for three pclk cycles
+in scan mode::
+
+    BENCH FAIL scan_mode edge 15976: apb read 008 (record 695): read 00002080, expected 00000010
+
+The value read is that of the GAIN read before it. Verilator passes the
+same run. The failure does not depend on the Horner group, and its cause
+was not found.
 
 Commands
 --------
@@ -225,4 +372,6 @@ Commands
 ::
 
     python3 tests/cases/make_vectors.py
+    python3 tests/cases/make_vectors.py close_roots
     signoff run signoff/arnica_doa.toml --only lock,design,bench,coverage,mutants --out build/tb2/signoff -j 3
+    signoff run signoff/arnica_doa.toml --only mutants -j 4 --out build/h2/mutants_after
