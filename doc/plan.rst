@@ -216,7 +216,7 @@ with 18-bit saturation of every sum and difference and the phase sum
 taken by wrap. Of the four unwrapped candidates phi = psi + 65536 w, with
 w from -2 to 1 when psi >= 0 and from -1 to 2 when psi < 0, the one with
 the smallest ``|wrap((phi >>> 2) - phis)|`` is taken, the lowest w on a
-tie (|-32768| counts as 32768). phi lies in [-131072, 131071], which
+tie (``|-32768|`` counts as 32768). phi lies in [-131072, 131071], which
 spans -4 pi to 4 pi.
 
 The table holds the angle at the lower edge of each of 512 equal steps
@@ -278,7 +278,7 @@ lie mirrored about either axis or opposite each other, because such a
 pair stays symmetric under the steps of a polynomial with that symmetry
 (z^2 + 1 from 30 and 150 degrees meets at the origin). Seed phases are then separated: s_0 is the
 prediction of track 0, and for k = 1, 2 the prediction c of track k is
-replaced by wrap(s_(k-1) + 21845) when |wrap(c - s_j)| < 2048 for some
+replaced by wrap(s_(k-1) + 21845) when ``|wrap(c - s_j)| < 2048`` for some
 j < k. The seed value is rot(s_k), a 16-iteration CORDIC in rotation mode
 that gives 8192 (cos, sin) in Q13::
 
@@ -427,14 +427,32 @@ The block is implemented flat, as one level with no hardened partition,
 so timing is signed off on the whole layout at once and no flat timing
 across a hierarchy is needed.
 
-The RTL is frozen at commit 831ac40, the last commit that changes rtl/.
-From then on an RTL change needs its reason from a report, a review or a
-failing test, named in its commit. The frozen floorplan, derived from the
-netlist of that RTL at SLOT_CYCLES = 24 (doc/floorplan.rst), has these
-outlines, as the flow derives them (build/flow/outline.mk: die from
-(0.16, 2.68) to (2,657.12, 1,773.92) um, core 20 um inside it on the
-placement grid) and as the routed layout and the floorplan check show
-them:
+The RTL was frozen at commit 831ac40. From then on an RTL change needs
+its reason from a report, a review or a failing test, named in its
+commit. Three changes followed, and the last commit that changes rtl/ is
+08137fb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 112bbaa
+     - scan_in and scan_out widened to 13 chains
+     - the floorplan and scan check failed with seven clk chains of about 1,087 flops against at most 700
+   * - 8834a43
+     - doa_recip gives length 0 for a zero operand
+     - recip(0) was undefined
+   * - 08137fb
+     - every track of a repeat is taken as empty
+     - a repeat of a group's first snapshot read track words that were never written
+
+The outline was derived once, from the netlist of the RTL of commit
+831ac40 at SLOT_CYCLES = 24 (doc/floorplan.rst), and is a fixed figure
+of the flow from then on (flow/outline.tcl: die from (0.16, 2.68) to
+(2,657.12, 1,773.92) um, core 20 um inside it on the placement grid).
+A later netlist moves the utilization, not the outline:
 
 .. list-table::
    :header-rows: 1
