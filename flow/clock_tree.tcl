@@ -201,22 +201,33 @@ dict for {tap mean} $tap_means {
 }
 estimate_parasitics -placement
 
-# sram clocks lead the flops by about 0.35 ns, which gives the read paths that much more of the period
-set lead 0.35
-set flop_pins [all_registers -clock_pins -edge_triggered]
-set total 0.0
-set count 0
-foreach pin $flop_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
-    set total [expr {$total + $arrival}]
-    incr count
+# a small buffer of the tree left with a long wire is sized up, because its slow edge makes its registers late
+# This comes before the srams are hung: sized afterwards, one such buffer took 0.13 ns off the srams below it.
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.2} {
+        utl::info FLW 945 "[$inst getName] sized up from [[$inst getMaster] getName]"
+        replace_cell [$inst getName] sg13g2_buf_8
+    }
 }
-set target [expr {$total / $count - $lead}]
-utl::info FLW 942 [format "mean flop clock arrival %.3f ns, sram clock target %.3f ns" [expr {$target + $lead}] $target]
+estimate_parasitics -placement
+
+# sram clocks lead the flops of clk by SRAM_CLOCK_LEAD, which gives the read paths that much more of the period,
+# but never by more than CLOCK_SKEW_WINDOW before the latest flop
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+        lappend arrivals $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set target [expr {max($mean - $::env(SRAM_CLOCK_LEAD), $latest - $::env(CLOCK_SKEW_WINDOW))}]
+utl::info FLW 942 [format "flop clock arrival %.3f ns mean, %.3f ns latest, sram clock target %.3f ns" $mean $latest $target]
 
 # each sram pin gets a buffer of its own from the latest tree net whose arrival, with the buffer and the wire,
-# is not after the target, or else from the earliest; nets within 600 um come first
+# is not after the target, or else from the earliest; nets within 600 um are taken if one of them fits
 set index 0
 foreach entry $sram_pins {
     lassign $entry iterm root
@@ -234,33 +245,51 @@ foreach entry $sram_pins {
             incr loads [$term isInputSignal]
         }
         if {$loads > 6} continue
+        # a buf_4 at the root of a branch slowed every flop below it by 0.2 ns once it drove three sram wires
         set driver [driver_of $net]
-        if {$driver eq "" || [regexp {_buf_[12]$} [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "" || [regexp {_buf_[124]$} [[[$driver getInst] getMaster] getName]]} continue
         set arrival [late_arrival $driver]
         set span [distance [location_um $driver] [list $pin_x $pin_y]]
         if {![string is double -strict $arrival] || abs($arrival) > 1e3} continue
         lappend candidates [list $net [expr {$arrival + 0.15 + 0.0003 * $span}] $span]
-    }
-    set near [lmap candidate $candidates { expr {[lindex $candidate 2] <= 600.0 ? [list $candidate] : [continue]} }]
-    if {[llength $near]} {
-        set candidates [concat {*}$near]
     }
     if {![llength $candidates]} {
         utl::error FLW 944 "no clock net with room for [pin_name $iterm]"
     }
     set name "sram_clock$index"
     set candidates [lsort -real -index 1 $candidates]
-    set chosen [lindex $candidates 0]
-    foreach candidate $candidates {
-        if {[lindex $candidate 1] <= $target} {
-            set chosen $candidate
+    set chosen ""
+    foreach reach {600.0 1e9} {
+        foreach candidate $candidates {
+            if {[lindex $candidate 2] <= $reach && [lindex $candidate 1] <= $target} {
+                set chosen $candidate
+            }
+        }
+        if {$chosen ne ""} break
+    }
+    if {$chosen eq ""} {
+        set chosen [lindex $candidates 0]
+    }
+    # The buffer stands at the driver of the tree net, so the long wire to the pin loads the buffer and not the tree:
+    # hung near the pins, three srams on one tap made every flop of that quadrant 0.15 ns later.
+    # The guess above misses wires led round the macros, so a net that brings the pin in late gives way to an earlier one.
+    set trials {}
+    foreach candidate [lreverse $candidates] {
+        if {[lindex $candidate 1] <= [lindex $chosen 1]} {
+            lappend trials $candidate
         }
     }
-    set best [lindex $chosen 0]
-    $iterm connect $best
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [pin_name $iterm]] -location $buffer_at \
-        -buffer_name $name -net_name $name
-    estimate_parasitics -placement
+    set trials [lrange $trials 0 3]
+    foreach candidate $trials {
+        set best [lindex $candidate 0]
+        $iterm connect $best
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [pin_name $iterm]] -location [location_um [driver_of $best]] \
+            -buffer_name $name -net_name $name]
+        estimate_parasitics -placement
+        if {[late_arrival $iterm] <= $target + 0.05 || $candidate eq [lindex $trials end]} break
+        remove_buffers [list $buffer]
+        $iterm disconnect
+    }
     # a long lead is cut by a cell at a time in front of the pin, a delay cell while over 0.4 ns is left
     for {set extra 0} {$extra < 10 && [late_arrival $iterm] < $target - 0.06} {incr extra} {
         set cell [expr {[late_arrival $iterm] < $target - 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
@@ -272,12 +301,4 @@ foreach entry $sram_pins {
     incr index
 }
 
-# a small buffer of the tree left with a long wire is sized up, because its slow edge makes its registers late
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    if {[get_property [get_pins [$inst getName]/X] slew_max] > 0.2} {
-        utl::info FLW 945 "[$inst getName] sized up from [[$inst getMaster] getName]"
-        replace_cell [$inst getName] sg13g2_buf_8
-    }
-}
 global_connect

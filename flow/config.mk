@@ -45,7 +45,14 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export CTS_ARGS = -keep_tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export SRAM_CLOCK_LEAD = 0.35
+# routed wires moved the sram clock pins up to 0.1 ns against the flops, so the tree keeps them 0.1 ns inside the 0.5 ns skew budget
+export CLOCK_SKEW_WINDOW = 0.4
+
+# timing repair, func and then shift hold with both modes timed
+# Hold is repaired with 0.08 ns in hand, so that about 0.05 ns is left at the fast corner after routing.
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/arnica_doa_shift.sdc
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,6 +1,6 @@
 # budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc -mode func $::env(FLOW_SDC)
 
 # the tree keeps its cells, because repair would size its balancing buffers for data paths alone
 set tree_cells {}
@@ -11,19 +11,69 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_dont_touch [get_cells $tree_cells]
 
-# hold into the srams is repaired to 0.1 ns, against the flops' margin
-set sram_clocks [get_pins -quiet {*/A_CLK */B_CLK}]
-set_clock_uncertainty -hold [expr {0.05 + 0.1 - $::env(HOLD_SLACK_MARGIN)}] $sram_clocks
-repair_timing_helper
+proc clock_window {label} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin [concat [all_registers -clock clk -clock_pins -edge_triggered] [get_pins -quiet {*/A_CLK */B_CLK}]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $earliest} { set earliest $arrival; set earliest_pin [get_full_name $pin] }
+        if {$arrival > $latest} { set latest $arrival; set latest_pin [get_full_name $pin] }
+    }
+    utl::info FLW 947 [format "%s: clk sinks from %.3f ns at %s to %.3f ns at %s, skew %.3f ns" \
+        $label $earliest $earliest_pin $latest $latest_pin [expr {$latest - $earliest}]]
+    return $latest
+}
 
-# shift paths get hold repair with the test inputs high, since the flow constraints hold them low
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing_helper -hold
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
-# every switching input gets a buffer of its own at the pin, since the stitch and repair leave some ports on logic
+# an sram clock pin that placement left before the skew window gets another buffer
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set floor [expr {[clock_window "placed tree"] - $::env(CLOCK_SKEW_WINDOW) - 0.03}]
+set sram_clocks [get_pins -quiet {*/A_CLK */B_CLK}]
+set trims 0
+foreach pin $sram_clocks {
+    set name [get_full_name $pin]
+    foreach iterm [[[$block findITerm $name] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    for {set extra 0} {$extra < 4 && [get_property $pin arrival_max_rise] < $floor} {incr extra} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_clock_trim$trims -net_name sram_clock_trim$trims
+        set_dont_touch [get_cells sram_clock_trim$trims]
+        incr trims
+        estimate_parasitics -placement
+    }
+}
+if {$trims} {
+    clock_window "trimmed tree"
+}
+
+# hold into the srams is repaired to 0.1 ns, against the flops' margin
+set sram_hold [expr {0.05 + 0.1 - $::env(HOLD_SLACK_MARGIN)}]
+set_clock_uncertainty -hold $sram_hold $sram_clocks
+repair_timing_helper
+
+# shift hold, with scan_en timed as an input on both clocks
+# Shift is timed beside func as a second mode, so that its hold repair keeps the setup slack of func.
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $::env(CORNERS) {
+    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+set_mode shift
+set_clock_uncertainty -hold $sram_hold $sram_clocks
+set_mode func
+estimate_parasitics -placement
+repair_timing_helper -hold
+foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]] {
+    utl::info FLW 948 [format "%s: setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] \
+    -to [get_pins -quiet {*/A_MEN */B_MEN}] -format end -group_path_count 4
+clock_window "repaired"
+set_mode func
+
+# every switching input gets a buffer of its own at the pin, since the stitch and repair leave some ports on logic
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getIoType] ne "INPUT" || $name in {clk pclk scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
@@ -53,7 +103,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] == 1 && [regexp {_buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set buffer_name "output_[string map {[ _ ] {}} $name]"
-    set port_net [odb::dbNet_create $block $buffer_name]
+    set port_net [odb::dbNet_create $block ${buffer_name}_net]
     $bterm disconnect
     $bterm connect $port_net
     set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
