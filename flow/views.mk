@@ -1,0 +1,138 @@
+# hand-off views of the base and of the ECO revision, under build/views/<base|revision>
+BUILD ?= build
+VIEWS_BASE ?= $(BUILD)/flow/eco/results
+VIEWS_REVISION ?= $(BUILD)/revision/results
+VIEWS_DIR := $(BUILD)/views
+VIEWS_THREADS := 2
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow typ fast
+
+# libraries of each corner
+VIEWS_CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEWS_SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEWS_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+VIEWS_LIBS_slow := $(VIEWS_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS_SRAMS:%=$(VIEWS_SRAM_LIB_DIR)/%_slow_1p08V_125C.lib)
+VIEWS_LIBS_typ := $(VIEWS_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SRAMS:%=$(VIEWS_SRAM_LIB_DIR)/%_typ_1p20V_25C.lib)
+VIEWS_LIBS_fast := $(VIEWS_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS_SRAMS:%=$(VIEWS_SRAM_LIB_DIR)/%_fast_1p32V_m55C.lib)
+
+# extraction rules of each corner
+# The platform has one set, so every corner's SPEF is extracted with it. The kit's min, nom and max sets
+# (libs.tech/librelane/openrcx) gave 2.2 to 2.8 times its capacitance on this block and are not used.
+VIEWS_RULES_slow ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEWS_RULES_typ ?= $(VIEWS_RULES_slow)
+VIEWS_RULES_fast ?= $(VIEWS_RULES_slow)
+
+# constraints of each mode; the revision has its own functional SDC once it exists
+VIEWS_SDC_base_func := constraints/arnica_doa_func.sdc
+VIEWS_SDC_base_shift := constraints/arnica_doa_shift.sdc
+VIEWS_SDC_revision_func := $(firstword $(wildcard constraints/arnica_doa_eco_func.sdc) constraints/arnica_doa_func.sdc)
+VIEWS_SDC_revision_shift := constraints/arnica_doa_shift.sdc
+
+# an arc of each mode that the check compares across the corners, and inputs that must have checks on a clock
+VIEWS_ARC_func := clk res_data[0]
+VIEWS_ARC_shift := clk scan_out[0]
+VIEWS_CHECKED_func := clk snap_valid pclk apb_psel
+VIEWS_CHECKED_shift := clk scan_in[0] clk scan_en pclk scan_en
+
+.PHONY: views views-base views-revision pins-base-doc
+views: views-base views-revision
+
+# Inputs are named by absolute path, so that no rule of the layout flow is started for them: the views are made
+# from results that stand, and a missing one stops the build.
+# $(call views_revision,NAME,RESULTS)
+define views_revision
+views-$(1): $(VIEWS_DIR)/$(1)/checked
+
+$(abspath $(2))/6_final.odb $(abspath $(2))/6_final.def $(abspath $(2))/6_final.gds $(abspath $(2))/6_final.v:
+	@echo "views: $$@ is missing, so the $(1) views can't be made"; exit 1
+
+$(VIEWS_DIR)/$(1)/arnica_doa.gds: $(abspath $(2))/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/arnica_doa.v: $(abspath $(2))/6_final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1)/arnica_doa.lef: $(abspath $(2))/6_final.odb flow/views_abstract.tcl
+	mkdir -p $$(@D)/logs
+	LAYOUT_DB=$$< LEF_OUT=$$@.part $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_abstract.tcl > $$(@D)/logs/lef.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/lef.log; exit 1; }
+	mv $$@.part $$@
+
+$(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv: $(abspath $(2))/6_final.def scripts/pin_table.tcl
+	mkdir -p $$(@D)
+	tclsh scripts/pin_table.tcl $$< $$@.part
+	mv $$@.part $$@
+
+$(VIEWS_DIR)/$(1)/work/lef.checked: $(VIEWS_DIR)/$(1)/arnica_doa.lef $(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv flow/views_check_lef.tcl
+	mkdir -p $$(@D)
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef BLOCK_LEF=$(VIEWS_DIR)/$(1)/arnica_doa.lef \
+	  PIN_TABLE=$(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/views_check_lef.tcl \
+	  > $(VIEWS_DIR)/$(1)/logs/check_lef.log 2>&1; status=$$$$?; grep -h '^views' $(VIEWS_DIR)/$(1)/logs/check_lef.log; [ $$$$status -eq 0 ]
+	touch $$@
+
+$(VIEWS_DIR)/$(1)/checked: $(VIEWS_DIR)/$(1)/arnica_doa.gds $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(1)/arnica_doa_%.spef) \
+  $(VIEWS_MODES:%=$(VIEWS_DIR)/$(1)/arnica_doa_%.sdc) $(VIEWS_DIR)/$(1)/work/lef.checked $(VIEWS_MODES:%=$(VIEWS_DIR)/$(1)/work/%.checked)
+	touch $$@
+endef
+
+# The copy for the timing views keeps the name of its source, so that a change of source remakes the views.
+views_model_sdc = $(VIEWS_DIR)/$(1)/work/$(notdir $(VIEWS_SDC_$(1)_$(2)))
+
+# $(call views_mode,NAME,MODE): the SDC as signed off, and a copy without driving cells for the timing views
+# A driving cell at the clock ports would be counted into every arc of the views, and the top adds its own.
+define views_mode
+$(VIEWS_DIR)/$(1)/arnica_doa_$(2).sdc: $(VIEWS_SDC_$(1)_$(2)) $(call views_model_sdc,$(1),$(2))
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(call views_model_sdc,$(1),$(2)): $(VIEWS_SDC_$(1)_$(2))
+	mkdir -p $$(@D)
+	awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } !/\\$$$$/ { skip = 0 }' $$< > $$@.part
+	! grep -v '^[ \t]*#' $$@.part | grep -n set_driving_cell || { echo "views: $$< sets a driving cell that can't be filtered"; exit 1; }
+	mv $$@.part $$@
+
+$(VIEWS_DIR)/$(1)/work/$(2).checked: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(1)/arnica_doa_$(2)_%.lib) $(VIEWS_DIR)/$(1)/arnica_doa.v \
+  $(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv flow/views_check_lib.tcl
+	VIEWS=$(VIEWS_DIR)/$(1) MODE=$(2) CORNERS="$(VIEWS_CORNERS)" ARC="$(VIEWS_ARC_$(2))" CHECKED_PORTS="$(VIEWS_CHECKED_$(2))" \
+	  sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/views_check_lib.tcl > $(VIEWS_DIR)/$(1)/logs/check_$(2).log 2>&1; \
+	  status=$$$$?; grep -h '^views' $(VIEWS_DIR)/$(1)/logs/check_$(2).log; [ $$$$status -eq 0 ]
+	touch $$@
+endef
+
+# $(call views_corner,NAME,RESULTS,CORNER)
+define views_corner
+$(VIEWS_DIR)/$(1)/arnica_doa_$(3).spef: $(abspath $(2))/6_final.odb $(VIEWS_RULES_$(3)) flow/views_extract.tcl
+	mkdir -p $$(@D)/logs
+	LAYOUT_DB=$$< EXTRACTION_RULES=$(VIEWS_RULES_$(3)) SPEF_OUT=$$@.part \
+	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_extract.tcl > $$(@D)/logs/spef_$(3).log 2>&1 \
+	  || { tail -20 $$(@D)/logs/spef_$(3).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+# $(call views_model,NAME,RESULTS,MODE,CORNER): one session for each mode and corner
+# With several corners loaded, the fast view would get the slow corner's clock to output.
+define views_model
+$(VIEWS_DIR)/$(1)/arnica_doa_$(3)_$(4).lib: $(abspath $(2))/6_final.odb $(VIEWS_DIR)/$(1)/arnica_doa_$(4).spef \
+  $(call views_model_sdc,$(1),$(3)) flow/views_model.tcl
+	mkdir -p $$(@D)/logs
+	CORNER_LIBS="$(VIEWS_LIBS_$(4))" LAYOUT_DB=$$< SPEF=$(VIEWS_DIR)/$(1)/arnica_doa_$(4).spef MODEL_SDC=$(call views_model_sdc,$(1),$(3)) \
+	  LIBRARY=arnica_doa_$(3)_$(4) LIBERTY_OUT=$$@.part \
+	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_model.tcl > $$(@D)/logs/lib_$(3)_$(4).log 2>&1 \
+	  || { tail -20 $$(@D)/logs/lib_$(3)_$(4).log; exit 1; }
+	mv $$@.part $$@
+endef
+
+VIEWS_RESULTS_base := $(VIEWS_BASE)
+VIEWS_RESULTS_revision := $(VIEWS_REVISION)
+$(foreach name,base revision, \
+  $(eval $(call views_revision,$(name),$(VIEWS_RESULTS_$(name)))) \
+  $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(name),$(mode)))) \
+  $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(name),$(VIEWS_RESULTS_$(name)),$(corner)))) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+    $(eval $(call views_model,$(name),$(VIEWS_RESULTS_$(name)),$(mode),$(corner))))))
+
+# the committed pin table of the base
+pins-base-doc: $(abspath $(VIEWS_BASE))/6_final.def
+	tclsh scripts/pin_table.tcl $(VIEWS_BASE)/6_final.def doc/pins_base.rst "Arnica-DOA pin order of the base layout"
