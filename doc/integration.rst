@@ -196,3 +196,117 @@ needed at the top level.
 
 Each chain runs from scan_in[n] to scan_out[n] and shifts on the rising
 edge. The clk chains are longer than the target of 700 flops.
+
+Views
+-----
+
+The top level receives the views of each layout, the base and the ECO
+revision, which moves res_valid and res_data to the south edge.
+``make views`` writes them to build/views/base and build/views/revision
+from the final results of each layout, which are taken from
+build/flow/eco/results and build/revision/results unless VIEWS_BASE or
+VIEWS_REVISION names other folders. The target fails for a layout whose
+results are missing. The views are rebuilt, never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - arnica_doa.gds
+     - the final GDS
+   * - arnica_doa.lef
+     - abstract, written by the router's write_abstract_lef -bloat_occupied_layers
+   * - arnica_doa.v
+     - the final netlist
+   * - arnica_doa_func.sdc, arnica_doa_shift.sdc
+     - the SDC of each mode as signed off
+   * - arnica_doa_slow.spef, arnica_doa_typ.spef, arnica_doa_fast.spef
+     - parasitics at each corner
+   * - arnica_doa_MODE_CORNER.lib
+     - timing view of each mode (func, shift) at each corner (slow, typ, fast)
+   * - arnica_doa_pins.tsv
+     - pin order table: port, edge, order along the edge, centre (x and y, um) and layer
+
+The revision's functional SDC is constraints/arnica_doa_eco_func.sdc,
+and the base's functional SDC stands in for it while that file does not
+exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+   * - slow
+     - sg13g2_stdcell_slow_1p08V_125C
+     - slow_1p08V_125C
+   * - typ
+     - sg13g2_stdcell_typ_1p20V_25C
+     - typ_1p20V_25C
+   * - fast
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - fast_1p32V_m55C
+
+Each timing view is written by the router's write_timing_model in a
+session of its own for one mode and one corner, because with several
+corners loaded a fast view can take the slow corner's delays and hide
+hold misses at the top level. The session reads the layout, the corner's
+SPEF and the mode's SDC with its set_driving_cell lines removed, so that
+no driver of the block's own constraints is counted into the arcs. The
+clocks are propagated, so the clock-to-output arcs and the checks at the
+inputs contain the block's insertion delay. The views carry no on-chip
+derate, and the top level applies its own.
+
+In the functional views scan_en and scan_mode are held at 0 and have no
+checks. In the shift views scan_mode is held at 1, scan_en is checked
+against both clk and pclk, and each scan_in and scan_out is timed on the
+clock of its chain. rst_n and presetn carry setup checks against both
+clocks, which stand for the bound on their wire delay. The router leaves
+out exceptions given with -to or -through, here the bounds between clk
+and pclk, so the checks of scan_en against pclk in the shift views can
+be tighter than the block's own sign-off.
+
+The three SPEF files are extracted by the router's extract_parasitics
+with the platform's rules (platforms/ihp-sg13g2/rcx_patterns.rules of
+the flow). The platform has one set of rules, and it serves all three
+corners, so the three files hold the same nominal wires and the corners
+differ only in their libraries. The kit's min, nom and max rules
+(libs.tech/librelane/openrcx) gave 2.2 to 2.8 times the platform's
+capacitance on this block and are not used. Sign-off, in contrast, times
+the slow corner with maximum and the fast corner with minimum RC.
+
+The abstract's outline runs from the block's origin, so it is 0.16 um
+wider and 2.68 um taller than the die, and it blocks Metal1 to TopMetal1
+over the whole die apart from the pins. Its pins carry antenna areas.
+
+``make views`` checks what it writes. It reads the abstract back in
+OpenROAD and compares every signal pin with the pin table. It reads the
+three Liberty files of each mode in OpenSTA, links them into one
+instance of the block, compares the ports with the netlist and the pin
+table, and requires one clock-to-output arc to be slower at slow than at
+typ and at typ than at fast. For the base with eight scan chains these
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - arc
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - func
+     - clk to res_data[0]
+     - 2.791
+     - 1.802
+     - 1.228
+   * - shift
+     - clk to scan_out[0]
+     - 3.572
+     - 2.317
+     - 1.571
+
+The pin order of that base layout, 335 pins, is listed in
+doc/pins_base.rst. The current RTL, with thirteen scan chains, has 345
+ports.
