@@ -353,18 +353,87 @@ Each new check was run once on a bad input:
      - mutant 22 of the sign-off's draw
      - 1 error, as above
 
-Open items
-----------
+presetn held beside a waiting transfer
+--------------------------------------
 
-Under the simulator every run passes but scan_mode, which fails one bus
+Under the simulator every run passed but scan_mode, which failed one bus
 read, the ORDER read that waits while presetn is low for three pclk cycles
 in scan mode::
 
     BENCH FAIL scan_mode edge 15976: apb read 008 (record 695): read 00002080, expected 00000010
 
-The value read is that of the GAIN read before it. Verilator passes the
-same run. The failure does not depend on the Horner group, and its cause
-was not found.
+The cause was in the bench. A presetn record with the overlap flag drives
+presetn low and forks a process that raises it after the given number of
+pclk cycles, while the bus loop goes on to the waiting transfer. A process
+started by fork with join_none runs only when its parent blocks, and by then
+the loop had loaded the next record into write_data, a static variable,
+which for a read is 0. presetn therefore rose in the same picosecond in
+which it fell, and the pulse of three cycles that the vectors assume was
+never applied, in either simulator. Traces of presetn, the bus, the bridge
+handshake and the read mux, taken from copies of the bench, show the
+simulator's run::
+
+    133043.000 e15964 presetn -> 0 (psel 1 paddr 008) waiting 0 request 0 address 00c
+    133043.000 fork child starts, record 695, write_data 0
+    133043.000 e15964 presetn -> 1 (psel 1 paddr 008) waiting 0 request 0 address 00c
+    133043.250 e15964 psel1 pen0 paddr008 | start0 wait1 req1 addr00c | reqseen0 ack0 rdata00002080 word3
+
+With scan_mode high the pulse reaches the asynchronous resets of doa_apb
+directly. The simulator ran their always_ff blocks after presetn was high
+again, so they took the clocked branch, and waiting and bridge_request were
+set from the transfer on the bus. bridge_address has no reset and loads
+only at a rising edge of pclk, so it still held 0x00C from the GAIN read
+before, and the clk side answered with GAIN. Verilator took the reset
+branch for the same pulse (apb_prdata cleared), and the transfer then
+started at the next rising edge with the right address. Neither is a
+fault of the design, since a pulse of zero width is not an input that the
+interface allows (the shortest presetn pulse it describes lasts one pclk
+cycle).
+
+The fix copies the length into an automatic variable declared in the fork,
+which is set when the fork runs. presetn now stays low for three pclk
+cycles in both simulators, and the read waits for the release::
+
+    133043.000 fork child starts, record 695, write_data 0, low_cycles 3
+    133103.000 e15971 presetn -> 1 (psel 1 paddr 008) waiting 0 request 0 address 008
+    133203.000 e15983 apb read 008 (record 695) ended after 7 cycles, read 00000010
+
+reset_apb holds the same kind of record (record 682, a presetn pulse of
+three cycles with an ORDER read waiting behind it, scan_mode low) and had
+the same zero-width pulse before. It now applies the pulse too, and the read ends
+after 9 pclk cycles, within its bound of 14. The vectors are unchanged, and
+the generator still writes the same scan_mode and reset_apb files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before, simulator
+     - before, Verilator
+     - after, both
+   * - scan_mode
+     - fails record 695 with GAIN's value
+     - passes, zero-width presetn pulse
+     - passes, presetn low 60 ns, ORDER read ends after 7 cycles
+   * - reset_apb
+     - passes, zero-width presetn pulse
+     - passes, zero-width presetn pulse
+     - passes, presetn low 60 ns, ORDER read ends after 9 cycles
+   * - other eight runs
+     - pass
+     - pass
+     - pass
+
+After the fix all ten runs pass under the simulator (make bench) and in the
+sign-off's bench check (``PASS  bench        14 of 14 items passed``).
+
+Open items
+----------
+
+Coverage and the mutant draw were not measured again with the fixed
+bench. Both runs that hold an overlapping presetn pulse now reach reset
+states of the bus side that they skipped before, so the figures above may
+move.
 
 Commands
 --------
