@@ -71,7 +71,8 @@
       "+test=config",
       "+test=scenes",
       "+test=scan_mode",
-      "+test=close_roots"
+      "+test=close_roots",
+      "+test=first_repeat"
     ]
   },
   "spec": "doc/plan.rst",

@@ -111,6 +111,11 @@ Runs
      - 140
      - 4752
      - step floor, near-floor steps, track rate limits, lowest Horner sum
+   * - first_repeat
+     - 39
+     - 39
+     - 1298
+     - repeats of a group's first snapshot after rst_n, zero pivots
 
 The ten runs take 2.6 s of simulation in Verilator. The model-alone check
 of steady traffic still passes at 12, 13, 16 and 24 cycles.
@@ -427,8 +432,183 @@ the generator still writes the same scan_mode and reset_apb files.
 After the fix all ten runs pass under the simulator (make bench) and in the
 sign-off's bench check (``PASS  bench        14 of 14 items passed``).
 
+First snapshots, repeats and zero reciprocals
+---------------------------------------------
+
+The specification now defines recip(0) as (32767, 0) and takes every track
+of a group's first snapshot and of a repeat as empty. The run first_repeat
+(tests/cases/make_vectors.py) starts from a bench in which nothing has
+written the track memory, so every word is X under the simulator. Its
+first seven snapshots, one slot apart, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - scene
+     - case
+   * - 16, 40
+     - 30
+     - three_equal
+     - first snapshot, then its repeat, which reads at edge 64, before the writes at 92 to 94
+   * - 64, 112
+     - 31
+     - zero
+     - the same with an all-zero window, so D1 = 0, reads at 136 before the writes at 140 to 142
+   * - 88, 160
+     - 32
+     - two_equal
+     - repeat 72 cycles later, which reads at 184, after the writes at 164 to 166
+   * - 136
+     - 33
+     - constant
+     - first snapshot of a rank-one window
+
+The four groups then fill their windows in turn to counted results. Every
+result word is compared with the model, so the three repeats are checked
+for count 0, quality 0 and zero angles. The generator refuses to write the
+file unless the model holds two repeats of a first snapshot that read
+before its writes, one that reads after them, each with count 0, and a
+result with D1 = 0::
+
+    first_repeat: 2 repeats of a first snapshot read before its track writes, 1 after them, 10 results with D1 = 0
+
+The bench now fails any result word with an unknown bit in every run
+(``result word ... has unknown bits``). The rest of the checking sits
+inside the block, where no port shows it, because recip(0) is never used
+and the seeds of a repeat are masked by its count of 0. Three checkers are
+bound into the units:
+
+* doa_solve_engine and doa_root_engine: wherever the divider's operand of
+  three edges of its own clock before was 0, the output must be
+  (32767, 0). Operands taken while the engine works on its schedule are
+  counted.
+* doa_track: at every seed_valid no bit of seeds may be X, and the seeds
+  of a first snapshot or a repeat must be the rotated empty seeds,
+  (7694, 2806), (-6275, 5267) and (-2806, -7694).
+
+The sign-off's design check refuses a bench that binds into the design::
+
+    fail bench/inside: 3 places where the bench reaches inside the design: tb/arnica_doa_tb.sv:674 bind doa_solve_engine, ...
+
+so the checkers are not part of tb/arnica_doa_tb.sv. They were kept in a
+file of their own outside the project (arnica_doa_probes.sv) and compiled
+after the bench by ``make bench BENCH_FILES=...``. With them all eleven
+runs pass under the simulator, and first_repeat fails if it reaches no zero
+pivot or no repeat. The counts per run were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - zero pivots
+     - zero step energies
+     - seed sets
+     - of repeats
+   * - workload
+     - 20
+     - 0
+     - 6144
+     - 0
+   * - reset_clk
+     - 20
+     - 0
+     - 174
+     - 0
+   * - registers
+     - 0
+     - 0
+     - 45
+     - 9
+   * - traffic
+     - 0
+     - 0
+     - 429
+     - 15
+   * - scenes
+     - 502
+     - 0
+     - 144
+     - 0
+   * - close_roots
+     - 10
+     - 0
+     - 140
+     - 0
+   * - first_repeat
+     - 384
+     - 0
+     - 39
+     - 3
+
+reset_meets_apb counts 10 zero pivots and no repeat, and reset_apb, config
+and scan_mode count neither. Without the checkers first_repeat checks only the result
+words, which is also what the sign-off's bench check runs in Verilator
+(``PASS  bench        15 of 15 items passed``, first_repeat 0.10 s).
+
+No scene reaches recip(0) in the root unit. A step energy is 0 only when
+den is 0. In the first step den is formed from the seeds, which lie on a
+circle of radius 8192 and at least 2048 apart in phase, so no difference is
+below about 1600 and no product of two of them rounds to 0. A step w is at
+most 2^15 in each part (a numerator saturated to 18 bits times a mantissa
+below 2^15, shifted by 17), so two roots can never meet in a saturated
+corner either. The second step therefore needs two roots that are equal
+after the first, or for a cubic two differences whose product has both
+parts in 0 to 8191 before the shift. Over the 752 results of order 2 and 3
+in the vectors of the ten earlier runs, with every lane formed as the
+engine forms it (lane 2 of a quadratic included), the smallest step energy
+is 18,842. One route remains that no scene tries: seed 2 is moved to
+s_1 + 21845 when it lies close to an earlier seed, and that equals s_0
+exactly when the tracks predict s_1 = s_0 - 21845, which gives a step
+energy of 0 in the first step. The root unit's checker stays bound in
+every run. In a doctored track unit that gave three equal seeds it counted
+12 zero step energies, each with (32767, 0).
+
+The checks were run on bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - recip(0) in the solve unit
+     - doa_recip.sv of commit 7a83c19 (before the zero fix)
+     - 384 errors, ``recip(0) gives (32767, 50), expected (32767, 0)``; every result word still matches
+   * - seeds of a repeat, four-state
+     - doa_track.sv of commit 8834a43 (before the track fix), memory X
+     - passes, see below
+   * - seeds of a repeat, empty seeds
+     - doa_track.sv of commit 8834a43, track memory from a random two-state start (seed 7)
+     - 2 errors, at the two repeats that read before the writes; the current RTL passes the same start
+   * - seeds, four-state
+     - a copy of doa_track.sv whose clock gate lacks the seed_step term
+     - 7 seed errors, the first two ``seeds xxxxxxxxxxxxxxxxxxxxxxxxxxx have unknown bits``, and 6 wrong results
+   * - result words, four-state
+     - first_repeat without the table load, so the table memory is X
+     - ``result word 79ffxxxxxxxxxxxx has unknown bits`` at the first counted result
+
+The four-state check does not fail against the track unit of commit
+8834a43. There the prediction is chosen by
+``if (read_word.valid && !seed_first)``, and an X condition takes the else
+branch, which is the empty seed. The same happens in the rotator's
+direction tests, so an X phase still gives known seeds. The X of the
+unwritten words therefore stops in kept_valid, which a repeat never
+writes. The defect shows only with defined contents, as in silicon, and
+the empty-seed check finds it::
+
+    BENCH FAIL arnica_doa_tb.dut.u_track.u_seed_check at 103408272: seeds fd5601e2d06bbfeeb7fa4801666 of a first snapshot or repeat, expected the empty seeds f87cbf50a0524fe77d02bd81e0e
+
 Open items
 ----------
+
+The checkers of the units are not in the project. They need a bench file
+of their own that make bench compiles after tb/arnica_doa_tb.sv and the
+sign-off's bench check does not, which takes a line in tb/bench.mk. Until
+then the zero reciprocal and the seeds of repeats are unchecked in every
+regular run, and first_repeat checks only its result words.
+
 
 Coverage and the mutant draw were not measured again with the fixed
 bench. Both runs that hold an overlapping presetn pulse now reach reset
@@ -442,5 +622,8 @@ Commands
 
     python3 tests/cases/make_vectors.py
     python3 tests/cases/make_vectors.py close_roots
+    python3 tests/cases/make_vectors.py first_repeat
+    make bench BUILD=build/h10 BENCH_FILES="tb/arnica_doa_tb.sv build/h10/arnica_doa_probes.sv"
+    signoff run signoff/arnica_doa.toml --only design,bench -j 2 --out build/h10/bench
     signoff run signoff/arnica_doa.toml --only lock,design,bench,coverage,mutants --out build/tb2/signoff -j 3
     signoff run signoff/arnica_doa.toml --only mutants -j 4 --out build/h2/mutants_after

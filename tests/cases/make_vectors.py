@@ -873,6 +873,75 @@ def close_roots():
     return run
 
 
+def first_repeat():
+    run = Run("first_repeat")
+    run.model.keep_records = True
+    run.load_table()
+    run.sync()
+
+    # edge of every track write, by group
+    writes = {}
+    track_port = run.model._track_port
+
+    def recorded_port(t):
+        queued = list(run.model.write_queue)
+        track_port(t)
+        if len(run.model.write_queue) < len(queued):
+            writes.setdefault(queued[0][0], []).append(t)
+
+    run.model._track_port = recorded_port
+
+    # Nothing has written the track memory since the bench started. Group 30 comes back in the next
+    # slot and group 31 (all zero, so D1 = 0) two slots later, both reading their words before the
+    # first snapshot writes them. Group 32 comes back 72 cycles later, still a repeat, but its reads
+    # follow the writes.
+    names = {30: "three_equal", 31: "zero", 32: "two_equal", 33: "constant"}
+    snapshots = {group: scene.special(name, 16, seed=40 + group) for group, name in names.items()}
+    order = [30, 30, 31, 32, 31, 33, 32]
+    edge = 16
+    for group in order:
+        run.offer(edge, group, snapshots[group].pop(0))
+        edge += SLOT
+
+    # every group to a full window and counted results
+    edge += 2 * SLOT
+    for k in range(8 * 4):
+        group = 30 + k % 4
+        if snapshots[group]:
+            run.offer(edge, group, snapshots[group].pop(0))
+        edge += SLOT
+    quiet_counters(run, edge + LATENCY + 16)
+    run.finish()
+
+    # the run must hold both kinds of repeat of a first snapshot, each with count 0, and a zero first pivot
+    first = {}
+    before = after = zero_pivots = 0
+    for snap in sorted(run.model.records, key=lambda s: s.edge):
+        zero_pivots += snap.outcome["solve"]["pivots"][0] == 0
+        if snap.first:
+            first[snap.group] = snap
+            continue
+        if not snap.repeat or snap.group not in first:
+            continue
+        if snap.outcome["count"] != 0:
+            raise VectorError(f"first_repeat: the repeat of edge {snap.edge - run.base} has count "
+                              f"{snap.outcome['count']}")
+        written = [t for t in writes.get(snap.group, []) if t > first[snap.group].edge]
+        if len(written) < 3:
+            raise VectorError(f"first_repeat: group {snap.group} has no three track writes")
+        read = snap.edge + doa_model.EDGE_SEED_READ
+        if read + 2 < written[0]:
+            before += 1
+        elif read > written[2]:
+            after += 1
+        del first[snap.group]
+    print(f"first_repeat: {before} repeats of a first snapshot read before its track writes, "
+          f"{after} after them, {zero_pivots} results with D1 = 0")
+    if not (before >= 2 and after >= 1 and zero_pivots):
+        raise VectorError("first_repeat: a case was not reached")
+    return run
+
+
 def steady_check(slot_cycles, count=640):
     """Steady traffic on the model alone: every snapshot accepted, every result 90 cycles later."""
     model = doa_model.Model(slot_cycles=slot_cycles)
@@ -916,6 +985,7 @@ RUNS = {
     "scenes": scenes_run,
     "scan_mode": scan_mode,
     "close_roots": close_roots,
+    "first_repeat": first_repeat,
 }
 
 
