@@ -108,7 +108,7 @@ endef
 
 # continuous integration
 comma := ,
-CI_STEPS := bench-signoff xcheck synth place-gp equivalence early place check-floorplan
+CI_STEPS := bench-signoff bench xcheck synth place-gp equivalence early place check-floorplan
 
 .PHONY: bench-signoff ci
 bench-signoff:
