@@ -19,6 +19,11 @@ help:
 	@echo "make place-gp       run the flow through global placement and scan stitching, and check the result"
 	@echo "make equivalence    prove the netlist after global placement equal to the RTL"
 	@echo "make ci             run every check of CI on 4 threads and time each step"
+	@echo "make revision       build the ECO revision with the result pins on the south edge from the base's final layout"
+	@echo "make views          write the hand-off views of the base and the revision under build/views"
+	@echo "make pictures       draw the cells by unit, the clock tree and the congestion map of the final layout"
+	@echo "make signoff        rebuild both revisions, sign each off with a record, and run every own check"
+	@echo "make release        apply the release bars to both sign-off configurations"
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth/n$(SLOT_CYCLES)
@@ -137,3 +142,7 @@ picture:
 	  $(PNR_EXE) -threads $(THREADS) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1
 	DEF_IN=$(FLOW_DIR)/results/3_place.def PICTURE_OUT=$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 -include flow/backend.mk
+include flow/revision.mk
+include flow/views.mk
+include flow/pictures.mk
+include flow/signoff.mk

@@ -1,0 +1,69 @@
+# sign-off of both revisions from the committed files
+# Each configuration runs whole with --record, so runs/signoff.csv holds the figures of this build; commit it afterwards.
+# SIGNOFF_FLAGS="--record --release" applies the release bars in the same runs.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# $(call signoff_whole,configuration,out_dir): passes only on SIGNOFF PASS
+define signoff_whole
+mkdir -p $(2)
+set -o pipefail; signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) | tee $(2).log
+tail -1 $(2).log | grep -q '^SIGNOFF PASS'
+endef
+
+# $(call own_checks,label,targets): runs every target, prints one line each, and fails if any failed
+define own_checks
+@passed=0; failed=0; \
+for step in $(2); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+  else result=FAILED; failed=$$((failed + 1)); fi; \
+  echo "$(1): $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OUT)/$(1).checks; \
+done; \
+echo "$(1): $$passed passed, $$failed failed" | tee -a $(SIGNOFF_OUT)/$(1).checks; \
+[ $$failed -eq 0 ]
+endef
+
+.PHONY: signoff signoff-base signoff-revision checks-base checks-revision release
+.PHONY: clock-report-base scan-shift-revision
+
+signoff:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.checks
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory revision
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-revision
+	$(MAKE) --no-print-directory views
+	@status=0; \
+	$(MAKE) --no-print-directory checks-base || status=1; \
+	$(MAKE) --no-print-directory checks-revision || status=1; \
+	cat $(SIGNOFF_OUT)/*.checks; exit $$status
+
+signoff-base: eco
+	$(call signoff_whole,signoff/arnica_doa.toml,$(SIGNOFF_OUT)/base)
+
+signoff-revision: revision
+	$(call signoff_whole,signoff/arnica_doa_eco.toml,$(SIGNOFF_OUT)/revision)
+
+# the project's own checks of each revision
+clock-report-base:
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=base CLOCK_DESIGN=$(ECO_DIR)/results/6_final.def CLOCK_PARASITICS=$(ECO_DIR)/results/6_final.spef
+
+scan-shift-revision:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/scan/revision
+
+checks-base:
+	$(call own_checks,base,clock-report-base scan-shift xcheck bench check-floorplan equivalence)
+
+checks-revision:
+	$(call own_checks,revision,revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence)
+
+# the release bars: nothing may be open in either configuration
+release:
+	mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	for config in arnica_doa arnica_doa_eco; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_$$config > $(SIGNOFF_OUT)/release_$$config.log 2>&1; \
+	  echo "release $$config: $$(tail -1 $(SIGNOFF_OUT)/release_$$config.log)"; \
+	  tail -1 $(SIGNOFF_OUT)/release_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; exit $$status
