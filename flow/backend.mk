@@ -59,19 +59,10 @@ ROUTED_PICTURE := runs/arnica_doa_routed.png
 picture-routed: $(ECO_DIR)/results/6_final.def
 	DEF_IN=$< PICTURE_OUT=$(ROUTED_PICTURE) PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-# ECO on the routed block (flow/eco_clock.tcl): the final layout then stands in $(FLOW_DIR)/eco/results
-ORFS_ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(ECO_DIR) RESULTS_DIR=$(CURDIR)/$(ECO_DIR)/results LOG_DIR=$(CURDIR)/$(ECO_DIR)/logs \
-  REPORTS_DIR=$(CURDIR)/$(ECO_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_DIR)/objects \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_NETLIST) OUTLINE_MK=$(CURDIR)/$(FLOW_DIR)/outline.mk \
-  NUM_CORES=$(FLOW_THREADS) $(FLOW_TOOL_VARS)
-
+# the ECO stage passes the routed block on to $(FLOW_DIR)/eco/results, where the final layout is read from
 .PHONY: eco
 eco: final
-	FLOW_DIR=$(FLOW_DIR) PNR_EXE=$(PNR_EXE) ORFS_ECO_MAKE='$(ORFS_ECO_MAKE)' ECO_THREADS=$(THREADS) \
-	  ECO_SDC=constraints/arnica_doa_func.sdc SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
-	  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) SKEW_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(CURDIR)/flow flow/eco.sh
+	FLOW_DIR=$(FLOW_DIR) flow/eco.sh
 
 $(ECO_DIR)/results/6_final.def: eco
 
