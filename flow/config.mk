@@ -48,6 +48,8 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.35
 # routed wires moved the sram clock pins up to 0.1 ns against the flops, so the tree keeps them 0.1 ns inside the 0.5 ns skew budget
 export CLOCK_SKEW_WINDOW = 0.4
+# the window is measured on global routes, but the flow drops the routing layers at this stage
+export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # timing repair, func and then shift hold with both modes timed
 # Hold is repaired with 0.08 ns in hand, so that about 0.05 ns is left at the fast corner after routing.

@@ -24,35 +24,50 @@ proc clock_window {label} {
     return $latest
 }
 
-# an sram clock pin that placement left before the skew window gets another buffer
+# an sram clock pin left before the skew window gets another buffer
+# The window is measured on global routes, which foretold the routed skew to 0.08 ns, where the placement estimate
+# put one branch of 300 flops 0.17 ns early.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set floor [expr {[clock_window "placed tree"] - $::env(CLOCK_SKEW_WINDOW) - 0.03}]
+lassign $::env(CLOCK_ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set floor [expr {[clock_window "global routes"] - $::env(CLOCK_SKEW_WINDOW) - 0.03}]
 set sram_clocks [get_pins -quiet {*/A_CLK */B_CLK}]
 set trims 0
 foreach pin $sram_clocks {
+    # the buffers stand 42 um off the pin, just beyond the macro's halo, so that a buf_2 never drives the long wire
     set name [get_full_name $pin]
-    foreach iterm [[[$block findITerm $name] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-        }
-    }
-    for {set extra 0} {$extra < 4 && [get_property $pin arrival_max_rise] < $floor} {incr extra} {
+    set iterm [$block findITerm $name]
+    set box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? $y - 42 * $dbu : $y + 42 * $dbu}]
+    for {set extra 0} {$extra < 6 && [get_property $pin arrival_max_rise] < $floor} {incr extra} {
+        global_route -start_incremental
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name sram_clock_trim$trims -net_name sram_clock_trim$trims
         set_dont_touch [get_cells sram_clock_trim$trims]
         incr trims
-        estimate_parasitics -placement
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
     }
 }
 if {$trims} {
-    clock_window "trimmed tree"
+    clock_window "trimmed, global routes"
 }
 
+# repair on the global routes too, since the placement estimate misses the long sram clock wires by up to 0.5 ns
 # hold into the srams is repaired to 0.1 ns, against the flops' margin
 set sram_hold [expr {0.05 + 0.1 - $::env(HOLD_SLACK_MARGIN)}]
 set_clock_uncertainty -hold $sram_hold $sram_clocks
+global_route -start_incremental
+estimate_parasitics -global_routing
 repair_timing_helper
+global_route -end_incremental
 
 # shift hold, with scan_en timed as an input on both clocks
 # Shift is timed beside func as a second mode, so that its hold repair keeps the setup slack of func.
@@ -63,14 +78,17 @@ foreach corner $::env(CORNERS) {
 set_mode shift
 set_clock_uncertainty -hold $sram_hold $sram_clocks
 set_mode func
-estimate_parasitics -placement
+global_route -start_incremental
+estimate_parasitics -global_routing
 repair_timing_helper -hold
+global_route -end_incremental
+estimate_parasitics -global_routing
 foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]] {
     utl::info FLW 948 [format "%s: setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] \
     -to [get_pins -quiet {*/A_MEN */B_MEN}] -format end -group_path_count 4
-clock_window "repaired"
+clock_window "repaired, global routes"
 set_mode func
 
 # every switching input gets a buffer of its own at the pin, since the stitch and repair leave some ports on logic
