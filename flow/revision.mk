@@ -59,10 +59,14 @@ revision-compare-negative: $(REVISION_RESULTS)/6_final.def
 	  fi; \
 	done; exit $$failed
 
-# the revision's netlist against the RTL
+# the revision's netlist against the RTL, without the scan outputs, which the RTL ties low
 .PHONY: revision-equivalence
 revision-equivalence: $(REVISION_RESULTS)/6_final.v
-	$(call equivalence,$(REVISION_DIR)/equivalence,$<,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+	mkdir -p $(REVISION_DIR)/netlist
+	LAYOUT_DB=$(REVISION_RESULTS)/6_final.odb NETLIST_OUT=$(REVISION_DIR)/netlist/6_final.v \
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(REVISION_DIR)/netlist/6_final.log 2>&1 \
+	  || { tail -20 $(REVISION_DIR)/netlist/6_final.log; exit 1; }
+	$(call equivalence,$(REVISION_DIR)/equivalence,$(REVISION_DIR)/netlist/6_final.v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
 
 # insertion delay and skew on the revision's own extraction
 .PHONY: revision-clock
