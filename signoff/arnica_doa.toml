@@ -6,8 +6,7 @@ synth = "build/flow/results/1_2_yosys.v"
 def = "build/flow/eco/results/6_final.def"
 gds = "build/flow/eco/results/6_final.gds"
 
-# the ECO on the routed block (flow/eco_clock.tcl) renames the nets that share an instance's name, which is its start,
-# and then adds clock buffers ahead of three SRAM clock pins and nothing else
+# the ECO stage on the routed block (flow/eco.sh) starts from the routed DEF and must change no port, logic, pin or outline
 [frozen]
 start = "build/flow/eco/results/eco_start.def"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
