@@ -331,3 +331,9 @@ rises is accepted. scan_en holds the unit clock gates open for shifting
 and the memory enables low. The thirteen chains are stitched in the layout. Chains 0 to 11
 hold the clk domain, at most 700 flops each, and chain 12 holds the pclk
 domain alone, so no chain changes clock and no lockup latch is needed.
+rst_n and presetn must be held high while the chains shift, because
+they reach every flop's asynchronous reset directly in scan mode.
+
+scan_en is timed in shift mode as an input of both clocks, so that its
+buffer tree settles within a 40 ns shift cycle at every scan flop, clock
+gate and memory enable. In functional mode it must be held low.

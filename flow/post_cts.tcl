@@ -124,6 +124,10 @@ foreach bterm [$block getBTerms] {
     set port_net [odb::dbNet_create $block ${buffer_name}_net]
     $bterm disconnect
     $bterm connect $port_net
+    # a net left with its port's name reads as the port in the DEF, which closes a loop through the buffer
+    if {[$net getName] eq $name} {
+        $net rename ${buffer_name}_in
+    }
     set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net

@@ -86,3 +86,10 @@ from = ["rst_n", "presetn"]
 to = ["u_reset_clk.meta", "u_reset_clk.release_n", "u_reset_pclk.meta", "u_reset_pclk.release_n", "u_preset_clk.meta", "u_preset_clk.release_n", "u_preset_pclk.meta", "u_preset_pclk.release_n"]
 modes = ["func"]
 reason = "each reset is asserted at once and released through a two-flop synchronizer of clk and one of pclk"
+
+# In shift mode scan_mode takes both reset pins past their synchronizers to the flops' asynchronous resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "while the chains shift, scan_mode takes rst_n and presetn past the synchronizers to every flop's asynchronous reset, and the tester holds both inactive (doc/interface.rst, Test modes), so no reset edge meets a shift clock"
