@@ -55,6 +55,8 @@ export CLOCK_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 # Hold is repaired with 0.08 ns in hand, so that about 0.05 ns is left at the fast corner after routing.
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/arnica_doa_shift.sdc
 export HOLD_SLACK_MARGIN = 0.08
+# setup is repaired to 0.1 ns on the global routes, since routing and extraction took about 0.37 ns off the tree stage's figure
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
