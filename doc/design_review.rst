@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added
-cases 15 to 19 later. Each finding below has its failing case, its
-severity, the fix taken into the specification (doc/plan.rst,
+cases 15 to 19 later, and a review of the changed plan after the first
+routed layout cases 20 to 27. Each finding below has its failing case,
+its severity, the fix taken into the specification (doc/plan.rst,
 doc/interface.rst) or the reason for none, and the test or run that
 covers it. Bench runs are those of tb/arnica_doa_tb.sv, and model runs
 those of tests/cases/make_vectors.py.
@@ -122,3 +123,61 @@ the update now reuses the words read for the seeds. The engines of case 16
 add flops for the context that travels with each snapshot, and the
 second track read at E+64 replaces state that would otherwise be carried
 from E+24.
+
+Review of the changed plan after the first routed layout
+--------------------------------------------------------
+
+A third review read only the requirements and the changed plan (the ECO
+revision, the hand-off views, thirteen scan chains with scan_en timed in
+shift, the fixed outline and the corrected planned size) with the figures
+of the first signed-off layout. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 20
+     - scan_en with an input delay on clk alone leaves the 71 scan-enable pins of the pclk chain unconstrained, and the eleven SRAM MEN pins (hold 1.0 to 1.4 ns at the slow corner) are timed from scan_en for the first time with no hold repair.
+     - serious
+     - scan_en has an input delay on both clocks (pclk with -add_delay, -min given) in the shift constraints, the clocks stay asynchronous in shift, and the tree stage repairs hold in shift mode after func.
+     - Whole sign-off of the base in shift mode (hold at every SE and MEN pin); early sign-off in CI
+   * - 21
+     - Thirteen chains need ten more north pins, a new stitch, tree and routing, so the revision would start from a base that is no longer signed off, and the thin margins of the first layout (hold +0.013 ns, skew 0.54 ns only after a post-route clock step) return.
+     - serious
+     - The base is signed off again after the scan change, with the SRAM clock pins hung at the tree stage and hold repaired after the clock is final, so the post-route clock step is retired. The revision starts from that base's final DEF.
+     - make signoff: the base, then the revision on its final database
+   * - 22
+     - A result flop moved to a nearer leaf can land behind another unit's clock gate, which breaks equivalence, and moved along its own leaf it spends the slow corner's skew headroom.
+     - minor
+     - The revision adds buffers only, and the output flops stay in place.
+     - Revision sign-off slack on res_* at 4.4 ns; clock report of the revision
+   * - 23
+     - A comparison of the clock network from the base's side only passes when a buffer ahead of an SRAM clock pin is removed.
+     - minor
+     - The comparison runs both ways by instance name, clock gates included, and checks the driving net of every clock sink, SRAM clock pins included.
+     - scripts/compare_revision.tcl on the revision, and its four doctored copies (buffer resized, removed, moved, flop on another leaf), each of which must fail
+   * - 24
+     - Removing and refilling the whole base counts about 100,000 fill cells against the cap of 1,000 changed cells.
+     - minor
+     - Only logic cells are counted, with fill, decap and tap cells stated apart, and fill is removed only where cells go.
+     - The comparison script's count beside the sign-off's frozen figures
+   * - 25
+     - A moved macro passes the ports, logic, clock tree, outline and pins comparisons and counts as one cell.
+     - minor
+     - Macro places and orientations are held by the revision's [frozen] placement comparison and by the comparison script.
+     - Frozen check of the revision's sign-off; the comparison script on the revision
+   * - 26
+     - Timing views written in func mode alone have no scan_in or scan_en arcs, so the top cannot time shift.
+     - minor
+     - Liberty for each mode at the slow, typical and fast corners, one session a corner, for both revisions.
+     - make views, with its read-back checks
+   * - 27
+     - 7,604 flops on seven chains give at most 1,087 each, not 1,088, and on twelve at most 634.
+     - minor
+     - Text corrected. The stitch of the current netlist gives twelve clk chains of 634 or 635 flops (7,611 clk flops) and a pclk chain of 71.
+     - Scan shift simulation of the routed netlist at the stitched lengths
