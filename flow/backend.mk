@@ -74,3 +74,19 @@ rebuild: eco
 	$(MAKE) --no-print-directory picture-routed
 	mkdir -p $(BUILD)/signoff/full
 	set -o pipefail; signoff run signoff/arnica_doa.toml -j $(THREADS) --out $(BUILD)/signoff/full | tee $(BUILD)/signoff/full.log
+
+# the scan_en tree in shift mode: its buffers, and the arrival and slew at each kind of pin it ends on
+SCAN_ENABLE_DESIGN ?= $(ECO_DIR)/results/6_final.def
+SCAN_ENABLE_PARASITICS ?= $(ECO_DIR)/results/6_final.spef
+SCAN_ENABLE_DIR ?= $(BUILD)/scan_enable
+
+.PHONY: scan-enable-report
+scan-enable-report: $(SCAN_ENABLE_DESIGN)
+	mkdir -p $(SCAN_ENABLE_DIR)
+	@status=0; $(foreach corner,slow fast, \
+	  CORNER_LIBS="$(CORNER_LIBS_$(corner))" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
+	  DESIGN=$< SDC_FILE=constraints/arnica_doa_shift.sdc PARASITICS=$(SCAN_ENABLE_PARASITICS) REPORT=$(SCAN_ENABLE_DIR)/$(corner).tsv \
+	  $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/scan_enable_report.tcl > $(SCAN_ENABLE_DIR)/$(corner).log 2>&1 || status=1; \
+	  grep -h '^scan_en\|^SCAN_EN' $(SCAN_ENABLE_DIR)/$(corner).log | sed 's/^/$(corner): /';) \
+	exit $$status
