@@ -1,120 +1,130 @@
 Arnica-DOA pin order of the base layout
 =======================================
 
-The block has 335 signal pins, 103 on the north, 65 on the east and 167 on the west edge.
+The block has 345 signal pins, 113 on the north, 65 on the east and 167 on the west edge.
 Each pin is numbered along its edge, from the west on the north and south
 edges and from the south on the east and west edges. The centre is that of
 the pin's shape in the block's own coordinates, as in its LEF abstract. The
 supply pins (VDD, VSS) are the TopMetal1 stripes of the grid and are not listed.
 
-The table was written by scripts/pin_table.tcl from build/base0/eco/results/6_final.def.
+The table was written by scripts/pin_table.tcl (make pins-base-doc) from build/flow/eco/results/6_final.def of the clean rebuild of commit f1aa0f0.
 
 ============== ===== ===== ======== ======== ======
 port           edge  order x (um)   y (um)   layer
 ============== ===== ===== ======== ======== ======
 apb_paddr[0]   north 1     746.560  1773.560 Metal2
-apb_paddr[1]   north 2     748.960  1773.560 Metal2
-apb_paddr[2]   north 3     751.360  1773.560 Metal2
-apb_paddr[3]   north 4     753.280  1773.560 Metal2
-apb_paddr[4]   north 5     755.680  1773.560 Metal2
-apb_paddr[5]   north 6     758.080  1773.560 Metal2
-apb_paddr[6]   north 7     760.000  1773.560 Metal2
-apb_paddr[7]   north 8     762.400  1773.560 Metal2
-apb_paddr[8]   north 9     764.800  1773.560 Metal2
-apb_paddr[9]   north 10    766.720  1773.560 Metal2
-apb_paddr[10]  north 11    769.120  1773.560 Metal2
-apb_paddr[11]  north 12    771.520  1773.560 Metal2
-apb_psel       north 13    773.440  1773.560 Metal2
-apb_penable    north 14    775.840  1773.560 Metal2
-apb_pwrite     north 15    778.240  1773.560 Metal2
-apb_pwdata[0]  north 16    780.160  1773.560 Metal2
-apb_pwdata[1]  north 17    782.560  1773.560 Metal2
-apb_pwdata[2]  north 18    784.960  1773.560 Metal2
-apb_pwdata[3]  north 19    786.880  1773.560 Metal2
-apb_pwdata[4]  north 20    789.280  1773.560 Metal2
-apb_pwdata[5]  north 21    791.200  1773.560 Metal2
-apb_pwdata[6]  north 22    793.600  1773.560 Metal2
-apb_pwdata[7]  north 23    796.000  1773.560 Metal2
-apb_pwdata[8]  north 24    797.920  1773.560 Metal2
-apb_pwdata[9]  north 25    800.320  1773.560 Metal2
-apb_pwdata[10] north 26    802.720  1773.560 Metal2
-apb_pwdata[11] north 27    804.640  1773.560 Metal2
-apb_pwdata[12] north 28    807.040  1773.560 Metal2
-apb_pwdata[13] north 29    809.440  1773.560 Metal2
-apb_pwdata[14] north 30    811.360  1773.560 Metal2
-apb_pwdata[15] north 31    813.760  1773.560 Metal2
-apb_pwdata[16] north 32    816.160  1773.560 Metal2
-apb_pwdata[17] north 33    818.080  1773.560 Metal2
-apb_pwdata[18] north 34    820.480  1773.560 Metal2
-apb_pwdata[19] north 35    822.880  1773.560 Metal2
-apb_pwdata[20] north 36    824.800  1773.560 Metal2
-apb_pwdata[21] north 37    827.200  1773.560 Metal2
-apb_pwdata[22] north 38    829.600  1773.560 Metal2
-apb_pwdata[23] north 39    831.520  1773.560 Metal2
-apb_pwdata[24] north 40    833.920  1773.560 Metal2
-apb_pwdata[25] north 41    836.320  1773.560 Metal2
-apb_pwdata[26] north 42    838.240  1773.560 Metal2
-apb_pwdata[27] north 43    840.640  1773.560 Metal2
-apb_pwdata[28] north 44    842.560  1773.560 Metal2
-apb_pwdata[29] north 45    844.960  1773.560 Metal2
-apb_pwdata[30] north 46    847.360  1773.560 Metal2
-apb_pwdata[31] north 47    849.280  1773.560 Metal2
-pclk           north 48    851.680  1773.560 Metal2
-presetn        north 49    854.080  1773.560 Metal2
-scan_mode      north 50    856.000  1773.560 Metal2
-scan_en        north 51    858.400  1773.560 Metal2
-clk            north 52    860.800  1773.560 Metal2
-rst_n          north 53    862.720  1773.560 Metal2
-scan_in[0]     north 54    865.120  1773.560 Metal2
-scan_in[1]     north 55    867.520  1773.560 Metal2
-scan_in[2]     north 56    869.440  1773.560 Metal2
-scan_in[3]     north 57    871.840  1773.560 Metal2
-scan_in[4]     north 58    874.240  1773.560 Metal2
-scan_in[5]     north 59    876.160  1773.560 Metal2
-scan_in[6]     north 60    878.560  1773.560 Metal2
-scan_in[7]     north 61    880.960  1773.560 Metal2
-scan_out[0]    north 62    882.880  1773.560 Metal2
-scan_out[1]    north 63    885.280  1773.560 Metal2
-scan_out[2]    north 64    887.680  1773.560 Metal2
-scan_out[3]    north 65    889.600  1773.560 Metal2
-scan_out[4]    north 66    892.000  1773.560 Metal2
-scan_out[5]    north 67    894.400  1773.560 Metal2
-scan_out[6]    north 68    896.320  1773.560 Metal2
-scan_out[7]    north 69    898.720  1773.560 Metal2
-apb_prdata[0]  north 70    900.640  1773.560 Metal2
-apb_prdata[1]  north 71    903.040  1773.560 Metal2
-apb_prdata[2]  north 72    905.440  1773.560 Metal2
-apb_prdata[3]  north 73    907.360  1773.560 Metal2
-apb_prdata[4]  north 74    909.760  1773.560 Metal2
-apb_prdata[5]  north 75    912.160  1773.560 Metal2
-apb_prdata[6]  north 76    914.080  1773.560 Metal2
-apb_prdata[7]  north 77    916.480  1773.560 Metal2
-apb_prdata[8]  north 78    918.880  1773.560 Metal2
-apb_prdata[9]  north 79    920.800  1773.560 Metal2
-apb_prdata[10] north 80    923.200  1773.560 Metal2
-apb_prdata[11] north 81    925.600  1773.560 Metal2
-apb_prdata[12] north 82    927.520  1773.560 Metal2
-apb_prdata[13] north 83    929.920  1773.560 Metal2
-apb_prdata[14] north 84    932.320  1773.560 Metal2
-apb_prdata[15] north 85    934.240  1773.560 Metal2
-apb_prdata[16] north 86    936.640  1773.560 Metal2
-apb_prdata[17] north 87    939.040  1773.560 Metal2
-apb_prdata[18] north 88    940.960  1773.560 Metal2
-apb_prdata[19] north 89    943.360  1773.560 Metal2
-apb_prdata[20] north 90    945.760  1773.560 Metal2
-apb_prdata[21] north 91    947.680  1773.560 Metal2
-apb_prdata[22] north 92    950.080  1773.560 Metal2
-apb_prdata[23] north 93    952.000  1773.560 Metal2
-apb_prdata[24] north 94    954.400  1773.560 Metal2
-apb_prdata[25] north 95    956.800  1773.560 Metal2
-apb_prdata[26] north 96    958.720  1773.560 Metal2
-apb_prdata[27] north 97    961.120  1773.560 Metal2
-apb_prdata[28] north 98    963.520  1773.560 Metal2
-apb_prdata[29] north 99    965.440  1773.560 Metal2
-apb_prdata[30] north 100   967.840  1773.560 Metal2
-apb_prdata[31] north 101   970.240  1773.560 Metal2
-apb_pready     north 102   972.160  1773.560 Metal2
-apb_pslverr    north 103   974.560  1773.560 Metal2
+apb_paddr[1]   north 2     748.480  1773.560 Metal2
+apb_paddr[2]   north 3     750.880  1773.560 Metal2
+apb_paddr[3]   north 4     752.800  1773.560 Metal2
+apb_paddr[4]   north 5     754.720  1773.560 Metal2
+apb_paddr[5]   north 6     756.640  1773.560 Metal2
+apb_paddr[6]   north 7     759.040  1773.560 Metal2
+apb_paddr[7]   north 8     760.960  1773.560 Metal2
+apb_paddr[8]   north 9     762.880  1773.560 Metal2
+apb_paddr[9]   north 10    764.800  1773.560 Metal2
+apb_paddr[10]  north 11    767.200  1773.560 Metal2
+apb_paddr[11]  north 12    769.120  1773.560 Metal2
+apb_psel       north 13    771.040  1773.560 Metal2
+apb_penable    north 14    772.960  1773.560 Metal2
+apb_pwrite     north 15    775.360  1773.560 Metal2
+apb_pwdata[0]  north 16    777.280  1773.560 Metal2
+apb_pwdata[1]  north 17    779.200  1773.560 Metal2
+apb_pwdata[2]  north 18    781.120  1773.560 Metal2
+apb_pwdata[3]  north 19    783.520  1773.560 Metal2
+apb_pwdata[4]  north 20    785.440  1773.560 Metal2
+apb_pwdata[5]  north 21    787.360  1773.560 Metal2
+apb_pwdata[6]  north 22    789.280  1773.560 Metal2
+apb_pwdata[7]  north 23    791.680  1773.560 Metal2
+apb_pwdata[8]  north 24    793.600  1773.560 Metal2
+apb_pwdata[9]  north 25    795.520  1773.560 Metal2
+apb_pwdata[10] north 26    797.440  1773.560 Metal2
+apb_pwdata[11] north 27    799.360  1773.560 Metal2
+apb_pwdata[12] north 28    801.760  1773.560 Metal2
+apb_pwdata[13] north 29    803.680  1773.560 Metal2
+apb_pwdata[14] north 30    805.600  1773.560 Metal2
+apb_pwdata[15] north 31    807.520  1773.560 Metal2
+apb_pwdata[16] north 32    809.920  1773.560 Metal2
+apb_pwdata[17] north 33    811.840  1773.560 Metal2
+apb_pwdata[18] north 34    813.760  1773.560 Metal2
+apb_pwdata[19] north 35    815.680  1773.560 Metal2
+apb_pwdata[20] north 36    818.080  1773.560 Metal2
+apb_pwdata[21] north 37    820.000  1773.560 Metal2
+apb_pwdata[22] north 38    821.920  1773.560 Metal2
+apb_pwdata[23] north 39    823.840  1773.560 Metal2
+apb_pwdata[24] north 40    826.240  1773.560 Metal2
+apb_pwdata[25] north 41    828.160  1773.560 Metal2
+apb_pwdata[26] north 42    830.080  1773.560 Metal2
+apb_pwdata[27] north 43    832.000  1773.560 Metal2
+apb_pwdata[28] north 44    834.400  1773.560 Metal2
+apb_pwdata[29] north 45    836.320  1773.560 Metal2
+apb_pwdata[30] north 46    838.240  1773.560 Metal2
+apb_pwdata[31] north 47    840.160  1773.560 Metal2
+pclk           north 48    842.560  1773.560 Metal2
+presetn        north 49    844.480  1773.560 Metal2
+scan_mode      north 50    846.400  1773.560 Metal2
+scan_en        north 51    848.320  1773.560 Metal2
+scan_in[0]     north 52    850.720  1773.560 Metal2
+scan_in[1]     north 53    852.640  1773.560 Metal2
+scan_in[2]     north 54    854.560  1773.560 Metal2
+scan_in[3]     north 55    856.480  1773.560 Metal2
+scan_in[4]     north 56    858.400  1773.560 Metal2
+clk            north 57    860.800  1773.560 Metal2
+rst_n          north 58    862.720  1773.560 Metal2
+scan_in[5]     north 59    864.640  1773.560 Metal2
+scan_in[6]     north 60    866.560  1773.560 Metal2
+scan_in[7]     north 61    868.960  1773.560 Metal2
+scan_in[8]     north 62    870.880  1773.560 Metal2
+scan_in[9]     north 63    872.800  1773.560 Metal2
+scan_in[10]    north 64    874.720  1773.560 Metal2
+scan_in[11]    north 65    877.120  1773.560 Metal2
+scan_in[12]    north 66    879.040  1773.560 Metal2
+scan_out[0]    north 67    880.960  1773.560 Metal2
+scan_out[1]    north 68    882.880  1773.560 Metal2
+scan_out[2]    north 69    885.280  1773.560 Metal2
+scan_out[3]    north 70    887.200  1773.560 Metal2
+scan_out[4]    north 71    889.120  1773.560 Metal2
+scan_out[5]    north 72    891.040  1773.560 Metal2
+scan_out[6]    north 73    893.440  1773.560 Metal2
+scan_out[7]    north 74    895.360  1773.560 Metal2
+scan_out[8]    north 75    897.280  1773.560 Metal2
+scan_out[9]    north 76    899.200  1773.560 Metal2
+scan_out[10]   north 77    901.600  1773.560 Metal2
+scan_out[11]   north 78    903.520  1773.560 Metal2
+scan_out[12]   north 79    905.440  1773.560 Metal2
+apb_prdata[0]  north 80    907.360  1773.560 Metal2
+apb_prdata[1]  north 81    909.760  1773.560 Metal2
+apb_prdata[2]  north 82    911.680  1773.560 Metal2
+apb_prdata[3]  north 83    913.600  1773.560 Metal2
+apb_prdata[4]  north 84    915.520  1773.560 Metal2
+apb_prdata[5]  north 85    917.440  1773.560 Metal2
+apb_prdata[6]  north 86    919.840  1773.560 Metal2
+apb_prdata[7]  north 87    921.760  1773.560 Metal2
+apb_prdata[8]  north 88    923.680  1773.560 Metal2
+apb_prdata[9]  north 89    925.600  1773.560 Metal2
+apb_prdata[10] north 90    928.000  1773.560 Metal2
+apb_prdata[11] north 91    929.920  1773.560 Metal2
+apb_prdata[12] north 92    931.840  1773.560 Metal2
+apb_prdata[13] north 93    933.760  1773.560 Metal2
+apb_prdata[14] north 94    936.160  1773.560 Metal2
+apb_prdata[15] north 95    938.080  1773.560 Metal2
+apb_prdata[16] north 96    940.000  1773.560 Metal2
+apb_prdata[17] north 97    941.920  1773.560 Metal2
+apb_prdata[18] north 98    944.320  1773.560 Metal2
+apb_prdata[19] north 99    946.240  1773.560 Metal2
+apb_prdata[20] north 100   948.160  1773.560 Metal2
+apb_prdata[21] north 101   950.080  1773.560 Metal2
+apb_prdata[22] north 102   952.480  1773.560 Metal2
+apb_prdata[23] north 103   954.400  1773.560 Metal2
+apb_prdata[24] north 104   956.320  1773.560 Metal2
+apb_prdata[25] north 105   958.240  1773.560 Metal2
+apb_prdata[26] north 106   960.640  1773.560 Metal2
+apb_prdata[27] north 107   962.560  1773.560 Metal2
+apb_prdata[28] north 108   964.480  1773.560 Metal2
+apb_prdata[29] north 109   966.400  1773.560 Metal2
+apb_prdata[30] north 110   968.320  1773.560 Metal2
+apb_prdata[31] north 111   970.720  1773.560 Metal2
+apb_pready     north 112   972.640  1773.560 Metal2
+apb_pslverr    north 113   974.560  1773.560 Metal2
 res_data[0]    east  1     2656.760 257.620  Metal3
 res_data[1]    east  2     2656.760 265.180  Metal3
 res_data[2]    east  3     2656.760 272.740  Metal3
