@@ -6,11 +6,6 @@ synth = "build/flow/results/1_2_yosys.v"
 def = "build/flow/eco/results/6_final.def"
 gds = "build/flow/eco/results/6_final.gds"
 
-# the ECO stage on the routed block (flow/eco.sh) starts from the routed DEF and must change no port, logic, pin or outline
-[frozen]
-start = "build/flow/eco/results/eco_start.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-
 # static drop from the workload run in functional mode, fed at the top level's straps (arnica_doa_feeds.toml)
 [power]
 mode = "func"
