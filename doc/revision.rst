@@ -194,7 +194,7 @@ Checks
      - passes when
    * - comparison with the base
      - ``make revision-compare``
-     - ``scripts/compare_revision.tcl`` finds every clock buffer, delay cell, inverter and clock gate identical in master, place, orientation and the nets on each pin, both ways by name; every clock sink (flops, clock gates and the eleven SRAM clock pins) on the same net; the macros, the die and the other 272 pins unchanged; and at most 1,000 logic cells changed. Its counts go to ``build/revision/reports/compare.rpt``.
+     - ``scripts/compare_revision.tcl`` finds every clock buffer, delay cell, inverter and clock gate identical in master, place, orientation and the nets on each pin, both ways by name; every clock sink (flops, clock gates and the eleven SRAM clock pins) on the same net; the macros, the die and the other 282 pins (supply pins included) unchanged; and at most 1,000 logic cells changed. Its counts go to ``build/revision/reports/compare.rpt``.
    * - the comparison fails on faults
      - ``make revision-compare-negative``
      - the comparison fails on each of four doctored copies of the revision (``tests/revision/doctor.tcl``): a clock buffer resized, one moved, a buffer ahead of an SRAM clock pin removed with its load joined to its input, and a flop on another leaf

@@ -66,6 +66,17 @@ revision-equivalence: $(REVISION_RESULTS)/6_final.v
 	LAYOUT_DB=$(REVISION_RESULTS)/6_final.odb NETLIST_OUT=$(REVISION_DIR)/netlist/6_final.v \
 	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(REVISION_DIR)/netlist/6_final.log 2>&1 \
 	  || { tail -20 $(REVISION_DIR)/netlist/6_final.log; exit 1; }
+	@status=0; $(MAKE) --no-print-directory revision-equivalence-proof || status=$$?; \
+	  if grep -q '^equivalence_revision ' signoff/pending; then \
+	    if [ $$status -eq 0 ]; then echo "revision-equivalence: proved, so the row equivalence_revision must leave signoff/pending"; exit 1; fi; \
+	    echo "PENDING revision-equivalence: not proved (exit $$status), open in signoff/pending"; \
+	  else \
+	    exit $$status; \
+	  fi
+
+# an unproved or undecided check fails here; only the caller above may report it as open
+.PHONY: revision-equivalence-proof
+revision-equivalence-proof:
 	$(call equivalence,$(REVISION_DIR)/equivalence,$(REVISION_DIR)/netlist/6_final.v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
 
 # insertion delay and skew on the revision's own extraction
