@@ -13,15 +13,18 @@ tail -1 $(2).log | grep -q '^SIGNOFF PASS'
 endef
 
 # $(call own_checks,label,targets): runs every target, prints one line each, and fails if any failed
+# A check that ends PENDING is open in signoff/pending and is counted apart.
 define own_checks
-@passed=0; failed=0; \
+@passed=0; failed=0; pending=0; \
 for step in $(2); do \
   start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-  else result=FAILED; failed=$$((failed + 1)); fi; \
+  $(MAKE) --no-print-directory $$step 2>&1 | tee $(SIGNOFF_OUT)/$(1).$$step.log; \
+  if [ $${PIPESTATUS[0]} -ne 0 ]; then result=FAILED; failed=$$((failed + 1)); \
+  elif grep -q '^PENDING' $(SIGNOFF_OUT)/$(1).$$step.log; then result="PENDING (open in signoff/pending)"; pending=$$((pending + 1)); \
+  else result=passed; passed=$$((passed + 1)); fi; \
   echo "$(1): $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_OUT)/$(1).checks; \
 done; \
-echo "$(1): $$passed passed, $$failed failed" | tee -a $(SIGNOFF_OUT)/$(1).checks; \
+echo "$(1): $$passed passed, $$pending pending, $$failed failed" | tee -a $(SIGNOFF_OUT)/$(1).checks; \
 [ $$failed -eq 0 ]
 endef
 
