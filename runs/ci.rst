@@ -4,14 +4,67 @@ CI runs
 ``make ci`` runs every check of the block on 4 threads and prints the
 wall time of each step. A step that fails does not stop the ones after
 it, and the run ends with a line of the form ``ci: 7 passed, 1 failed``
-and make fails if any step failed. The run below was made as CI makes it, by
-``bash .ci/run`` in a fresh clone of main at c0911d4, under ``env -i``
+and make fails if any step failed. The runs below were made as CI makes them, by
+``bash .ci/run`` in a fresh clone of main, under ``env -i``
 with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit 1aba553
+---------------------
+
+The last run was made the same way, by ``bash .ci/run`` under ``env -i``
+in a fresh clone of main at 1aba553 (thirteen scan chains, the bench
+with its unit probes). It ran beside the two whole sign-off runs of the
+clean rebuild, so its times are those of a shared machine, not of CI's
+own. It ended ``ci: 9 passed, 0 failed`` in about 1,640 s with the
+package install; the equivalence step reported its check as open::
+
+    PENDING equivalence: not proved (exit 2), open in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 438
+   * - bench
+     - passed
+     - 16
+   * - xcheck
+     - passed
+     - 2
+   * - synth
+     - passed
+     - 50
+   * - place-gp
+     - passed
+     - 68
+   * - equivalence
+     - passed, with the check open in signoff/pending
+     - 902
+   * - early
+     - passed
+     - 148
+   * - place
+     - passed
+     - 19
+   * - check-floorplan
+     - passed
+     - 2
+
+The time stays above the aim of 20 minutes because the equivalence step
+runs to its bound of 900 s. It was not timed again on its own, since
+the step still does not prove.
+
+Run of commit c0911d4
+---------------------
+
 Steps
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
