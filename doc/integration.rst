@@ -8,6 +8,30 @@ level. This chapter gives what the top level needs to place, supply and
 time the block. The derivation of the outline, the macro positions and
 the grid is in the floorplan chapter (doc/floorplan.rst).
 
+Two revisions of the block are delivered, built from one checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - result pins
+     - snapshot and result budgets
+     - use it when
+   * - base
+     - east edge
+     - 3.3 ns
+     - the result consumer sits east of the block
+   * - ECO revision
+     - east half of the south edge
+     - 4.4 ns
+     - the bottom detector is moved south of the block
+
+The ECO revision is the base's final layout with res_valid and
+res_data moved and buffered (doc/revision.rst). Its outline, macros,
+clock tree, supply grid and every other pin are those of the base, so
+the two can be exchanged at the top level without replanning anything
+but the result wiring.
+
 Outline
 -------
 
@@ -34,6 +58,9 @@ Pins
 
 Coordinates are the centres of the first and last pin of each group, in
 the die, in um. Pins are spread evenly between them in the order given.
+Every pin of the base is listed in doc/pins_base.rst, and the moved pins
+of the ECO revision in doc/revision.rst (Pins). ``make views`` writes
+the full table of each revision.
 
 .. list-table::
    :header-rows: 1
@@ -46,14 +73,18 @@ the die, in um. Pins are spread evenly between them in the order given.
      - west, Metal3
      - y 255.10 to 609.16
      - snap_data bit 0 southmost, then snap_group and snap_valid
-   * - res_data, res_valid
+   * - res_data, res_valid (base)
      - east, Metal3
      - y 257.62 to 735.16
      - res_data bit 0 southmost, res_valid last
+   * - res_data, res_valid (ECO revision)
+     - south, Metal2
+     - x 2,155.84 to 2,633.44
+     - res_data bit 0 westmost, res_valid last (eastmost)
    * - APB, clocks, resets, scan
      - north, Metal2
      - x 746.56 to 974.56, clk at 860.80
-     - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, pclk, presetn, scan_mode, scan_en, clk, rst_n, scan_in, scan_out, apb_prdata, apb_pready, apb_pslverr
+     - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, pclk, presetn, scan_mode, scan_en, scan_in[4:0], clk, rst_n, scan_in[12:5], scan_out, apb_prdata, apb_pready, apb_pslverr
 
 Supply
 ------
@@ -69,22 +100,24 @@ across it, with TopVia2 at every crossing with a stripe of the same net.
 The static drop of the block was computed for straps every 150 um for
 each net, VDD straps at 37.5 um and VSS straps at 112.5 um above the
 die's lower edge (408 VDD and 385 VSS feed points, one at each
-crossing). At the workload's power of 92.7 mW the
-block's own static drop was 0.91 mV (0.08% of the supply), against its
-share of 3%. A wider strap pitch than 150 um is not covered by that
-analysis.
+crossing). In the sign-off of the clean rebuild of commit f1aa0f0 the
+block's own static drop was 0.99 mV on VDD (0.082%) and 1.13 mV on VSS
+(0.095%) at the workload's 93.16 mW for the base, and the same to three
+digits at 93.18 mW for the ECO revision, against the limit of 3%. A
+wider strap pitch than 150 um is not covered by that analysis.
 
 Antennas at the block's edge
 ----------------------------
 
-The block's own antenna check covers its wires only. A router's abstract
-of the block carries no antenna values on its pins, so a top-level net
-that enters the block, or that the block drives into top-level gates,
-can break the antenna rule in the merged GDS while the top's own antenna
-check passes. The top level should place an sg13g2_antennanp beside the
-pin of every block input it drives and beside every top-level gate that
-a block output drives, before its global routing, and check the merged
-GDS with the kit's antenna deck.
+The block's own antenna check covers its wires only. The router's
+abstract of the block carries antenna gate areas on some of its input
+pins and no diffusion areas, so a top-level net that enters the block,
+or that the block drives into top-level gates, can break the antenna
+rule in the merged GDS while the top's own antenna check passes. The top
+level should place an sg13g2_antennanp beside the pin of every block
+input it drives and beside every top-level gate that a block output
+drives, before its global routing, and check the merged GDS with the
+kit's antenna deck.
 
 Clocks
 ------
@@ -92,7 +125,10 @@ Clocks
 clk and pclk are asynchronous to each other. Each has a tree of its own
 inside the block, and the top level balances its own clock tree against
 the insertion delays below, taken from the pin to the clock pins of the
-registers and SRAMs on the routed and extracted block.
+registers and SRAMs on the routed and extracted block. Both revisions
+have the same tree, and the clock report of each gave the same figures
+(make clock-report-base and make revision-clock on the clean rebuild of
+commit f1aa0f0).
 
 .. list-table::
    :header-rows: 1
@@ -103,28 +139,27 @@ registers and SRAMs on the routed and extracted block.
      - skew (ns)
    * - clk
      - slow (1.08 V, 125 C)
-     - 1.594 to 2.247
-     - 0.653
+     - 1.832 to 2.162
+     - 0.330
    * - clk
      - fast (1.32 V, -40 C)
-     - 0.712 to 0.996
-     - 0.284
+     - 0.815 to 0.977
+     - 0.162
    * - pclk
      - slow
-     - 0.564 to 0.566
-     - 0.001
+     - 0.519 to 0.525
+     - 0.006
    * - pclk
      - fast
-     - 0.256 to 0.258
+     - 0.234 to 0.236
      - 0.002
 
-The clk flops alone span 1.938 to 2.247 ns at the slow corner (mean
-2.107 ns) and 0.875 to 0.996 ns at the fast corner (mean 0.946 ns). The
-limits are 2.7 ns of insertion delay and 0.6 ns of skew, so the slow
-corner's clk skew is 53 ps over its limit.
-
-The SRAM clock pins arrive about 0.35 ns before the mean of the flops on
-purpose, and they set the earliest sink of clk.
+The 7,611 clk flops alone span 1.974 to 2.162 ns at the slow corner
+(mean 2.073 ns) and 0.886 to 0.977 ns at the fast corner (mean
+0.934 ns). The eleven SRAM clock pins arrive 1.833 to 1.948 ns at the
+slow corner, 0.13 to 0.24 ns before the flops' mean, and set the
+earliest sink of clk. The limits are 2.7 ns of insertion delay and
+0.6 ns of skew at every sink.
 
 Port timing
 -----------
@@ -146,12 +181,12 @@ sg13g2_buf_8.
      - output delay, min and max (ns)
    * - snap_valid, snap_group, snap_data
      - clk
-     - 0.0, 3.3
+     - 0.0, 3.3 (base); 0.0, 4.4 (ECO revision)
      -
    * - res_valid, res_data
      - clk
      -
-     - 0.0, 3.3
+     - 0.0, 3.3 (base); 0.0, 4.4 (ECO revision)
    * - APB inputs
      - pclk
      - 0.0, 8.0
@@ -160,23 +195,34 @@ sg13g2_buf_8.
      - pclk
      -
      - 0.0, 8.0
-   * - every port in scan shift
-     - clk (scan_in[0] to [6], scan_out[0] to [6]) or pclk (scan_in[7], scan_out[7])
+   * - scan_in, scan_out in functional mode
+     - clk (chains 0 to 11) or pclk (chain 12)
+     - 0.0, 3.3
+     - 0.0, 3.3
+   * - every port in scan shift, scan_en on both clocks
+     - clk (chains 0 to 11) or pclk (chain 12)
      - 0.0, 10.0
      - 0.0, 10.0
+
+The locked limit of 3.3 ns on the snapshot and result ports also binds
+the ECO revision's sign-off: an SDC budget must be at least that limit,
+and the revision's own SDC carries 4.4 ns.
 
 rst_n and presetn are asserted asynchronously and released through
 synchronizers inside the block, so only their wire delay to the block's
 flops is bounded (8.333 ns). scan_mode and scan_en must be held low in
-functional operation. In scan shift both are high and both clocks run at
-25 MHz.
+functional operation. In scan shift scan_mode is high, both clocks run
+at 25 MHz, and scan_en is timed as an input of both clocks, so its tree
+reaches every scan flop, clock gate and memory enable within a shift
+cycle (runs/closure.rst gives its figures). rst_n and presetn must stay
+high while the chains shift.
 
 Scan
 ----
 
-The block holds eight scan chains. Chains 0 to 6 are clocked by clk and
-chain 7 by pclk alone, so no chain changes clock and no lockup latch is
-needed at the top level.
+The block holds thirteen scan chains, stitched by location. Chains 0 to
+11 are clocked by clk and chain 12 by pclk alone, so no chain changes
+clock and no lockup latch is needed at the top level.
 
 .. list-table::
    :header-rows: 1
@@ -184,18 +230,15 @@ needed at the top level.
    * - chain
      - clock
      - flops
-   * - 0 to 5
+   * - 0 to 11
      - clk
-     - 1,088 each
-   * - 6
-     - clk
-     - 1,083
-   * - 7
+     - 634 or 635 (635 in chains 3, 7 and 11)
+   * - 12
      - pclk
      - 71
 
 Each chain runs from scan_in[n] to scan_out[n] and shifts on the rising
-edge. The clk chains are longer than the target of 700 flops.
+edge. The longest chain takes 635 shift cycles, 25.4 us at 25 MHz.
 
 Views
 -----
@@ -228,9 +271,7 @@ results are missing. The views are rebuilt, never committed.
    * - arnica_doa_pins.tsv
      - pin order table: port, edge, order along the edge, centre (x and y, um) and layer
 
-The revision's functional SDC is constraints/arnica_doa_eco_func.sdc,
-and the base's functional SDC stands in for it while that file does not
-exist.
+The revision's functional SDC is constraints/arnica_doa_eco_func.sdc.
 
 .. list-table::
    :header-rows: 1

@@ -93,3 +93,57 @@ give the paths, causes and fixes.
      - 0
      - 2.451 (core 4.531)
      - routed_n24.rst
+   * - SLOT_CYCLES = 24, RTL 08137fb, thirteen chains, SRAM clock pins hung at the tree stage on the placement estimate (3562c6c)
+     - routed, clock report
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - closure.rst (skew 0.792 ns slow, fails)
+   * - the same, clock window measured on global routes (24dbafd)
+     - sign-off timing (--only timing)
+     - +0.023
+     - 0.0
+     - +0.050 (fast corner, both modes)
+     - not judged
+     - not judged
+     - not judged
+     - closure.rst
+   * - the same, setup repaired to 0.1 ns at the tree stage (f1aa0f0), 6 threads
+     - sign-off timing (--only timing)
+     - +0.213
+     - 0.0
+     - +0.050 (fast corner, both modes)
+     - 108 tracks over the adjusted capacity on 93 edges, none short
+     - not judged
+     - not judged
+     - closure.rst
+   * - clean rebuild of f1aa0f0 (make signoff, 8 threads), base, whole sign-off with --record at 1aba553
+     - sign-off (SIGNOFF PASS)
+     - +0.213
+     - 0.0
+     - +0.050 (fast corner, both modes)
+     - 108 tracks over the adjusted capacity on 93 edges, none short
+     - 0
+     - 2.478 (core 4.531)
+     - closure.rst
+   * - ECO revision on the older base (base0, 831ac40), whole sign-off
+     - sign-off (FAIL: rtl, record; the base was older than the RTL)
+     - +0.162
+     - 0.0
+     - +0.013 (fast corner)
+     - not judged
+     - 0
+     - 2.451 (core 4.531)
+     - revision.rst
+   * - clean rebuild of f1aa0f0, ECO revision, whole sign-off with --record
+     - sign-off (SIGNOFF PASS)
+     - +0.213 (res_* +1.561 at 4.4 ns)
+     - 0.0
+     - +0.050 (fast corner, both modes)
+     - incremental, on 389 nets
+     - 0
+     - 2.480 (core 4.531)
+     - revision.rst

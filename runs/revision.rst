@@ -1,5 +1,63 @@
-ECO revision on the base of 831ac40
-===================================
+ECO revision
+============
+
+On the re-signed base
+---------------------
+
+``make signoff`` built the revision on the thirteen-chain base in a
+fresh checkout of commit f1aa0f0 with an empty build folder, and signed
+it off with signoff/arnica_doa_eco.toml at commit 1aba553 (which changes
+only the base's configuration)::
+
+    [INFO FLW-0971] result pins on Metal2 at a pitch of 7.462 um from x 2155.85 um, the free edge starting at 2014.61 um
+    [INFO FLW-0973] 268 cells added, 390 nets changed
+    [INFO FLW-0974] 53072 fill cells lifted, 52425 put back
+    [INFO DRT-0199]   Number of violations = 0.
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, at the revision's 4.4 ns
+     - revision
+   * - worst res_* setup, slow corner (flow's report)
+     - +2.684 ns (res_data[0])
+     - +1.540 ns (res_data[4])
+   * - worst res_* setup, slow corner (sign-off's extraction)
+     -
+     - +1.561 ns (res_data[4])
+   * - worst res_* hold, fast corner (sign-off's extraction)
+     -
+     - +0.417 ns (res_data[58])
+   * - block setup and hold, both modes
+     - +0.213 ns, +0.050 ns
+     - +0.213 ns, +0.050 ns
+   * - clk insertion and skew, slow and fast
+     - 2.162 / 0.330 ns, 0.977 / 0.162 ns
+     - the same
+
+The comparison with the base (``make revision-compare``) found the 1,400
+clock cells and 7,700 clock sinks unchanged both ways, the macros and
+the 282 other pins in place, and 268 logic cells added with none
+removed, resized or moved. Fill gave way where the chains went: 537
+fill cells removed, 94 added and 110 re-placed at another width (fill is
+not counted against the cap of 1,000). Each of the four doctored copies
+failed the comparison as it must::
+
+    revision-compare-negative: resized fails as it must: difference: clock cell clkbuf_leaf_0__000449_ resized from sg13g2_buf_16 to sg13g2_buf_8
+    revision-compare-negative: removed fails as it must: difference: clock cell sram_clock_trim123719 (sg13g2_buf_2) is not in the revision's clock network
+    revision-compare-negative: moved fails as it must: difference: clock cell clkbuf_leaf_0__000449_ moved from 1992000 1073520 R0 to 1992960 1073520 R0
+    revision-compare-negative: leaf fails as it must: difference: clock sink snap_data_q\[0\]$_DFF_P_/CLK is driven by clknet_leaf_0__000449_, not clknet_leaf_9_clk_sw_2
+
+The sign-off's frozen check against the base's final DEF counted 268
+cells added and 389 nets rerouted, with ports, logic, clock tree,
+outline, pins, pin order and placement otherwise unchanged. Every chain
+shifts at its stitched length in the revision's netlist.
+
+The trial on the older base
+---------------------------
+
 
 This is the trial of the ECO revision (``doc/revision.rst``) on a copy of
 the routed base made from the frozen RTL at commit 831ac40, with eight
@@ -16,7 +74,7 @@ The whole revision, the flow's final report and the GDS took under two
 minutes on four threads.
 
 What moved
-----------
+~~~~~~~~~~
 
 The 65 result pins went from the east edge (Metal3, y 257.62 to 735.16)
 to the south edge (Metal2, x 2,155.84 to 2,633.44, res_valid eastmost).
@@ -34,7 +92,7 @@ at most 9.1 um, and routing ended clean::
     [INFO ANT-0002] Found 0 net violations.
 
 Output paths
-------------
+~~~~~~~~~~~~
 
 Both columns are timed against the revision's 4.4 ns budgets, before on
 the base's wires and pins, after on the revision's, each with its own
@@ -77,7 +135,7 @@ The chain of the longest route takes 1.29 ns from the old output buffer
 to the pin, of the 3.683 ns that the budget leaves.
 
 Comparison with the base
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make revision-compare`` passed, and each of the four doctored copies
 failed it (``make revision-compare-negative``)::
@@ -119,7 +177,7 @@ holds 1,345 buffers, delay cells, inverters and clock gates, and 7,700
 sinks, the eleven SRAM clock pins among them.
 
 Clock tree
-----------
+~~~~~~~~~~
 
 The clock report on the revision's DEF and SPEF
 (``make revision-clock``) gave the same figures as on the base, within
@@ -131,7 +189,7 @@ The clock report on the revision's DEF and SPEF
     fast: clock pclk sinks 71 insertion 0.240 ns, skew 0.001 ns
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/arnica_doa_eco.toml -j 4 --out build/revision/signoff``,
 with ``-D base=build/base0`` and the two constraint files of 187d16e
@@ -153,7 +211,7 @@ clocks (skew 0.295 ns over registers), electrical and the gate-level
 benches passed.
 
 What failed or is unchecked
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - rtl fails on 59 registers of the reciprocal and track units, because
   the trial's base was built from 831ac40 and the RTL has changed in
