@@ -157,12 +157,84 @@ From the sign-off's timing reports of the rebuilt base:
 Hold into u_sum1's address pins, the thin path of the first layout, is
 no longer among the worst.
 
+The clean rebuild
+-----------------
+
+``make signoff`` ran in a fresh checkout of commit f1aa0f0 with an empty
+build folder, on 8 threads, sign-off at -j 7 with both configurations
+side by side. Its base sign-off failed on one item and was run again at
+commit 1aba553, which drops the base's [frozen] table (the ECO stage now
+passes the routed block on unchanged, and the sign-off refuses a start
+that is the final layout itself); the layout was not rebuilt, since no
+input of any stage changed. The views and the own checks were then run
+by their make targets in the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 26 s
+     - 91,450 cells in the flow's count, 7,682 registers
+   * - flow to the base's GDS (tree stage 145 s, global route 21 s)
+     - 4 min 20 s
+     - routed with 0 violations
+   * - ECO revision to its GDS
+     - 68 s
+     - 268 buffers, routed with 0 violations
+   * - sign-off of the base, f1aa0f0
+     - 39 min
+     - SIGNOFF FAIL: frozen (start is the final layout itself), 29 other checks passed
+   * - sign-off of the ECO revision, f1aa0f0
+     - 39 min
+     - SIGNOFF PASS arnica_doa_eco: 30 passed
+   * - sign-off of the base, 1aba553
+     - 42 min
+     - SIGNOFF PASS arnica_doa: 29 passed; frozen not applicable
+   * - views of both revisions
+     - 6 min
+     - every read-back check passed
+   * - own checks of the base
+     - 16 min
+     - 6 of 6 passed; the equivalence step ended with no verdict at 899 s and reported it as open
+   * - own checks of the revision
+     - 16 min
+     - 4 of 5 passed; revision-equivalence ended with no verdict at 897 s
+
+The revision's equivalence check had no pending row then, so it failed;
+it now stands open as equivalence_revision, and make signoff counts an
+open check apart from a passed one (commits e271a48 and 87efc40, which
+came after the rebuild and were not run through it again).
+
+::
+
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    base: clock-report-base passed in 27 s
+    base: scan-shift passed in 35 s
+    base: xcheck passed in 0 s
+    base: bench passed in 12 s
+    base: check-floorplan passed in 2 s
+    base: equivalence passed in 899 s
+    revision: revision-compare passed in 6 s
+    revision: revision-compare-negative passed in 29 s
+    revision: revision-clock passed in 42 s
+    revision: scan-shift-revision passed in 50 s
+    revision: revision-equivalence FAILED in 897 s
+
+The floorplan check measured 52.84% utilization on the fixed outline.
+
 Open and unchecked
 ------------------
 
-- The project's equivalence check of the placed netlist still ends with
-  no verdict (row equivalence_placed, runs/equivalence.rst). The
-  sign-off's equiv and rtl checks pass on both revisions.
+- The project's equivalence check of the placed netlist and of the
+  revision's netlist still ends with no verdict (rows equivalence_placed
+  and equivalence_revision, runs/equivalence.rst). The sign-off's equiv
+  and rtl checks pass on both revisions; its rtl check rests 1,438 of
+  25,244 compare points (the angle unit's multiplier registers among
+  them) on 20,000 random cycles rather than a proof.
 - CI was not timed again in a fresh clone, since its equivalence step
   still does not prove (runs/ci.rst keeps the last time).
 - The three equivalent mutants rest on written arguments, not on a
