@@ -226,6 +226,15 @@ came after the rebuild and were not run through it again).
 
 The floorplan check measured 52.84% utilization on the fixed outline.
 
+The release bars were applied to both configurations at commit 9f6c4cc
+(``signoff run --release``, -j 6 and -j 7 side by side, about 45
+minutes). Every check passed but the record, because that commit still
+held the first layout's figures in runs/signoff.csv::
+
+    SIGNOFF FAIL arnica_doa_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL arnica_doa (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+
 Open and unchecked
 ------------------
 
