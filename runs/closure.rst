@@ -234,6 +234,14 @@ held the first layout's figures in runs/signoff.csv::
     SIGNOFF FAIL arnica_doa_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
     SIGNOFF FAIL arnica_doa (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
+Applied again at commit d87adfb, whose runs/signoff.csv holds the
+rebuild's figures, the base passed the release bars::
+
+    SIGNOFF PASS arnica_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The ECO revision's release run at d87adfb had not ended when this record
+was written.
+
 
 Open and unchecked
 ------------------
