@@ -239,8 +239,11 @@ rebuild's figures, the base passed the release bars::
 
     SIGNOFF PASS arnica_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The ECO revision's release run at d87adfb had not ended when this record
-was written.
+The ECO revision passed them at the same commit::
+
+    SIGNOFF PASS arnica_doa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.0 is commit d87adfb.
 
 
 Open and unchecked
