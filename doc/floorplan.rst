@@ -89,12 +89,15 @@ The west stack holds, from the south, u_snap0, the snapshot band, u_snap2,
 u_sum2, the sum band and u_sum0. Its fixed height is two snapshot macros
 (191.34 um each), two sum macros (219.77 um each) and five 40 um gaps,
 1,022.22 um in all. The two bands share the rest of the core height, so
-each band is b = (H - 1,022.22) / 2 high, 358.29 um in this core. Lower
+each band is b = (H - 1,022.22) / 2 high, 354.51 um in this core of
+H = 1,731.24 um. Lower
 edges are rounded up to whole rows and x positions to whole sites, so no
 gap falls below 40 um.
 
 Positions are the lower left corners of the placed outlines in core
-coordinates.
+coordinates, as the macro hook reports them (FLW-0901, in die coordinates,
+less the core origin at 20.16, 22.68 um) in the floorplan log of the
+release build.
 
 .. list-table::
    :header-rows: 1
@@ -117,32 +120,32 @@ coordinates.
    * - u_snap2
      - R0
      - above the snapshot band
-     - 0, 631.26
+     - 0, 627.48
      - south, into the snapshot band
    * - u_sum2
      - MX
      - 40 um above u_snap2
-     - 0, 865.62
+     - 0, 861.84
      - north, into the sum band
    * - u_sum0
      - R0
      - flush with the north edge
-     - 0, 1,519.03
+     - 0, 1,511.47
      - south, into the sum band
    * - u_sum1
      - R0
      - flush north, east of the pin window
-     - 995.52, 1,519.03
+     - 995.52, 1,511.47
      - south, into the sum band
    * - u_track
      - R0
      - flush east, 125 um above u_snap2
-     - 2,031.52, 759.78
+     - 2,020.48, 756.00
      - south, to the track and result logic
    * - u_table
      - MX
      - flush east, 40 um above u_track
-     - 2,391.20, 922.32
+     - 2,380.16, 918.54
      - north, to the angle logic
 
 u_snap1 ends at x = 1,609.12, so the south edge east of x = 1,650 stays
@@ -161,22 +164,22 @@ Bands and units
      - extent (core y, um)
      - contents
    * - snapshot band
-     - 231.34 to 591.26
+     - 231.34 to 587.48
      - input registers, window unit, snapshot memory interfaces
    * - sum band
-     - 1,125.39 to 1,479.03
+     - 1,121.61 to 1,471.47
      - sum memory interfaces
    * - east of u_snap2 and u_sum2
-     - 631.26 to 1,085.39
+     - 627.48 to 1,081.61
      - covariance multipliers, where the two bands meet
    * - centre
      -
      - solve and root units
    * - north-east, above u_table
-     - 1,113.66 to 1,738.80
+     - 1,109.88 to 1,731.24
      - angle unit
    * - south-east, below u_track
-     - 0 to 719.78
+     - 0 to 716.00
      - track and result units
 
 Placement is not fenced. The units settle into these regions through
@@ -194,11 +197,11 @@ Pins
      - order
    * - snap_data, snap_group, snap_valid
      - west, Metal3
-     - y 231.34 to 591.26 (the snapshot band)
+     - y 231.34 to 587.48 (the snapshot band)
      - snap_data bit 0 southmost, rows 1 to 5 from the south, then snap_group and snap_valid
    * - res_data, res_valid
      - east, Metal3
-     - y 231.34 to 719.78 (snapshot band to 40 um below u_track)
+     - y 231.34 to 716.00 (snapshot band to 40 um below u_track)
      - bit 0 southmost, res_valid last
    * - APB, clk, pclk, resets, scan
      - north, Metal2
@@ -209,7 +212,7 @@ The north window is 230 um wide, which gives the 113 pins a pitch of
 2.04 um. u_sum1 is placed to leave exactly that window, and clk takes the
 middle place, 56 pins from either end. The scan ports are split around
 clk so that both sides hold the same number of pins. The 167 snapshot pins stand at a
-pitch of 2.15 um and the 65 result pins at 7.5 um.
+pitch of 2.13 um and the 65 result pins at 7.46 um.
 
 Power grid
 ----------
