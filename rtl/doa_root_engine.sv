@@ -142,8 +142,10 @@ module doa_root_engine
   logic [15:0] recip_mantissa;
   logic [5:0]  recip_length;
 
+  // the cases over the one-hot phase take priority order and not unique, so that codes that never occur still have
+  // one value, which the netlist must then match register by register
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       phase[OUTER_SUM]: recip_value = energy[0];
       phase[INNER]: recip_value = energy[1];
       default: recip_value = energy[2];
@@ -329,7 +331,7 @@ module doa_root_engine
     logic phase_clamp;
 
     always_comb begin
-      unique case (1'b1)
+      case (1'b1)
         phase[DIFFERENCE]: phase_clamp = difference_clamp;
         phase[CROSS_SUM]: phase_clamp = cubic & scale_clamp;
         phase[SQUARE]: phase_clamp = outer_clamp;
@@ -344,7 +346,7 @@ module doa_root_engine
 
     always_ff @(posedge gated_clock) begin
       clamp_q <= (busy & clamp_q) | phase_clamp;
-      unique case (1'b1)
+      case (1'b1)
         phase[DIFFERENCE]: begin
           re_a_q <= first_difference.re;
           re_b_q <= second_difference.re;
