@@ -109,15 +109,121 @@ wider strap pitch than 150 um is not covered by that analysis.
 Antennas at the block's edge
 ----------------------------
 
-The block's own antenna check covers its wires only. The router's
-abstract of the block carries antenna gate areas on some of its input
-pins and no diffusion areas, so a top-level net that enters the block,
-or that the block drives into top-level gates, can break the antenna
-rule in the merged GDS while the top's own antenna check passes. The top
-level should place an sg13g2_antennanp beside the pin of every block
-input it drives and beside every top-level gate that a block output
-drives, before its global routing, and check the merged GDS with the
-kit's antenna deck.
+Every signal pin of the abstract carries the antenna figures of its net
+inside the block, so that the top level's router and antenna check count
+the block's side of each net that crosses its edge. Every input pin has
+an sg13g2_antennanp of its own inside the block (diffusion area
+2.0154 um2), so the top level needs no diode at the block's inputs. The
+figures below are those of the views built from commit 1c670ac with the
+pin diodes (make eco, make revision and make views at SLOT_CYCLES 24).
+The ECO revision carries the same figures but on res_valid and res_data,
+each of which is driven by an sg13g2_buf_1 (0.7086 um2) at its pin with
+4.54 to 4.81 um2 of the block's own metal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - gate area (um2)
+     - diffusion area (um2)
+     - block's own metal (um2)
+   * - inputs to one sg13g2_buf_1
+     - 198
+     - 0.1807
+     - 2.0154
+     - 5.57 to 277.30
+   * - inputs to one sg13g2_buf_2 (apb_psel, presetn and every scan_in but scan_in[8])
+     - 14
+     - 0.2132
+     - 2.0154
+     - 5.58 to 178.54
+   * - clk, pclk, scan_mode
+     - 3
+     - 1.4508, 0.7254, 1.6276
+     - 2.0154
+     - 8.89, 221.87, 206.43
+   * - apb_paddr[1:0], apb_pwdata[31:16], which have no reader
+     - 18
+     - 0
+     - 2.0154
+     - 4.39 to 4.49
+   * - outputs
+     - 112
+     - none
+     - 0.7068 to 1.4136
+     - 4.35 to 463.56
+
+The gate areas are the ANTENNAGATEAREA of the cell inputs on the net in
+the kit's cell abstracts, and the diffusion areas those of the driver of
+each output and of the diode on each input. Each figure is given on the
+layer at which the block's wire joins that cell pin to the port. A
+buffer that the placer put far from its pin is joined only through
+Metal5, for example, and every diode joins on its pin's own layer (pclk's
+on Metal4, below the Metal5 that joins its buffer). The metal and cut
+areas are the whole routed wire of the net on each layer, so they
+include pieces that join the port only through a higher layer.
+
+The diodes are needed, as the following arithmetic shows. The
+technology LEF allows a cumulative ratio of metal area to gate area of
+200 on every metal layer, which diffusion on the net raises (to 3,200
+from 0.16 um2, and to about 40,300 at the diode's 2.0154 um2). The kit's
+antenna deck (antenna.drc, rules Ant.b and Ant.e) allows 200 without and
+20,000 with more than 0.16 um2 of diffusion on the net. The deck is the
+stricter of the two and is applied here. The top level may route at most
+3 mm of wire to an input pin, at the minimum width of 0.2 um on Metal2 to
+Metal5, which is 600 um2 of metal. That reaches along the block's long
+edge from a neighbour beyond its far corner, and a longer net is
+normally buffered at the top level for its delay and slew. The
+smallest gate behind an input is 0.1807 um2 (sg13g2_buf_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - metal (um2)
+     - ratio
+     - limit
+   * - 3 mm at the input with the least own metal, no diode
+     - 600 + 5.6
+     - 3,351
+     - 200
+   * - 3 mm at apb_paddr[4], with the most own metal, no diode
+     - 600 + 277.3
+     - 4,855
+     - 200
+   * - 3 mm at apb_paddr[4], with the diode
+     - 600 + 277.3
+     - 4,855
+     - 20,000
+
+Without a diode the limit of 200 allows 36.1 um2 of metal on a
+sg13g2_buf_1 input, 181 um of minimum-width wire, and the block's own
+wire alone breaks the limit on 46 inputs. With the diode, the top level
+may add up to 20,000 times the pin's gate area less the block's own
+metal on the pin. That is at least 3,337 um2 (apb_paddr[4]), 16.7 mm of
+minimum-width wire or 1.67 mm of TopMetal2 at its minimum width of
+2 um.
+
+The diodes are placed by flow/pin_diodes.tcl at the end of the clock
+tree stage, before global routing, each within 25.4 um of its pin (the
+core starts 20 um inside the die). Each adds about 1.1 fF to its pin,
+which the timing views include. On the build above the routed block's
+worst setup and hold slack were 0.340 and 0.042 ns, against 0.275 and
+0.037 ns for the same placement without the diodes. The kit's antenna
+deck found no marker in the base's GDS, and the sign-off's drc and lvs
+checks passed on it.
+
+The top level must still do the following:
+
+* read the block's abstract into its router, so that its antenna check
+  and repair count the gate and diffusion areas of the block's pins,
+* keep the metal that it joins to an input within the budget above, or
+  place a diode of its own on the net,
+* leave the protection of its own gates on nets that the block drives to
+  its antenna check and repair, which see the driver's diffusion area
+  (0.7068 to 1.4136 um2) on the layer at which the block joins it,
+* check the merged GDS with the kit's antenna deck.
 
 Clocks
 ------
@@ -259,7 +365,7 @@ results are missing. The views are rebuilt, never committed.
    * - arnica_doa.gds
      - the final GDS
    * - arnica_doa.lef
-     - abstract, written by the router's write_abstract_lef -bloat_occupied_layers
+     - abstract, written by the router's write_abstract_lef -bloat_occupied_layers, with the antenna figures of every signal pin
    * - arnica_doa.v
      - the final netlist
    * - arnica_doa_func.sdc, arnica_doa_shift.sdc
@@ -319,15 +425,35 @@ the slow corner with maximum and the fast corner with minimum RC.
 
 The abstract's outline runs from the block's origin, so it is 0.16 um
 wider and 2.68 um taller than the die, and it blocks Metal1 to TopMetal1
-over the whole die apart from the pins. Its pins carry antenna areas.
+over the whole die apart from the pins. The writer already gives most
+pins antenna figures, but no gate area on the 18 inputs that have no
+reader, and its metal areas leave out part of the wire (Metal1, and
+pieces that join the pin only through a higher layer).
+flow/views_antenna.tcl then replaces the antenna statements of every
+signal pin with its own figures from the routed database (Antennas at
+the block's edge): ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA on
+each layer of the wire, ANTENNADIFFAREA, and ANTENNAGATEAREA after
+ANTENNAMODEL OXIDE1. An input with no reader is given a gate area of 0,
+and no output reaches a gate. The gate and diffusion totals equal the
+writer's on every pin where it gives them. The script also writes the
+figures of each pin to work/antenna.tsv.
 
 ``make views`` checks what it writes. It reads the abstract back in
-OpenROAD and compares every signal pin with the pin table. It reads the
-three Liberty files of each mode in OpenSTA, links them into one
-instance of the block, compares the ports with the netlist and the pin
-table, and requires one clock-to-output arc to be slower at slow than at
-typ and at typ than at fast. For the base with eight scan chains these
-were:
+OpenROAD and compares every signal pin with the pin table. It then
+writes the abstract out again from OpenROAD's database and fails if an
+input has no gate or diffusion area, an output has no diffusion area, or
+any signal pin has no metal area. ``make views-check-negative`` runs
+that check on a copy of the base's abstract without its antenna
+statements, and it passes only if the check fails on the antenna figures
+alone. On the build of Antennas at the block's edge the check reported
+233 pins without gate area, 345 without diffusion area and 345 without
+metal area.
+
+For the timing views, ``make views`` reads the three Liberty files of
+each mode in OpenSTA, links them into one instance of the block,
+compares the ports with the netlist and the pin table, and requires one
+clock-to-output arc to be slower at slow than at typ and at typ than at
+fast. For the base with eight scan chains these were:
 
 .. list-table::
    :header-rows: 1

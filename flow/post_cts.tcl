@@ -139,3 +139,5 @@ set_dont_touch [get_cells -quiet output_*]
 global_connect
 
 detailed_placement
+
+source $::env(DESIGN_DIR)/pin_diodes.tcl

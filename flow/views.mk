@@ -37,6 +37,10 @@ VIEWS_CHECKED_shift := clk scan_in[0] clk scan_en pclk scan_en
 .PHONY: views views-base views-revision pins-base-doc
 views: views-base views-revision
 
+# $(call views_check_lef,lef,pin_table,work_dir): the abstract read back in OpenROAD against the pin table
+views_check_lef = TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef BLOCK_LEF=$(1) PIN_TABLE=$(2) \
+  READBACK_LEF=$(3)/lef_readback.lef openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/views_check_lef.tcl
+
 # Inputs are named by absolute path, so that no rule of the layout flow is started for them: the views are made
 # from results that stand, and a missing one stops the build.
 # $(call views_revision,NAME,RESULTS)
@@ -54,10 +58,14 @@ $(VIEWS_DIR)/$(1)/arnica_doa.v: $(abspath $(2))/6_final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1)/arnica_doa.lef: $(abspath $(2))/6_final.odb flow/views_abstract.tcl
-	mkdir -p $$(@D)/logs
-	LAYOUT_DB=$$< LEF_OUT=$$@.part $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_abstract.tcl > $$(@D)/logs/lef.log 2>&1 \
+# the writer's abstract, then every signal pin's antenna figures from the routed wires and the cells' abstracts
+$(VIEWS_DIR)/$(1)/arnica_doa.lef: $(abspath $(2))/6_final.odb flow/views_abstract.tcl flow/views_antenna.tcl
+	mkdir -p $$(@D)/logs $$(@D)/work
+	LAYOUT_DB=$$< LEF_OUT=$$(@D)/work/abstract.lef $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_abstract.tcl > $$(@D)/logs/lef.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/lef.log; exit 1; }
+	LAYOUT_DB=$$< LEF_IN=$$(@D)/work/abstract.lef LEF_OUT=$$@.part TABLE_OUT=$$(@D)/work/antenna.tsv \
+	  $(PNR_EXE) -threads $(VIEWS_THREADS) -exit flow/views_antenna.tcl > $$(@D)/logs/antenna.log 2>&1; \
+	  status=$$$$?; grep -h '^views' $$(@D)/logs/antenna.log; [ $$$$status -eq 0 ] || { tail -5 $$(@D)/logs/antenna.log; exit 1; }
 	mv $$@.part $$@
 
 $(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv: $(abspath $(2))/6_final.def scripts/pin_table.tcl
@@ -67,8 +75,7 @@ $(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv: $(abspath $(2))/6_final.def scripts/pin_t
 
 $(VIEWS_DIR)/$(1)/work/lef.checked: $(VIEWS_DIR)/$(1)/arnica_doa.lef $(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv flow/views_check_lef.tcl
 	mkdir -p $$(@D)
-	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef BLOCK_LEF=$(VIEWS_DIR)/$(1)/arnica_doa.lef \
-	  PIN_TABLE=$(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv openroad -no_splash -threads $(VIEWS_THREADS) -exit flow/views_check_lef.tcl \
+	$$(call views_check_lef,$(VIEWS_DIR)/$(1)/arnica_doa.lef,$(VIEWS_DIR)/$(1)/arnica_doa_pins.tsv,$(VIEWS_DIR)/$(1)/work) \
 	  > $(VIEWS_DIR)/$(1)/logs/check_lef.log 2>&1; status=$$$$?; grep -h '^views' $(VIEWS_DIR)/$(1)/logs/check_lef.log; [ $$$$status -eq 0 ]
 	touch $$@
 
@@ -132,6 +139,28 @@ $(foreach name,base revision, \
   $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(name),$(VIEWS_RESULTS_$(name)),$(corner)))) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
     $(eval $(call views_model,$(name),$(VIEWS_RESULTS_$(name)),$(mode),$(corner))))))
+
+# the LEF check on a copy of the base's abstract without its antenna statements, which it must fail
+VIEWS_NEGATIVE_DIR := $(VIEWS_DIR)/negative
+
+.PHONY: views-check-negative
+views-check-negative: $(VIEWS_DIR)/base/arnica_doa.lef $(VIEWS_DIR)/base/arnica_doa_pins.tsv
+	mkdir -p $(VIEWS_NEGATIVE_DIR)
+	grep -v '^[[:space:]]*ANTENNA' $< > $(VIEWS_NEGATIVE_DIR)/arnica_doa.lef
+	@if grep -q ANTENNA $(VIEWS_NEGATIVE_DIR)/arnica_doa.lef; then echo "views-check-negative: the copy still holds antenna statements"; exit 1; fi
+	@log=$(VIEWS_NEGATIVE_DIR)/check_lef.log; \
+	  if $(call views_check_lef,$(VIEWS_NEGATIVE_DIR)/arnica_doa.lef,$(VIEWS_DIR)/base/arnica_doa_pins.tsv,$(VIEWS_NEGATIVE_DIR)) > $$log 2>&1; then \
+	    echo "views-check-negative: the copy without antenna figures passed the check"; exit 1; \
+	  elif ! grep -q '^views FAIL .* pin .* has no antenna ' $$log; then \
+	    echo "views-check-negative: the check failed without naming a missing antenna figure"; tail -5 $$log; exit 1; \
+	  elif ! grep -q ' 0 differing from the pin table' $$log; then \
+	    echo "views-check-negative: the copy differs from the pin table too, so the failure proves nothing"; grep '^views' $$log | tail -5; exit 1; \
+	  fi; \
+	  grep '^views LEF antenna' $$log | sed 's/^/views-check-negative: /'; \
+	  for kind in gate diffusion metal; do \
+	    echo "views-check-negative: $$(grep -c "^views FAIL .* has no antenna $$kind area" $$log) pins without antenna $$kind area"; \
+	  done; \
+	  echo "views-check-negative: the check fails as it must, first with:$$(grep -m1 '^views FAIL' $$log | sed 's/^views FAIL//')"
 
 # the committed pin table of the base
 pins-base-doc: $(abspath $(VIEWS_BASE))/6_final.def

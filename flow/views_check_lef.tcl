@@ -50,11 +50,56 @@ foreach name [dict keys $expected] {
   incr failures
 }
 
+# antenna figures as OpenROAD holds them, written back from its own database
+# An input needs its gate area and its diode's diffusion area, an output its driver's diffusion area.
+file delete $::env(READBACK_LEF)
+odb::write_macro_lef [$master getLib] $::env(READBACK_LEF)
+if {![file exists $::env(READBACK_LEF)]} {
+  puts "views FAIL the abstract could not be written back to $::env(READBACK_LEF)"
+  exit 1
+}
+set readback [open $::env(READBACK_LEF)]
+set statements {}
+set pin ""
+while {[gets $readback line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    dict set statements $pin {}
+  } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s*(ANTENNA[A-Z]+)\s+([0-9.eE+-]+)} $line -> keyword value]} {
+    dict lappend statements $pin $keyword $value
+  }
+}
+close $readback
+set antenna_faults 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set name [$mterm getName]
+  set direction [string tolower [$mterm getIoType]]
+  if {![dict exists $statements $name]} {
+    puts "views FAIL pin $name is missing from the written-back abstract"
+    incr antenna_faults
+    continue
+  }
+  set keywords [dict keys [dict get $statements $name]]
+  set needed {ANTENNAPARTIALMETALAREA {metal area} ANTENNADIFFAREA {diffusion area}}
+  if {$direction eq "input"} {
+    lappend needed ANTENNAGATEAREA {gate area}
+  }
+  foreach {keyword figure} $needed {
+    if {$keyword ni $keywords} {
+      puts "views FAIL $direction pin $name has no antenna $figure"
+      incr antenna_faults
+    }
+  }
+}
+puts [format "views LEF antenna figures: %d signal pins, %d figures missing" $signals $antenna_faults]
+
 set width [expr {[$master getWidth] / double($units)}]
 set height [expr {[$master getHeight] / double($units)}]
 puts [format "views LEF %s: class %s, %.2f by %.2f um, %d signal and %d supply pins, %d differing from the pin table" \
   [$master getName] [$master getType] $width $height $signals $supplies $failures]
-if {[$master getType] ne "BLOCK" || $failures || !$signals || !$supplies} {
+if {[$master getType] ne "BLOCK" || $failures || $antenna_faults || !$signals || !$supplies} {
   puts "views FAIL abstract"
   exit 1
 }
