@@ -35,7 +35,7 @@ proc clock_source {net} {
 
 set domains [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_sdf[rb]bp_} [[$inst getMaster] getName]]} continue
     set source [clock_source [[$inst findITerm CLK] getNet]]
     if {![dict exists $domains $source]} {
         utl::error FLW 931 "[$inst getName] is clocked from '$source', which no chain serves"

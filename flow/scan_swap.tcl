@@ -6,8 +6,25 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # the scan twin has two pins more, so each flop is made anew under its own name and nets
 set swapped 0
+set set_flops 0
+set tied_nets {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+
+    # a register that resets to 1 comes from synthesis as the scan flop with a set pin, with SCE held low
+    if {$master_name eq "sg13g2_sdfbbp_1"} {
+        set enable [$inst findITerm SCE]
+        set tied [$enable getNet]
+        $enable disconnect
+        $enable connect $scan_enable
+        if {$tied ne "NULL"} {
+            lappend tied_nets $tied
+        }
+        incr set_flops
+        incr swapped
+        continue
+    }
+
     if {![dict exists $scan_twin $master_name]} {
         if {[string match sg13g2_df* $master_name]} {
             utl::error FLW 921 "[$inst getName] is a $master_name, which has no scan twin"
@@ -29,4 +46,15 @@ foreach inst [$block getInsts] {
     [$flop findITerm SCE] connect $scan_enable
     incr swapped
 }
-utl::info FLW 922 "$swapped flops swapped to scan flops"
+
+# the tie cells that held SCE low go once nothing else reads them, after the loop over the instances
+foreach net $tied_nets {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+}
+utl::info FLW 922 "$swapped flops on scan_en, $set_flops of them flops with a set pin from synthesis"
