@@ -29,4 +29,4 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
-write_netlist $out_dir/arnica_doa.v
+write_netlist $out_dir/arnica_doa_mapped.v

@@ -17,6 +17,7 @@ mkdir -p $(1)
 SYNTH_RTL="$(RTL_FILES)" gatesyn --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040" $(1)/synth.log
+python3 flow/set_flops.py $(1)/arnica_doa_mapped.v $(1)/arnica_doa.v
 endef
 
 # router and flow
@@ -37,7 +38,8 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# The root unit's unique case statements leave x in the reference for phase codes that never occur, so the netlist may give any value there.
+# Registers pair one to one by name, so the claim holds from any state and needs no reset or search for a relation.
+# Every register bit of the reference is then accounted for by the register record, and an unpaired one fails.
 # $(call equivalence,work_dir,netlist,stages_dir,slot_cycles): the check refuses paths through links, so it runs from the resolved work folder with its inputs one folder below
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/inputs
@@ -52,18 +54,17 @@ cp -r $(3) $(1)/inputs/stages
   echo "verilog_design1_top: 'arnica_doa'"; \
   echo "verilog_design2_top: 'arnica_doa'"; \
   echo "liberty_files: [$(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
-  echo "mode: replace"; \
-  echo "golden_x: dont_care"; \
+  echo "registers: paired"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk', 'pclk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
-  echo "reset: {rst_n: 0, presetn: 0}"; \
-  echo "reset_cycles: 3"; \
   echo "hints: ['inputs/stages']"; \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
   echo "report_json: 'equivalence.json'"; \
   echo "log_file: 'equivalence.log'"; } > $(1)/job.yaml
-cd $(1) && cd "$$(pwd -P)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
+cd $(1) && cd "$$(pwd -P)" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep -h 'Verdict' eqcheck.out; \
+  python3 $(CURDIR)/tools/register_pairing.py inputs/reference.v inputs/stages/ladder.txt inputs/netlist.v equivalence.json pairing.tsv \
+  || status=1; exit $$status
 endef
