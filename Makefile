@@ -18,6 +18,8 @@ help:
 	@echo "make slot-sweep     synthesize at SLOT_CYCLES 12, 16 and 24 and count the cells"
 	@echo "make place-gp       run the flow through global placement and scan stitching, and check the result"
 	@echo "make equivalence    prove the netlist after global placement equal to the RTL"
+	@echo "make equivalence-final    prove the base's final routed netlist equal to the RTL"
+	@echo "make equivalence-negative show the proof failing on two faulty copies of the placed netlist"
 	@echo "make ci             run every check of CI on 4 threads and time each step"
 	@echo "make revision       build the ECO revision with the result pins on the south edge from the base's final layout"
 	@echo "make views          write the hand-off views of the base and the revision under build/views"
@@ -32,7 +34,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/arnica_doa.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/arnica_doa_func.sdc
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) flow/set_flops.py constraints/arnica_doa_func.sdc
 	$(call synthesize,$(SYNTH_DIR),$(SLOT_CYCLES))
 
 .PHONY: slot-sweep
@@ -66,6 +68,7 @@ place: $(FLOW_NETLIST)
 # The layout is brought up to date first, so that the netlist and the reference come from the same RTL.
 EQUIV_STAGE ?= 3_3_place_gp
 EQUIV_DIR := $(BUILD)/equivalence
+EQUIV_NETLIST = $(FLOW_DIR)/netlist/$(EQUIV_STAGE).v
 
 .PHONY: equivalence
 equivalence: place-gp
@@ -84,7 +87,44 @@ equivalence: place-gp
 # an unproved or undecided check fails here; only the caller above may report it as open
 .PHONY: equivalence-proof
 equivalence-proof:
-	$(call equivalence,$(EQUIV_DIR),$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+	$(call equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+
+# the base's final routed netlist, the one handed over, by the same recipe
+.PHONY: equivalence-final equivalence-final-proof
+equivalence-final:
+	mkdir -p $(FLOW_DIR)/netlist
+	LAYOUT_DB=$(FLOW_DIR)/eco/results/6_final.odb NETLIST_OUT=$(FLOW_DIR)/netlist/6_final.v \
+	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/6_final.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/netlist/6_final.log; exit 1; }
+	@status=0; $(MAKE) --no-print-directory equivalence-final-proof || status=$$?; \
+	  if grep -q '^equivalence_final ' signoff/pending; then \
+	    if [ $$status -eq 0 ]; then echo "equivalence-final: proved, so the row equivalence_final must leave signoff/pending"; exit 1; fi; \
+	    echo "PENDING equivalence-final: not proved (exit $$status), open in signoff/pending"; \
+	  else \
+	    exit $$status; \
+	  fi
+
+equivalence-final-proof:
+	$(call equivalence,$(BUILD)/equivalence_final,$(FLOW_DIR)/netlist/6_final.v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+
+# two faulty copies of the placed netlist, each of which must end with a difference
+EQUIV_NEGATIVE_DIR := $(BUILD)/equivalence_negative
+EQUIV_FAULT_REGISTERS := gate:g_lane[1].operand_q[5] inverter:u_engine.phase[0]
+
+.PHONY: equivalence-negative
+equivalence-negative:
+	rm -rf $(EQUIV_NEGATIVE_DIR) && mkdir -p $(EQUIV_NEGATIVE_DIR)/netlists
+	python3 tests/equivalence/doctor.py $(FLOW_DIR)/netlist/$(EQUIV_STAGE).v $(EQUIV_NEGATIVE_DIR)/netlists
+	@failed=0; for entry in $(EQUIV_FAULT_REGISTERS); do \
+	  fault=$${entry%%:*}; register=$${entry#*:}; \
+	  $(MAKE) --no-print-directory equivalence-proof EQUIV_DIR=$(EQUIV_NEGATIVE_DIR)/$$fault \
+	    EQUIV_NETLIST=$(EQUIV_NEGATIVE_DIR)/netlists/$$fault.v > $(EQUIV_NEGATIVE_DIR)/$$fault.log 2>&1; \
+	  if result=$$(python3 tools/equivalence_difference.py $(EQUIV_NEGATIVE_DIR)/$$fault/equivalence.json "$$register" 2>&1); then \
+	    echo "equivalence-negative: $$fault fails as it must: $$result"; \
+	  else \
+	    echo "equivalence-negative: $$fault did not end with a difference on $$register: $$result"; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # early sign-off of the constraints on the placed design
 EARLY_STAGE ?= 3_3_place_gp

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Write two faulty copies of a netlist, each of which the equivalence check must refuse.
+
+usage: doctor.py NETLIST.v OUT_DIR
+
+gate.v: the first NAND2 found behind the data pin of a root engine lane
+register becomes a NOR2 with the same pins.
+inverter.v: the data inverter of the root engine's phase[0], a register that
+resets to 1 and is held in a flop with a set pin, is removed and its input
+joined to the flop.
+"""
+import re
+import sys
+
+netlist_file, out_dir = sys.argv[1:3]
+text = open(netlist_file).read()
+
+instances = list(re.finditer(r"^ (sg13g2_\w+) (\\\S+ |\S+)\s*\((.*?)\);\n", text, re.M | re.S))
+drivers = {}
+for match in instances:
+    for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)):
+        if pin in ("X", "Y", "Q", "Q_N"):
+            drivers[net.strip()] = match
+
+
+def pins(match):
+    return {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+
+
+def find(pattern):
+    for match in instances:
+        if re.fullmatch(pattern, match.group(2).strip()):
+            return match
+    sys.exit(f"doctor: no instance matches {pattern}")
+
+
+# gate fault: breadth first from the data pin of a lane register
+register = find(r"\\u_root\.g_engine\[0\]\.u_engine\.g_lane\[1\]\.operand_q\[5\]\$_DFFE_PP_")
+queue = [pins(register)["D"]]
+seen = set()
+gate = None
+while queue and gate is None:
+    net = queue.pop(0)
+    if net in seen or net not in drivers:
+        continue
+    seen.add(net)
+    driver = drivers[net]
+    if driver.group(1) == "sg13g2_nand2_1":
+        gate = driver
+    elif not driver.group(1).startswith(("sg13g2_sdf", "sg13g2_tie")):
+        queue.extend(net for pin, net in pins(driver).items() if pin not in ("X", "Y"))
+if gate is None:
+    sys.exit("doctor: no NAND2 behind the lane register")
+faulty = text[:gate.start()] + gate.group(0).replace("sg13g2_nand2_1", "sg13g2_nor2_1", 1) + text[gate.end():]
+open(f"{out_dir}/gate.v", "w").write(faulty)
+print(f"doctor: gate.v has {gate.group(2).strip()} as a NOR2, behind {register.group(2).strip()}")
+
+# inverter fault: the flop takes the inverter's input
+inverter = find(r"\\u_root\.g_engine\[0\]\.u_engine\.phase\[0\]\$_DFFE_PP1P__inverter")
+inverter_pins = pins(inverter)
+faulty = text[:inverter.start()] + text[inverter.end():]
+joined, count = re.subn(r"\.D\(" + re.escape(inverter_pins["Y"]) + r"\s*\)", lambda _: f".D({inverter_pins['A']})", faulty)
+if count != 1:
+    sys.exit(f"doctor: the inverter drives {count} data pins, not one")
+open(f"{out_dir}/inverter.v", "w").write(joined)
+print(f"doctor: inverter.v lacks {inverter.group(2).strip()}, whose input {inverter_pins['A']} now reaches the flop")
