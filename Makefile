@@ -64,61 +64,93 @@ place-gp: $(FLOW_NETLIST)
 place: $(FLOW_NETLIST)
 	$(RUN_STAGES) place_dp
 
-# equivalence of the placed netlist to the RTL
-# The layout is brought up to date first, so that the netlist and the reference come from the same RTL.
+# equivalence to the RTL, in two steps
+# The RTL is proved equal to the synthesized netlist once for each synthesis, and each later netlist to the
+# synthesized one. A netlist counts as proved only with both steps, on the same synthesized netlist.
 EQUIV_STAGE ?= 3_3_place_gp
+EQUIV_RTL_DIR := $(BUILD)/equivalence_rtl
+EQUIV_SYNTH = $(FLOW_DIR)/netlist/1_synth.v
+
+# $(call write_netlist,layout_db,netlist): a saved stage's netlist without the scan outputs
+define write_netlist
+mkdir -p $(dir $(2))
+LAYOUT_DB=$(1) NETLIST_OUT=$(2) $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(call proved_or_pending,label,row,proof target): an open row turns a failed proof into PENDING, and a proof removes it
+define proved_or_pending
+@status=0; $(MAKE) --no-print-directory $(3) || status=$$?; \
+  if grep -q '^$(2) ' signoff/pending; then \
+    if [ $$status -eq 0 ]; then echo "$(1): proved, so the row $(2) must leave signoff/pending"; exit 1; fi; \
+    echo "PENDING $(1): not proved (exit $$status), open in signoff/pending"; \
+  else \
+    exit $$status; \
+  fi
+endef
+
+# The first step is long, so its verdict is kept with the checksums of what it read and reused while they hold.
+.PHONY: equivalence-rtl equivalence-rtl-proof equivalence-rtl-run equivalence-step
+equivalence-rtl:
+	$(call proved_or_pending,equivalence-rtl,equivalence_rtl,equivalence-rtl-proof)
+
+equivalence-rtl-proof:
+	$(call write_netlist,$(FLOW_DIR)/results/1_synth.odb,$(EQUIV_SYNTH))
+	@key=$$(cat $(EQUIV_SYNTH) $(RTL_FILES) tools/tools.mk tools/register_pairing.py | sha256sum | cut -c1-16); \
+	  if [ -f $(EQUIV_RTL_DIR)/verdict ] && [ "$$(cut -d' ' -f1 $(EQUIV_RTL_DIR)/verdict)" = "$$key" ]; then \
+	    echo "equivalence-rtl: kept verdict for these inputs: $$(cut -d' ' -f2- $(EQUIV_RTL_DIR)/verdict)"; \
+	    [ "$$(cut -d' ' -f2 $(EQUIV_RTL_DIR)/verdict)" = 0 ]; exit $$?; \
+	  fi; \
+	  status=0; $(MAKE) --no-print-directory equivalence-rtl-run || status=$$?; \
+	  echo "$$key $$status $$(grep -h 'Verdict' $(EQUIV_RTL_DIR)/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-160)" > $(EQUIV_RTL_DIR)/verdict; \
+	  exit $$status
+
+equivalence-rtl-run:
+	$(call equivalence,$(EQUIV_RTL_DIR),$(EQUIV_SYNTH),$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+
+equivalence-step:
+	$(call equivalence_step,$(STEP_DIR),$(EQUIV_SYNTH),$(STEP_NETLIST))
+
+# $(call netlist_proof,work_dir,netlist): both steps; the second runs even when the first is open, for its own figure
+netlist_proof = @status=0; $(MAKE) --no-print-directory equivalence-rtl-proof || status=$$?; \
+  step=0; $(MAKE) --no-print-directory equivalence-step STEP_DIR=$(1) STEP_NETLIST=$(2) || step=$$?; \
+  echo "equivalence: RTL to the synthesized netlist exit $$status, the synthesized netlist to $(2) exit $$step"; \
+  [ $$status -eq 0 ] && [ $$step -eq 0 ]
+
+# the placed netlist, in CI
+# The layout is brought up to date first, so that the netlists and the reference come from the same RTL.
 EQUIV_DIR := $(BUILD)/equivalence
 EQUIV_NETLIST = $(FLOW_DIR)/netlist/$(EQUIV_STAGE).v
 
-.PHONY: equivalence
+.PHONY: equivalence equivalence-proof
 equivalence: place-gp
-	mkdir -p $(FLOW_DIR)/netlist
-	LAYOUT_DB=$(FLOW_DIR)/results/$(EQUIV_STAGE).odb NETLIST_OUT=$(FLOW_DIR)/netlist/$(EQUIV_STAGE).v \
-	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/netlist/$(EQUIV_STAGE).log; exit 1; }
-	@status=0; $(MAKE) --no-print-directory equivalence-proof || status=$$?; \
-	  if grep -q '^equivalence_placed ' signoff/pending; then \
-	    if [ $$status -eq 0 ]; then echo "equivalence: proved, so the row equivalence_placed must leave signoff/pending"; exit 1; fi; \
-	    echo "PENDING equivalence: not proved (exit $$status), open in signoff/pending"; \
-	  else \
-	    exit $$status; \
-	  fi
+	$(call write_netlist,$(FLOW_DIR)/results/$(EQUIV_STAGE).odb,$(EQUIV_NETLIST))
+	$(call proved_or_pending,equivalence,equivalence_placed,equivalence-proof)
 
-# an unproved or undecided check fails here; only the caller above may report it as open
-.PHONY: equivalence-proof
 equivalence-proof:
-	$(call equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+	$(call netlist_proof,$(EQUIV_DIR),$(EQUIV_NETLIST))
 
-# the base's final routed netlist, the one handed over, by the same recipe
+# the base's final routed netlist, the one handed over
 .PHONY: equivalence-final equivalence-final-proof
 equivalence-final:
-	mkdir -p $(FLOW_DIR)/netlist
-	LAYOUT_DB=$(FLOW_DIR)/eco/results/6_final.odb NETLIST_OUT=$(FLOW_DIR)/netlist/6_final.v \
-	  $(PNR_EXE) -threads $(THREADS) -exit flow/netlist.tcl > $(FLOW_DIR)/netlist/6_final.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/netlist/6_final.log; exit 1; }
-	@status=0; $(MAKE) --no-print-directory equivalence-final-proof || status=$$?; \
-	  if grep -q '^equivalence_final ' signoff/pending; then \
-	    if [ $$status -eq 0 ]; then echo "equivalence-final: proved, so the row equivalence_final must leave signoff/pending"; exit 1; fi; \
-	    echo "PENDING equivalence-final: not proved (exit $$status), open in signoff/pending"; \
-	  else \
-	    exit $$status; \
-	  fi
+	$(call write_netlist,$(FLOW_DIR)/eco/results/6_final.odb,$(FLOW_DIR)/netlist/6_final.v)
+	$(call proved_or_pending,equivalence-final,equivalence_final,equivalence-final-proof)
 
 equivalence-final-proof:
-	$(call equivalence,$(BUILD)/equivalence_final,$(FLOW_DIR)/netlist/6_final.v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+	$(call netlist_proof,$(BUILD)/equivalence_final,$(FLOW_DIR)/netlist/6_final.v)
 
-# two faulty copies of the placed netlist, each of which must end with a difference
+# two faulty copies of the placed netlist, each of which must end with a difference on the register behind its fault
 EQUIV_NEGATIVE_DIR := $(BUILD)/equivalence_negative
 EQUIV_FAULT_REGISTERS := gate:g_lane[1].operand_q[5] inverter:u_engine.phase[0]
 
 .PHONY: equivalence-negative
 equivalence-negative:
+	$(call write_netlist,$(FLOW_DIR)/results/1_synth.odb,$(EQUIV_SYNTH))
 	rm -rf $(EQUIV_NEGATIVE_DIR) && mkdir -p $(EQUIV_NEGATIVE_DIR)/netlists
-	python3 tests/equivalence/doctor.py $(FLOW_DIR)/netlist/$(EQUIV_STAGE).v $(EQUIV_NEGATIVE_DIR)/netlists
+	python3 tests/equivalence/doctor.py $(EQUIV_NETLIST) $(EQUIV_NEGATIVE_DIR)/netlists
 	@failed=0; for entry in $(EQUIV_FAULT_REGISTERS); do \
 	  fault=$${entry%%:*}; register=$${entry#*:}; \
-	  $(MAKE) --no-print-directory equivalence-proof EQUIV_DIR=$(EQUIV_NEGATIVE_DIR)/$$fault \
-	    EQUIV_NETLIST=$(EQUIV_NEGATIVE_DIR)/netlists/$$fault.v > $(EQUIV_NEGATIVE_DIR)/$$fault.log 2>&1; \
+	  $(MAKE) --no-print-directory equivalence-step STEP_DIR=$(EQUIV_NEGATIVE_DIR)/$$fault \
+	    STEP_NETLIST=$(EQUIV_NEGATIVE_DIR)/netlists/$$fault.v > $(EQUIV_NEGATIVE_DIR)/$$fault.log 2>&1; \
 	  if result=$$(python3 tools/equivalence_difference.py $(EQUIV_NEGATIVE_DIR)/$$fault/equivalence.json "$$register" 2>&1); then \
 	    echo "equivalence-negative: $$fault fails as it must: $$result"; \
 	  else \

@@ -77,7 +77,7 @@ revision-equivalence: $(REVISION_RESULTS)/6_final.v
 # an unproved or undecided check fails here; only the caller above may report it as open
 .PHONY: revision-equivalence-proof
 revision-equivalence-proof:
-	$(call equivalence,$(REVISION_DIR)/equivalence,$(REVISION_DIR)/netlist/6_final.v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+	$(call netlist_proof,$(REVISION_DIR)/equivalence,$(REVISION_DIR)/netlist/6_final.v)
 
 # insertion delay and skew on the revision's own extraction
 .PHONY: revision-clock
