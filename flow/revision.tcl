@@ -94,6 +94,10 @@ foreach port $result_ports {
     set count [expr {int(ceil($length / $spacing)) + 1}]
     set lead 10.0
     set name "revision_[string map {[ {} ] {}} $port]"
+    # an output buffer of the base that drives its pin directly is dont_touch, which would refuse the first buffer
+    set first_driver [driver $net]
+    set guarded [$first_driver isDoNotTouch]
+    $first_driver setDoNotTouch 0
     for {set step 1} {$step <= $count} {incr step} {
         set along [expr {$lead + ($length - $lead) * ($step - 1) / ($count - 1)}]
         if {$along <= $across} {
@@ -109,6 +113,7 @@ foreach port $result_ports {
         [[$buffer findITerm A] getNet] rename ${name}_${step}_net
         lappend changed_nets ${name}_${step}_net
     }
+    $first_driver setDoNotTouch $guarded
     lappend changed_nets [$net getName]
     utl::info FLW 972 [format "%s: %d buffers over %.0f um" $port $count $length]
 }
