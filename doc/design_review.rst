@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second review of the plan added
 cases 15 to 19 later, and a review of the changed plan after the first
-routed layout cases 20 to 27. Each finding below has its failing case,
+routed layout cases 20 to 27. Cases 28 to 30 came from the equivalence
+proof and the block abstract of the signed-off block. Each finding below has its failing case,
 its severity, the fix taken into the specification (doc/plan.rst,
 doc/interface.rst) or the reason for none, and the test or run that
 covers it. Bench runs are those of tb/arnica_doa_tb.sv, and model runs
@@ -181,3 +182,18 @@ of the first signed-off layout. No requirement was eased.
      - minor
      - Text corrected. The stitch of the current netlist gives twelve clk chains of 634 or 635 flops (7,611 clk flops) and a pclk chain of 71.
      - Scan shift simulation of the routed netlist at the stitched lengths
+   * - 28
+     - The eight registers that reset to 1 come out of synthesis as flops with a clear that store the complement, so a register-by-register equivalence proof finds 499 points differing, and the pairing that accepts complements is refused on the scan_mode multiplexer of the reset synchronizers.
+     - serious
+     - The synthesis target ends by putting each of them into the scan flop with a set pin, storing its own value, and the scan swap and stitch take that flop into the chains. The flow's netlist holds that form, so the sign-off compares it register by register.
+     - make equivalence (registers paired by name, none differing), the sign-off's equiv check, scan shift simulation of the routed netlist, make equivalence-negative (the set flop's data inverter removed)
+   * - 29
+     - The root engine's unique case statements over its one-hot phase leave the reference open for codes that never occur, and 470 lane points differ under a register-by-register proof.
+     - minor
+     - Plain case statements, which take the first set bit, in place of unique case (rtl/doa_root_engine.sv).
+     - make equivalence; the bench, coverage and mutant runs of the sign-off on the changed RTL
+   * - 30
+     - The block's abstract gives no antenna gate area on the 18 unread inputs, and a 3 mm top-level wire at a pin breaks the kit's antenna ratio of 200 on any input, whose smallest gate is one sg13g2_buf_1 (ratio 3,351 without a diode).
+     - serious
+     - Every signal pin of both revisions' abstracts carries its gate, diffusion and metal areas, and every input pin has an sg13g2_antennanp within 27 um, placed at the clock tree stage before routing (doc/integration.rst, Antennas at the block's edge).
+     - make views (the read-back check fails on a pin without the figures), make views-check-negative, the kit's antenna deck and the sign-off's antenna, drc and lvs checks on the routed block

@@ -373,7 +373,10 @@ Scan
 ----
 
 After the floorplan every flop is rebuilt as the scan flop of its drive
-with its scan enable on scan_en. After global placement the flops are
+with its scan enable on scan_en. The eight registers that reset to 1
+already come from synthesis as the scan flop with a set pin
+(sg13g2_sdfbbp_1), and only their enable moves from a tie cell to
+scan_en. After global placement the flops are
 split by clock source and stitched by location into thirteen chains of at
 most 700 flops: chains 0 to 11 on clk and chain 12 on pclk alone, so no
 chain changes clock and no lockup latch is needed. The clk flops follow a

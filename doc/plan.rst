@@ -429,8 +429,8 @@ across a hierarchy is needed.
 
 The RTL was frozen at commit 831ac40. From then on an RTL change needs
 its reason from a report, a review or a failing test, named in its
-commit. Three changes followed, and the last commit that changes rtl/ is
-08137fb:
+commit. Four changes followed, and the last commit that changes rtl/ is
+cb5e7da:
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +447,9 @@ commit. Three changes followed, and the last commit that changes rtl/ is
    * - 08137fb
      - every track of a repeat is taken as empty
      - a repeat of a group's first snapshot read track words that were never written
+   * - cb5e7da
+     - plain case in place of unique case over the root engine's one-hot phase
+     - a register-by-register equivalence proof found 470 root engine lane points differing where unique case leaves the reference open (runs/equivalence.rst)
 
 The outline was derived once, from the netlist of the RTL of commit
 831ac40 at SLOT_CYCLES = 24 (doc/floorplan.rst), and is a fixed figure
