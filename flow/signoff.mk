@@ -62,11 +62,16 @@ checks-revision:
 	$(call own_checks,revision,revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence)
 
 # the release bars: nothing may be open in either configuration
+# Both configurations run side by side, as in make signoff.
+RELEASE_CONFIGS := arnica_doa arnica_doa_eco
+
+.PHONY: $(RELEASE_CONFIGS:%=release-%)
 release:
 	mkdir -p $(SIGNOFF_OUT)
-	@status=0; \
-	for config in arnica_doa arnica_doa_eco; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_$$config > $(SIGNOFF_OUT)/release_$$config.log 2>&1; \
-	  echo "release $$config: $$(tail -1 $(SIGNOFF_OUT)/release_$$config.log)"; \
-	  tail -1 $(SIGNOFF_OUT)/release_$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; exit $$status
+	@status=0; $(MAKE) --no-print-directory -j 2 $(RELEASE_CONFIGS:%=release-%) || status=1; \
+	for config in $(RELEASE_CONFIGS); do echo "release $$config: $$(tail -1 $(SIGNOFF_OUT)/release_$$config.log)"; done; \
+	exit $$status
+
+$(RELEASE_CONFIGS:%=release-%): release-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_$* > $(SIGNOFF_OUT)/release_$*.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/release_$*.log | grep -q '^SIGNOFF PASS'
