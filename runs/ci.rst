@@ -10,6 +10,62 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit a969e62
+---------------------
+
+The run of the two-step equivalence recipe was made by ``bash .ci/run``
+under ``env -i`` in a fresh clone of main at a969e62, beside the clean
+rebuild of the release (its flow and then two whole sign-off runs on 7
+jobs each) and an equivalence run of 4 threads, so its times are those of a shared
+machine. It ended ``ci: 9 passed, 0 failed`` in 1,782 s with the package
+install, against the aim of 1,200 s. The equivalence step took its
+bound of 900 s for the step from the RTL to the synthesized netlist and
+proved the placed netlist equal to the synthesized one::
+
+    equivalence: RTL to the synthesized netlist exit 2, the synthesized netlist to build/flow/netlist/3_3_place_gp.v exit 0
+    PENDING equivalence: not proved (exit 2), open in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 442
+   * - bench
+     - passed
+     - 10
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 35
+   * - place-gp
+     - passed
+     - 49
+   * - equivalence
+     - passed, with the check open in signoff/pending
+     - 906
+   * - early
+     - passed
+     - 281
+   * - place
+     - passed
+     - 47
+   * - check-floorplan
+     - passed
+     - 3
+
+The aim of 20 minutes is missed by the equivalence step, which runs to
+its bound because the step from the RTL is not proved. Without it the
+steps took 868 s. The early sign-off took 281 s here against 148 s in the
+run below, a sign of the load. The commits after a969e62 up to the
+release commit 8eb7e07 change the revision's script, the documents and
+the release target, none of which CI runs.
+
 Run of commit 1aba553
 ---------------------
 

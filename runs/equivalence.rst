@@ -1,30 +1,53 @@
-Equivalence of the placed netlist
-=================================
+Equivalence of the netlists to the RTL
+======================================
 
-The equivalence check compares the netlist of stage 3_3_place_gp (after
-global placement and scan stitching) with a word-level reference of the
-RTL, guided by the stages that synthesis writes for it. The whole block
-still ends with no verdict, and signoff/pending keeps the row
-equivalence_placed. This record gives the cause as far as it was found
-and the attempts made.
+The project's own check proves a netlist equal to the RTL in two steps.
+The first compares a word-level reference of the RTL with the
+synthesized netlist, the second compares the synthesized netlist with a
+later netlist of the flow. Both steps pair registers one to one by name
+and compare each register's next state and each output as functions of
+the inputs and the register values, with scan_en held at 0 and the scan
+outputs taken off, because the RTL ties them low. Such a claim needs no
+reset and no search for a relation between the designs, and it holds
+from any state. The two steps pair the same names and hold the same
+input, so together they prove the later netlist equal to the RTL.
 
-The runs below used the 13-port synthesis of commit 112bbaa and the flow
-of this checkout through global placement, both in build/h5, so that the
-netlist and the reference come from one RTL (91,257 cells, 7,682
-flip-flops, seven clk chains of 1,083 to 1,088 flops and one pclk chain
-of 71). Every run had 4 threads. The base run is::
+The second step proves the placed netlist (make equivalence, in CI), the
+base's final routed netlist, which is the one handed over (make
+equivalence-final), and the ECO revision's final netlist (make
+revision-equivalence) in seconds. The first step leaves about 2,100
+compare points undecided within its bound, so none of the three netlists
+is proved equal to the RTL, and signoff/pending keeps the rows
+equivalence_rtl, equivalence_placed, equivalence_final and
+equivalence_revision.
 
-    make equivalence-proof EQUIV_DIR=build/h5/eq0 FLOW_DIR=build/h5/flow \
-      SYNTH_DIR=build/h5/synth/n24 THREADS=4 EQUIV_WALL_S=600
+Register pairing
+----------------
 
-Unpaired registers
-------------------
+Every register bit of the reference is accounted for by
+tools/register_pairing.py, from the synthesis register record, and the
+check fails on any other case. The run of the first step writes the
+record as pairing.tsv beside its report.
 
-The reference holds 7,838 register bits and the placed netlist 7,682
-flip-flops, so exactly 156 bits of the reference have no partner. They
-are the bits that synthesis removed because nothing reads them (the
-synthesis register record gives each the fate removed, unused), and the
-check classes every one of them as dead, with no output resting on it.
+.. list-table::
+   :header-rows: 1
+
+   * - reference bits
+     - paired
+   * - 7,674
+     - by name, in a flop of the same polarity
+   * - 8
+     - by name, in the scan flop with a set pin (registers that reset to 1)
+   * - 156
+     - none: removed by synthesis as unread, and reported dead by the check
+   * - 0
+     - any other way (the check fails)
+
+The seven clock gates are compared as cells in both designs.
+
+The 156 removed bits are those that synthesis removed because nothing
+reads them. No output rests on them, and the check reports each of them
+as dead.
 
 .. list-table::
    :header-rows: 1
@@ -49,50 +72,102 @@ check classes every one of them as dead, with no output resting on it.
    * - bit 5 of length, length_q and length_d in the root unit's reciprocal
      - 3
 
-These bits cannot change an output, so they are not what keeps the check
-from a verdict, and no change to synthesis or to the recipe is made for
-them.
+Changes for the pairing
+-----------------------
 
-Cause
------
+Two causes kept the registers from pairing one to one, and both were
+fixed where they arose.
 
-The stitch keeps every flop name, and the synthesis stages link to the
-placed netlist with no wrong pair, so neither the scan swap nor the
-stitch is the cause. A copy of the netlist with every scan enable pin
-tied low left the same points open (6,133 against 6,101), which rules
-out the scan multiplexers.
+The kit's only flop with a set pin is a scan cell, which synthesis does
+not map to. Each of the eight registers that reset to 1
+(u_regs.alpha[7], u_regs.beta[5], u_regs.order_fraction[4],
+u_regs.table_end[9], [11], [12] and [14], and phase[0] of the root
+engine) therefore came out as a flop with a clear that stores the
+complement. The strict pairing that accepts complements needs every
+clear to come from one input or synchronizer through buffers and simple
+gates, and the check refused it on the scan_mode multiplexer of the reset
+synchronizers, with scan_mode held at 0 as well::
 
-What blocks the proof is the root engine. Its three ``unique case
-(1'b1)`` statements over the one-hot phase register (doa_root_engine.sv,
-lines 146, 332 and 347) leave x in the reference for phase codes that
-never occur, and synthesis takes its own value there. Equivalence then
-holds only in the states reached from reset, and the check has to find
-that phase stays one-hot. It does not find it. With x taken as any value
-the first registers of the reciprocal (normal_q, seed_q and length_q,
-fed by the first of these cases) differ one step after the relation is
-assumed. With x taken as a free value 470 points differ on the lane
-registers (operand_q and its neighbours). Of the points that the
-synthesis stages leave open, many lie in the root engine lanes and its
-result registers.
+    REJECTED (exit 3): candidate-controls-not-plain snap_valid_q$_DFF_PP0_:clear does not come from one input ...
 
-With the word unique taken out of these three statements in a copy of
-the RTL, the root unit alone proves in 104 s. The whole block with that
-copy still ends without a verdict at 900 s, with 1,275 points left open,
-mostly in u_covariance.new_part and u_angle.blend_held, whose data come
-from multipliers. The change is therefore needed but not enough, and it
-lies in the RTL, which this work does not own.
+With the plain pairing, 499 points differed, all of them on the eight
+registers and their readers. The synthesis target now ends with
+flow/set_flops.py, which puts each of the eight into sg13g2_sdfbbp_1 with
+its own value, its data through an inverter, the reset on SET_B and
+RESET_B tied high. The scan swap joins its enable to scan_en and the
+stitch takes it into the chains. The flow's netlist (1_2_yosys.v) holds
+that form, so the sign-off's equiv check, which compares each register's
+reset and set with the synthesized netlist, passes on it. A first trial
+that made the change in the scan swap failed that check on the eight
+registers, because the synthesized netlist still held the complements.
 
-A second, smaller obstacle shows when registers pair by name: eight
-registers reset to 1 are built as flip-flops with a clear that store the
-complement, because no flip-flop with a set pin is among the cells that
-the scan swap handles (u_regs.alpha[7], u_regs.beta[5],
-u_regs.order_fraction[4], u_regs.table_end[9], [11], [12] and [14], and
-phase[0] of the root engine). A strict one-to-one claim that accepts
-complements needs every clear to come from a plain reset, and the clears
-here pass the scan_mode multiplexer of the reset synchronizers.
+With the eight in their own polarity, 470 points differed on the root
+engine lanes, the first at operand_q[0]::
 
-Attempts
---------
+    INCONCLUSIVE (exit 2): golden-x a difference at _5638_[0]:data rests on an open bit of the golden
+
+The three unique case statements over the root engine's one-hot phase
+leave the reference open for codes that never occur, and a
+register-by-register claim must hold for those codes too. They are now
+plain case statements (commit cb5e7da), which give such codes the value
+of the first set bit and change nothing for the codes that occur. After
+both changes no compare point differs.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - netlist
+     - verdict
+     - wall time on 4 threads (s)
+   * - RTL to synthesized netlist
+     - 1_synth (91,442 cells)
+     - no verdict: 2,118 of 25,272 points undecided, none differing
+     - 900 (bound)
+   * - synthesized to placed
+     - 3_3_place_gp
+     - equivalent
+     - 4
+   * - synthesized to the base's final
+     - 6_final of the base
+     - equivalent, the 236 antenna diodes let off as loads only
+     - 5
+   * - synthesized to the revision's final
+     - 6_final of the revision
+     - equivalent
+     - 5
+
+Faulty copies
+-------------
+
+make equivalence-negative runs the second step on two faulty copies of
+the placed netlist, made by tests/equivalence/doctor.py. Each must end
+NOT-EQUIVALENT with a differing point on the register behind its fault,
+and did::
+
+    equivalence-negative: gate fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_root.g_engine[0].u_engine.g_lane[1].operand_q[5]$_DFFE_PP_:data, suspect cell _133025_ (sg13g2_nor2_1)
+    equivalence-negative: inverter fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_root.g_engine[0].u_engine.phase[0]$_DFFE_PP1P_:data, suspect cell u_root.g_engine[0].u_engine.phase[0]$_DFFE_PP1P_ (sg13g2_sdfbbp_1)
+
+The gate fault turns the first NAND2 behind lane 1's operand_q[5] of the
+root engine into a NOR2. The inverter fault removes the data inverter of
+the root engine's phase[0] and joins its input to the flop. The same two
+faults in the first step's form (reference against the faulty netlist)
+ended INCONCLUSIVE (exit 2) with the single differing point named,
+because the 156 unread reference registers have no partner, so only the
+second step gives a plain difference.
+
+Attempts on the first step
+--------------------------
+
+Every attempt used the 13-port RTL after commit cb5e7da and 4 threads.
+The points left open are those that no attempt decides: they lie in the
+covariance unit's products (new_part, old_part) and the row-5 shifter
+(solve_r5, 913 gates over 106 inputs for each bit), and in the angle
+unit's multiplier cones (blend_held). The sign-off's rtl check leaves a
+similar set (1,438 of 25,244 points) to random cycles.
 
 .. list-table::
    :header-rows: 1
@@ -100,69 +175,48 @@ Attempts
    * - attempt
      - budget (s)
      - end
-     - wall (s)
      - points left open
-   * - base job (scan_en held low)
-     - 600
-     - no verdict
-     - 595
-     - 6,101 in the stages, 25,264 in all
-   * - 1: also scan_mode held low, as in functional mode
-     - 600
-     - no verdict
-     - 592
-     - 6,101 in the stages, 25,264 in all
-   * - 2: registers paired by name, no search for a relation
-     - 600
-     - no proof
-     - 183
-     - 465 points differ, all on the eight complement registers
-   * - 2: strict one-to-one pairing that accepts complements
-     - 600
-     - refused
-     - 1
-     - clears not plain (scan_mode multiplexer)
-   * - clock gates read as enables
-     - 150
-     - no verdict
-     - 150
-     - 6,101 in the stages
-   * - scan enable pins tied low in a copy
-     - 150
-     - no verdict
-     - 150
-     - 6,133 in the stages
-   * - 3: root unit alone, its own synthesis and stages
-     - 180
-     - no verdict
-     - 173
-     - 1,544 in the stages
-   * - 3: the same without unique on the three cases
-     - 180
-     - proved
-     - 104
-     - none
-   * - 3: whole block without unique on the three cases
+   * - registers free, reset held for 3 cycles, relation search guided by
+       the synthesis stages (the former recipe)
      - 900
      - no verdict
-     - 892
      - 1,275 (6,167 in the stages)
+   * - registers paired, the synthesis stages as hints, placed netlist
+     - 600, 2,400
+     - no verdict
+     - 4,905 at both bounds
+   * - the same with the synthesized netlist, in which no register
+       stores a complement (an RTL trial that clears every flop at reset)
+     - 900
+     - no verdict
+     - 4,960
+   * - registers paired, no hints
+     - 60, 900
+     - no verdict
+     - 2,336 at 60 s, 2,118 at 900 s
+   * - registers paired, one sweep over the points (search: points)
+     - 300, 900
+     - no verdict
+     - 2,120 and 2,118
+   * - registers paired, no hints, long bound (the synthesized netlist of
+       the RTL trial below)
+     - 3,600
+     - no verdict
+     - 2,092
 
-Holding scan_mode low narrows the claim to functional mode and gained
-nothing, so the recipe keeps scan_mode free. Synthesis of the copy
-without unique gave 91,240 cells and 2,218,164 um2 against 91,450 cells
-and 2,217,841 um2, with 0.05 ns to spare against 0.02 ns, so the change
-costs no area worth naming.
+The stages written by synthesis left more points open than a search
+without them, so the recipe no longer names them as hints. Four times the
+bound decided only 26 more points. The RTL trial, in which each register
+that resets to 1 held its difference from the reset value so that every
+flop cleared at reset, changed nothing for the open points and was not
+kept.
 
 Open
 ----
 
-- No proof of the placed netlist exists, and equivalence_placed stays
-  in signoff/pending with the figures of the base job.
-- The unique case statements of the root engine need the plain
-  ``case`` form in the RTL, and the multiplier cones of the covariance
-  and angle units still keep the check from a verdict after that. A proof unit by unit of the flat placed netlist was not
-  tried, since the flow keeps no unit boundary in it.
-- The base job and attempts 1 and 2 used the RTL before commits 8834a43
-  and 08137fb (reciprocal length and track seeds), which landed during
-  this work; the runs of attempt 3 used the RTL after them.
+- The step from the RTL to the synthesized netlist is not proved, so the
+  rows equivalence_rtl, equivalence_placed, equivalence_final and
+  equivalence_revision stay in signoff/pending. The best figure is 2,118
+  undecided points, none differing, after 900 s on 4 threads, against
+  the aim of a proof within 300 s for each netlist.
+- The second step meets that aim for all three netlists.
