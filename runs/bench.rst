@@ -226,7 +226,8 @@ Equivalent mutants
 
 The other three survivors cannot change any output of the block, from any
 start state, with scan_en at 0 as the sign-off holds it. The proofs below
-are written arguments over the RTL and were not checked by a formal tool.
+are written arguments over the RTL. The formal checks of them that
+follow ended without a proof and without a difference.
 The sign-off's own proof of each ended without a verdict within its limit,
 and a miter of one unit needs the SRAM contents of both copies to be equal,
 which a property over the unit's ports cannot state. Edges are counted as
@@ -319,6 +320,201 @@ the draw at 24. The same change made by hand in a copy of the RTL fails
 close_roots with 10 errors, the first of them::
 
     BENCH FAIL close_roots edge 13259: result of edge 13170: expected 040600000bb70bf7, seen 04020000cb3a0bde
+
+Formal checks of the equivalent mutants
+---------------------------------------
+
+The three survivors of "Equivalent mutants" were each checked as a copy of
+the RTL in which the register or signal is tied to 1, made by
+tests/mutants/apply.py. The golden is the unchanged RTL. Both designs were
+written as flat word-level references at SLOT_CYCLES 24, with scan_out
+removed and scan_en and scan_mode held at 0.
+
+No check ended in a proof, and none found a difference. The written
+arguments above therefore still stand without a formal check, the mutants
+stay survivors, and no testbench scenario was made. The attempts are
+recorded here so that they can be repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the copy
+     - equivalence checker
+     - miter in ABC
+   * - u_angle.u_table.enable_q
+     - both assignments of enable_q give 1'b1
+     - not run
+     - no answer
+   * - u_track.gate_enable
+     - gate_enable is 1'b1
+     - no answer at 936 s
+     - no answer
+   * - u_covariance.u_clock_gate.enable
+     - the gate's enable pin is 1'b1
+     - not run
+     - no answer
+
+Equivalence checker at the block's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checker takes word-level cells in the golden only, and it refuses the
+mutant's reference as a candidate. The candidate is therefore the mutant's
+reference lowered to gate cells by Yosys (techmap, with every x set to 0),
+and the golden's x may take any value. Registers are free, because the
+mutants load some registers at edges at which the RTL holds them, and both
+designs start from a reset. The job (tools/mutant_proofs.mk, target
+``mutant-equivalence-track_gate`` of tests/mutants/mutants.mk) has these
+keys::
+
+    coarse_cells: true
+    fine_cells: both
+    golden_x: dont_care
+    mode: reset
+    reset: {rst_n: 0, presetn: 0}
+    reset_cycles: 3
+    clock: ['clk', 'pclk']
+    control_rule: off
+    constants: {scan_en: 0, scan_mode: 0}
+    threads: 4
+    budget_wall_s: 1200
+
+For the track mutant the check ended without a verdict (exit 2) after
+935.8 s of wall time on 4 threads, with 3,101 s of CPU and 2.6 GB::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+    used up its share at 935 s; no-proof no relation between the registers was found
+
+This is what the argument leads one to expect. The rotator registers of
+u_track differ between the designs from a reset until the next seed
+request, so no relation that pairs equal registers holds, and the checker
+found no other. This run used the RTL of commit 30b9802, before the root
+engine's unique case statements became plain ones (cb5e7da), and it was not
+repeated on the later RTL.
+
+The other two mutants were not run. The checker compares every macro at
+its pins in every cycle, and both mutants change pins of an idle macro.
+The covariance mutant changes A_DIN of the three sum macros while A_MEN is
+low, and the table mutant changes A_MEN of the table macro itself. Neither
+is a difference at the block's ports, and the checker has no key that
+leaves a pin out while its macro is idle.
+
+Miter in ABC
+~~~~~~~~~~~~
+
+The second attempt builds a miter of the two references in Yosys, which
+compares every output of the block at every step, and gives it to ABC
+(tests/mutants/miter.sh). The model differs from the RTL's semantics in
+these ways:
+
+- Each step is a rising edge of clk, of pclk or of both, as two free inputs
+  choose, so every order of the two clocks' edges is covered. A register
+  behind a clock gate loads at a clk edge at which the gate's enable is
+  high, which is what the gate's latch passes
+  (tests/mutants/clock_enables.py).
+- An asynchronous reset acts within the step in which it is low.
+- Every register is 0 before the first step. That holds the block's
+  internal resets asserted, so the first step leaves every reset register
+  at its reset value, and the unreset registers have one power-up, the same
+  in both designs.
+- scan_en and scan_mode are tied to 0, and every x of both references is 0.
+
+The SRAM macros are cut (tests/mutants/cut_macros.py). Their outputs
+become inputs that both designs share, and their inputs become outputs of
+the miter. A pin other than a clock, an enable or a BIST pin is compared
+only while its port's enable is high, because the kit's behavioural model
+of the macros (SRAM_1P_behavioral_bm_bist and
+SRAM_2P_behavioral_bm_bist) neither stores nor reads at an edge with the
+enable low. This lets the covariance mutant's A_DIN pins differ while the
+sum macros are idle. For the table
+mutant the table macro is not cut but replaced in both designs by
+tests/mutants/table_macro.v, which has the kit model's function with
+A_BIST_EN low, as the design ties it.
+
+ABC first merges the registers that signal correspondence proves equal
+(&scorr) and then runs dprove on what is left. That tries a bounded
+search, induction and interpolation, and ends with property-directed
+reachability limited to MUTANT_PROOF_S seconds. The target
+``mutant-proofs`` of tests/mutants/mutants.mk repeats these runs and fails
+unless each ends in a proof::
+
+    make -f tests/mutants/mutants.mk -j3 mutant-proofs MUTANT_PROOF_S=900
+
+The runs below used the RTL of commit cb5e7da, which is also that of the
+checkout at a969e62. The miter was built in 120 s to 160 s (4.2 GB to
+4.5 GB) for each mutant, and ABC then ran on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - latches
+     - AND nodes
+     - after &scorr
+     - end
+     - wall (s)
+   * - table mutant, table macro modelled
+     - 31,330
+     - 528,812
+     - 29,120 and 462,847
+     - no answer
+     - 1,691
+   * - track mutant
+     - 14,915
+     - 428,336
+     - 13,150 and 368,591
+     - no answer
+     - 1,664
+   * - covariance mutant
+     - 14,915
+     - 428,320
+     - 12,707 and 383,186
+     - no answer
+     - 1,681
+   * - table mutant, table macro cut
+     - 14,914
+     - 428,363
+     - 12,685 and 362,801
+     - difference in frame 6
+     - 219
+
+Signal correspondence merged few registers of the two designs, although
+the designs differ in a handful of registers, so nearly the whole block was
+left to the sequential engines. Each run was stopped by the limit of
+1,500 s on ABC (MUTANT_PROOF_S plus 600 s) while dprove was still at work,
+and the make target failed, as it must. The bounded part of dprove stopped
+at its conflict limit in frame 0 for the track and covariance mutants and
+in frame 10 for the table mutant.
+
+The method was checked on small pairs of references. It found an adder
+against a subtracter different in the second step, and it found a clock
+gate's register tied to 1 different at the cut macro's A_MEN pin in the
+second step, where the register was 0 in the golden while the gate was
+open. It proved an adder and a gated design against themselves. On the
+block, the table mutant with its macro cut instead of modelled is the check
+of the method, because its A_MEN pin differs at the first table access.
+That miter failed in frame 6, as it must (last row of the table).
+
+A first round of these runs was discarded. Its miter was built with the
+option that ignores the bits that the golden holds at x, and once every x
+had been set to 0 that option ignored every bit that the golden held at 0,
+so the miter could not fail. A model that kept the clocks and the clock
+gates' latches, turned into logic by clk2fflogic, was also dropped. It
+needed two steps for each edge and held 32,210 latches for the track
+mutant.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- No mutant has a proof, so the written arguments are the only support for
+  the equivalence of these three mutants.
+- A run that ends without a difference shows only that none appears within
+  the frames that its bounded search reached, here 0 to 10 steps. That is
+  far fewer than the 89 clk edges from a snapshot to its result, so the
+  runs are no bounded check of these mutants either.
+- The miter covers one power-up of the unreset registers, so a difference
+  that rests on the power-up state would not be seen.
+- The checker's attempt covers the track mutant alone, on the earlier RTL.
 
 Checks shown failing
 --------------------
