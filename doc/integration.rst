@@ -100,10 +100,10 @@ across it, with TopVia2 at every crossing with a stripe of the same net.
 The static drop of the block was computed for straps every 150 um for
 each net, VDD straps at 37.5 um and VSS straps at 112.5 um above the
 die's lower edge (408 VDD and 385 VSS feed points, one at each
-crossing). In the sign-off of the clean rebuild of commit f1aa0f0 the
-block's own static drop was 0.99 mV on VDD (0.082%) and 1.13 mV on VSS
-(0.095%) at the workload's 93.16 mW for the base, and the same to three
-digits at 93.18 mW for the ECO revision, against the limit of 3%. A
+crossing). In the sign-off of the release build of commit 8eb7e07 the
+block's own static drop was 0.93 mV on VDD (0.078%) and 1.05 mV on VSS
+(0.088%) at the workload's 93.64 mW for the base, and the same to three
+digits at 93.66 mW for the ECO revision, against the limit of 3%. A
 wider strap pitch than 150 um is not covered by that analysis.
 
 Antennas at the block's edge
@@ -114,8 +114,8 @@ inside the block, so that the top level's router and antenna check count
 the block's side of each net that crosses its edge. Every input pin has
 an sg13g2_antennanp of its own inside the block (diffusion area
 2.0154 um2), so the top level needs no diode at the block's inputs. The
-figures below are those of the views built from commit 1c670ac with the
-pin diodes (make eco, make revision and make views at SLOT_CYCLES 24).
+figures below are those of the views of the release build of commit
+8eb7e07 (make signoff in a clean checkout, SLOT_CYCLES 24).
 The ECO revision carries the same figures but on res_valid and res_data,
 each of which is driven by an sg13g2_buf_1 (0.7086 um2) at its pin with
 4.54 to 4.81 um2 of the block's own metal.
@@ -129,38 +129,38 @@ each of which is driven by an sg13g2_buf_1 (0.7086 um2) at its pin with
      - diffusion area (um2)
      - block's own metal (um2)
    * - inputs to one sg13g2_buf_1
-     - 198
+     - 194
      - 0.1807
      - 2.0154
-     - 5.57 to 277.30
-   * - inputs to one sg13g2_buf_2 (apb_psel, presetn and every scan_in but scan_in[8])
-     - 14
+     - 6.48 to 320.56
+   * - inputs to one sg13g2_buf_2 (apb_psel, snap_data[5], snap_data[135:133] and every scan_in but scan_in[10])
+     - 17
      - 0.2132
      - 2.0154
-     - 5.58 to 178.54
-   * - clk, pclk, scan_mode
-     - 3
-     - 1.4508, 0.7254, 1.6276
+     - 5.31 to 191.35
+   * - clk, pclk, scan_en, scan_mode
+     - 4
+     - 1.4508, 0.3146, 0.4238, 1.6276
      - 2.0154
-     - 8.89, 221.87, 206.43
+     - 8.86, 238.87, 44.26, 241.84
    * - apb_paddr[1:0], apb_pwdata[31:16], which have no reader
      - 18
      - 0
      - 2.0154
-     - 4.39 to 4.49
+     - 4.39
    * - outputs
      - 112
      - none
      - 0.7068 to 1.4136
-     - 4.35 to 463.56
+     - 4.59 to 479.32
 
 The gate areas are the ANTENNAGATEAREA of the cell inputs on the net in
 the kit's cell abstracts, and the diffusion areas those of the driver of
 each output and of the diode on each input. Each figure is given on the
 layer at which the block's wire joins that cell pin to the port. A
 buffer that the placer put far from its pin is joined only through
-Metal5, for example, and every diode joins on its pin's own layer (pclk's
-on Metal4, below the Metal5 that joins its buffer). The metal and cut
+Metal5, for example, and every diode joins on its pin's own layer
+(Metal2 on the north edge, Metal3 on the east and west). The metal and cut
 areas are the whole routed wire of the net on each layer, so they
 include pieces that join the port only through a higher layer.
 
@@ -184,35 +184,37 @@ smallest gate behind an input is 0.1807 um2 (sg13g2_buf_1).
      - metal (um2)
      - ratio
      - limit
-   * - 3 mm at the input with the least own metal, no diode
-     - 600 + 5.6
-     - 3,351
+   * - 3 mm at the sg13g2_buf_1 input with the least own metal, no diode
+     - 600 + 6.5
+     - 3,356
      - 200
-   * - 3 mm at apb_paddr[4], with the most own metal, no diode
-     - 600 + 277.3
-     - 4,855
+   * - 3 mm at snap_valid, with the most own metal, no diode
+     - 600 + 320.6
+     - 5,094
      - 200
-   * - 3 mm at apb_paddr[4], with the diode
-     - 600 + 277.3
-     - 4,855
+   * - 3 mm at snap_valid, with the diode
+     - 600 + 320.6
+     - 5,094
      - 20,000
 
 Without a diode the limit of 200 allows 36.1 um2 of metal on a
 sg13g2_buf_1 input, 181 um of minimum-width wire, and the block's own
-wire alone breaks the limit on 46 inputs. With the diode, the top level
+wire alone breaks the limit on 43 inputs. With the diode, the top level
 may add up to 20,000 times the pin's gate area less the block's own
-metal on the pin. That is at least 3,337 um2 (apb_paddr[4]), 16.7 mm of
-minimum-width wire or 1.67 mm of TopMetal2 at its minimum width of
+metal on the pin. That is at least 3,293 um2 (snap_valid), 16.5 mm of
+minimum-width wire or 1.65 mm of TopMetal2 at its minimum width of
 2 um.
 
 The diodes are placed by flow/pin_diodes.tcl at the end of the clock
-tree stage, before global routing, each within 25.4 um of its pin (the
-core starts 20 um inside the die). Each adds about 1.1 fF to its pin,
-which the timing views include. On the build above the routed block's
-worst setup and hold slack were 0.340 and 0.042 ns, against 0.275 and
-0.037 ns for the same placement without the diodes. The kit's antenna
-deck found no marker in the base's GDS, and the sign-off's drc and lvs
-checks passed on it.
+tree stage, before global routing, each within 27.0 um of its pin
+(snap_data[133]; the core starts 20 um inside the die). Each adds about
+1.1 fF to its pin, which the timing views include. On a trial build of
+commit 1c670ac with the diodes the routed block's worst setup and hold
+slack were 0.340 and 0.042 ns, against 0.275 and 0.037 ns for the same
+placement without them. The kit's antenna deck found no marker in that
+build's base GDS. In the release build the sign-off's antenna, drc and
+lvs checks passed on both revisions, and the kit's antenna deck was not
+run again.
 
 The top level must still do the following:
 
@@ -233,8 +235,8 @@ inside the block, and the top level balances its own clock tree against
 the insertion delays below, taken from the pin to the clock pins of the
 registers and SRAMs on the routed and extracted block. Both revisions
 have the same tree, and the clock report of each gave the same figures
-(make clock-report-base and make revision-clock on the clean rebuild of
-commit f1aa0f0).
+(make clock-report-base and make revision-clock in the release build of
+commit 8eb7e07).
 
 .. list-table::
    :header-rows: 1
@@ -245,25 +247,25 @@ commit f1aa0f0).
      - skew (ns)
    * - clk
      - slow (1.08 V, 125 C)
-     - 1.832 to 2.162
-     - 0.330
+     - 1.934 to 2.279
+     - 0.345
    * - clk
      - fast (1.32 V, -40 C)
-     - 0.815 to 0.977
-     - 0.162
+     - 0.850 to 1.042
+     - 0.193
    * - pclk
      - slow
-     - 0.519 to 0.525
-     - 0.006
+     - 0.692 to 0.697
+     - 0.005
    * - pclk
      - fast
-     - 0.234 to 0.236
-     - 0.002
+     - 0.310 to 0.314
+     - 0.003
 
-The 7,611 clk flops alone span 1.974 to 2.162 ns at the slow corner
-(mean 2.073 ns) and 0.886 to 0.977 ns at the fast corner (mean
-0.934 ns). The eleven SRAM clock pins arrive 1.833 to 1.948 ns at the
-slow corner, 0.13 to 0.24 ns before the flops' mean, and set the
+The 7,611 clk flops alone span 2.064 to 2.279 ns at the slow corner
+(mean 2.164 ns) and 0.920 to 1.042 ns at the fast corner (mean
+0.973 ns). The eleven SRAM clock pins arrive 1.934 to 2.048 ns at the
+slow corner, 0.12 to 0.23 ns before the flops' mean, and set the
 earliest sink of clk. The limits are 2.7 ns of insertion delay and
 0.6 ns of skew at every sink.
 
@@ -453,27 +455,34 @@ For the timing views, ``make views`` reads the three Liberty files of
 each mode in OpenSTA, links them into one instance of the block,
 compares the ports with the netlist and the pin table, and requires one
 clock-to-output arc to be slower at slow than at typ and at typ than at
-fast. For the base with eight scan chains these were:
+fast. In the release build of commit 8eb7e07 these were:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - revision
+     - mode
      - arc
      - slow (ns)
      - typ (ns)
      - fast (ns)
-   * - func
+   * - base
+     - func
      - clk to res_data[0]
-     - 2.791
-     - 1.802
-     - 1.228
-   * - shift
+     - 2.934
+     - 1.888
+     - 1.281
+   * - base
+     - shift
      - clk to scan_out[0]
-     - 3.572
-     - 2.317
-     - 1.571
+     - 3.394
+     - 2.218
+     - 1.529
+   * - ECO revision
+     - func
+     - clk to res_data[0] (south edge)
+     - 3.814
+     - 2.440
+     - 1.626
 
-The pin order of that base layout, 335 pins, is listed in
-doc/pins_base.rst. The current RTL, with thirteen scan chains, has 345
-ports.
+The pin order of the base, 345 pins, is listed in doc/pins_base.rst.

@@ -7,7 +7,7 @@ edges and from the south on the east and west edges. The centre is that of
 the pin's shape in the block's own coordinates, as in its LEF abstract. The
 supply pins (VDD, VSS) are the TopMetal1 stripes of the grid and are not listed.
 
-The table was written by scripts/pin_table.tcl (make pins-base-doc) from build/flow/eco/results/6_final.def of the clean rebuild of commit f1aa0f0.
+The table was written by scripts/pin_table.tcl (make pins-base-doc) from build/flow/eco/results/6_final.def of the release build of commit 8eb7e07 (the pins are those of the clean rebuild of f1aa0f0, unchanged).
 
 ============== ===== ===== ======== ======== ======
 port           edge  order x (um)   y (um)   layer
