@@ -147,3 +147,21 @@ give the paths, causes and fixes.
      - 0
      - 2.480 (core 4.531)
      - revision.rst
+   * - release build of 8eb7e07 (make signoff, 8 threads), base, whole sign-off with --record
+     - sign-off (SIGNOFF PASS)
+     - +0.126
+     - 0.0
+     - +0.074 (fast corner, both modes)
+     - 84 tracks over the adjusted capacity on 67 edges, none short
+     - 0
+     - 2.476 (core 4.531)
+     - release.rst
+   * - release build of 8eb7e07, ECO revision, whole sign-off with --record
+     - sign-off (SIGNOFF PASS)
+     - +0.126 (res_* +1.647 at 4.4 ns)
+     - 0.0
+     - +0.074 (fast corner, both modes)
+     - incremental
+     - 0
+     - 2.478 (core 4.531)
+     - release.rst

@@ -15,9 +15,10 @@ input, so together they prove the later netlist equal to the RTL.
 The second step proves the placed netlist (make equivalence, in CI), the
 base's final routed netlist, which is the one handed over (make
 equivalence-final), and the ECO revision's final netlist (make
-revision-equivalence) in seconds. The first step leaves about 2,100
-compare points undecided within its bound, so none of the three netlists
-is proved equal to the RTL, and signoff/pending keeps the rows
+revision-equivalence) in seconds. The first step leaves compare points
+undecided within its bound (117 in the release build on 8 threads, about
+2,100 in trials on 4), so none of the three netlists is proved equal to
+the RTL, and signoff/pending keeps the rows
 equivalence_rtl, equivalence_placed, equivalence_final and
 equivalence_revision.
 
@@ -116,29 +117,48 @@ both changes no compare point differs.
 Figures
 -------
 
+The release build of commit 8eb7e07 (runs/release.rst) ran every step on
+8 threads. The 4-thread figures come from trial builds of this work with
+the same RTL and recipe, synthesized on 4 threads.
+
 .. list-table::
    :header-rows: 1
 
    * - step
      - netlist
      - verdict
-     - wall time on 4 threads (s)
+     - wall time (s), release build on 8 threads
+     - wall time (s), trial on 4 threads
    * - RTL to synthesized netlist
-     - 1_synth (91,442 cells)
-     - no verdict: 2,118 of 25,272 points undecided, none differing
+     - 1_synth (91,256 cells)
+     - no verdict, none differing: 117 of 25,280 points undecided in the release build, 2,118 of 25,272 in the trial
+     - 900 (bound)
      - 900 (bound)
    * - synthesized to placed
      - 3_3_place_gp
      - equivalent
+     - 2.1
      - 4
    * - synthesized to the base's final
      - 6_final of the base
      - equivalent, the 236 antenna diodes let off as loads only
+     - 2.6
      - 5
    * - synthesized to the revision's final
      - 6_final of the revision
-     - equivalent
-     - 5
+     - equivalent, the same 236 diodes let off
+     - 5.3
+     - not run
+
+Of the 117 points left in the release build the check names the first
+eight, bits 2 to 9 of u_covariance.new_part[1], a product of the
+covariance unit. Whether the
+difference from the trial's 2,118 comes from the thread count of the
+check or from the netlist, which synthesis builds on 8 threads there and
+on 4 in the trial, was not separated.
+
+The release build's pairing record is committed as
+runs/equivalence_pairing.tsv (written by tools/register_pairing.py).
 
 Faulty copies
 -------------
@@ -162,12 +182,15 @@ second step gives a plain difference.
 Attempts on the first step
 --------------------------
 
-Every attempt used the 13-port RTL after commit cb5e7da and 4 threads.
-The points left open are those that no attempt decides: they lie in the
-covariance unit's products (new_part, old_part) and the row-5 shifter
-(solve_r5, 913 gates over 106 inputs for each bit), and in the angle
-unit's multiplier cones (blend_held). The sign-off's rtl check leaves a
-similar set (1,438 of 25,244 points) to random cycles.
+Every attempt used the 13-port RTL and 4 threads, the first row the RTL
+before commit cb5e7da and the others the RTL after it. The check names
+only the first 16 of the points left open, and these are bits of the
+covariance unit's row-5 output (u_covariance.solve_r5, each a cone of
+about 920 gates over 106 inputs and registers behind the row-5
+shifter). The former recipe's open points lay mostly in
+u_covariance.new_part and u_angle.blend_held, whose data come from
+multipliers. The sign-off's rtl check of the release build leaves 1,387
+of 25,244 points to 20,000 random cycles, u_angle.blend_held first.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +226,11 @@ similar set (1,438 of 25,244 points) to random cycles.
      - 3,600
      - no verdict
      - 2,092
+   * - registers paired, no hints, the release build's synthesized
+       netlist on 8 threads, beside two whole sign-off runs
+     - 900, 2,700
+     - no verdict
+     - 117, then 120
 
 The stages written by synthesis left more points open than a search
 without them, so the recipe no longer names them as hints. Four times the
