@@ -134,7 +134,14 @@ The first release run of the ECO configuration was killed by the kernel
 for lack of memory (12.6 GB resident), while the base's release run and
 an equivalence run of 8 threads (7.2 GB) shared the machine with it. It
 was run again on its own (make release-arnica_doa_eco) on the same
-build.
+build::
+
+    SIGNOFF PASS arnica_doa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars passed in both configurations, with the record item
+compared against the runs/signoff.csv that the build wrote. The
+project's own equivalence rows stay open in signoff/pending, which the
+bars do not read.
 
 Own checks
 ----------
