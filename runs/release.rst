@@ -140,8 +140,8 @@ build::
 
 The release bars passed in both configurations, with the record item
 compared against the runs/signoff.csv that the build wrote. The
-project's own equivalence rows stay open in signoff/pending, which the
-bars do not read.
+project's own equivalence rows stay open in signoff/pending, and the
+bars passed with them there.
 
 Own checks
 ----------
