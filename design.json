@@ -12,6 +12,11 @@
     "rtl/doa_recip.sv",
     "rtl/doa_cordic_vec.sv",
     "rtl/doa_cordic_rot.sv",
+    "rtl/doa_part.sv",
+    "rtl/doa_scale_fb.sv",
+    "rtl/doa_scale_r5.sv",
+    "rtl/doa_blend.sv",
+    "rtl/doa_cmul.sv",
     "rtl/doa_window.sv",
     "rtl/doa_covariance.sv",
     "rtl/doa_solve_engine.sv",

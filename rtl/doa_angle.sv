@@ -227,10 +227,6 @@ module doa_angle
   cq_t multiply_value;
   cq_t multiply_held;
   cq_t filtered;
-  logic signed [35:0] product_rr;
-  logic signed [35:0] product_ii;
-  logic signed [35:0] product_ri;
-  logic signed [35:0] product_ir;
   logic signed [36:0] sum_re;
   logic signed [36:0] sum_im;
   logic signed [23:0] multiply_re;
@@ -256,13 +252,13 @@ module doa_angle
     end
   end
 
-  assign product_rr = multiply_a.re * multiply_b.re;
-  assign product_ii = multiply_a.im * multiply_b.im;
-  assign product_ri = multiply_a.re * multiply_b.im;
-  assign product_ir = multiply_a.im * multiply_b.re;
-
-  assign sum_re = 37'(product_rr) - 37'(product_ii);
-  assign sum_im = 37'(product_ri) + 37'(product_ir);
+  // the complex product is kept apart in synthesis, so that its arithmetic is proved on its own
+  doa_cmul u_multiply (
+    .a(multiply_a),
+    .b(multiply_b),
+    .re(sum_re),
+    .im(sum_im)
+  );
 
   always_ff @(posedge gated_clock) begin
     multiply_re <= sum_re[36:13];
@@ -479,7 +475,6 @@ module doa_angle
   logic               weight_last;
   logic signed [15:0] sample;
   logic signed [10:0] weight;
-  logic signed [26:0] product;
   logic signed [26:0] blend;
   logic signed [26:0] blend_held;
 
@@ -505,8 +500,14 @@ module doa_angle
     end
   end
 
-  assign product = sample * weight;
-  assign blend = interpolate_second ? product + blend_held : product;
+  // the interpolation product is kept apart in synthesis, so that its arithmetic is proved on its own
+  doa_blend u_blend (
+    .sample(sample),
+    .weight(weight),
+    .second(interpolate_second),
+    .held(blend_held),
+    .blend(blend)
+  );
 
   always_ff @(posedge gated_clock) begin
     blend_held <= blend;

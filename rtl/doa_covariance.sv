@@ -114,39 +114,6 @@ module doa_covariance
     return candidate[0] ? snapshot[candidate / 2].q : snapshot[candidate / 2].i;
   endfunction
 
-  // one part of x_i conj(x_j)
-  // an imaginary part subtracts the second product as ~second x_j.q + x_j.q, so that one tree serves both
-  function automatic logic signed [28:0] part(input logic signed [15:0] first, input logic signed [15:0] second,
-                                              input sample_t column, input logic subtract);
-    logic signed [15:0] second_signed;
-    logic signed [32:0] total;
-    second_signed = subtract ? ~second : second;
-    total = 33'(first * column.i) + 33'(second_signed * column.q) + (subtract ? 33'(column.q) : 33'sd0);
-    return total[32:4];
-  endfunction
-
-  // v >>> (n - 17) and v << (17 - n) are both (v << 17) >>> n, so one right shift by the length serves
-  function automatic logic signed [17:0] scale_fb(input logic signed [32:0] value, input logic [5:0] length);
-    logic signed [49:0] wide;
-    wide = 50'(value) <<< 17;
-    wide = wide >>> length;
-    if (wide > 50'sd131071) begin
-      return 18'sd131071;
-    end else if (wide < -50'sd131072) begin
-      return -18'sd131072;
-    end
-    return wide[17:0];
-  endfunction
-
-  // no row-5 part exceeds m5 in magnitude, so it fits 16 bits after its
-  // shift and needs no saturation
-  function automatic logic signed [15:0] scale_r5(input logic signed [31:0] value, input logic [5:0] length);
-    logic signed [46:0] wide;
-    wide = 47'(value) <<< 15;
-    wide = wide >>> length;
-    return wide[15:0];
-  endfunction
-
   function automatic logic [5:0] bit_length(input logic [32:0] value);
     logic [5:0] length;
     length = 6'd0;
@@ -299,11 +266,31 @@ module doa_covariance
       end
     end
 
+    // the products are kept apart in synthesis, so that their arithmetic is proved on its own
+    logic signed [28:0] new_part_d;
+    logic signed [28:0] old_part_d;
+
+    doa_part u_new_part (
+      .first(new_first_operand),
+      .second(new_second_operand),
+      .column(new_column_operand),
+      .subtract(subtract_q),
+      .part(new_part_d)
+    );
+
+    doa_part u_old_part (
+      .first(old_first_operand),
+      .second(old_second_operand),
+      .column(old_column_operand),
+      .subtract(subtract_q),
+      .part(old_part_d)
+    );
+
     // parts and sums are used in the cycle after they are loaded, so they
     // load at every edge of the gated clock and need no enable
     always_ff @(posedge gated_clock) begin
-      new_part[lane] <= part(new_first_operand, new_second_operand, new_column_operand, subtract_q);
-      old_part[lane] <= part(old_first_operand, old_second_operand, old_column_operand, subtract_q);
+      new_part[lane] <= new_part_d;
+      old_part[lane] <= old_part_d;
     end
   end
 
@@ -438,14 +425,34 @@ module doa_covariance
   logic signed [15:0] r5_first_scaled;
   logic signed [15:0] r5_second_scaled;
 
-  assign stream_scaled = scale_fb(pair_raw, fb_length);
   assign held_raw = phase[7] ? diagonal_a : (phase[8] ? diagonal_b : double_raw);
-  assign held_scaled = scale_fb(held_raw, fb_length);
+
+  doa_scale_fb u_stream_scale (
+    .value(pair_raw),
+    .length(fb_length),
+    .scaled(stream_scaled)
+  );
+
+  doa_scale_fb u_held_scale (
+    .value(held_raw),
+    .length(fb_length),
+    .scaled(held_scaled)
+  );
 
   assign r5_first_raw = phase[11] ? r5_raw[0] : (phase[12] ? r5_raw[2] : r5_raw[4]);
   assign r5_second_raw = phase[11] ? r5_raw[1] : (phase[12] ? r5_raw[3] : r5_raw[5]);
-  assign r5_first_scaled = scale_r5(r5_first_raw, r5_length);
-  assign r5_second_scaled = scale_r5(r5_second_raw, r5_length);
+
+  doa_scale_r5 u_r5_first_scale (
+    .value(r5_first_raw),
+    .length(r5_length),
+    .scaled(r5_first_scaled)
+  );
+
+  doa_scale_r5 u_r5_second_scale (
+    .value(r5_second_raw),
+    .length(r5_length),
+    .scaled(r5_second_scaled)
+  );
 
   always_ff @(posedge gated_clock) begin
     if (phase[7]) begin
