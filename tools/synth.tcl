@@ -16,6 +16,13 @@ set_dont_use {sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_sl
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $threads
 
+# The arithmetic modules (KEPT_MODULES of tools/tools.mk) stay as borders with the ports of the text, and nothing
+# is optimised across them, so that each is proved against its RTL alone and the block with them as boxes
+# (doc/plan.rst, Arithmetic kept apart). Each place is built where it stands (variants m, m$1 ..): built once for
+# all places, a guessed share of the period left the clock missed by 0.16 ns in the estimate, against 0.07 ns to
+# spare in place.
+set_keep_hierarchy -in_place $::env(KEPT_MODULES)
+
 # design
 read_rtl -top arnica_doa -parameter SLOT_CYCLES=$slot_cycles {*}$::env(SYNTH_RTL)
 set_design_rules -same_polarity
@@ -29,4 +36,6 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt
-write_netlist $out_dir/arnica_doa_mapped.v
+# the hierarchical netlist for the proof, and the same cells flattened by name for the layout
+write_netlist $out_dir/arnica_doa_mapped_hier.v
+write_netlist -flat -paths $out_dir/arnica_doa_mapped.v
