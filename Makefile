@@ -34,7 +34,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/arnica_doa.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) flow/set_flops.py constraints/arnica_doa_func.sdc
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) flow/set_flops.py tools/kept_modules.py constraints/arnica_doa_func.sdc
 	$(call synthesize,$(SYNTH_DIR),$(SLOT_CYCLES))
 
 .PHONY: slot-sweep
@@ -95,17 +95,17 @@ equivalence-rtl:
 
 equivalence-rtl-proof:
 	$(call write_netlist,$(FLOW_DIR)/results/1_synth.odb,$(EQUIV_SYNTH))
-	@key=$$(cat $(EQUIV_SYNTH) $(RTL_FILES) tools/tools.mk tools/register_pairing.py | sha256sum | cut -c1-16); \
+	@key=$$(cat $(EQUIV_SYNTH) $(SYNTH_DIR)/arnica_doa_hier.v $(RTL_FILES) tools/tools.mk tools/register_pairing.py tools/kept_modules.py | sha256sum | cut -c1-16); \
 	  if [ -f $(EQUIV_RTL_DIR)/verdict ] && [ "$$(cut -d' ' -f1 $(EQUIV_RTL_DIR)/verdict)" = "$$key" ]; then \
 	    echo "equivalence-rtl: kept verdict for these inputs: $$(cut -d' ' -f2- $(EQUIV_RTL_DIR)/verdict)"; \
 	    [ "$$(cut -d' ' -f2 $(EQUIV_RTL_DIR)/verdict)" = 0 ]; exit $$?; \
 	  fi; \
 	  status=0; $(MAKE) --no-print-directory equivalence-rtl-run || status=$$?; \
-	  echo "$$key $$status $$(grep -h 'Verdict' $(EQUIV_RTL_DIR)/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-160)" > $(EQUIV_RTL_DIR)/verdict; \
+	  echo "$$key $$status block $$(grep -h 'Verdict' $(EQUIV_RTL_DIR)/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-100); modules $$(tail -n +2 $(EQUIV_RTL_DIR)/modules.tsv 2>/dev/null | awk -F'\t' '$$4 == 0' | wc -l) of $$(tail -n +2 $(EQUIV_RTL_DIR)/modules.tsv 2>/dev/null | wc -l) proved" > $(EQUIV_RTL_DIR)/verdict; \
 	  exit $$status
 
 equivalence-rtl-run:
-	$(call equivalence,$(EQUIV_RTL_DIR),$(EQUIV_SYNTH),$(SYNTH_DIR)/stages,$(SLOT_CYCLES))
+	$(call equivalence,$(EQUIV_RTL_DIR),$(SYNTH_DIR)/arnica_doa_hier.v,$(SYNTH_DIR)/stages,$(SLOT_CYCLES),$(EQUIV_SYNTH))
 
 equivalence-step:
 	$(call equivalence_step,$(STEP_DIR),$(EQUIV_SYNTH),$(STEP_NETLIST))
@@ -157,6 +157,29 @@ equivalence-negative:
 	    echo "equivalence-negative: $$fault did not end with a difference on $$register: $$result"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+# the proof in parts on two faulty copies: a gate of the kept complex multiplier for the module's proof, and two
+# pins of one box swapped for the block's proof; each must end with a difference
+.PHONY: equivalence-parts-negative
+equivalence-parts-negative:
+	@[ -f $(EQUIV_RTL_DIR)/parts/block.v ] || { echo "equivalence-parts-negative: no parts in $(EQUIV_RTL_DIR); run make equivalence-rtl"; exit 1; }
+	rm -rf $(EQUIV_NEGATIVE_DIR)/parts && mkdir -p $(EQUIV_NEGATIVE_DIR)/parts/netlists
+	python3 tests/equivalence/doctor_parts.py $(EQUIV_RTL_DIR)/parts $(EQUIV_NEGATIVE_DIR)/parts/netlists
+	@failed=0; \
+	$(MAKE) --no-print-directory module-proof PROOF_DIR=$(EQUIV_NEGATIVE_DIR)/parts/module PROOF_MODULE=doa_cmul \
+	  PROOF_NETLIST=$(EQUIV_NEGATIVE_DIR)/parts/netlists/module.v > $(EQUIV_NEGATIVE_DIR)/parts/module.log 2>&1; \
+	if result=$$(python3 tools/equivalence_difference.py $(EQUIV_NEGATIVE_DIR)/parts/module/equivalence.json "" 2>&1); then \
+	  echo "equivalence-parts-negative: module fails as it must: $$result"; \
+	else echo "equivalence-parts-negative: module did not end with a difference: $$result"; failed=1; fi; \
+	rm -rf $(EQUIV_NEGATIVE_DIR)/parts/block && cp -r $(EQUIV_RTL_DIR)/inputs $(EQUIV_NEGATIVE_DIR)/parts/block_inputs && \
+	mkdir -p $(EQUIV_NEGATIVE_DIR)/parts/block && mv $(EQUIV_NEGATIVE_DIR)/parts/block_inputs $(EQUIV_NEGATIVE_DIR)/parts/block/inputs && \
+	cp $(EQUIV_NEGATIVE_DIR)/parts/netlists/block.v $(EQUIV_NEGATIVE_DIR)/parts/block/inputs/netlist.v && \
+	cp $(EQUIV_RTL_DIR)/job.yaml $(EQUIV_NEGATIVE_DIR)/parts/block/job.yaml && \
+	($(call equivalence_job,$(EQUIV_NEGATIVE_DIR)/parts/block)); \
+	if result=$$(python3 tools/equivalence_difference.py $(EQUIV_NEGATIVE_DIR)/parts/block/equivalence.json "u_new_part" 2>&1); then \
+	  echo "equivalence-parts-negative: block fails as it must: $$result"; \
+	else echo "equivalence-parts-negative: block did not end with a difference on u_new_part: $$result"; failed=1; fi; \
+	exit $$failed
 
 # early sign-off of the constraints on the placed design
 EARLY_STAGE ?= 3_3_place_gp

@@ -50,8 +50,8 @@ text = instance.sub(convert, text)
 if not converted:
     sys.exit("set_flops: no register resets to 1, so the netlist was not what this step expects")
 
-# the inverters' outputs are new wires
-module_end = re.search(r"^module .*?;\n", text, re.M | re.S).end()
+# the inverters' outputs are new wires of the top, where every register lies (the kept modules hold none)
+module_end = re.search(r"^module arnica_doa\(.*?;\n", text, re.M | re.S).end()
 wires = "".join(f"  wire {net};\n" for net in converted)
 text = text[:module_end] + wires + text[module_end:]
 open(netlist_file, "w").write(text)
