@@ -197,3 +197,8 @@ of the first signed-off layout. No requirement was eased.
      - serious
      - Every signal pin of both revisions' abstracts carries its gate, diffusion and metal areas, and every input pin has an sg13g2_antennanp within 27 um, placed at the clock tree stage before routing (doc/integration.rst, Antennas at the block's edge).
      - make views (the read-back check fails on a pin without the figures), make views-check-negative, the kit's antenna deck and the sign-off's antenna, drc and lvs checks on the routed block
+   * - 31
+     - A flat proof of the RTL against the synthesized netlist leaves arithmetic cones undecided (115 of 25,280 points after 900 s on 8 threads, 119 on 14, 2,118 on 4; 4,905 with the synthesis stages as hints), first in the covariance parts, the row-5 shifter and the angle unit's blend, since synthesis builds the products in another structure than the reference.
+     - serious
+     - The arithmetic functions are modules that synthesis keeps as borders with fixed ports; the block is proved with them as boxes and each module alone against its RTL (doc/plan.rst, Arithmetic kept apart).
+     - make equivalence (the proof in parts, registers paired by name), make equivalence-parts-negative (a gate of the kept complex multiplier and two swapped box pins, each of which must end with a difference), the flattening check of tools/kept_modules.py

@@ -427,10 +427,60 @@ The block is implemented flat, as one level with no hardened partition,
 so timing is signed off on the whole layout at once and no flat timing
 across a hierarchy is needed.
 
+Arithmetic kept apart
+~~~~~~~~~~~~~~~~~~~~~
+
+Five arithmetic functions are modules of their own, instantiated where
+the function is used, with their registers left outside them where they
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - instances
+   * - doa_part
+     - one part of x_i conj(x_j), two 16 x 16 products and a sum
+     - six, the new and old part of each covariance lane
+   * - doa_scale_fb
+     - block normalisation of a forward-backward entry, (v << 17) >>> n saturated to 18 bits
+     - two, the stream and held shifters of the covariance unit
+   * - doa_scale_r5
+     - block normalisation of a row-5 entry, (v << 15) >>> n
+     - two, the first and second row-5 shifters
+   * - doa_cmul
+     - the angle unit's complex product, four 18 x 18 products
+     - one
+   * - doa_blend
+     - one product of the table interpolation, added to the held one
+     - one
+
+Synthesis keeps them as borders with the ports of the text and
+optimises nothing across them; each place is built where it stands, as a
+variant of its module where the surroundings differ (doa_part,
+doa_part$1 ..). The layout takes the same cells flattened by name, each
+named by the path of its kept instance. Why the parts prove the whole:
+
+- the flow's synthesized netlist holds exactly the cells of the
+  hierarchical netlist, by name, library cell and net (checked at each
+  synthesis and again at each proof);
+- the block is proved equal to the RTL with every kept instance a box at
+  its pins in both designs: the same module name, the same pins and
+  widths, no parameters, and the same instance names, so each box of the
+  netlist stands where the RTL instantiates that module and is driven and
+  read alike;
+- each variant's netlist is proved equal to the RTL of its module alone,
+  as a combinational function of its pins.
+
+A box that computes its module's function in both designs, at pins that
+agree, gives the block the same function as the RTL with the module's
+text in place, so the flat netlist computes what the RTL computes.
+runs/equivalence.rst lists each kept instance with its proof.
+
 The RTL was frozen at commit 831ac40. From then on an RTL change needs
 its reason from a report, a review or a failing test, named in its
-commit. Four changes followed, and the last commit that changes rtl/ is
-cb5e7da:
+commit. Five changes followed:
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +500,9 @@ cb5e7da:
    * - cb5e7da
      - plain case in place of unique case over the root engine's one-hot phase
      - a register-by-register equivalence proof found 470 root engine lane points differing where unique case leaves the reference open (runs/equivalence.rst)
+   * - the commit that adds rtl/doa_part.sv
+     - the covariance parts, the two shifters of each kind, the angle unit's complex product and the interpolation product become kept modules (Arithmetic kept apart, above)
+     - the flat proof of the RTL against the synthesized netlist left 115 to 2,118 points undecided after 900 s, depending on its thread count, first in the covariance parts and the row-5 shifter (runs/equivalence.rst)
 
 The outline was derived once, from the netlist of the RTL of commit
 831ac40 at SLOT_CYCLES = 24 (doc/floorplan.rst), and is a fixed figure
