@@ -26,6 +26,14 @@ python3 flow/set_flops.py $(1)/arnica_doa_mapped.v $(1)/arnica_doa.v
 python3 tools/kept_modules.py flat $(1)/arnica_doa_hier.v $(1)/arnica_doa.v
 endef
 
+# $(call synthesize_units,out_dir,slot_cycles): the cell report by unit alone; it writes no netlist
+define synthesize_units
+mkdir -p $(1)
+SYNTH_RTL="$(RTL_FILES)" gatesyn --run-record $(1)/synth.run.json tools/synth_units.tcl $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+grep -h "FLOW-040" $(1)/synth.log
+endef
+
 # router and flow
 PNR_EXE := $(shell command -v laypnr)
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
