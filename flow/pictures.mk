@@ -30,9 +30,8 @@ picture-congestion: $(PICTURE_ROUTE) $(PICTURE_DEF)
 UNITS_SYNTH_DIR ?= $(BUILD)/synth/units_n$(SLOT_CYCLES)
 
 .PHONY: synth-units
-synth-units: SYNTH_SCRIPT := tools/synth_units.tcl
 synth-units: $(RTL_FILES) tools/synth_units.tcl constraints/arnica_doa_func.sdc
-	$(call synthesize,$(UNITS_SYNTH_DIR),$(SLOT_CYCLES))
+	$(call synthesize_units,$(UNITS_SYNTH_DIR),$(SLOT_CYCLES))
 	@awk '/^=== /{if (module != "") print module, cells, registers, area; module = $$2; registers = 0} \
 	  / cells$$/{cells = $$1; area = $$2} /_dfrbp_|_sdfrbp_/{registers += $$1} \
 	  END{print module, cells, registers, area}' $(UNITS_SYNTH_DIR)/synth_cells.txt
