@@ -35,7 +35,8 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.checks
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory revision
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-revision
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-revision
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
@@ -62,13 +63,15 @@ checks-revision:
 	$(call own_checks,revision,revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence)
 
 # the release bars: nothing may be open in either configuration
-# Both configurations run side by side, as in make signoff.
+# The configurations run one after the other, as in make signoff: side by side their sign-off runs held 46.3 GB of
+# the machine's 47.2 GB at the peak (release 1.2 build, runs/release.rst), and release 1.1's ECO run was killed for
+# lack of memory that way.
 RELEASE_CONFIGS := arnica_doa arnica_doa_eco
 
 .PHONY: $(RELEASE_CONFIGS:%=release-%)
 release:
 	mkdir -p $(SIGNOFF_OUT)
-	@status=0; $(MAKE) --no-print-directory -j 2 $(RELEASE_CONFIGS:%=release-%) || status=1; \
+	@status=0; for config in $(RELEASE_CONFIGS); do $(MAKE) --no-print-directory release-$$config || status=1; done; \
 	for config in $(RELEASE_CONFIGS); do echo "release $$config: $$(tail -1 $(SIGNOFF_OUT)/release_$$config.log)"; done; \
 	exit $$status
 
