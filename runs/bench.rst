@@ -321,6 +321,32 @@ close_roots with 10 errors, the first of them::
 
     BENCH FAIL close_roots edge 13259: result of edge 13170: expected 040600000bb70bf7, seen 04020000cb3a0bde
 
+Survivors of the release 1.2 build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Moving the arithmetic into kept modules (doc/plan.rst, Arithmetic kept
+apart) moved the mutant sites, and the sign-off's mutant check of the
+release 1.2 build drew the three survivors above as 7, 98 and 103, and in
+the base's run one more:
+
+    survivor 17 (all): rtl/doa_scale_fb.sv:19: u_covariance.u_stream_scale.wide[42] stuck at 1 in 'wide < -50'sd131072', in the logic of u_covariance.u_stream_scale.scaled
+
+The stream shifter scales c, e and f, the off-diagonal entries of the
+forward-backward matrix F = R + J R* J, with n = bitlen(max(a, b)) of its
+diagonal entries. F is a sum of the window's outer products, so each
+off-diagonal entry is at most the geometric mean of its two diagonal
+entries in magnitude, apart from the truncation of each part by 4 bits,
+which moves a window sum by at most eight units; so each real and
+imaginary part v has |v| < 2^n + 8 and wide = (v << 17) >>> n lies within
+a few units of 2^17 in magnitude. The mutant sets bit 42 of the compare's
+operand, which changes the compare only for wide between -2^42 - 131,072
+and -2^42, a value some 2^25 times the largest that the shifter can
+reach. This is a written argument over the RTL and the specification's
+arithmetic (doc/plan.rst, Forward-backward average and normalisation); no
+formal check of it was run and no killing test exists, since no input
+reaches that range. The mutant check still passed in both
+configurations.
+
 Formal checks of the equivalent mutants
 ---------------------------------------
 

@@ -1,7 +1,8 @@
 CI runs
 =======
 
-``make ci`` runs every check of the block on 4 threads and prints the
+``make ci`` runs every check of the block on 4 threads (the equivalence
+check on its pinned 8) and prints the
 wall time of each step. A step that fails does not stop the ones after
 it, and the run ends with a line of the form ``ci: 7 passed, 1 failed``
 and make fails if any step failed. The runs below were made as CI makes them, by
@@ -9,6 +10,64 @@ and make fails if any step failed. The runs below were made as CI makes them, by
 with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
+
+Run of commit a2cbf6a
+---------------------
+
+The run of the proof in parts was made by ``bash .ci/run`` under
+``env -i`` (PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE and PDK, no HOME) in a
+fresh clone of main at a2cbf6a, beside the clean rebuild of release 1.2
+(its synthesis and flow on 8 threads, then its two whole sign-off runs
+on 7 jobs each), so its times are those of a shared machine, with a
+load of about 20 on 15 cores. It ended ``ci: 9 passed, 0 failed`` in
+1,172 s with the package install, within the aim of 1,200 s. The
+equivalence step proved the placed netlist equal to the RTL, the block
+proof taking 33 s and the twelve module proofs the rest of its time::
+
+    kept_modules: PASS, 91432 cells the same by name, master and nets, 22187 of them in 12 kept instances, 324791 pins and ports compared
+    block: exit 0, 33089 ms, EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...
+    equivalence: RTL to the synthesized netlist exit 0, the synthesized netlist to build/flow/netlist/3_3_place_gp.v exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 542
+   * - bench
+     - passed
+     - 24
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed (with the flattening check)
+     - 90
+   * - place-gp
+     - passed
+     - 111
+   * - equivalence
+     - passed: the RTL proved in parts, the placed netlist proved equal to the synthesized one
+     - 132
+   * - early
+     - passed
+     - 231
+   * - place
+     - passed
+     - 32
+   * - check-floorplan
+     - passed
+     - 2
+
+CI runs the whole proof of the placed netlist: the flattening check, the
+block with its boxes, every kept module and the second step. The proofs
+of the base's final netlist, of the revision's final netlist and the
+faulty copies run only in ``make signoff``. The commits after a2cbf6a
+change the unit synthesis target and the documents, none of which CI
+runs.
 
 Run of commit a969e62
 ---------------------

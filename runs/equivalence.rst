@@ -2,25 +2,144 @@ Equivalence of the netlists to the RTL
 ======================================
 
 The project's own check proves a netlist equal to the RTL in two steps.
-The first compares a word-level reference of the RTL with the
-synthesized netlist, the second compares the synthesized netlist with a
-later netlist of the flow. Both steps pair registers one to one by name
-and compare each register's next state and each output as functions of
-the inputs and the register values, with scan_en held at 0 and the scan
-outputs taken off, because the RTL ties them low. Such a claim needs no
-reset and no search for a relation between the designs, and it holds
-from any state. The two steps pair the same names and hold the same
-input, so together they prove the later netlist equal to the RTL.
+The first compares the RTL with the synthesized netlist, in parts: the
+block with every kept arithmetic instance a box at its pins in both
+designs, and each kept module's netlist against its RTL alone
+(doc/plan.rst, Arithmetic kept apart). The second compares the
+synthesized netlist with a later netlist of the flow. Every step pairs
+registers one to one by name and compares each register's next state,
+each output and each box pin as functions of the inputs and the register
+values, with scan_en held at 0 and the scan outputs taken off, because
+the RTL ties them low. Such a claim needs no reset and no search for a
+relation between the designs, and it holds from any state. The steps
+pair the same names and hold the same input, so together they prove the
+later netlist equal to the RTL.
 
-The second step proves the placed netlist (make equivalence, in CI), the
-base's final routed netlist, which is the one handed over (make
-equivalence-final), and the ECO revision's final netlist (make
-revision-equivalence) in seconds. The first step leaves compare points
-undecided within its bound (117 in the release build on 8 threads, about
-2,100 in trials on 4), so none of the three netlists is proved equal to
-the RTL, and signoff/pending keeps the rows
-equivalence_rtl, equivalence_placed, equivalence_final and
-equivalence_revision.
+The first step reads the hierarchical netlist that synthesis writes
+beside the flat one. tools/kept_modules.py checks that the flow's
+synthesized netlist (written from 1_synth.odb, the golden of the second
+step) holds exactly the cells of the hierarchical netlist flattened by
+name, with the same library cells on the same nets, and fails on any
+other case; synthesis runs the same check on its own flat netlist. The
+check then writes the block, each kept instance naming its module by the
+name of the text, and each variant alone.
+
+Figures of the release 1.2 build
+--------------------------------
+
+make signoff in a fresh clone of commit 9ec4bc4 (runs/release.rst), every
+step on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - wall time
+   * - flattening check: the flow's synthesized netlist against the hierarchical one
+     - PASS, 91,432 cells the same by name, library cell and nets, 22,187 of them in the 12 kept instances
+     - about 20 s
+   * - block, every kept instance a box (20 boxes with the SRAMs)
+     - EQUIVALENT, with the register pairing PASS
+     - 23.1 s
+   * - doa_blend (u_angle.u_blend)
+     - EQUIVALENT
+     - 0.7 s
+   * - doa_part, doa_part$1 to $5 (u_covariance.g_lane[0..2].u_new_part and u_old_part)
+     - EQUIVALENT, each
+     - 1.7 to 2.2 s each
+   * - doa_scale_r5, doa_scale_r5$1 (u_covariance.u_r5_second_scale, u_r5_first_scale)
+     - EQUIVALENT, each
+     - 0.3 s each
+   * - doa_scale_fb, doa_scale_fb$1 (u_covariance.u_held_scale, u_stream_scale)
+     - EQUIVALENT, each
+     - 0.3 s each
+   * - doa_cmul (u_angle.u_multiply)
+     - EQUIVALENT
+     - 6.9 s
+   * - synthesized to placed (3_3_place_gp)
+     - EQUIVALENT
+     - 2.4 s
+   * - synthesized to the base's final
+     - EQUIVALENT
+     - 3.0 s
+   * - synthesized to the revision's final
+     - EQUIVALENT
+     - 3.6 s
+
+Each kept module's proof ran well within its 300 s bound, so none needed
+hints or a further split. The whole first step (make equivalence in the
+base's own checks) took 88 s with the second step. signoff/pending is
+empty.
+
+Faulty copies of the parts (make equivalence-parts-negative, in the
+base's own checks)::
+
+    equivalence-parts-negative: module fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 16 point differs, im[10], suspect cell _05599_ (sg13g2_nor2_1)
+    equivalence-parts-negative: block fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_covariance.g_lane[0].u_new_part.first[6], registers do not pair one to one
+
+The first turns the first NAND2 of the kept complex multiplier into a
+NOR2; the second swaps the pins first and second of the doa_part box
+u_covariance.g_lane[0].u_new_part in the block.
+
+The RTL-level faulty copies of the second step (make
+equivalence-negative) end as before, on root lane 1's operand_q[5] and
+on phase[0].
+
+Thread count and hints of the flat proof
+----------------------------------------
+
+Before the arithmetic was kept apart, the flat first step was run on the
+release 1.1 build's synthesized netlist (commit 8eb7e07, synthesized on
+8 threads) with the recipe of that release and one bound of 900 s, at
+three thread counts and once with the stages of that same synthesis run
+as hints (make equivalence-rtl-run BUILD=build/relbuild with
+EQUIV_THREADS and EQUIV_HINTS set, one after another or two side by side
+on the 15 cores, 2026-12-23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - threads
+     - hints
+     - verdict
+     - points undecided, none differing
+     - peak memory (GB)
+   * - 4
+     - none
+     - no verdict at 900 s
+     - 2,118
+     - 4.1
+   * - 8
+     - none
+     - no verdict at 900 s
+     - 115
+     - 6.9
+   * - 14
+     - none
+     - no verdict at 900 s
+     - 119
+     - 10.2
+   * - 8
+     - the synthesis stages
+     - no verdict at 900 s
+     - 4,905
+     - 6.1
+
+Synthesis of the same RTL on 4 threads wrote a netlist identical byte
+for byte to that of the release build on 8 threads (both the netlist
+before and after the set flops), so the difference between 2,118 and 115
+comes from the check's thread count, not from the netlist. Eight and 14
+threads leave the same kind of point: the first named are bits 2 to 5 of
+one word, cones of 2,024 to 3,303 gates over 122 to 128 inputs and
+registers, in both runs. The check numbers its points within each run,
+so the register names that the earlier record read off those numbers
+(u_covariance.new_part, u_covariance.solve_r5) rest on the reference's
+cell numbering and were not confirmed. A single sweep over the points
+on 3 threads (search: points) left 2,560 undecided, spread over every
+unit, so its list says how far one sweep gets, not which cones are hard.
+No run proved the step within 30 minutes, so the arithmetic was kept
+apart and proved in parts.
 
 Register pairing
 ----------------
@@ -35,18 +154,20 @@ record as pairing.tsv beside its report.
 
    * - reference bits
      - paired
-   * - 7,674
+   * - 7,676
      - by name, in a flop of the same polarity
    * - 8
      - by name, in the scan flop with a set pin (registers that reset to 1)
-   * - 156
+   * - 154
      - none: removed by synthesis as unread, and reported dead by the check
    * - 0
      - any other way (the check fails)
 
 The seven clock gates are compared as cells in both designs.
 
-The 156 removed bits are those that synthesis removed because nothing
+The 154 removed bits (release 1.2 build; 156 in release 1.1, when
+u_angle.blend_held[26:25] went too, which the kept doa_blend now reads at
+its port) are those that synthesis removed because nothing
 reads them. No output rests on them, and the check reports each of them
 as dead.
 
@@ -67,8 +188,6 @@ as dead.
    * - u_apb.bridge_write_data[31:16]
      - 16
    * - u_apb.bridge_address[1:0]
-     - 2
-   * - u_angle.blend_held[26:25]
      - 2
    * - bit 5 of length, length_q and length_d in the root unit's reciprocal
      - 3
@@ -114,73 +233,8 @@ plain case statements (commit cb5e7da), which give such codes the value
 of the first set bit and change nothing for the codes that occur. After
 both changes no compare point differs.
 
-Figures
--------
-
-The release build of commit 8eb7e07 (runs/release.rst) ran every step on
-8 threads. The 4-thread figures come from trial builds of this work with
-the same RTL and recipe, synthesized on 4 threads.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - netlist
-     - verdict
-     - wall time (s), release build on 8 threads
-     - wall time (s), trial on 4 threads
-   * - RTL to synthesized netlist
-     - 1_synth (91,256 cells)
-     - no verdict, none differing: 117 of 25,280 points undecided in the release build, 2,118 of 25,272 in the trial
-     - 900 (bound)
-     - 900 (bound)
-   * - synthesized to placed
-     - 3_3_place_gp
-     - equivalent
-     - 2.1
-     - 4
-   * - synthesized to the base's final
-     - 6_final of the base
-     - equivalent, the 236 antenna diodes let off as loads only
-     - 2.6
-     - 5
-   * - synthesized to the revision's final
-     - 6_final of the revision
-     - equivalent, the same 236 diodes let off
-     - 5.3
-     - not run
-
-Of the 117 points left in the release build the check names the first
-eight, bits 2 to 9 of u_covariance.new_part[1], a product of the
-covariance unit. Whether the
-difference from the trial's 2,118 comes from the thread count of the
-check or from the netlist, which synthesis builds on 8 threads there and
-on 4 in the trial, was not separated.
-
-The release build's pairing record is committed as
-runs/equivalence_pairing.tsv (written by tools/register_pairing.py).
-
-Faulty copies
--------------
-
-make equivalence-negative runs the second step on two faulty copies of
-the placed netlist, made by tests/equivalence/doctor.py. Each must end
-NOT-EQUIVALENT with a differing point on the register behind its fault,
-and did::
-
-    equivalence-negative: gate fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_root.g_engine[0].u_engine.g_lane[1].operand_q[5]$_DFFE_PP_:data, suspect cell _133025_ (sg13g2_nor2_1)
-    equivalence-negative: inverter fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_root.g_engine[0].u_engine.phase[0]$_DFFE_PP1P_:data, suspect cell u_root.g_engine[0].u_engine.phase[0]$_DFFE_PP1P_ (sg13g2_sdfbbp_1)
-
-The gate fault turns the first NAND2 behind lane 1's operand_q[5] of the
-root engine into a NOR2. The inverter fault removes the data inverter of
-the root engine's phase[0] and joins its input to the flop. The same two
-faults in the first step's form (reference against the faulty netlist)
-ended INCONCLUSIVE (exit 2) with the single differing point named,
-because the 156 unread reference registers have no partner, so only the
-second step gives a plain difference.
-
-Attempts on the first step
---------------------------
+Earlier attempts on the flat first step
+---------------------------------------
 
 Every attempt used the 13-port RTL and 4 threads, the first row the RTL
 before commit cb5e7da and the others the RTL after it. The check names
@@ -239,12 +293,3 @@ that resets to 1 held its difference from the reset value so that every
 flop cleared at reset, changed nothing for the open points and was not
 kept.
 
-Open
-----
-
-- The step from the RTL to the synthesized netlist is not proved, so the
-  rows equivalence_rtl, equivalence_placed, equivalence_final and
-  equivalence_revision stay in signoff/pending. The best figure is 2,118
-  undecided points, none differing, after 900 s on 4 threads, against
-  the aim of a proof within 300 s for each netlist.
-- The second step meets that aim for all three netlists.

@@ -1,31 +1,31 @@
 name,figure,value
 arnica_doa,bench_cycles_per_snapshot,24
 arnica_doa,bench_latency_cycles,90
-arnica_doa,cell_area_um2,1.45777e+06
+arnica_doa,cell_area_um2,1.46268e+06
 arnica_doa,core_area_um2,4.53059e+06
 arnica_doa,die_area_um2,4.70611e+06
 arnica_doa,excepted_endpoints,18066
 arnica_doa,exceptions,19
-arnica_doa,hold_slack_ns,0.074096
+arnica_doa,hold_slack_ns,0.042513
 arnica_doa,max_delays_ns,48.333
 arnica_doa,period_ns,8.333
-arnica_doa,power_mw,93.6407
-arnica_doa,setup_slack_ns,0.126081
-arnica_doa,synth_cells,91256
+arnica_doa,power_mw,93.5701
+arnica_doa,setup_slack_ns,0.274491
+arnica_doa,synth_cells,91424
 arnica_doa,timed_endpoints,41115
-arnica_doa,wire_length_um,5.61075e+06
+arnica_doa,wire_length_um,5.64234e+06
 arnica_doa_eco,bench_cycles_per_snapshot,24
 arnica_doa_eco,bench_latency_cycles,90
-arnica_doa_eco,cell_area_um2,1.45966e+06
+arnica_doa_eco,cell_area_um2,1.46469e+06
 arnica_doa_eco,core_area_um2,4.53059e+06
 arnica_doa_eco,die_area_um2,4.70611e+06
 arnica_doa_eco,excepted_endpoints,18066
 arnica_doa_eco,exceptions,19
-arnica_doa_eco,hold_slack_ns,0.074096
+arnica_doa_eco,hold_slack_ns,0.04267
 arnica_doa_eco,max_delays_ns,48.333
 arnica_doa_eco,period_ns,8.333
-arnica_doa_eco,power_mw,93.6617
-arnica_doa_eco,setup_slack_ns,0.126081
-arnica_doa_eco,synth_cells,91256
+arnica_doa_eco,power_mw,93.5904
+arnica_doa_eco,setup_slack_ns,0.274491
+arnica_doa_eco,synth_cells,91424
 arnica_doa_eco,timed_endpoints,41115
-arnica_doa_eco,wire_length_um,5.65765e+06
+arnica_doa_eco,wire_length_um,5.68895e+06

@@ -1,0 +1,202 @@
+Release build of commit 9ec4bc4 (release 1.2)
+=============================================
+
+Release 1.2 was rebuilt by ``make signoff`` in a fresh clone of commit
+9ec4bc4 with an empty build folder, on 8 threads (sign-off at -j 7, both
+configurations side by side as that commit schedules them), on
+2026-12-23 from 15:14 to 16:22 (1 h 08 min). Every figure here comes from
+that build. A CI run of a2cbf6a shared the machine for its first 20
+minutes (runs/ci.rst). The record of release 1.1 is runs/release_1.1.rst.
+
+Changes since release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 (build of 8eb7e07)
+     - release 1.2 (build of 9ec4bc4)
+     - commits
+   * - arithmetic in the RTL
+     - functions of the covariance and angle units
+     - five modules (doa_part, doa_scale_fb, doa_scale_r5, doa_cmul, doa_blend), twelve instances, registers where they were
+     - 7c33053
+   * - synthesis
+     - flat
+     - the five modules kept as borders with the ports of the text, built in place; a hierarchical netlist beside the flat one, checked equal cell by cell
+     - 77345ef
+   * - first equivalence step
+     - flat, no verdict (117 points undecided at 900 s)
+     - in parts: block with boxes, each variant alone; proved
+     - 77345ef, 54e895f
+   * - equivalence thread count
+     - that of THREADS (4 in CI, 8 in make signoff)
+     - pinned at 8 everywhere
+     - 77345ef
+   * - signoff/pending
+     - four equivalence rows
+     - empty
+     - 54e895f
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Both ran with --record, which wrote runs/signoff.csv (committed from this
+build), so the record item was not compared in these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 base
+     - release 1.2 ECO revision
+   * - setup slack, slow corner
+     - +0.126 ns
+     - +0.274 ns
+     - +0.274 ns
+   * - hold slack, fast corner
+     - +0.074 ns
+     - +0.043 ns
+     - +0.043 ns
+   * - synthesized cells, registers
+     - 91,256, 7,682
+     - 91,424, 7,684 (91,408 before the set flops' tie cells)
+     - the same netlist
+   * - power at the workload
+     - 93.64 mW
+     - 93.57 mW
+     - 93.59 mW
+   * - static drop
+     - 0.088% (1.05 mV)
+     - 0.097% (1.16 mV)
+     - the same
+   * - clock skew and latency at the registers (the sign-off's figures)
+     - 0.228 ns, 2.199 ns
+     - 0.207 ns, 2.223 ns
+     - 0.207 ns, 2.223 ns
+   * - wire length
+     - 5.61 m
+     - 5.64 m
+     - 5.69 m
+   * - coverage, lines and branches
+     - 100%, 99.65%
+     - 100%, 99.65%
+     - the same
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - the same
+   * - DRC markers, LVS
+     - 0, 13 of 13
+     - 0, 13 of 13
+     - 0, 13 of 13
+   * - cells added by the revision
+     - 260
+     -
+     - 278 (none removed, resized or moved)
+   * - the sign-off's rtl check
+     - 1,387 of 25,244 points on random cycles
+     - 1,385 of 25,244 (u_angle.blend_held first)
+     - the same
+
+Setup gained 0.148 ns. Synthesis now reports its latest path in the root
+engine's lanes rather than the covariance parts (FLOW-046), and the
+estimate met the clock with 0.07 ns to spare against 0.05.
+
+Hold lost 0.031 ns. The five worst hold paths at the fast corner are all
+scan hops in functional mode: a flop of the track unit's gated clock
+drives the scan data pin of the next flop in its chain, in the root
+engine's reciprocal or the angle unit, whose clock arrives about 0.14 ns
+later (u_track.rotate_phase[10] to
+u_root.g_engine[0].u_engine.u_recip.seed_q[0] SCD: launch clock 0.942
+ns, capture 1.084 ns, slack +0.0425 ns). The stitch orders the chains by
+location, so the new placement made these hops; release 1.1's worst
+hold was a table-memory write data pin (+0.074 ns). The flow repairs
+hold with a margin of 0.08 ns by its own estimate, and the sign-off's
+extraction reads these hops 35 to 40 ps lower. The next pass should
+repair the scan data pins with a larger margin, or keep chain hops
+within one clock subtree.
+
+The new mutant survivor, 17, is the stream shifter's lower saturation
+compare; runs/bench.rst gives the argument that no reachable input
+changes it. The mutant check passed in both configurations.
+
+Own checks
+----------
+
+::
+
+    base: clock-report-base passed in 27 s
+    base: scan-shift passed in 41 s
+    base: xcheck passed in 1 s
+    base: bench passed in 10 s
+    base: check-floorplan passed in 4 s
+    base: equivalence passed in 88 s
+    base: equivalence-final passed in 7 s
+    base: equivalence-negative passed in 11 s
+    base: equivalence-parts-negative passed in 17 s
+    base: views-check-negative passed in 1 s
+    base: 10 passed, 0 pending, 0 failed
+    revision: revision-compare passed in 5 s
+    revision: revision-compare-negative passed in 24 s
+    revision: revision-clock passed in 32 s
+    revision: scan-shift-revision passed in 61 s
+    revision: revision-equivalence passed in 9 s
+    revision: 5 passed, 0 pending, 0 failed
+
+Every own check of both revisions passed, and signoff/pending is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - equivalence, first step (runs/equivalence.rst)
+     - flattening check PASS (91,432 cells); block EQUIVALENT in 23.1 s; 12 of 12 module proofs EQUIVALENT, 0.3 to 6.9 s each; pairing PASS (7,676 by name, 8 in set flops, 154 removed as unread)
+   * - equivalence, second step
+     - placed 2.4 s, base final 3.0 s, revision final 3.6 s, all EQUIVALENT
+   * - clock report, clk, slow corner
+     - insertion 2.310 ns, earliest 1.918 ns (u_sum2 B_CLK), skew 0.392 ns
+   * - clock report, clk, fast corner
+     - insertion 1.019 ns, earliest 0.845 ns, skew 0.175 ns
+   * - clock report, pclk
+     - 0.556 to 0.565 ns slow, 0.254 to 0.257 ns fast
+   * - revision compared with the base
+     - 1,370 clock cells and 7,702 clock sinks the same both ways, 278 logic cells added, none removed, resized or moved
+   * - revision's res_* paths at 4.4 ns
+     - setup +1.430 ns (res_data[0]), hold +0.414 ns (res_data[39])
+
+Memory
+------
+
+A sampler of the machine's used memory every 10 s ran through the build.
+The peak was 46.3 GB of 47.2 GB at 15:57, with both sign-off runs in
+their DRC, LVS and drop checks (the runs themselves held 12.9 and 9.6 GB,
+their KLayout and Magic jobs 2 to 5 GB each); with the CI run beside
+them, 35.7 GB at 15:33. make signoff's own peak process was 13.1 GB.
+That leaves no room to spare, so flow/signoff.mk, changed after this build,
+runs the two configurations one after the other in both make signoff
+and make release. The build above was made with the former schedule.
+
+Release bars
+------------
+
+``make release`` on the same build was started at 17:07, the two
+configurations one after the other (make release-arnica_doa, then make
+release-arnica_doa_eco). Its verdicts were not in when this record was
+written; they are not claimed here.
+
+Pictures
+--------
+
+runs/arnica_doa_units.png, arnica_doa_clock_tree.png,
+arnica_doa_congestion.png and arnica_doa_revision_se.png were drawn
+from this build (make pictures and make revision-picture in the clone),
+with the pin diodes, the set flops and the kept modules' cells in them.
