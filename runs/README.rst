@@ -155,7 +155,7 @@ give the paths, causes and fixes.
      - 84 tracks over the adjusted capacity on 67 edges, none short
      - 0
      - 2.476 (core 4.531)
-     - release.rst
+     - release_1.1.rst
    * - release build of 8eb7e07, ECO revision, whole sign-off with --record
      - sign-off (SIGNOFF PASS)
      - +0.126 (res_* +1.647 at 4.4 ns)
@@ -164,4 +164,22 @@ give the paths, causes and fixes.
      - incremental
      - 0
      - 2.478 (core 4.531)
+     - release_1.1.rst
+   * - release build of 9ec4bc4 (make signoff, 8 threads), base, whole sign-off with --record
+     - sign-off (SIGNOFF PASS)
+     - +0.274
+     - 0.0
+     - +0.043 (fast corner, both modes)
+     - not read for this record
+     - 0
+     - not read for this record
+     - release.rst
+   * - release build of 9ec4bc4, ECO revision, whole sign-off with --record
+     - sign-off (SIGNOFF PASS)
+     - +0.274 (res_* +1.430 at 4.4 ns)
+     - 0.0
+     - +0.043 (fast corner, both modes)
+     - incremental
+     - 0
+     - not read for this record
      - release.rst
