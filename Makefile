@@ -208,7 +208,7 @@ endef
 
 # continuous integration
 comma := ,
-CI_STEPS := bench-signoff bench xcheck synth place-gp equivalence early place check-floorplan
+CI_STEPS := bench-signoff bench bench-fb-bound-negative mutant-bound xcheck synth place-gp equivalence early place check-floorplan
 
 .PHONY: bench-signoff ci
 bench-signoff:

@@ -57,7 +57,7 @@ scan-shift-revision:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/scan/revision
 
 checks-base:
-	$(call own_checks,base,clock-report-base scan-shift xcheck bench check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
+	$(call own_checks,base,clock-report-base scan-shift xcheck bench bench-fb-bound-negative mutant-bound check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
 
 checks-revision:
 	$(call own_checks,revision,revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence)

@@ -341,11 +341,38 @@ imaginary part v has |v| < 2^n + 8 and wide = (v << 17) >>> n lies within
 a few units of 2^17 in magnitude. The mutant sets bit 42 of the compare's
 operand, which changes the compare only for wide between -2^42 - 131,072
 and -2^42, a value some 2^25 times the largest that the shifter can
-reach. This is a written argument over the RTL and the specification's
-arithmetic (doc/plan.rst, Forward-backward average and normalisation); no
-formal check of it was run and no killing test exists, since no input
-reaches that range. The mutant check still passed in both
-configurations.
+reach. The bound |v| < 2^n + 8 is a written argument over the RTL and the
+specification's arithmetic (doc/plan.rst, Forward-backward average and
+normalisation); no input reaches the mutant's range, so no killing test
+exists and the mutant stays a survivor. The mutant check still passed in
+both configurations.
+
+Two checks now stand on the two halves of that argument:
+
+- The step from the bound to the mutant is proved. ``make mutant-bound``
+  (tests/mutants/scale_fb_bound.sh) builds the mutant's copy of
+  doa_scale_fb from the RTL and proves with Yosys's SAT solver that the two
+  give the same result for every 33-bit operand v and length n <= 33 with
+  |v| < 2^n + 8 (no model found, under a second). With the bound widened
+  2^26 times the solver finds a difference (length 5, an operand near
+  -2^31), which the target requires, so the proof is seen to fail where the
+  mutant can act.
+- The bound itself is checked on every operand that the bench drives
+  through the shifter. The probe u_fb_bound (tb/arnica_doa_probes.sv,
+  bound into doa_covariance by ``make bench`` only) compares each real and
+  imaginary part taken at phases 7 to 12 with 2^n + 8, where n is the
+  length loaded at phase 6. In the eleven bench runs after this change it
+  checked 46,968 operands (36,864 in workload, 2,574 in traffic, 1,878 in
+  config, 234 to 1,050 in each of the others) and none reached the bound;
+  the largest |v| - 2^n was -1, in first_repeat and scenes. ``make
+  bench-fb-bound-negative`` runs workload on a copy of the covariance unit
+  whose length is one short and requires the probe to fail; it does::
+
+      BENCH FAIL arnica_doa_tb.dut.u_covariance.u_fb_bound at 103099914: shifter operand -4422834 reaches 2^22 + 8
+
+The bound over every input, not only those of the bench, remains the
+written argument above: no formal check of the covariance unit's sums
+against it was run.
 
 Formal checks of the equivalent mutants
 ---------------------------------------

@@ -7,3 +7,11 @@ xcheck:
 	$(SIM) $(SIM_FLAGS) $(SRAM_MODELS) $(CHECK_CELLS) $(RTL_FILES) tests/xcheck/xcheck_tb.sv --top xcheck_tb \
 	  > $(BUILD)/xcheck/xcheck.log 2>&1; status=$$?; grep '^XCHECK' $(BUILD)/xcheck/xcheck.log | tail -5; \
 	  [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(BUILD)/xcheck/xcheck.log
+
+# Survivor 17 (the stream shifter's lower saturation compare with bit 42 of its operand set): the
+# shifter and that mutant agree on every operand within the bound that the bench's shifter probe
+# checks, and differ on one within 2^26 times it, which shows that the proof can fail.
+.PHONY: mutant-bound
+mutant-bound:
+	tests/mutants/scale_fb_bound.sh $(BUILD)/mutants/bound/proof 0 proof
+	tests/mutants/scale_fb_bound.sh $(BUILD)/mutants/bound/negative 26 counterexample
