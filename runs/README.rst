@@ -170,9 +170,9 @@ give the paths, causes and fixes.
      - +0.274
      - 0.0
      - +0.043 (fast corner, both modes)
-     - not read for this record
+     - 106 tracks over the adjusted capacity on 90 edges, none short (flow log 5_1_grt.log)
      - 0
-     - not read for this record
+     - 2.481 (core 4.531)
      - release.rst
    * - release build of 9ec4bc4, ECO revision, whole sign-off with --record
      - sign-off (SIGNOFF PASS)
@@ -181,5 +181,5 @@ give the paths, causes and fixes.
      - +0.043 (fast corner, both modes)
      - incremental
      - 0
-     - not read for this record
+     - 2.483 (core 4.531)
      - release.rst
