@@ -183,3 +183,12 @@ give the paths, causes and fixes.
      - 0
      - 2.483 (core 4.531)
      - release.rst
+   * - release build of 9ec4bc4, make release (both configurations with --release, record compared)
+     - sign-off (SIGNOFF PASS, 30 and 31 passed)
+     - +0.274
+     - 0.0
+     - +0.043 (fast corner, both modes)
+     - as the sign-off rows
+     - 0
+     - as the sign-off rows
+     - release.rst

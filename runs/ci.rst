@@ -11,6 +11,65 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit 0d66686
+---------------------
+
+Made by ``bash .ci/run`` under ``env -i`` (PATH, PDK_ROOT, FLOW_HOME,
+PYTHON_EXE, PDK, LANG and CI=true, no HOME, no standard input) in a fresh
+clone of main at 0d66686, from 18:31 to 18:45 on 2026-12-23, beside the
+release bars of release 1.2 (one whole sign-off run on 7 jobs at a time).
+It ended ``ci: 11 passed, 0 failed`` in 834 s with the package install,
+within the aim of 1,200 s. Against a2cbf6a it adds the shifter bound
+probe's negative run and the SAT check of mutant survivor 17
+(runs/bench.rst, Survivors). The block proof took 18.3 s::
+
+    kept_modules: PASS, 91432 cells the same by name, master and nets, 22187 of them in 12 kept instances, 324791 pins and ports compared
+    block: exit 0, 18284 ms, EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, ...
+    equivalence: RTL to the synthesized netlist exit 0, the synthesized netlist to build/flow/netlist/3_3_place_gp.v exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 442
+   * - bench
+     - passed (with the shifter bound probe)
+     - 13
+   * - bench-fb-bound-negative
+     - passed: the probe fails on the covariance copy with a short length
+     - 1
+   * - mutant-bound
+     - passed: proof at the bound, counterexample 2^26 above it
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed (with the flattening check)
+     - 63
+   * - place-gp
+     - passed
+     - 61
+   * - equivalence
+     - passed: the RTL proved in parts, the placed netlist proved equal to the synthesized one
+     - 76
+   * - early
+     - passed
+     - 143
+   * - place
+     - passed
+     - 25
+   * - check-floorplan
+     - passed
+     - 2
+
+The install and the clone's setup took the remaining 6 s. What CI runs
+and what only make signoff runs is as for a2cbf6a below.
+
 Run of commit a2cbf6a
 ---------------------
 

@@ -126,7 +126,11 @@ within one clock subtree.
 
 The new mutant survivor, 17, is the stream shifter's lower saturation
 compare; runs/bench.rst gives the argument that no reachable input
-changes it. The mutant check passed in both configurations.
+changes it. The mutant check passed in both configurations. Since this
+build (commit 19c8e64), a SAT proof shows that the mutant changes no
+result while the shifter's operand stays within the bound of that
+argument, and a bench probe checks the bound on every operand that the
+bench drives; neither ran in this build.
 
 Own checks
 ----------
@@ -183,15 +187,43 @@ their KLayout and Magic jobs 2 to 5 GB each); with the CI run beside
 them, 35.7 GB at 15:33. make signoff's own peak process was 13.1 GB.
 That leaves no room to spare, so flow/signoff.mk, changed after this build,
 runs the two configurations one after the other in both make signoff
-and make release. The build above was made with the former schedule.
+and make release. The sign-off above was made with the former schedule;
+the release bars below ran one configuration at a time.
 
 Release bars
 ------------
 
-``make release`` on the same build was started at 17:07, the two
-configurations one after the other (make release-arnica_doa, then make
-release-arnica_doa_eco). Its verdicts were not in when this record was
-written; they are not claimed here.
+``make release`` on the same build, run again from 17:56 to 19:23 in the
+clone after the first attempt was cut off by the end of a session: the two
+configurations one after the other, each ``signoff run --release`` on 7
+jobs with runs/signoff.csv as committed from this build, so that the
+record item was compared::
+
+    SIGNOFF PASS arnica_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - wall time
+     - largest process (max RSS)
+     - machine's used memory at the peak
+   * - arnica_doa
+     - 45 min 11 s
+     - 9.8 GB
+     - 23.6 GB (18:32, with a CI run beside it)
+   * - arnica_doa_eco
+     - 41 min 30 s
+     - 13.2 GB
+     - 25.2 GB (19:18, alone)
+
+The goals item passed (4 of 4) and the record item matched the 17
+figures of runs/signoff.csv in both. The mutant check drew the same
+survivors as the sign-off run (7 and 17 in all, 98 and 103 in control), and the
+rtl check again left 1,385 of 25,244 points to random cycles
+(u_angle.blend_held and others). With one configuration at a time the
+machine kept more than 20 GB free throughout.
 
 Pictures
 --------
