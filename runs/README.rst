@@ -192,3 +192,12 @@ give the paths, causes and fixes.
      - 0
      - as the sign-off rows
      - release.rst
+   * - clean rebuild of 0d66686 (make signoff then make release, 8 threads, one configuration at a time)
+     - sign-off (SIGNOFF PASS, 29/30 with --record, 30/31 with --release)
+     - +0.274
+     - 0.0
+     - +0.043 (fast corner, both modes)
+     - as the 9ec4bc4 build (final databases byte-identical)
+     - 0
+     - 2.481 (core 4.531)
+     - release.rst

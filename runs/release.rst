@@ -225,6 +225,61 @@ rtl check again left 1,385 of 25,244 points to random cycles
 (u_angle.blend_held and others). With one configuration at a time the
 machine kept more than 20 GB free throughout.
 
+Clean rebuild of commit 0d66686
+-------------------------------
+
+To run the schedule of one configuration at a time end to end, and the
+two checks added after 9ec4bc4 (the shifter bound probe's faulty copy and
+the SAT check of mutant survivor 17, runs/bench.rst), ``make signoff
+THREADS=8`` and then ``make release`` ran in a fresh clone of 0d66686 with
+an empty build folder, on 2026-12-23 from 19:23 to 22:37, with nothing
+else on the machine. 0d66686 differs from 9ec4bc4 in the schedule, the two
+checks, the unit synthesis target and records; RTL, constraints and flow
+scripts are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time
+     - machine's used memory at the peak
+   * - synthesis and flow to the base's final layout, the ECO revision
+     - 9 min
+     - 3.2 GB
+   * - sign-off of arnica_doa with --record
+     - 42 min
+     - 23.5 GB
+   * - sign-off of arnica_doa_eco with --record
+     - 48 min
+     - 24.9 GB
+   * - views and own checks of both revisions
+     - 10 min
+     - 1.7 GB
+   * - make signoff in all
+     - 1 h 50 min (6,587 s)
+     - 24.9 GB; largest process 12.8 GB
+   * - make release, both configurations one after the other
+     - 1 h 24 min (38 and 46 min)
+     - 24.9 GB; largest process 13.0 GB
+
+::
+
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    base: 12 passed, 0 pending, 0 failed
+    revision: 5 passed, 0 pending, 0 failed
+    release arnica_doa: SIGNOFF PASS arnica_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release arnica_doa_eco: SIGNOFF PASS arnica_doa_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The rebuild gave the release 1.2 build's results: the synthesized
+netlist byte for byte, both final databases (6_final.odb) byte for byte,
+both final GDS files equal in KLayout's layout comparison (their bytes
+differ in the time stamps), the sign-off figures of all four runs
+identical, and runs/signoff.csv written back unchanged. The block proof
+took 20.6 s. The peak of 24.9 GB leaves 22 GB of the machine free, so the
+schedule fits with room to spare; it takes about 40 minutes longer than
+the side-by-side one.
+
 Pictures
 --------
 
