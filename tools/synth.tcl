@@ -24,7 +24,12 @@ set_thread_count $threads
 set_keep_hierarchy -in_place $::env(KEPT_MODULES)
 
 # design
-read_rtl -top arnica_doa -parameter SLOT_CYCLES=$slot_cycles {*}$::env(SYNTH_RTL)
+# the grade's defines come from its design file, and the slot length given here is the one they set
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top arnica_doa {*}$defines -parameter SLOT_CYCLES=$slot_cycles {*}$::env(SYNTH_RTL)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers

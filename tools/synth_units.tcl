@@ -21,7 +21,12 @@ set_keep_hierarchy {doa_window doa_covariance doa_solve doa_root doa_angle doa_t
     doa_sram_snap doa_sram_sum doa_sram_track doa_sram_table doa_clock_gate}
 
 # design
-read_rtl -top arnica_doa -parameter SLOT_CYCLES=$slot_cycles {*}$::env(SYNTH_RTL)
+# the grade's defines come from its design file, and the slot length given here is the one they set
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top arnica_doa {*}$defines -parameter SLOT_CYCLES=$slot_cycles {*}$::env(SYNTH_RTL)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers

@@ -1,6 +1,6 @@
 # simulator
 SIM := poppy sim
-SIM_FLAGS := --threads 1 -DFUNCTIONAL --timescale 1ns/1ps
+SIM_FLAGS := --threads 1 -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES)) --timescale 1ns/1ps
 SRAM_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/*_core_behavioral*.v) \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
@@ -18,7 +18,7 @@ KEPT_MODULES := doa_part doa_scale_fb doa_scale_r5 doa_blend doa_cmul
 # and the check that the flat one holds the same cells by name
 define synthesize
 mkdir -p $(1)
-SYNTH_RTL="$(RTL_FILES)" KEPT_MODULES="$(KEPT_MODULES)" gatesyn --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
+SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" KEPT_MODULES="$(KEPT_MODULES)" gatesyn --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040" $(1)/synth.log
 python3 flow/set_flops.py $(1)/arnica_doa_mapped_hier.v $(1)/arnica_doa_hier.v
@@ -29,7 +29,7 @@ endef
 # $(call synthesize_units,out_dir,slot_cycles): the cell report by unit alone; it writes no netlist
 define synthesize_units
 mkdir -p $(1)
-SYNTH_RTL="$(RTL_FILES)" gatesyn --run-record $(1)/synth.run.json tools/synth_units.tcl $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
+SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn --run-record $(1)/synth.run.json tools/synth_units.tcl $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040" $(1)/synth.log
 endef
@@ -71,7 +71,7 @@ rm -rf $(1) && mkdir -p $(1)/inputs
 python3 tools/kept_modules.py flat $(2) $(5) --removed-port scan_out | tee $(1)/flat.log; [ $${PIPESTATUS[0]} -eq 0 ]
 python3 tools/kept_modules.py split $(2) $(1)/parts --removed-port scan_out
 gatesyn ref --top arnica_doa $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(KEPT_MODULES)) --remove-port scan_out \
-  -G SLOT_CYCLES=$(4) -o $(1)/inputs/reference.v --findings $(1)/inputs/reference.found $(RTL_FILES) > $(1)/reference.log 2>&1 \
+  -G SLOT_CYCLES=$(4) $(addprefix -D ,$(RTL_DEFINES)) -o $(1)/inputs/reference.v --findings $(1)/inputs/reference.found $(RTL_FILES) > $(1)/reference.log 2>&1 \
   || { tail -20 $(1)/reference.log; exit 1; }
 cp $(1)/parts/block.v $(1)/inputs/netlist.v
 cp -r $(3) $(1)/inputs/stages
@@ -105,7 +105,7 @@ equivalence_job = cd $(1) && cd "$$(pwd -P)" && eqcheck --config job.yaml > eqch
 # $(call module_proof,work_dir,module,netlist): one kept module's netlist against its RTL alone
 define module_proof
 rm -rf $(1) && mkdir -p $(1)/inputs
-gatesyn ref --top $(2) --lib $(CELL_LIB) -o $(1)/inputs/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+gatesyn ref --top $(2) --lib $(CELL_LIB) $(addprefix -D ,$(RTL_DEFINES)) -o $(1)/inputs/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
   || { tail -20 $(1)/reference.log; exit 1; }
 cp $(3) $(1)/inputs/netlist.v
 { echo "input_paths:"; \
