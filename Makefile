@@ -1,12 +1,25 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# The grade picks the design file, and with it the RTL's defines and the slot length. The base (GRADE empty,
+# SLOT_CYCLES 24) builds under build/, the speed grade arnica_doa_s16 (GRADE=s16) under build/s16/.
+GRADE ?=
+ifeq ($(GRADE),)
+LEVEL := arnica_doa
+DESIGN_JSON := design.json
 BUILD := build
 SLOT_CYCLES ?= 24
+else
+LEVEL := arnica_doa_$(GRADE)
+DESIGN_JSON := design_$(GRADE).json
+BUILD := build/$(GRADE)
+SLOT_CYCLES := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["defines"]["DOA_SLOT_CYCLES"])')
+endif
+RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; print(" ".join(f"{k}={v}" for k, v in d.items()))')
 # every tool takes its thread count from here, and CI pins it at 4
 THREADS ?= 8
-# design.json's files, then any unit file in rtl/ that it does not list yet
-RTL_FILES := $(shell python3 -c 'import json, glob; f = json.load(open("design.json"))["files"]; print(" ".join(f + sorted(set(glob.glob("rtl/*.sv")) - set(f))))')
+# the design file's files, then any unit file in rtl/ that it does not list yet
+RTL_FILES := $(shell python3 -c 'import json, glob; f = json.load(open("$(DESIGN_JSON)"))["files"]; print(" ".join(f + sorted(set(glob.glob("rtl/*.sv")) - set(f))))')
 
 include tools/tools.mk
 -include tb/bench.mk

@@ -1,7 +1,7 @@
 module arnica_doa
   import doa_pkg::*;
 #(
-  parameter int SLOT_CYCLES = 24
+  parameter int SLOT_CYCLES = GRADE_SLOT_CYCLES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -139,13 +139,13 @@ module arnica_doa
 
   // solve
   logic [7:0] order_fraction;
-  logic       root_start;
-  context_t   root_context;
-  logic [1:0] root_order;
-  cq_t [2:0]  root_coef;
-  logic       root_clamp;
-  logic [7:0] root_quality;
-  r5_t        root_r5;
+  logic [lanes(SLOT_CYCLES)-1:0]      root_start;
+  context_t [lanes(SLOT_CYCLES)-1:0]  root_context;
+  logic [lanes(SLOT_CYCLES)-1:0][1:0] root_order;
+  cq_t [lanes(SLOT_CYCLES)-1:0][2:0]  root_coef;
+  logic [lanes(SLOT_CYCLES)-1:0]      root_clamp;
+  logic [lanes(SLOT_CYCLES)-1:0][7:0] root_quality;
+  r5_t [lanes(SLOT_CYCLES)-1:0]       root_r5;
 
   doa_solve #(
     .SLOT_CYCLES(SLOT_CYCLES)
@@ -279,7 +279,9 @@ module arnica_doa
   );
 
   // result
-  doa_result u_result (
+  doa_result #(
+    .SLOT_CYCLES(SLOT_CYCLES)
+  ) u_result (
     .clk(clk),
     .rst_n(clk_rst_n),
     .scan_en(scan_en),

@@ -1,4 +1,11 @@
+// slot length of the grade being built; the speed grade arnica_doa_s16 defines it as 16
+`ifndef DOA_SLOT_CYCLES
+`define DOA_SLOT_CYCLES 24
+`endif
+
 package doa_pkg;
+
+  localparam int GRADE_SLOT_CYCLES = `DOA_SLOT_CYCLES;
 
   // number formats
   localparam int SAMPLE_W = 16;
@@ -18,6 +25,17 @@ package doa_pkg;
   localparam int EDGE_ANGLE = 62;
   localparam int EDGE_DONE = 86;
   localparam int EDGE_RESULT = 89;
+
+  // Solve and root engines pair up in lanes, one lane for each solve engine, so that solve engine k always
+  // hands over to root engine k. With more than one lane the root engines are collected through a register of
+  // their own, and the cycle it takes comes out of the result unit's padding.
+  function automatic int lanes(int slot_cycles);
+    return (EDGE_ROOT - EDGE_SOLVE + slot_cycles - 1) / slot_cycles;
+  endfunction
+
+  function automatic int collect_cycles(int slot_cycles);
+    return lanes(slot_cycles) > 1 ? 1 : 0;
+  endfunction
 
   // track memory port cycles; the update reuses the words read for the seeds
   localparam int EDGE_SEED_READ = 24;

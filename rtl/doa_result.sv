@@ -1,6 +1,8 @@
 module doa_result
   import doa_pkg::*;
-(
+#(
+  parameter int SLOT_CYCLES = 16
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
@@ -25,10 +27,12 @@ module doa_result
   assign angles[31:16] = (count > 2'd1) ? result_angles[1] : 16'd0;
   assign angles[47:32] = (count > 2'd2) ? result_angles[2] : 16'd0;
 
-  // packed word waits for the output edge
-  logic        gated_clock;
-  logic [63:0] word_q;
-  logic [1:0]  valid_delay;
+  // packed word waits for the output edge, less the root unit's collect cycle
+  localparam int PAD = 2 - collect_cycles(SLOT_CYCLES);
+
+  logic             gated_clock;
+  logic [63:0]      word_q;
+  logic [PAD-1:0]   valid_delay;
 
   doa_clock_gate u_clock_gate (
     .clk(clk),
@@ -43,13 +47,13 @@ module doa_result
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_delay <= 2'd0;
+      valid_delay <= '0;
       res_valid <= 1'b0;
       res_data <= 64'd0;
     end else begin
-      valid_delay <= {valid_delay[0], result_valid};
-      res_valid <= valid_delay[1];
-      if (valid_delay[1]) begin
+      valid_delay <= PAD'({valid_delay, result_valid});
+      res_valid <= valid_delay[PAD-1];
+      if (valid_delay[PAD-1]) begin
         res_data <= word_q;
       end
     end

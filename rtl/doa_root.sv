@@ -6,13 +6,13 @@ module doa_root
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
-  input  logic       root_start,
-  input  context_t   root_context,
-  input  logic [1:0] root_order,
-  input  cq_t  [2:0] root_coef,
-  input  logic       root_clamp,
-  input  logic [7:0] root_quality,
-  input  r5_t        root_r5,
+  input  logic [lanes(SLOT_CYCLES)-1:0]      root_start,
+  input  context_t [lanes(SLOT_CYCLES)-1:0]  root_context,
+  input  logic [lanes(SLOT_CYCLES)-1:0][1:0] root_order,
+  input  cq_t [lanes(SLOT_CYCLES)-1:0][2:0]  root_coef,
+  input  logic [lanes(SLOT_CYCLES)-1:0]      root_clamp,
+  input  logic [lanes(SLOT_CYCLES)-1:0][7:0] root_quality,
+  input  r5_t [lanes(SLOT_CYCLES)-1:0]       root_r5,
   input  cq_t  [2:0] seeds,
   output logic       angle_start,
   output context_t   angle_context,
@@ -23,8 +23,9 @@ module doa_root
   output r5_t        angle_r5
 );
 
-  localparam int ROOT_CYCLES = EDGE_ANGLE - EDGE_ROOT;
-  localparam int ENGINES = (ROOT_CYCLES + SLOT_CYCLES - 1) / SLOT_CYCLES;
+  // one engine in each lane, which is as many as the root schedule needs or one more
+  localparam int ENGINES = lanes(SLOT_CYCLES);
+  localparam int COLLECT = collect_cycles(SLOT_CYCLES);
   localparam int TURN_W = (ENGINES > 1) ? $clog2(ENGINES) : 1;
 
   // engine turn
@@ -33,7 +34,7 @@ module doa_root
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= '0;
-    end else if (root_start) begin
+    end else if (|root_start) begin
       turn <= (turn == TURN_W'(ENGINES - 1)) ? '0 : turn + 1'b1;
     end
   end
@@ -44,7 +45,7 @@ module doa_root
 
   doa_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(root_start | (|busy)),
+    .enable((|root_start) | (|busy) | (COLLECT > 0 && (|ready))),
     .test_enable(scan_en),
     .gated_clock(gated_clock)
   );
@@ -63,13 +64,13 @@ module doa_root
       .clk(clk),
       .gated_clock(gated_clock),
       .rst_n(rst_n),
-      .start(root_start && turn == TURN_W'(e)),
-      .start_context(root_context),
-      .start_order(root_order),
-      .start_coef(root_coef),
-      .start_clamp(root_clamp),
-      .start_quality(root_quality),
-      .start_r5(root_r5),
+      .start(ENGINES > 1 ? root_start[e] : root_start[e] && turn == TURN_W'(e)),
+      .start_context(root_context[e]),
+      .start_order(root_order[e]),
+      .start_coef(root_coef[e]),
+      .start_clamp(root_clamp[e]),
+      .start_quality(root_quality[e]),
+      .start_r5(root_r5[e]),
       .start_seeds(seeds),
       .busy(busy[e]),
       .done(done[e]),
@@ -82,13 +83,56 @@ module doa_root
     );
   end
 
+  // held engine results
+  // With one lane the engine's last step goes straight into the output registers. With more, each engine's
+  // result first waits a cycle in registers of its own, so that the selection between the engines starts a
+  // cycle of its own; the result unit pads one cycle less.
+  logic [ENGINES-1:0] ready;
+  context_t           ready_context [ENGINES];
+  logic [1:0]         ready_order [ENGINES];
+  cq_t  [2:0]         ready_roots [ENGINES];
+  logic [ENGINES-1:0] ready_clamp;
+  logic [7:0]         ready_quality [ENGINES];
+  r5_t                ready_r5 [ENGINES];
+
+  if (COLLECT > 0) begin : g_held
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ready <= '0;
+      end else begin
+        ready <= done;
+      end
+    end
+
+    always_ff @(posedge gated_clock) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (done[e]) begin
+          ready_context[e] <= done_context[e];
+          ready_order[e] <= done_order[e];
+          ready_roots[e] <= done_roots[e];
+          ready_clamp[e] <= done_clamp[e];
+          ready_quality[e] <= done_quality[e];
+          ready_r5[e] <= done_r5[e];
+        end
+      end
+    end
+  end else begin : g_direct
+    assign ready = done;
+    assign ready_context = done_context;
+    assign ready_order = done_order;
+    assign ready_roots = done_roots;
+    assign ready_clamp = done_clamp;
+    assign ready_quality = done_quality;
+    assign ready_r5 = done_r5;
+  end
+
   // output registers
   logic [TURN_W-1:0] finished;
 
   always_comb begin
     finished = '0;
     for (int e = 1; e < ENGINES; e++) begin
-      if (done[e]) begin
+      if (ready[e]) begin
         finished = TURN_W'(e);
       end
     end
@@ -98,18 +142,18 @@ module doa_root
     if (!rst_n) begin
       angle_start <= 1'b0;
     end else begin
-      angle_start <= |done;
+      angle_start <= |ready;
     end
   end
 
   always_ff @(posedge gated_clock) begin
-    if (|done) begin
-      angle_context <= done_context[finished];
-      angle_order <= done_order[finished];
-      angle_roots <= done_roots[finished];
-      angle_clamp <= done_clamp[finished];
-      angle_quality <= done_quality[finished];
-      angle_r5 <= done_r5[finished];
+    if (|ready) begin
+      angle_context <= ready_context[finished];
+      angle_order <= ready_order[finished];
+      angle_roots <= ready_roots[finished];
+      angle_clamp <= ready_clamp[finished];
+      angle_quality <= ready_quality[finished];
+      angle_r5 <= ready_r5[finished];
     end
   end
 
