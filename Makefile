@@ -29,6 +29,7 @@ include tools/tools.mk
 help:
 	@echo "make synth          synthesize the block at SLOT_CYCLES=$(SLOT_CYCLES)"
 	@echo "make slot-sweep     synthesize at SLOT_CYCLES 12, 16 and 24 and count the cells"
+	@echo "make size-record    count cells and registers by unit and engines by instance (GRADE=s16 for the speed grade)"
 	@echo "make place-gp       run the flow through global placement and scan stitching, and check the result"
 	@echo "make equivalence    prove the netlist after global placement equal to the RTL"
 	@echo "make equivalence-final    prove the base's final routed netlist equal to the RTL"
@@ -54,6 +55,11 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) flow/set_flops.py tools/kept_modu
 slot-sweep:
 	for n in 12 16 24; do $(MAKE) --no-print-directory synth SLOT_CYCLES=$$n || exit 1; done
 	for n in 12 16 24; do printf "SLOT_CYCLES=%s " $$n; head -3 $(BUILD)/synth/n$$n/synth_results.txt | tail -2 | tr '\n' ' '; echo; done
+
+# cells and registers by unit, engines by instance
+.PHONY: size-record
+size-record: synth synth-units
+	python3 scripts/size_record.py $(BUILD)/synth/units_n$(SLOT_CYCLES)/synth_cells.txt $(SYNTH_NETLIST)
 
 # layout
 FLOW_DIR ?= $(BUILD)/flow
