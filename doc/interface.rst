@@ -191,7 +191,9 @@ been written (see the specification, Memories) is a repeat: it is
 processed and updates the window, but its result has count 0 and
 quality 0, its track update is skipped, and REPEAT counts it. At a
 spacing of 24 cycles a group that comes back within three snapshots (78
-cycles) is a repeat.
+cycles) is a repeat. In the speed grade arnica_doa_s16, whose writes are
+queued one edge later, a group that comes back within four snapshots at
+a spacing of 16 cycles (79 cycles) is a repeat.
 
 Registers
 ---------
@@ -307,7 +309,7 @@ Where requests meet
    * - table write while snapshots are in the angle unit
      - the order is free: a result in flight may use the old or the new entry
    * - configuration write (ORDER, GAIN, TABLE_END) while snapshots are in flight
-     - each unit takes the value at the edge at which it starts a snapshot (solve for ORDER at E+16, angle for TABLE_END at E+62, track for GAIN at E+64); the value lands in the clk domain between the first access cycle and the cycle in which apb_pready rises
+     - each unit takes the value at the edge at which it starts a snapshot (solve for ORDER at E+16, angle for TABLE_END at E+62, track for GAIN at E+64; at SLOT_CYCLES 12 to 23, as in the speed grade arnica_doa_s16, angle at E+63 and track at E+65); the value lands in the clk domain between the first access cycle and the cycle in which apb_pready rises
    * - counter write in the same cycle as an increment
      - the counter reads 1 afterwards
    * - APB transfer while the clk domain is in reset

@@ -337,29 +337,46 @@ snapshot at a fixed edge whatever N is.
    * - root
      - doa_root
      - two simultaneous Newton steps for up to three roots
-     - E+40 to E+62
+     - E+40 to E+62 (E+63 with two lanes)
    * - angle
      - doa_angle
      - root phases, short-baseline phases, wrap choice, table interpolation
-     - E+62 to E+86
+     - E+62 to E+86 (E+63 to E+87 with two lanes)
    * - result
      - doa_result
      - count and quality rules, packing, output register
-     - E+86 to E+89
+     - E+86 to E+89 (E+87 to E+89 with two lanes)
    * - track
      - doa_track
-     - read at E+24, seeds by E+40, gains sampled at E+64, writes from E+76
+     - read at E+24, seeds by E+40, gains sampled at E+64, writes from E+76 (E+65 and E+77 with two lanes)
      - E+24 to about E+90
 
 res_valid is driven from a register loaded at edge E+89, so the outside
 samples it at E+90.
 
-The solve and root units each hold K = ceil(L / N) engines, where L is
-the unit's length in cycles (24 and 22). Accepted snapshots are dealt to
-the engines in turn, so an engine always finishes before its next
-snapshot arrives, at any spacing of N cycles or more. Each engine runs
-its own fixed schedule and has its own multipliers, so the multiplier
-count of these units follows N. The angle unit has one pipeline whose
+The solve and root engines are paired in lanes. There are K = ceil(24 /
+N) lanes, one for each solve engine, since the solve unit is 24 cycles
+long, and each lane holds one solve engine and one root engine (the root
+unit, 22 cycles long, would need ceil(22 / N), which is one fewer at N =
+22 and 23 only). Accepted snapshots are dealt to the lanes in turn by
+one turn register in the solve unit, so an engine always finishes before
+its next snapshot arrives, at any spacing of N cycles or more. Each
+solve engine has output registers of its own, read only by the root
+engine of its lane, so nothing selects between the engines at the
+solve's end. Each engine runs its own fixed schedule and has its own
+multipliers, so the multiplier count of these units follows N.
+
+With one lane (N = 24) the root engine's last step goes straight into
+the root unit's output registers. With two lanes (N = 12 to 23) each
+root engine's result is first held for a cycle in registers of its own,
+and the output registers then collect from the engine that finished. The
+collect takes one edge, so the angle unit starts at E+63, gains are
+sampled at E+65, track writes are queued at E+77 and the angle unit
+delivers at E+87, and the result unit pads one cycle less, so res_valid
+still comes from a register loaded at E+89. A selection between two
+engines placed apart costs about 0.2 ns of logic and 0.4 ns of wire at
+the slow corner, which a full-period chain cannot carry (Arnica-DOA
+design review of the architecture plan, Third round, case 23). The angle unit has one pipeline whose
 vectoring CORDIC, complex multiplier, table port and interpolation
 multiplier are each used at fixed edges within 12 edges of a snapshot's
 start, so snapshots 12 or more edges apart never meet in it. The
@@ -367,12 +384,15 @@ covariance unit updates one sum word of each of its three memories per
 cycle and finishes in eight cycles at every N. The track unit keeps the
 words read for each snapshot until its update, in ceil(48 / N) entries.
 
-SLOT_CYCLES is 24 in the delivered block. At 12 to 21 the solve, root
-and angle units need two engines each and the block synthesizes to about
-138,000 cells, over the size bound of the sign-off limits, while at 24
-every unit has one engine (runs/slot_cycles.rst). The block then takes a
-snapshot every 24 cycles at most, 5 million snapshots a second, which
-serves 42 of the 64 groups at the full range-sample rate.
+SLOT_CYCLES is 24 in the base (level arnica_doa), where every unit has
+one engine (runs/slot_cycles.rst). It then takes a snapshot every 24
+cycles at most, 5 million snapshots a second, which serves 42 of the 64
+groups at the full range-sample rate. The speed grade arnica_doa_s16 is
+the same RTL at SLOT_CYCLES = 16, with two lanes, which serves all 64
+groups (see Speed grade arnica_doa_s16). The grade is chosen by the
+define DOA_SLOT_CYCLES of the design file (design_s16.json), whose
+default in rtl/doa_pkg.sv is the base's 24, so the top module has no
+parameter override in either grade.
 
 Memories
 --------
@@ -411,11 +431,11 @@ its contents through either reset.
 
 The track memory has one port. Each snapshot reads the group's three
 words at E+24 to E+26, keeps them for its update, and queues its three
-writes at E+76. A queued word is written at the first edge at which no
-read uses the port (E+76 at the earliest), in order, so that reads never
+writes at E+76 (E+77 with two lanes). A queued word is written at the first edge at which no
+read uses the port (E+76 or E+77 at the earliest), in order, so that reads never
 wait. Reads of two snapshots never meet, because snapshots are at least
 12 edges apart. The words kept from E+24 are still the group's words at
-E+76: the writes of an earlier snapshot of the group have landed before
+E+76 or E+77: the writes of an earlier snapshot of the group have landed before
 this one is accepted, and a later one is a repeat, which writes nothing. A group is busy from the acceptance of a snapshot that is not
 a repeat until the edge that writes its last word. A snapshot accepted
 while its group is busy is a repeat.
