@@ -126,17 +126,35 @@ module doa_root
     assign ready_r5 = done_r5;
   end
 
-  // output registers
-  logic [TURN_W-1:0] finished;
+  // collect
+  // A chain of two-way selections, not an indexed read, so that a bit that no unit reads stays visibly unread.
+  context_t   collect_context;
+  logic [1:0] collect_order;
+  cq_t  [2:0] collect_roots;
+  logic       collect_clamp;
+  logic [7:0] collect_quality;
+  r5_t        collect_r5;
 
   always_comb begin
-    finished = '0;
+    collect_context = ready_context[0];
+    collect_order = ready_order[0];
+    collect_roots = ready_roots[0];
+    collect_clamp = ready_clamp[0];
+    collect_quality = ready_quality[0];
+    collect_r5 = ready_r5[0];
     for (int e = 1; e < ENGINES; e++) begin
       if (ready[e]) begin
-        finished = TURN_W'(e);
+        collect_context = ready_context[e];
+        collect_order = ready_order[e];
+        collect_roots = ready_roots[e];
+        collect_clamp = ready_clamp[e];
+        collect_quality = ready_quality[e];
+        collect_r5 = ready_r5[e];
       end
     end
   end
+
+  // output registers
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,12 +166,12 @@ module doa_root
 
   always_ff @(posedge gated_clock) begin
     if (|ready) begin
-      angle_context <= ready_context[finished];
-      angle_order <= ready_order[finished];
-      angle_roots <= ready_roots[finished];
-      angle_clamp <= ready_clamp[finished];
-      angle_quality <= ready_quality[finished];
-      angle_r5 <= ready_r5[finished];
+      angle_context <= collect_context;
+      angle_order <= collect_order;
+      angle_roots <= collect_roots;
+      angle_clamp <= collect_clamp;
+      angle_quality <= collect_quality;
+      angle_r5 <= collect_r5;
     end
   end
 
