@@ -1,14 +1,18 @@
-# sign-off of both revisions from the committed files
+# sign-off of both revisions and of the speed grade from the committed files
 # Each configuration runs whole with --record, so runs/signoff.csv holds the figures of this build; commit it afterwards.
-# SIGNOFF_FLAGS="--record --release" applies the release bars in the same runs.
+# SIGNOFF_FLAGS="--record --release" applies the release bars in the same runs. The configurations run one at a time
+# across both levels, and each run's wall time and the machine's peak memory go to $(MEMORY_RECORD).
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT := $(BUILD)/signoff
 
+MEMORY_RECORD := build/signoff/memory.tsv
+
 # $(call signoff_whole,configuration,out_dir): passes only on SIGNOFF PASS
 define signoff_whole
-mkdir -p $(2)
-set -o pipefail; signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) | tee $(2).log
+mkdir -p $(2) $(dir $(MEMORY_RECORD))
+scripts/peak_memory.sh $(MEMORY_RECORD) signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1; \
+  tail -3 $(2).log
 tail -1 $(2).log | grep -q '^SIGNOFF PASS'
 endef
 
@@ -28,26 +32,33 @@ echo "$(1): $$passed passed, $$pending pending, $$failed failed" | tee -a $(SIGN
 [ $$failed -eq 0 ]
 endef
 
-.PHONY: signoff signoff-base signoff-revision checks-base checks-revision release
+.PHONY: signoff signoff-base signoff-revision signoff-grade checks-base checks-revision checks-grade release
 .PHONY: clock-report-base scan-shift-revision
 
 signoff:
-	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/*.checks
+	mkdir -p $(SIGNOFF_OUT) build/s16/signoff && rm -f $(SIGNOFF_OUT)/*.checks build/s16/signoff/*.checks $(MEMORY_RECORD)
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory revision
-	$(MAKE) --no-print-directory signoff-base
-	$(MAKE) --no-print-directory signoff-revision
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco GRADE=s16
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=s16 || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
 	$(MAKE) --no-print-directory checks-revision || status=1; \
-	cat $(SIGNOFF_OUT)/*.checks; exit $$status
+	$(MAKE) --no-print-directory checks-grade GRADE=s16 || status=1; \
+	cat $(SIGNOFF_OUT)/*.checks build/s16/signoff/*.checks $(MEMORY_RECORD); exit $$status
 
 signoff-base: eco
 	$(call signoff_whole,signoff/arnica_doa.toml,$(SIGNOFF_OUT)/base)
 
 signoff-revision: revision
 	$(call signoff_whole,signoff/arnica_doa_eco.toml,$(SIGNOFF_OUT)/revision)
+
+# the speed grade, with GRADE=s16
+signoff-grade: eco
+	$(call signoff_whole,signoff/$(LEVEL).toml,$(SIGNOFF_OUT)/grade)
 
 # the project's own checks of each revision
 clock-report-base:
@@ -61,6 +72,10 @@ checks-base:
 
 checks-revision:
 	$(call own_checks,revision,revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence)
+
+# the speed grade's own checks, with GRADE=s16
+checks-grade:
+	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck check-floorplan equivalence equivalence-final)
 
 # the release bars: nothing may be open in either configuration
 # The configurations run one after the other, as in make signoff: side by side their sign-off runs held 46.3 GB of
