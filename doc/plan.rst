@@ -639,3 +639,121 @@ gates had no budget. Window and input, result, APB and registers come
 within about 800 cells of theirs. The estimate did not count an engine
 per unit holding its own multipliers, reciprocal and state for a whole
 schedule.
+
+Speed grade arnica_doa_s16
+--------------------------
+
+The speed grade arnica_doa_s16 is the same RTL at SLOT_CYCLES = 16,
+which takes a snapshot every 16 cycles, so that 64 groups fill the 1,024
+cycles of one range sample and every group is served at the full rate.
+Ports (the thirteen scan chains included), clocks, modes, budgets, the
+90-cycle latency, the eight macros and the clock targets are the base's,
+so the top level can take either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - speed grade
+   * - level
+     - arnica_doa
+     - arnica_doa_s16
+   * - design file
+     - design.json
+     - design_s16.json, which defines DOA_SLOT_CYCLES as 16
+   * - sign-off configuration
+     - signoff/arnica_doa.toml
+     - signoff/arnica_doa_s16.toml
+   * - locked limits
+     - signoff/arnica_doa.limits.toml
+     - signoff/arnica_doa_s16.limits.toml
+   * - build folder
+     - build/
+     - build/s16/ (make GRADE=s16)
+   * - lanes (solve and root engine pairs)
+     - 1
+     - 2
+   * - track entries, ceil(48 / N)
+     - 2
+     - 3
+   * - collect cycle in the root unit
+     - none
+     - one, taken from the result unit's padding
+
+The top module is arnica_doa in both, with no parameter override. The
+grade's bench runs are the bench of the base on vectors made by the
+reference model at N = 16 (tests/cases/s16, runs/bench.rst).
+
+The grade's first synthesis at commit a1d895b gave 136,769 cells and
+10,652 registers flat, and 137,223 cells by unit (runs/size_s16.rst,
+which keeps the count of every synthesis of the grade). The planned size
+of about 134,000 cells came from the RTL before the lanes, which
+synthesizes to 133,332 cells and 9,982 registers at N = 16. The lanes
+add about 670 registers (a second set of solve output registers and the
+root unit's held results) with their loads, so the planned size is
+corrected to about 137,000 cells and 10,650 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+     - engines by instance
+   * - window and input
+     - 2,365
+     - 680
+     - 50,121
+     -
+   * - covariance
+     - 22,588
+     - 997
+     - 258,094
+     -
+   * - solve
+     - 28,531
+     - 2,179
+     - 361,208
+     - 2 (u_solve.g_engine[0], [1])
+   * - root
+     - 56,864
+     - 3,336
+     - 691,482
+     - 2 (u_root.g_engine[0], [1])
+   * - angle
+     - 14,686
+     - 1,110
+     - 189,351
+     - none
+   * - track
+     - 8,787
+     - 1,173
+     - 136,307
+     - 3 entries (u_track.kept_prediction[0] to [2])
+   * - result
+     - 347
+     - 130
+     - 8,719
+     -
+   * - APB and registers
+     - 1,101
+     - 266
+     - 21,374
+     -
+   * - memory wrappers and clock gates
+     - 1,948
+     - 779
+     - 1,068,782 (the macros included)
+     -
+   * - total
+     - 137,223
+     - 10,650
+     - 2,785,624
+     -
+
+The solve and root units are twice the base's (28,531 against 14,212
+and 56,864 against 27,198), the track unit holds one more entry, and the
+other units are the base's within the spread of the unit synthesis.
+
