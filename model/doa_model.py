@@ -19,6 +19,7 @@ EDGE_ACCEPT = 1
 EDGE_COUNTER = 2
 EDGE_SOLVE = 16
 EDGE_SEED_READ = 24
+EDGE_ROOT = 40
 EDGE_ANGLE = 62
 EDGE_UPDATE_READ = 64
 EDGE_TRACK_WRITE = 76
@@ -36,6 +37,14 @@ PART_NAMES = ("P1", "P2", "P3", "P4",
               "C51", "C52", "C53")
 CROSS_PAIRS = ((2, 1), (3, 1), (4, 1), (3, 2), (4, 2), (4, 3),
                (5, 1), (5, 2), (5, 3))
+
+
+def lanes(slot_cycles):
+    return -(-(EDGE_ROOT - EDGE_SOLVE) // slot_cycles)
+
+
+def collect_cycles(slot_cycles):
+    return 1 if lanes(slot_cycles) > 1 else 0
 
 
 class Flag:
@@ -472,6 +481,7 @@ class Snapshot:
         self.beta = None
         self.outcome = None
         self.written = None
+        self.lane = 0
 
 
 class Model:
@@ -492,6 +502,15 @@ class Model:
         if not 12 <= slot_cycles <= 24:
             raise ValueError("slot_cycles must lie in 12 to 24")
         self.slot_cycles = slot_cycles
+
+        # With two lanes the root unit holds each result a cycle before its collect register, so the angle
+        # unit and the track update start an edge later.
+        self.lanes = lanes(slot_cycles)
+        collect = collect_cycles(slot_cycles)
+        self.edge_angle = EDGE_ANGLE + collect
+        self.edge_update_read = EDGE_UPDATE_READ + collect
+        self.edge_track_write = EDGE_TRACK_WRITE + collect
+
         if table is None:
             table = default_table()[0]
         self.table = [wrap(v) for v in table]
@@ -520,6 +539,7 @@ class Model:
 
     def _clear(self):
         self.last_accept = None
+        self.turn = 0
         self.group_valid = [False] * 64
         self.write_slot = [0] * 64
         self.fill = [0] * 64
@@ -619,15 +639,15 @@ class Model:
         age = t - snap.edge
         if age == EDGE_SOLVE:
             snap.order_fraction = self.config["order"]
-        elif age == EDGE_ANGLE:
+        elif age == self.edge_angle:
             snap.table_end = self.config["table_end"]
             state = (snap.fb, snap.r5, snap.first, snap.full, snap.repeat, snap.group)
             snap.outcome = process(state, snap.order_fraction, snap.seed_words,
                                    self.table, snap.table_end)
-        elif age == EDGE_UPDATE_READ:
+        elif age == self.edge_update_read:
             snap.alpha = self.config["alpha"]
             snap.beta = self.config["beta"]
-        elif age == EDGE_TRACK_WRITE and not snap.repeat:
+        elif age == self.edge_track_write and not snap.repeat:
             words = track_update(snap.seed_words, snap.first, snap.outcome["count"],
                                  snap.outcome["psi"], snap.alpha, snap.beta)
             snap.written = words
@@ -647,7 +667,7 @@ class Model:
         for snap, target, k in reads:
             target[k] = self.track[4 * snap.group + k]
 
-        # words queued at E+76 may already go out at that edge
+        # words queued at the write edge may already go out at that edge
         if not reads and self.write_queue:
             group, k, word = self.write_queue.pop(0)
             self.track[4 * group + k] = word
@@ -685,7 +705,10 @@ class Model:
         full = self.fill[group] == 8
 
         fb, r5 = normalize(self.sums[group])
-        self.inflight.append(Snapshot(t, group, data, first, full, repeat, fb, r5))
+        snap = Snapshot(t, group, data, first, full, repeat, fb, r5)
+        snap.lane = self.turn
+        self.turn = (self.turn + 1) % self.lanes
+        self.inflight.append(snap)
 
     def _count(self, t, name):
         self.increments.setdefault(t + EDGE_COUNTER, []).append(name)
