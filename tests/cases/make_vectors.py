@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import math
 import pathlib
 import random
@@ -15,20 +16,21 @@ import horner_edge  # noqa: E402
 import scene  # noqa: E402
 
 
-
 def slot_cycles():
-    text = (ROOT / "rtl" / "arnica_doa.sv").read_text()
-    match = re.search(r"parameter\s+int\s+SLOT_CYCLES\s*=\s*(\d+)", text)
+    text = (ROOT / "rtl" / "doa_pkg.sv").read_text()
+    match = re.search(r"`define\s+DOA_SLOT_CYCLES\s+(\d+)", text)
     if match is None:
-        sys.exit("make_vectors.py: no SLOT_CYCLES default in rtl/arnica_doa.sv")
+        sys.exit("make_vectors.py: no DOA_SLOT_CYCLES default in rtl/doa_pkg.sv")
     return int(match.group(1))
 
 
 PERIOD = 8.333
 PCLK = 20.0
-SLOT = slot_cycles()
+DEFAULT_SLOT = slot_cycles()
+SLOT = DEFAULT_SLOT
 LATENCY = doa_model.LATENCY
 SYNC_MARGIN = 8
+RECORDS = 16384
 
 # Every record is 256 bits: tag [255:248] and edge [247:216], then by tag
 #   snapshot   group [213:208], snap_data [159:0]
@@ -74,10 +76,12 @@ TABLE_BASE = 0x800
 
 ID_VALUE = 0x41444F41
 COUNTERS = {ACCEPTED: "accepted", OVERRUN: "overrun", REPEAT: "repeat"}
-UNIT_START = {"order": doa_model.EDGE_SOLVE, "table_end": doa_model.EDGE_ANGLE,
-              "gain": doa_model.EDGE_UPDATE_READ}
 
 TABLE_VALUES = doa_model.default_table()[0]
+
+
+def unit_start(model, name):
+    return {"order": doa_model.EDGE_SOLVE, "table_end": model.edge_angle, "gain": model.edge_update_read}[name]
 
 
 def table_address(index):
@@ -100,9 +104,11 @@ class Run:
         self.workload = workload
         self.scan_mode = scan_mode
         self.model = doa_model.Model(slot_cycles=SLOT, table=[0] * 512)
+        self.model.keep_records = self.model.lanes > 1
         self.pre = []
         self.post = []
         self.results = []
+        self.alternatives = {}
         self.synced = False
         self.base = 0
         self.apb_ops = []
@@ -251,7 +257,7 @@ class Run:
     def _check_landing(self):
         for op in self.apb_ops:
             if "unit" in op:
-                start = UNIT_START[op["unit"]]
+                start = unit_start(self.model, op["unit"])
                 clash = [e for e in self.offers if op["model_lo"] <= e + start <= op["model_hi"]]
                 what = f"{op['unit']} write landing in edges {op['lo']} to {op['hi']}"
             elif "counter" in op or (op["operation"] == OP_READ and op["address"] & 0xFFC in COUNTERS
@@ -382,8 +388,10 @@ class Run:
         sync_index = len(body)
         emit(self.post)
         for edge, word in sorted(self.results):
+            other = self.alternatives.get(edge)
+            alternative = 0 if other is None else field(1, 128, 1) | field(other, 64, 64)
             body.append(field(TAG_RESULT, 248, 8) | field(edge, 216, 32) | field(edge - LATENCY, 184, 32)
-                        | field(word, 0, 64))
+                        | alternative | field(word, 0, 64))
         count = len(body) + 1
         pre_ops = sum(1 for r in self.pre if r[2] == TAG_APB)
         pre_limit = 2000 + pre_ops * 48
@@ -395,8 +403,12 @@ class Run:
         return out
 
     def write_file(self, folder):
+        lines = self.lines()
+        self.record_count = len(lines) - 1
+        if self.record_count > RECORDS:
+            raise VectorError(f"{self.name}: {self.record_count} records, over the bench's {RECORDS}")
         path = folder / f"{self.name}.hex"
-        path.write_text("\n".join(self.lines()) + "\n")
+        path.write_text("\n".join(lines) + "\n")
         return path
 
 
@@ -420,13 +432,19 @@ def group_scenes(seed, groups=64, drift=0.0004):
     return scenes
 
 
-def steady(run, scenes, start, count, groups, spacing=SLOT):
+def steady(run, scenes, start, count, groups, spacing=None):
+    spacing = spacing or SLOT
     edge = start
     for k in range(count):
         group = groups[k % len(groups)]
         run.offer(edge, group, scenes[group].next())
         edge += spacing
     return edge
+
+
+def clear_slots(model):
+    """Slots after which a group is back without being a repeat, at steady traffic."""
+    return math.ceil((model.edge_track_write + 2) / SLOT)
 
 
 def quiet_counters(run, not_before):
@@ -706,9 +724,10 @@ def config():
     scenes.append(scene.Scene([0.998], 30, seed=71))
     groups = list(range(8))
 
-    # The units take ORDER at E+16, TABLE_END at E+62 and GAIN at E+64, and a write lands somewhere
-    # in the window of its transfer. Each write is placed in a gap of the traffic, and snapshots whose
-    # start edge for that register would fall in the window are left out.
+    # The units take ORDER at E+16, TABLE_END at E+62 and GAIN at E+64 (an edge later for the angle
+    # and track units with two lanes), and a write lands somewhere in the window of its transfer.
+    # Each write is placed in a gap of the traffic, and snapshots whose start edge for that register
+    # would fall in the window are left out.
     writes = [(ORDER, 96), (GAIN, 0x08F0), (TABLE_END, 0x5500), (ORDER, 8), (GAIN, 0x6010),
               (TABLE_END, 0x5A00), (ORDER, 160)]
     windows = []
@@ -716,7 +735,8 @@ def config():
     for address, value in writes:
         op = run.write(address, value, not_before=edge)
         name = {ORDER: "order", GAIN: "gain", TABLE_END: "table_end"}[address]
-        windows.append((op["lo"] - 1 - UNIT_START[name], op["hi"] + 1 - UNIT_START[name]))
+        start = unit_start(run.model, name)
+        windows.append((op["lo"] - 1 - start, op["hi"] + 1 - start))
         run.read(address, IMMEDIATE)
         edge += SLOT * 8 * 4
 
@@ -746,6 +766,10 @@ def scenes_run():
     for k in range(12):
         for group, name in enumerate(names):
             run.offer(edge, 20 + group, snapshots[name][k])
+            edge += SLOT
+
+        # an idle slot in each round moves every scene to the other lane in the next
+        if len(names) % run.model.lanes == 0 and run.model.lanes > 1:
             edge += SLOT
     quiet_counters(run, edge + LATENCY + 16)
     return run.finish()
@@ -823,33 +847,54 @@ def close_roots():
     # Two arrivals 0.01 to 0.012 apart in sin(theta) leave roots so close that the second Newton
     # step meets the step floor, and some steps land just above it. The noise group drives the
     # track rates into their limits at the highest beta.
-    names = ["close_pair_10", "close_pair_12", "close_pair_12_quiet", "noise_floor"]
-    seeds = [0, 11, 8, 3]
-    snapshots = [scene.special(name, 32, seed=seed) for name, seed in zip(names, seeds)]
+    rotation = [(0, "close_pair_10", 0), (1, "close_pair_12", 11), (2, "close_pair_12_quiet", 8),
+                (3, "noise_floor", 3)]
+
+    # At a short slot four groups come back within their busy window. A fifth close pair keeps them
+    # clear of it, and with an odd count each group changes lane from one round to the next. It goes
+    # second, so that in either engine the noise group follows the quiet pair as it does with one
+    # engine: the lead negation of the solve then sees a saturated L entry left by the pair.
+    if len(rotation) < clear_slots(run.model):
+        rotation.insert(1, (5, "close_pair_12", 21))
+        rotation[2:4] = rotation[3], rotation[2]
+    snapshots = {group: scene.special(name, 32, seed=seed) for group, name, seed in rotation}
     edge = 16
     for k in range(32):
-        for group in range(4):
+        for group, _, _ in rotation:
             run.offer(edge, group, snapshots[group][k])
+            edge += SLOT
+
+        # One more snapshot moves the rounds after it to the other lane. The noise group meets the
+        # saturated entry in rounds 16 and 26 (from 0), which then fall on different lanes.
+        if k == 25 and len(rotation) > 4:
+            run.offer(edge, 7, scene.special("close_pair_10", 1, seed=31)[0])
             edge += SLOT
     edge = quiet_counters(run, edge + LATENCY + 16)
 
     # A cubic whose root 0 meets the lowest Horner sum that is not clamped. The group comes back
-    # every fourth slot with the units idle in between.
+    # every fourth slot, or later where that would be a repeat, with the units idle in between.
+    # With two lanes a second group follows the first a slot later, so that each lane's root engine
+    # meets the sum.
+    horner_groups = [4, 6][:run.model.lanes]
     run.write(GAIN, horner_edge.GAIN, not_before=edge)
     edge = run.apb_free_edge() + 8
     for data in horner_edge.snapshots():
-        run.offer(edge, 4, data)
-        edge += 4 * SLOT
+        for k, group in enumerate(horner_groups):
+            run.offer(edge + k * SLOT, group, data)
+        edge += max(4, clear_slots(run.model)) * SLOT
     quiet_counters(run, edge + LATENCY + 16)
     run.finish()
 
     # the cases must really reach the boundaries they are here for
     below = near = rate_high = rate_low = horner = 0
+    horner_lanes = set()
     beta = 0xFF
     for snap in run.model.records:
         outcome = snap.outcome
-        if snap.group == 4:
-            horner += horner_edge.at_edge(outcome)
+        if snap.group in horner_groups:
+            if horner_edge.at_edge(outcome):
+                horner += 1
+                horner_lanes.add(snap.lane)
             continue
         if not outcome["count"]:
             continue
@@ -868,7 +913,7 @@ def close_roots():
     print(f"close_roots: {below} results below the step floor, {near} unclamped within 4096 above it, "
           f"track rate limited {rate_high} times high and {rate_low} times low, "
           f"{horner} at the lowest Horner sum")
-    if not (below and near and rate_high and rate_low and horner):
+    if not (below and near and rate_high and rate_low and len(horner_lanes) == run.model.lanes):
         raise VectorError("close_roots: a boundary case was not reached")
     return run
 
@@ -894,20 +939,25 @@ def first_repeat():
     # Nothing has written the track memory since the bench started. Group 30 comes back in the next
     # slot and group 31 (all zero, so D1 = 0) two slots later, both reading their words before the
     # first snapshot writes them. Group 32 comes back 72 cycles later, still a repeat, but its reads
-    # follow the writes.
+    # follow the writes. At a short slot three slots are too few for that, and group 32 comes back
+    # after four (64 cycles at 16).
     names = {30: "three_equal", 31: "zero", 32: "two_equal", 33: "constant"}
     snapshots = {group: scene.special(name, 16, seed=40 + group) for group, name in names.items()}
     order = [30, 30, 31, 32, 31, 33, 32]
+    if 3 * SLOT + doa_model.EDGE_SEED_READ <= run.model.edge_track_write + 2:
+        order = [30, 30, 31, 32, 31, 33, None, 32]
     edge = 16
     for group in order:
-        run.offer(edge, group, snapshots[group].pop(0))
+        if group is not None:
+            run.offer(edge, group, snapshots[group].pop(0))
         edge += SLOT
 
-    # every group to a full window and counted results
+    # every group to a full window and counted results, with an idle slot where four groups would repeat
     edge += 2 * SLOT
-    for k in range(8 * 4):
-        group = 30 + k % 4
-        if snapshots[group]:
+    slots = max(4, clear_slots(run.model))
+    for k in range(8 * slots):
+        group = 30 + k % slots
+        if group in snapshots and snapshots[group]:
             run.offer(edge, group, snapshots[group].pop(0))
         edge += SLOT
     quiet_counters(run, edge + LATENCY + 16)
@@ -939,6 +989,164 @@ def first_repeat():
           f"{after} after them, {zero_pivots} results with D1 = 0")
     if not (before >= 2 and after >= 1 and zero_pivots):
         raise VectorError("first_repeat: a case was not reached")
+    return run
+
+
+class WeakOuterRows:
+    """A scene whose rows 1 and 4 arrive attenuated, so that the first pivot is small against
+    the cross terms and L entries of the solve saturate."""
+
+    def __init__(self, base, factor):
+        self.base = base
+        self.factor = factor
+
+    def next(self):
+        snapshot = self.base.next()
+        return [(round(i * self.factor), round(q * self.factor)) if row in (0, 3) else (i, q)
+                for row, (i, q) in enumerate(snapshot)]
+
+
+def lane_tally(run):
+    """Counted orders, clamps and repeats of each lane of the solve and root units."""
+    tally = [dict(orders=collections.Counter(), solve_clamp=0, root_clamp=0, repeat=0, snapshots=0)
+             for _ in range(run.model.lanes)]
+    for snap in run.model.records:
+        entry = tally[snap.lane]
+        entry["snapshots"] += 1
+        entry["orders"][snap.outcome["count"]] += 1
+        entry["solve_clamp"] += snap.outcome["solve"]["clamp"]
+        entry["root_clamp"] += snap.outcome["root_clamp"]
+        entry["repeat"] += snap.repeat
+    return tally
+
+
+def print_lanes(run):
+    for lane, entry in enumerate(lane_tally(run)):
+        orders = ", ".join(f"{entry['orders'][m]} of order {m}" for m in (1, 2, 3))
+        print(f"{run.name}: lane {lane} takes {entry['snapshots']} snapshots, {orders} counted, "
+              f"{entry['solve_clamp']} solve and {entry['root_clamp']} root clamps, {entry['repeat']} repeats")
+
+
+def table_entries(snap):
+    """Table entries that the interpolation of each root reads."""
+    outcome = snap.outcome
+    order = outcome["solve"]["order"]
+    entries = []
+    for k in range(order):
+        phis = doa_model._short_phase(order, k, outcome["roots"], snap.r5)
+        step = (doa_model.unwrap(outcome["psi"][k], phis) + 131072) >> 9
+        entries += [step, step + 1] if step < 511 else [step]
+    return entries
+
+
+def table_alternatives(run, writes):
+    """Results whose angle stage meets the landing window of a table write may use either entry."""
+    original = list(TABLE_VALUES)
+    changed = 0
+    for snap in run.model.records:
+        start = snap.edge + run.model.edge_angle
+        table = list(original)
+        for op, index, value in writes:
+            if op["model_lo"] <= start:
+                table[index] = value
+        state = (snap.fb, snap.r5, snap.first, snap.full, snap.repeat, snap.group)
+        word = doa_model.process(state, snap.order_fraction, snap.seed_words, table, snap.table_end)["word"]
+        if word != snap.outcome["word"]:
+            raise VectorError(f"{run.name}: the table of the snapshot of edge {snap.edge - run.base} is not the model's")
+        changed += word != doa_model.process(state, snap.order_fraction, snap.seed_words, original,
+                                             snap.table_end)["word"]
+        meets = [(op, index, value) for op, index, value in writes
+                 if op["model_lo"] <= snap.edge + LATENCY and op["model_hi"] >= start]
+        if len(meets) > 1:
+            raise VectorError(f"{run.name}: the snapshot of edge {snap.edge - run.base} meets two table writes")
+        for op, index, value in meets:
+            # Lookups of one entry at two ticks could straddle the landing and mix old and new.
+            if table_entries(snap).count(index) > 1:
+                raise VectorError(f"{run.name}: the snapshot of edge {snap.edge - run.base} reads entry {index} "
+                                  f"twice while its write lands")
+            other = list(table)
+            other[index] = original[index] if op["model_lo"] <= start else value
+            other_word = doa_model.process(state, snap.order_fraction, snap.seed_words, other,
+                                           snap.table_end)["word"]
+            if other_word != word:
+                run.alternatives[snap.edge + LATENCY - run.base] = other_word
+    return changed
+
+
+def full_traffic():
+    run = Run("full_traffic")
+    run.model.keep_records = True
+    run.load_table()
+    run.sync()
+
+    # Every group of the workload at one snapshot a slot. Groups 60 to 63 have weak outer rows, so
+    # that their solves clamp.
+    scenes = group_scenes(13)
+    for group, (sin_theta, factor) in zip(range(60, 64), (([0.3], 1 / 24), ([0.3, -0.5], 1 / 24),
+                                                          ([0.3, -0.5], 1 / 40), ([0.1, 0.45, -0.3], 1 / 40))):
+        scenes[group] = WeakOuterRows(scene.Scene(sin_theta, 30, seed=130 + group), factor)
+
+    def play(edge, groups):
+        for group in groups:
+            if group is not None:
+                run.offer(edge, group, scenes[group].next())
+            edge += SLOT
+        return edge
+
+    # windows full and tracks running
+    edge = play(16, list(range(64)) * 9)
+
+    # A group back one to four slots later is a repeat, and five slots later (80 cycles) just clear
+    # of its busy window. Back four slots later it reads its words after the first snapshot's
+    # writes. One group comes three times in a row. The seven extra snapshots move every group to
+    # the other lane for the round that follows.
+    order = list(range(64))
+    for position, back in ((5, 1), (12, 2), (20, 3), (28, 4), (36, 5), (44, 1), (45, 2)):
+        order.insert(position, order[position - back])
+    edge = play(edge, order + list(range(64)))
+
+    # Table entries that the one-arrival groups use are rewritten and read back while the snapshots
+    # flow, so that bus accesses meet the angle unit's lookups. A result whose angle stage meets
+    # the landing window may take the old or the new entry.
+    writes = []
+    start = edge
+    for step, group in enumerate(range(0, 48, 6)):
+        index = min(510, math.floor(256 * (scenes[group].truth()[0] + 1)))
+        value = (TABLE_VALUES[index] + 256) & 0xFFFF
+        op = run.write(table_address(index), value, not_before=start + 40 + 160 * step)
+        writes.append((op, index, doa_model.wrap(value)))
+        run.read(table_address(index), IMMEDIATE)
+        run.read(table_address(index + 1), IMMEDIATE)
+    while edge < run.apb_free_edge() + 2 * LATENCY:
+        edge = play(edge, list(range(64)))
+
+    # rst_n falls with five snapshots in flight while a bus read waits out the reset, and rises
+    # two edges before a slot, so that the snapshot of that slot is the first accepted. Every group
+    # starts again from an empty window.
+    low = edge + 5 * SLOT + 7
+    edge = play(edge, list(range(64)))
+    run.reset(low, 0)
+    run.read(ID, ERROR | ERROR_READS_ZERO, not_before=low + 6, high=12)
+    rise = run.apb_free_edge() + 16
+    group = 0
+    while edge - 2 < rise:
+        edge = play(edge, [group])
+        group += 1
+    run.reset(edge - 2, 1)
+    edge = play(edge, list(range(group, 64)) + list(range(64)) * 9)
+    quiet_counters(run, edge + LATENCY + 16)
+    run.finish()
+
+    changed = table_alternatives(run, writes)
+    tally = lane_tally(run)
+    print(f"full_traffic: {changed} results use a rewritten table entry, {len(run.alternatives)} may use "
+          f"either entry")
+    for lane, entry in enumerate(tally):
+        if not (all(entry["orders"][m] for m in (1, 2, 3)) and entry["solve_clamp"] and entry["root_clamp"]
+                and entry["repeat"]):
+            raise VectorError(f"full_traffic: lane {lane} misses an order, a clamp or a repeat")
+    if not changed:
+        raise VectorError("full_traffic: no result uses a rewritten table entry")
     return run
 
 
@@ -988,28 +1196,53 @@ RUNS = {
     "first_repeat": first_repeat,
 }
 
+# runs that need more than one lane in the solve and root units
+LANE_RUNS = {"full_traffic": full_traffic}
+
 
 def main(argv=None):
+    global SLOT
+
     parser = argparse.ArgumentParser(description="write the bench vectors from the reference model")
     parser.add_argument("runs", nargs="*", help="runs to write (default all)")
-    parser.add_argument("--out", type=pathlib.Path, default=HERE)
-    parser.add_argument("--samples", type=int, default=96, help="range samples of each group in the workload")
+    parser.add_argument("--slot-cycles", type=int, default=DEFAULT_SLOT,
+                        help=f"SLOT_CYCLES of the build (default {DEFAULT_SLOT}, the RTL's)")
+    parser.add_argument("--out", type=pathlib.Path, default=None,
+                        help="folder of the vectors (default tests/cases, or tests/cases/sN for another slot)")
+    parser.add_argument("--samples", type=int, default=None,
+                        help="range samples of each group in the workload (default 96, or 120 for another slot)")
     parser.add_argument("--no-steady", action="store_true", help="skip the model-alone steady traffic check")
     args = parser.parse_args(argv)
 
+    SLOT = args.slot_cycles
+    grade = SLOT != DEFAULT_SLOT
+    out = args.out or (HERE / f"s{SLOT}" if grade else HERE)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # A grade's workload runs at a shorter slot and is as long as the bench's record limit allows.
+    samples = args.samples or (120 if grade else 96)
+
+    names = list(RUNS)
+    if doa_model.lanes(SLOT) > 1:
+        names += list(LANE_RUNS)
     failed = False
-    for name in args.runs or list(RUNS):
+    for name in args.runs or names:
         try:
-            run = workload(args.samples) if name == "workload" else RUNS[name]()
+            if name == "workload":
+                run = workload(samples)
+            else:
+                run = {**RUNS, **LANE_RUNS}[name]()
+            path = run.write_file(out)
         except VectorError as error:
             print(f"FAIL {error}", file=sys.stderr)
             failed = True
             continue
-        path = run.write_file(args.out)
         print(f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}: "
               f"{sum(1 for r in run.pre + run.post if r[2] == TAG_SNAPSHOT)} snapshots, "
               f"{len(run.results)} results, {len(run.apb_ops)} bus operations, {run.end} edges, "
-              f"counters at the end {run.model.counters}")
+              f"{run.record_count} records, counters at the end {run.model.counters}")
+        if run.model.lanes > 1:
+            print_lanes(run)
 
     if not args.no_steady:
         for slot_cycles in (12, 13, 16, 24):
