@@ -41,6 +41,7 @@ module doa_root
 
   // datapath clock
   logic [ENGINES-1:0] busy;
+  logic [ENGINES-1:0] ready;
   logic               gated_clock;
 
   doa_clock_gate u_clock_gate (
@@ -87,7 +88,6 @@ module doa_root
   // With one lane the engine's last step goes straight into the output registers. With more, each engine's
   // result first waits a cycle in registers of its own, so that the selection between the engines starts a
   // cycle of its own; the result unit pads one cycle less.
-  logic [ENGINES-1:0] ready;
   context_t           ready_context [ENGINES];
   logic [1:0]         ready_order [ENGINES];
   cq_t  [2:0]         ready_roots [ENGINES];

@@ -31,8 +31,9 @@ module doa_track
   localparam int STEP_ROTATE = STEP_WORD0 + 3;
   localparam int STEP_SEED0 = STEP_ROTATE + 9;
 
-  // words read at E+24 are kept until psi arrives at E+74, for every snapshot in between
-  localparam int KEPT_EDGES = EDGE_TRACK_WRITE - 1 - (EDGE_SEED_READ + 3);
+  // words read at E+24 are kept until psi arrives at E+74, or E+75 after the root unit's collect cycle, for every
+  // snapshot in between
+  localparam int KEPT_EDGES = EDGE_TRACK_WRITE - 1 + collect_cycles(SLOT_CYCLES) - (EDGE_SEED_READ + 3);
   localparam int KEPT = (KEPT_EDGES + SLOT_CYCLES - 1) / SLOT_CYCLES;
   localparam int KEPT_W = KEPT > 1 ? $clog2(KEPT) : 1;
 
