@@ -382,7 +382,9 @@ multiplier are each used at fixed edges within 12 edges of a snapshot's
 start, so snapshots 12 or more edges apart never meet in it. The
 covariance unit updates one sum word of each of its three memories per
 cycle and finishes in eight cycles at every N. The track unit keeps the
-words read for each snapshot until its update, in ceil(48 / N) entries.
+words read for each snapshot until its update, in ceil(48 / N) entries,
+or ceil(49 / N) with two lanes, whose collect cycle delays the update by
+one edge (four entries at N = 16).
 
 SLOT_CYCLES is 24 in the base (level arnica_doa), where every unit has
 one engine (runs/slot_cycles.rst). It then takes a snapshot every 24
@@ -674,9 +676,9 @@ so the top level can take either grade.
    * - lanes (solve and root engine pairs)
      - 1
      - 2
-   * - track entries, ceil(48 / N)
+   * - track entries, ceil(48 / N), or ceil(49 / N) with two lanes
      - 2
-     - 3
+     - 4
    * - collect cycle in the root unit
      - none
      - one, taken from the result unit's padding
@@ -685,14 +687,16 @@ The top module is arnica_doa in both, with no parameter override. The
 grade's bench runs are the bench of the base on vectors made by the
 reference model at N = 16 (tests/cases/s16, runs/bench.rst).
 
-The grade's first synthesis at commit a1d895b gave 136,769 cells and
-10,652 registers flat, and 137,223 cells by unit (runs/size_s16.rst,
-which keeps the count of every synthesis of the grade). The planned size
-of about 134,000 cells came from the RTL before the lanes, which
+The grade's synthesis at commit 8839804 gave 136,792 cells and 10,751
+registers flat, and 136,281 cells in the synthesis that keeps the units
+apart, whose units sum to 136,275 (runs/size_s16.rst, which
+keeps the count of every synthesis of the grade). The planned size of
+about 134,000 cells came from the RTL before the lanes, which
 synthesizes to 133,332 cells and 9,982 registers at N = 16. The lanes
 add about 670 registers (a second set of solve output registers and the
-root unit's held results) with their loads, so the planned size is
-corrected to about 137,000 cells and 10,650 registers.
+root unit's held results) and the fourth track entry about 100, with
+their loads, so the planned size is corrected to about 137,000 cells and
+10,750 registers.
 
 .. list-table::
    :header-rows: 1
@@ -703,57 +707,57 @@ corrected to about 137,000 cells and 10,650 registers.
      - area (um2)
      - engines by instance
    * - window and input
-     - 2,365
+     - 2,314
      - 680
-     - 50,121
+     - 49,980
      -
    * - covariance
-     - 22,588
+     - 22,672
      - 997
-     - 258,094
+     - 260,642
      -
    * - solve
-     - 28,531
+     - 28,532
      - 2,179
-     - 361,208
+     - 360,504
      - 2 (u_solve.g_engine[0], [1])
    * - root
-     - 56,864
+     - 55,646
      - 3,336
-     - 691,482
+     - 675,936
      - 2 (u_root.g_engine[0], [1])
    * - angle
-     - 14,686
+     - 14,515
      - 1,110
-     - 189,351
+     - 187,784
      - none
    * - track
-     - 8,787
-     - 1,173
-     - 136,307
-     - 3 entries (u_track.kept_prediction[0] to [2])
+     - 9,195
+     - 1,272
+     - 143,946
+     - 4 entries (u_track.kept_prediction[0] to [3])
    * - result
      - 347
      - 130
-     - 8,719
+     - 8,703
      -
    * - APB and registers
-     - 1,101
+     - 1,106
      - 266
-     - 21,374
+     - 21,340
      -
    * - memory wrappers and clock gates
      - 1,948
      - 779
-     - 1,068,782 (the macros included)
+     - 1,068,934 (the macros included)
      -
-   * - total
-     - 137,223
-     - 10,650
-     - 2,785,624
+   * - sum of the units
+     - 136,275
+     - 10,749
+     - 2,777,768
      -
 
-The solve and root units are twice the base's (28,531 against 14,212
-and 56,864 against 27,198), the track unit holds one more entry, and the
-other units are the base's within the spread of the unit synthesis.
+The solve and root units are twice the base's (28,532 against 14,212
+and 55,646 against 27,198), the track unit holds two more entries, and
+the other units are the base's within the spread of the unit synthesis.
 

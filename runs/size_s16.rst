@@ -44,63 +44,23 @@ setting is twice that (268,000).
      - 2
      - 0
      - 3
+   * - 8839804 (track entries for the collect cycle)
+     - 136,792
+     - 10,751
+     - 136,281
+     - 2
+     - 2
+     - 0
+     - 4
 
 The lanes add 670 registers: each solve engine's own output registers
 (about 225 more than one shared set) and the root unit's held results
-(about 445), with their loads. That and the collect take the grade from the
-planned 134,000 to about 137,000 cells, which the specification now
-states (doc/plan.rst, Speed grade arnica_doa_s16). Nothing was added or
-removed to meet either figure.
-
-By unit at commit a1d895b (synthesis on 4 threads):
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - cells
-     - registers
-     - area (um2)
-   * - window and input
-     - 2,365
-     - 680
-     - 50,121
-   * - covariance
-     - 22,588
-     - 997
-     - 258,094
-   * - solve (two engines)
-     - 28,531
-     - 2,179
-     - 361,208
-   * - root (two engines)
-     - 56,864
-     - 3,336
-     - 691,482
-   * - angle
-     - 14,686
-     - 1,110
-     - 189,351
-   * - track (three entries)
-     - 8,787
-     - 1,173
-     - 136,307
-   * - result
-     - 347
-     - 130
-     - 8,719
-   * - APB and registers
-     - 1,101
-     - 266
-     - 21,374
-   * - memory wrappers and clock gates (macros included in the area)
-     - 1,948
-     - 779
-     - 1,068,782
-   * - total
-     - 137,223
-     - 10,650
-     - 2,785,624
+(about 445), with their loads. The fourth track entry, which the collect
+cycle needs at 16 cycles, adds 99. These take the grade from the planned
+134,000 to about 137,000 cells, which the specification now states
+(doc/plan.rst, Speed grade arnica_doa_s16, with the table by unit of
+the latest synthesis). Nothing was added or removed to meet either
+figure.
 
 The unit synthesis moves a unit by a few hundred cells between commits
 that leave its RTL unchanged (the covariance unit gave 22,199 cells at
