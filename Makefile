@@ -221,17 +221,38 @@ check-floorplan:
 # sign-off runs pass on exit 0 with a partial or open verdict
 define signoff_run
 mkdir -p $(2)
-set -o pipefail; signoff run signoff/arnica_doa.toml -j $(THREADS) $(1) --out $(2) | tee $(2).log
+set -o pipefail; signoff run signoff/$(LEVEL).toml -j $(THREADS) $(1) --out $(2) | tee $(2).log
 tail -1 $(2).log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) '
 endef
 
 # continuous integration
 comma := ,
-CI_STEPS := bench-signoff bench bench-fb-bound-negative mutant-bound xcheck synth place-gp equivalence early place check-floorplan
+CI_STEPS := bench-signoff bench bench-fb-bound-negative mutant-bound xcheck synth place-gp equivalence early place check-floorplan \
+  grade-bench-signoff grade-proof grade-early
 
-.PHONY: bench-signoff ci
+.PHONY: bench-signoff ci grade-bench-signoff grade-proof grade-early synth-flow
 bench-signoff:
 	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(BUILD)/signoff/bench)
+
+# the speed grade in CI: its source checks, its synthesis with the RTL proved in parts, and its constraints held to
+# its limits on the synthesized netlist
+grade-bench-signoff:
+	$(MAKE) --no-print-directory bench-signoff GRADE=s16
+
+grade-proof:
+	$(MAKE) --no-print-directory synth-flow equivalence-rtl GRADE=s16
+
+grade-early:
+	$(MAKE) --no-print-directory synth-flow GRADE=s16
+	$(MAKE) --no-print-directory early-synth GRADE=s16
+
+# the flow's first stage alone, whose netlist the proof and the early check read
+synth-flow: $(FLOW_NETLIST)
+	$(RUN_STAGES) synth
+
+.PHONY: early-synth
+early-synth:
+	$(call signoff_run,--early $(FLOW_DIR)/results/1_2_yosys.v,$(BUILD)/signoff/early)
 
 ci:
 	@passed=0; failed=0; \
