@@ -69,8 +69,11 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) RESULTS_DIR=$(CURDIR)/$(FLOW_DIR)/results LOG_DIR=$(CURDIR)/$(FLOW_DIR)/logs \
   REPORTS_DIR=$(CURDIR)/$(FLOW_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(FLOW_DIR)/objects \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_NETLIST) OUTLINE_MK=$(CURDIR)/$(FLOW_DIR)/outline.mk \
-  NUM_CORES=$(FLOW_THREADS) $(FLOW_TOOL_VARS)
-RUN_STAGES = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) PNR_EXE=$(PNR_EXE) ORFS_MAKE='$(ORFS_MAKE)' flow/run.sh
+  NUM_CORES=$(FLOW_THREADS) FLOW_LEVEL=$(LEVEL) $(FLOW_TOOL_VARS)
+# a grade's own flow settings, read after the base's
+LEVEL_CONFIG := $(wildcard flow/$(LEVEL).mk)
+RUN_STAGES = FLOW_DIR=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) PNR_EXE=$(PNR_EXE) FLOW_LEVEL=$(LEVEL) LEVEL_CONFIG='$(LEVEL_CONFIG)' \
+  ORFS_MAKE='$(ORFS_MAKE)' flow/run.sh
 
 .PHONY: floorplan place-gp place
 floorplan: $(FLOW_NETLIST)
@@ -215,8 +218,10 @@ CHECK_STAGE_DB ?= 3_place
 
 .PHONY: check-floorplan
 check-floorplan:
-	CHECK_STAGE=floorplan LAYOUT_DB=$(FLOW_DIR)/results/2_1_floorplan.odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	CHECK_STAGE=placed LAYOUT_DB=$(FLOW_DIR)/results/$(CHECK_STAGE_DB).odb FLOW_CONFIG=flow/config.mk $(PNR_EXE) -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=floorplan LAYOUT_DB=$(FLOW_DIR)/results/2_1_floorplan.odb FLOW_LEVEL=$(LEVEL) FLOW_CONFIG="flow/config.mk $(LEVEL_CONFIG)" \
+	  $(PNR_EXE) -threads $(THREADS) -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=placed LAYOUT_DB=$(FLOW_DIR)/results/$(CHECK_STAGE_DB).odb FLOW_LEVEL=$(LEVEL) FLOW_CONFIG="flow/config.mk $(LEVEL_CONFIG)" \
+	  $(PNR_EXE) -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # sign-off runs pass on exit 0 with a partial or open verdict
 define signoff_run
@@ -269,7 +274,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 # layout picture of the placed design
-PICTURE := runs/arnica_doa_placed.png
+PICTURE := runs/$(LEVEL)_placed.png
 
 .PHONY: picture
 picture:

@@ -53,7 +53,7 @@ scan-shift:
 	  grep '^SCAN' $(SCAN_DIR)/scan_shift.log; [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(SCAN_DIR)/scan_shift.log
 
 # picture of the routed layout with its grid
-ROUTED_PICTURE := runs/arnica_doa_routed.png
+ROUTED_PICTURE := runs/$(LEVEL)_routed.png
 
 .PHONY: picture-routed
 picture-routed: $(ECO_DIR)/results/6_final.def

@@ -128,6 +128,44 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set path [list [list $pin_x [expr {$core_uy - 10.0}]] [list $pin_x $centre_y] $centre]
 set trunk_end [trunk $clk_net trunk $path [expr {int(ceil(([distance [lindex $path 0] [lindex $path 1]] + [distance [lindex $path 1] $centre]) / $spacing))}]]
 
+# with CLOCK_GATES_FROM_TRUNK each clock gate takes a branch of its own from the trunk's end
+# Most flops of a larger netlist lie behind the gates, whose trees are the deepest, so the gates must not wait for a
+# quadrant branch that runs out to its centroid and back.
+set gate_taps {}
+if {[info exists ::env(CLOCK_GATES_FROM_TRUNK)] && $::env(CLOCK_GATES_FROM_TRUNK)} {
+    set gate_pins {}
+    foreach iterm [$clk_net getITerms] {
+        if {[$iterm isInputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gate_pins $iterm
+        }
+    }
+    # each gate moves to the centroid of its flops, where its tree would start anyway
+    foreach iterm $gate_pins {
+        set gate [$iterm getInst]
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [location_um $load] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr loads
+        }
+        $gate setLocation [expr {round($sum_x / $loads * $dbu)}] [expr {round($sum_y / $loads * $dbu)}]
+        $gate setPlacementStatus PLACED
+    }
+    foreach iterm $gate_pins {
+        set target [location_um $iterm]
+        set gate_count [expr {max(1, int(ceil([distance $centre $target] / $spacing)))}]
+        set gate_tap [trunk $trunk_end gate[llength $gate_taps] [list $centre [list $centre_x [lindex $target 1]] $target] $gate_count]
+        $iterm disconnect
+        $iterm connect $gate_tap
+        lappend gate_taps [$gate_tap getName]
+        utl::info FLW 939 [format "%s at %.0f %.0f, from the trunk's end through %d buffers" [[$iterm getInst] getName] {*}$target [expr {$gate_count + 1}]]
+    }
+}
+
 # sinks by quadrant, each branch aimed at the centroid of its own sinks
 set sinks [dict create sw {} se {} nw {} ne {}]
 foreach iterm [$clk_net getITerms] {
@@ -178,7 +216,7 @@ estimate_parasitics -placement
 
 # the branches are evened out, a buffer in front of a tap for each 0.12 ns that its flops come early on average
 set tap_means {}
-foreach tap $tap_nets {
+foreach tap [concat $tap_nets $gate_taps] {
     set arrivals [flop_arrivals [$block findNet $tap]]
     dict set tap_means $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }

@@ -66,3 +66,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# a speed grade's own settings
+-include $(DESIGN_DIR)/$(FLOW_LEVEL).mk

@@ -30,3 +30,11 @@ foreach {name master_name orientation} $::layout::macros {
         }
     }
 }
+
+# all wires between the snapshot and sum bands pass east of the west stack, so cells there are kept sparse
+if {[info exists ::env(WEST_CHANNEL_DENSITY)]} {
+    lassign [dict get $plan west_channel] x0 y0 x1 y1
+    create_blockage -region [list [expr {$core_lx + $x0}] [expr {$core_ly + $y0}] [expr {$core_lx + $x1}] [expr {$core_ly + $y1}]] \
+        -max_density $::env(WEST_CHANNEL_DENSITY)
+    utl::info FLW 903 [format "channel east of the west stack, %.0f %.0f to %.0f %.0f, at most %s%% cells" $x0 $y0 $x1 $y1 $::env(WEST_CHANNEL_DENSITY)]
+}

@@ -41,15 +41,43 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# fixed outline of the RTL freeze, 20 um margins, rows and sites whole
+# die and core of each level, fixed at its first routed layout, as {lx ly ux uy} in um
 # The die stays off the origin by what whole sites and rows leave of the margins, as it was when the figures were derived.
-set die {0.16 2.68 2657.12 1773.92}
-set core {20.16 22.68 2637.12 1753.92}
+set fixed {
+    arnica_doa {{0.16 2.68 2657.12 1773.92} {20.16 22.68 2637.12 1753.92}}
+}
+
+# derived outline: cells and macros at the starting utilization, a 3:2 die, whole rows and sites
+# The core is W = 1.5 H + margin wide, so its area A fixes H as the root of 1.5 H^2 + margin H - A = 0.
+set margin $::layout::margin
+set site $::layout::site_width
+set row $::layout::row_height
+set area [expr {($cell_area + $macro_area) / $::layout::utilization}]
+set height [expr {round((-$margin + sqrt($margin * $margin + 6.0 * $area)) / 3.0 / $row) * $row}]
+set width [expr {round((1.5 * $height + $margin) / $site) * $site}]
+set core_lx [expr {ceil($margin / $site - 1e-9) * $site}]
+set core_ly [expr {ceil($margin / $row - 1e-9) * $row}]
+set derived_core [list $core_lx $core_ly [expr {$core_lx + $width}] [expr {$core_ly + $height}]]
+set derived_die [lmap value $derived_core sign {-1 -1 1 1} { expr {$value + $sign * $margin} }]
+
+set level arnica_doa
+if {[info exists ::env(FLOW_LEVEL)]} {
+    set level $::env(FLOW_LEVEL)
+}
+if {[dict exists $fixed $level]} {
+    lassign [dict get $fixed $level] die core
+    set origin fixed
+} else {
+    set die $derived_die
+    set core $derived_core
+    set origin derived
+}
 lassign $core core_lx core_ly core_ux core_uy
 set utilization [expr {100 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
 
 set out [open $::env(OUTLINE_MK) w]
-puts $out [format "# fixed outline, cells %.0f um2, macros %.0f um2, %.2f%% of the core" $cell_area $macro_area $utilization]
+puts $out [format "# %s outline of %s, cells %.0f um2, macros %.0f um2, %.2f%% of the core; derived core %.2f by %.2f um" \
+    $origin $level $cell_area $macro_area $utilization $width $height]
 puts $out [format "export DIE_AREA = %.2f %.2f %.2f %.2f" {*}$die]
 puts $out [format "export CORE_AREA = %.2f %.2f %.2f %.2f" {*}$core]
 close $out

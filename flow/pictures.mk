@@ -13,10 +13,10 @@ PICTURE_DRAW = $(PICTURE_PYTHON) scripts/picture_layout.py --lef $(PICTURE_LEFS)
 pictures: picture-units picture-clock picture-congestion
 
 picture-units: $(PICTURE_DEF)
-	$(PICTURE_DRAW) --def $< --output runs/arnica_doa_units.png units
+	$(PICTURE_DRAW) --def $< --output runs/$(LEVEL)_units.png units
 
 picture-clock: $(PICTURE_DEF)
-	$(PICTURE_DRAW) --def $< --output runs/arnica_doa_clock_tree.png clock
+	$(PICTURE_DRAW) --def $< --output runs/$(LEVEL)_clock_tree.png clock
 
 # The router's database holds the usage and capacity of every gcell, which only the router reads, so it writes them out first.
 picture-congestion: $(PICTURE_ROUTE) $(PICTURE_DEF)
@@ -24,7 +24,7 @@ picture-congestion: $(PICTURE_ROUTE) $(PICTURE_DEF)
 	LAYOUT_DB=$< CONGESTION_OUT=$(PICTURE_WORK)/congestion.tsv $(PNR_EXE) -threads $(THREADS) -exit flow/picture_congestion.tcl \
 	  > $(PICTURE_WORK)/congestion.log 2>&1 || { tail -20 $(PICTURE_WORK)/congestion.log; exit 1; }
 	$(PICTURE_DRAW) --def $(PICTURE_DEF) --congestion $(PICTURE_WORK)/congestion.tsv --congestion-source $(patsubst $(LAYOUT_DIR)/%,%,$<) \
-	  --output runs/arnica_doa_congestion.png congestion
+	  --output runs/$(LEVEL)_congestion.png congestion
 
 # cells, registers and area of each unit, from one synthesis that keeps the units apart
 UNITS_SYNTH_DIR ?= $(BUILD)/synth/units_n$(SLOT_CYCLES)

@@ -42,8 +42,13 @@ lassign [dict get $plan result_window] low high
 set east [concat [bits res_data 64] res_valid]
 place_along $east Metal3 east [expr {$core_ly + $low}] [expr {$core_ly + $high}]
 
-# apb, clocks, resets and scan between u_sum0 and u_sum1, clk in the middle
-lassign [dict get $plan north_window] low high
+# apb, clocks, resets and scan in one gap of the north edge, clk in the middle
+# The base takes the gap between u_sum0 and u_sum1; a wider core takes the one east of u_sum1, nearer its centre.
+set north_window north_window
+if {[info exists ::env(NORTH_PIN_WINDOW)]} {
+    set north_window $::env(NORTH_PIN_WINDOW)
+}
+lassign [dict get $plan $north_window] low high
 set apb_inputs [concat [bits apb_paddr 12] apb_psel apb_penable apb_pwrite [bits apb_pwdata 32]]
 set apb_outputs [concat [bits apb_prdata 32] apb_pready apb_pslverr]
 set north_west [concat $apb_inputs pclk presetn scan_mode scan_en]

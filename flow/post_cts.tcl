@@ -83,6 +83,41 @@ estimate_parasitics -global_routing
 repair_timing_helper -hold
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# scan data pins are held to SCAN_HOLD_MARGIN in both modes, a delay cell at a time
+# A hop between clock subtrees read 35 to 40 ps less hold at sign-off than on the global routes, more than other paths.
+if {[info exists ::env(SCAN_HOLD_MARGIN)]} {
+    set scan_pins [get_pins -quiet */SCD]
+    set delayed 0
+    for {set round 0} {$round < 3} {incr round} {
+        set short {}
+        foreach mode {func shift} {
+            set_mode $mode
+            foreach pin $scan_pins {
+                if {[get_property $pin slack_min] < $::env(SCAN_HOLD_MARGIN)} {
+                    dict set short [get_full_name $pin] 1
+                }
+            }
+        }
+        set_mode func
+        if {![dict size $short]} break
+        global_route -start_incremental
+        foreach name [dict keys $short] {
+            set box [[$block findITerm $name] getBBox]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name scan_hold$delayed -net_name scan_hold$delayed
+            incr delayed
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        utl::info FLW 949 "scan hold round $round: [dict size $short] scan data pins under $::env(SCAN_HOLD_MARGIN) ns"
+    }
+    if {$delayed} {
+        set_dont_touch [get_cells scan_hold*]
+    }
+}
 foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]] {
     utl::info FLW 948 [format "%s: setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }

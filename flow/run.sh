@@ -1,11 +1,11 @@
 #!/bin/bash
-# usage: flow/run.sh LAST_STAGE, with FLOW_DIR, NETLIST, ORFS_MAKE and PNR_EXE set by make
+# usage: flow/run.sh LAST_STAGE, with FLOW_DIR, NETLIST, ORFS_MAKE and PNR_EXE set by make, and a grade's LEVEL_CONFIG
 set -euo pipefail
 
 stages=(synth floorplan place_gp place_dp cts grt route final)
 declare -A inputs=(
     [synth]="$NETLIST constraints/arnica_doa_func.sdc"
-    [floorplan]="flow/config.mk flow/tracks.tcl flow/layout.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
+    [floorplan]="flow/config.mk ${LEVEL_CONFIG:-} flow/tracks.tcl flow/layout.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl"
     [place_gp]="flow/scan_stitch.tcl"
     [place_dp]=""
     [cts]="flow/clock_tree.tcl flow/post_cts.tcl flow/pin_diodes.tcl constraints/arnica_doa_shift.sdc"

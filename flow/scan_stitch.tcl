@@ -2,6 +2,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_limit 700
+if {[info exists ::env(SCAN_CHAIN_LIMIT)]} {
+    set chain_limit $::env(SCAN_CHAIN_LIMIT)
+}
 set clk_chains 12
 
 # the clock port that a clock pin's net comes from, through buffers and clock gates
@@ -141,8 +144,87 @@ proc drive_scan_out {chain source} {
     }
 }
 
+# the clock gate above a clock pin's net, or none for a flop that the tree's branches clock directly
+proc clock_gate {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master_name [[$driver getMaster] getName]
+        if {[string match *gcp* $master_name]} {
+            return [$driver getName]
+        }
+        if {![regexp {_(buf|inv)_} $master_name]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# flops grouped by the subtree that will clock them, each group a serpentine of its own, the groups in a path from
+# the south-west; the chains are cut from that order, so a hop changes subtree only where one group ends
+proc by_subtree {flops chains} {
+    source $::env(DESIGN_DIR)/layout.tcl
+    lassign [::layout::core_box] core_lx core_ly core_ux core_uy
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set centre_x [expr {($core_lx + $core_ux) / 2.0 * $dbu}]
+    set centre_y [expr {($core_ly + $core_uy) / 2.0 * $dbu}]
+    set groups [dict create]
+    foreach inst $flops {
+        set gate [clock_gate [[$inst findITerm CLK] getNet]]
+        if {$gate eq ""} {
+            lassign [$inst getLocation] x y
+            set gate [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
+        }
+        dict lappend groups $gate $inst
+    }
+    set length [expr {double([llength $flops]) / $chains}]
+    set centroids {}
+    dict for {gate members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        dict set centroids $gate [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        utl::info FLW 935 [format "subtree %s: %d flops" $gate [llength $members]]
+    }
+    set ordered {}
+    set at {0.0 0.0}
+    while {[dict size $centroids]} {
+        set nearest ""
+        dict for {gate centroid} $centroids {
+            set distance [expr {abs([lindex $centroid 0] - [lindex $at 0]) + abs([lindex $centroid 1] - [lindex $at 1])}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $gate
+                set best $distance
+            }
+        }
+        set at [dict get $centroids $nearest]
+        dict unset centroids $nearest
+        set members [dict get $groups $nearest]
+        lappend ordered {*}[by_location $members [expr {max(1, int(round(2.0 * [llength $members] / $length)))}]]
+    }
+    return $ordered
+}
+
 # two strips a chain, and lengths that differ by one flop at most
-set clk_flops [by_location [dict get $domains clk] [expr {2 * $clk_chains}]]
+# With SCAN_BY_SUBTREE the order follows the clock subtrees first, since a hop between two subtrees set the base's
+# worst hold.
+if {[info exists ::env(SCAN_BY_SUBTREE)] && $::env(SCAN_BY_SUBTREE)} {
+    set clk_flops [by_subtree [dict get $domains clk] $clk_chains]
+} else {
+    set clk_flops [by_location [dict get $domains clk] [expr {2 * $clk_chains}]]
+}
 set total [llength $clk_flops]
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {

@@ -36,14 +36,17 @@ proc near {a b tolerance} {
 }
 
 # flow settings
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# flow settings, a grade's own file after the base's
+set settings {NORTH_PIN_WINDOW north_window SCAN_CHAIN_LIMIT 700 MACRO_EDGE_CHANNEL 0}
+foreach path $::env(FLOW_CONFIG) {
+    set config [open $path]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 expect {[dict get $settings MIN_ROUTING_LAYER] in {Metal1 Metal2 Metal3 Metal4 Metal5}} "lowest signal layer is [dict get $settings MIN_ROUTING_LAYER]"
 expect {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} "highest signal layer is [dict get $settings MAX_ROUTING_LAYER]"
 expect {[dict get $settings MACRO_PLACE_HALO] eq "40 40"} "macro halo is [dict get $settings MACRO_PLACE_HALO] um"
@@ -53,13 +56,20 @@ set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 
-# fixed outline of the RTL freeze
-set die_wanted {0.16 2.68 2657.12 1773.92}
-set core_wanted {20.16 22.68 2637.12 1753.92}
+# fixed outline of each level, die and core
+set outlines {
+    arnica_doa {{0.16 2.68 2657.12 1773.92} {20.16 22.68 2637.12 1753.92}}
+}
+set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "arnica_doa"}]
 set die [list $die_lx $die_ly $die_ux $die_uy]
 set core [list $core_lx $core_ly $core_ux $core_uy]
-expect {[lmap a $die b $die_wanted { near $a $b 0.005 }] eq {1 1 1 1}} [format "die %.2f %.2f %.2f %.2f, %.2f by %.2f um" {*}$die [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
-expect {[lmap a $core b $core_wanted { near $a $b 0.005 }] eq {1 1 1 1}} [format "core %.2f %.2f %.2f %.2f, %.2f by %.2f um" {*}$core [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+if {[dict exists $outlines $level]} {
+    lassign [dict get $outlines $level] die_wanted core_wanted
+    expect {[lmap a $die b $die_wanted { near $a $b 0.005 }] eq {1 1 1 1}} [format "die %.2f %.2f %.2f %.2f, %.2f by %.2f um" {*}$die [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+    expect {[lmap a $core b $core_wanted { near $a $b 0.005 }] eq {1 1 1 1}} [format "core %.2f %.2f %.2f %.2f, %.2f by %.2f um" {*}$core [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+} else {
+    fail [format "no fixed outline for %s: die %.2f %.2f %.2f %.2f, core %.2f %.2f %.2f %.2f" $level {*}$die {*}$core]
+}
 
 # utilization of the core, measured and not judged, since the outline no longer follows the netlist
 set cell_area 0.0
@@ -115,9 +125,16 @@ if {$::env(CHECK_STAGE) eq "placed"} {
         expect {$lx >= $core_lx && $ly >= $core_ly && $ux <= $core_ux && $uy <= $core_uy} "$name lies inside the core"
         set grid [[ord::get_db_tech] getManufacturingGrid]
         expect {[[$inst getBBox] xMin] % $grid == 0 && [[$inst getBBox] yMin] % $grid == 0} "$name is on the manufacturing grid"
+        # u_snap2, u_sum2 and u_track may keep a routing channel to the core's edge
+        set channel [expr {$name in {u_snap2 u_sum2 u_track} ? [dict get $settings MACRO_EDGE_CHANNEL] : 0}]
         foreach side $flush {
             set at [dict get {west 0 south 1 east 2 north 3} $side]
-            expect {[near [lindex [list $lx $ly $ux $uy] $at] [dict get $edges $side] 0.01]} "$name is flush with the core's $side edge"
+            set apart [expr {abs([lindex [list $lx $ly $ux $uy] $at] - [dict get $edges $side])}]
+            if {$channel} {
+                expect {$apart >= $channel - 0.01 && $apart < $channel + 0.48} [format "%s stands %.2f um off the core's %s edge" $name $apart $side]
+            } else {
+                expect {$apart <= 0.01} "$name is flush with the core's $side edge"
+            }
         }
         dict set boxes $name [list $lx $ly $ux $uy]
     }
@@ -167,7 +184,14 @@ if {$::env(CHECK_STAGE) eq "placed"} {
     lassign [dict get $boxes u_snap2] - snap2_bottom
     lassign [dict get $boxes u_track] - track_bottom
     lassign [dict get $boxes u_sum0] - - sum0_right
-    lassign [dict get $boxes u_sum1] sum1_left
+    lassign [dict get $boxes u_sum1] sum1_left - sum1_right
+    if {[dict get $settings NORTH_PIN_WINDOW] eq "north_east_window"} {
+        set north_low [expr {$sum1_right + 40.0}]
+        set north_high $core_ux
+    } else {
+        set north_low [expr {$sum0_right + 40.0}]
+        set north_high [expr {$sum1_left - 40.0}]
+    }
     set west {}
     set east {}
     set north {}
@@ -191,7 +215,7 @@ if {$::env(CHECK_STAGE) eq "placed"} {
             if {![near $x $die_ux 1.0] || $y < $snap0_top + 40.0 || $y > $track_bottom - 40.0} { lappend misplaced $name }
             lappend east [list $name $y]
         } else {
-            if {![near $y $die_uy 1.0] || $x < $sum0_right + 40.0 || $x > $sum1_left - 40.0} { lappend misplaced $name }
+            if {![near $y $die_uy 1.0] || $x < $north_low || $x > $north_high} { lappend misplaced $name }
             lappend north [list $name $x]
         }
     }
@@ -304,7 +328,7 @@ if {$::env(CHECK_STAGE) eq "placed"} {
         }
         set length [llength $flops]
         set item chains
-        expect {$length > 0 && $length <= 700} "chain $chain holds $length flops"
+        expect {$length > 0 && $length <= [dict get $settings SCAN_CHAIN_LIMIT]} "chain $chain holds $length flops"
         set item general
         set wanted [expr {$chain == $chains - 1 ? "pclk" : "clk"}]
         expect {[dict keys $domains] eq $wanted} "chain $chain is clocked by [dict keys $domains]"

@@ -38,6 +38,15 @@ PORT_CELLS = re.compile(r"^(input|output)(\d|_)")
 PHYSICAL = re.compile(r"fill|decap|tap|antenna", re.IGNORECASE)
 CLOCK_GATES = re.compile(r"lgcp")
 
+# with --engines the two engines of the solve and root units take colours of their own
+ENGINE_UNITS = [
+    ("u_solve engine 0", 0x2ca02c),
+    ("u_solve engine 1", 0x98df8a),
+    ("u_root engine 0", 0xd62728),
+    ("u_root engine 1", 0xff9896),
+]
+ENGINE = re.compile(r"^(u_solve|u_root)\.g_engine\[(\d+)\]")
+
 # pins that carry clock, reset and scan, which say nothing of the logic a cell belongs to
 SIDE_PINS = {"CLK", "GATE", "RESET_B", "SET_B", "SCD", "SCE"}
 
@@ -169,6 +178,9 @@ def cell_class(name, master, clock_cells):
         return "port buffers"
     if MEMORY_WRAPPERS.match(name):
         return "memory wrappers"
+    engine = ENGINE.match(name)
+    if engine and f"{engine[1]} engine {engine[2]}" in dict(UNITS):
+        return f"{engine[1]} engine {engine[2]}"
     first = re.split(r"[./]", name)[0]
     if first in dict(UNITS):
         return first
@@ -502,9 +514,15 @@ def main():
     parser.add_argument("--congestion")
     parser.add_argument("--congestion-source", default="global route")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--engines", action="store_true")
     parser.add_argument("--output", required=True)
     parser.add_argument("kind", choices=["units", "clock", "congestion"])
     args = parser.parse_args()
+    if args.engines:
+        global UNITS
+        at = [name for name, _ in UNITS].index("u_angle")
+        shared = {"u_solve": 0x145a32, "u_root": 0x7b241c}
+        UNITS = [(name, shared.get(name, colour)) for name, colour in UNITS[:at]] + ENGINE_UNITS + UNITS[at:]
     {"units": draw_units, "clock": draw_clock, "congestion": draw_congestion}[args.kind](args)
 
 
