@@ -56,6 +56,14 @@ slot-sweep:
 	for n in 12 16 24; do $(MAKE) --no-print-directory synth SLOT_CYCLES=$$n || exit 1; done
 	for n in 12 16 24; do printf "SLOT_CYCLES=%s " $$n; head -3 $(BUILD)/synth/n$$n/synth_results.txt | tail -2 | tr '\n' ' '; echo; done
 
+# worst setup slack between the solve engines, the root engines and the angle unit on a placed database
+HANDOFF_STAGE ?= 3_place
+
+.PHONY: handoff-report
+handoff-report:
+	LAYOUT_DB=$(FLOW_DIR)/results/$(HANDOFF_STAGE).odb LAYOUT_SDC=constraints/arnica_doa_func.sdc \
+	  $(PNR_EXE) -threads $(THREADS) -exit scripts/handoff_report.tcl 2>&1 | grep -E 'slack|no cells|no timed|^wns|^tns'
+
 # cells and registers by unit, engines by instance
 .PHONY: size-record
 size-record: synth synth-units

@@ -502,7 +502,9 @@ runs/equivalence.rst lists each kept instance with its proof.
 
 The RTL was frozen at commit 831ac40. From then on an RTL change needs
 its reason from a report, a review or a failing test, named in its
-commit. Five changes followed:
+commit. Five changes followed for the base, and three for the speed
+grade, which leave the base's synthesized netlist byte-identical (sha256
+bc935bff... of the flat netlist):
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +527,15 @@ commit. Five changes followed:
    * - the commit that adds rtl/doa_part.sv
      - the covariance parts, the two shifters of each kind, the angle unit's complex product and the interpolation product become kept modules (Arithmetic kept apart, above)
      - the flat proof of the RTL against the synthesized netlist left 115 to 2,118 points undecided after 900 s, depending on its thread count, first in the covariance parts and the row-5 shifter (runs/equivalence.rst)
+   * - 8c81ea3
+     - solve and root engines paired in lanes, each solve engine with its own output registers, root results held a cycle before one collect register, the result unit padding one cycle less with two lanes
+     - the selections at the end of the solve and root engines' full-period chains (Arnica-DOA design review of the architecture plan, Third round, case 23); placed at 16 cycles, the solve hand-off went from +0.611 to +1.346 ns (runs/lanes_s16.rst)
+   * - a1d895b
+     - the root unit's collect as a chain of two-way selections, not an indexed read
+     - the grade's block proof left eight registers of an unread context bit without a partner behind the indexed read (runs/equivalence.rst)
+   * - 8839804
+     - the track unit keeps ceil(49 / N) entries with two lanes
+     - the grade's bench: the workload's update of group 1's ninth snapshot used another group's track word (runs/bench.rst)
 
 The outline was derived once, from the netlist of the RTL of commit
 831ac40 at SLOT_CYCLES = 24 (doc/floorplan.rst), and is a fixed figure
