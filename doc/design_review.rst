@@ -202,3 +202,72 @@ of the first signed-off layout. No requirement was eased.
      - serious
      - The arithmetic functions are modules that synthesis keeps as borders with fixed ports; the block is proved with them as boxes and each module alone against its RTL (doc/plan.rst, Arithmetic kept apart).
      - make equivalence (the proof in parts, registers paired by name), make equivalence-parts-negative (a gate of the kept complex multiplier and two swapped box pins, each of which must end with a difference), the flattening check of tools/kept_modules.py
+
+Speed grade arnica_doa_s16
+--------------------------
+
+The plan of the speed grade was reviewed the same way before its layout
+(Arnica-DOA design review of the architecture plan, Third round). Its
+cases 23 to 32 stand here as cases 32 to 41, each with the run or test of
+the grade that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 32
+     - A two-way selection between engines (about 0.2 ns) and the far engine's wire (about 0.4 ns) at the slow corner land on the solve-to-root hand-off at E+40 and the root-to-angle hand-off at E+62, both full-period chains, against the base's +0.274 ns.
+     - serious
+     - Solve and root engines are paired in lanes by one turn register, each solve engine with output registers of its own that only its root engine reads, and the root results are held a cycle before one collect register, whose cycle comes out of the result unit's padding (doc/plan.rst, Pipeline).
+     - runs/lanes_s16.rst (hand-off slack at placement before and after), the grade's sign-off slack, and the bench's latency of exactly 90 cycles in every grade run
+   * - 33
+     - The angle unit's engine count contradicted itself, and with it the planned size and the outline: two angle engines at N = 16 were built into the earlier 138,770 cells, while the RTL uses every angle resource within 12 edges and needs none.
+     - serious
+     - The angle unit has no engines at any N. The grade's size is counted by unit with engines by instance at each synthesis, and the planned size corrected from the count (doc/plan.rst, Speed grade arnica_doa_s16).
+     - make size-record GRADE=s16 (runs/size_s16.rst: two solve and two root engines, no angle engine, four track entries); the grade's workload with all 64 groups at 16-cycle spacing, every result equal to the model's
+   * - 34
+     - About 9,690 clk flops at 700 a chain need 14 clk chains and 15 scan ports, against the 13-bit scan_in and scan_out of the released bench and of the top level.
+     - serious
+     - Thirteen chains are kept: twelve clk chains, longer than the base's, and the pclk chain, so both grades have one port list (doc/floorplan.rst, the grade's scan figures).
+     - Scan shift simulation of the grade's routed netlist at its stitched lengths; the grade's design and bench checks
+   * - 35
+     - Sixty-four groups over the base workload's range samples need about 19,520 records, against the bench's 16,384, on a netlist 1.5 times larger.
+     - serious
+     - The grade's workload covers all 64 groups over fewer range samples. At two records a snapshot and 512 for the table, 123 range samples fit, and the workload has 120 (15,881 records); the plan's 200 would need about 26,000.
+     - Grade sign-off bench: 16 of 16 items, 16.00 cycles per snapshot, the twelve runs in 1.86 s (runs/bench.rst)
+   * - 36
+     - A size setting of 278,000 cells in the draft limits bounded nothing: a third engine or a duplicated unit would pass.
+     - serious
+     - The locked setting is twice the planned size (268,000). The size is held by the grade's size record, which counts the engines of each unit by instance at every synthesis.
+     - runs/size_s16.rst, on every synthesis of the grade
+   * - 37
+     - The track memory's accesses per slot were miscounted: four reads and four writes (three tracks and a status word), eight of 16, not six.
+     - minor
+     - Text corrected in the plan. The track memory keeps its fixed, disjoint read and write offsets at 16 cycles.
+     - The grade's workload and full_traffic runs (repeats at full traffic, track continuity against the model)
+   * - 38
+     - The east half of the south edge is not free of macros: u_snap1 ends near x 1,670 with its halo, past the grade's midline near 1,480.
+     - minor
+     - The south edge east of u_snap1 stays free of macros, and the revision's pins go there, within the east half.
+     - The grade's floorplan check; the revision's pin check in the grade's ECO revision
+   * - 39
+     - At 14.7 um2 of scan-netlist cells per cell, 134,000 cells take about 1.97 mm2, not 1.95, so the outline estimate was low.
+     - minor
+     - The outline is derived from the grade's own scan netlist at 53% and frozen at its first routed layout (doc/floorplan.rst, the grade's outline).
+     - The grade's floorplan check at 53%
+   * - 40
+     - With the pin window where the base has it, the longest pin-to-sink path grows by about 14%, to about 2.5 to 2.6 ns of insertion delay.
+     - minor
+     - The APB, clock, reset and scan pins stand in the north gap nearest the core's centre line, east of u_sum1. A first tree above 2.55 ns has its trunk redesigned before routing.
+     - make clock-report GRADE=s16 at every sink, SRAM clock pins included, at both corners, after each tree
+   * - 41
+     - Two levels' sign-offs side by side under make -j need about 25 GB and 37 GB, more than the 47 GB machine.
+     - minor
+     - make signoff runs one sign-off configuration at a time across both levels and records each run's wall time and the machine's peak memory.
+     - make signoff from a clean checkout, build/signoff/memory.tsv
+
