@@ -1,4 +1,4 @@
-include = ["signoff/arnica_doa_s16.limits.toml", "signoff/arnica_doa_feeds.toml"]
+include = ["signoff/arnica_doa_s16.limits.toml", "signoff/arnica_doa_s16_feeds.toml"]
 design = "design_s16.json"
 
 [files]
@@ -6,7 +6,7 @@ synth = "build/s16/flow/results/1_2_yosys.v"
 def = "build/s16/flow/eco/results/6_final.def"
 gds = "build/s16/flow/eco/results/6_final.gds"
 
-# static drop from the workload run in functional mode, fed at the top level's straps (arnica_doa_feeds.toml)
+# static drop from the workload run in functional mode, fed at the top level's straps (arnica_doa_s16_feeds.toml)
 [power]
 mode = "func"
 
