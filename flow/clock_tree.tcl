@@ -189,10 +189,16 @@ dict for {quadrant iterms} $sinks {
 }
 
 # the four branches take the same number of buffers, so that their delays stay alike
+# With the gates on branches of their own the quadrants share one buffer at the trunk's end, which keeps its fanout
+# within the kit's limit of 8; their flops come early and are evened out below all the same.
+set quadrant_root $trunk_end
+if {[llength $gate_taps]} {
+    set quadrant_root [trunk $trunk_end quadrants [list $centre $centre] 0]
+}
 set tap_nets {}
 dict for {quadrant iterms} $sinks {
     set target [dict get $targets $quadrant]
-    set tap [trunk $trunk_end $quadrant [list $centre [list $centre_x [lindex $target 1]] $target] $branch_count]
+    set tap [trunk $quadrant_root $quadrant [list $centre [list $centre_x [lindex $target 1]] $target] $branch_count]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $tap

@@ -46,12 +46,6 @@ proc ::layout::plan {core_width core_height} {
         error "core height $core_height leaves bands of $band um between the west macros"
     }
 
-    # u_snap2, u_sum2 and u_track may stand MACRO_EDGE_CHANNEL off the core's edge, a channel for the wires that pass them
-    set edge 0.0
-    if {[info exists ::env(MACRO_EDGE_CHANNEL)]} {
-        set edge [snap_up $::env(MACRO_EDGE_CHANNEL) $site_width]
-    }
-
     set snap2_y [snap_up [expr {$snap_h + 2 * $halo + $band}] $row_height]
     set sum2_y [snap_up [expr {$snap2_y + $snap_h + $halo}] $row_height]
     set north_y [expr {$core_height - $sum_h}]
@@ -64,18 +58,18 @@ proc ::layout::plan {core_width core_height} {
     set plan [dict create]
     dict set plan u_snap0 [list 0.0 0.0]
     dict set plan u_snap1 [list $snap1_x 0.0]
-    dict set plan u_snap2 [list $edge $snap2_y]
-    dict set plan u_sum2 [list $edge $sum2_y]
+    dict set plan u_snap2 [list 0.0 $snap2_y]
+    dict set plan u_sum2 [list 0.0 $sum2_y]
     dict set plan u_sum0 [list 0.0 $north_y]
     dict set plan u_sum1 [list $sum1_x $north_y]
-    dict set plan u_track [list [expr {$core_width - $track_w - $edge}] $track_y]
+    dict set plan u_track [list [expr {$core_width - $track_w}] $track_y]
     dict set plan u_table [list [expr {$core_width - $table_w}] $table_y]
 
     dict set plan snapshot_band [list [expr {$snap_h + $halo}] [expr {$snap2_y - $halo}]]
     dict set plan sum_band [list [expr {$sum2_y + $sum_h + $halo}] [expr {$north_y - $halo}]]
     dict set plan result_window [list [expr {$snap_h + $halo}] [expr {$track_y - $halo}]]
     dict set plan north_window [list [expr {$sum_w + $halo}] [expr {$sum1_x - $halo}]]
-    dict set plan west_channel [list [expr {$edge + $snap_w + $halo}] [expr {$snap2_y - $halo}] [expr {$edge + $snap_w + $halo + 250.0}] \
+    dict set plan west_channel [list [expr {$snap_w + $halo}] [expr {$snap2_y - $halo}] [expr {$snap_w + $halo + 250.0}] \
         [expr {$sum2_y + $sum_h + $halo}]]
     dict set plan north_east_window [list [expr {$sum1_x + $sum_w + $halo}] [expr {$sum1_x + $sum_w + $halo + $pin_gap}]]
     return $plan

@@ -45,6 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The die stays off the origin by what whole sites and rows leave of the margins, as it was when the figures were derived.
 set fixed {
     arnica_doa {{0.16 2.68 2657.12 1773.92} {20.16 22.68 2637.12 1753.92}}
+    arnica_doa_s16 {{0.16 2.68 2985.92 1993.16} {20.16 22.68 2965.92 1973.16}}
 }
 
 # derived outline: cells and macros at the starting utilization, a 3:2 die, whole rows and sites

@@ -8,12 +8,14 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 PICTURE_DRAW = $(PICTURE_PYTHON) scripts/picture_layout.py --lef $(PICTURE_LEFS) --run $(LAYOUT_DIR)
+# a grade with two engines in the solve and root units shows each engine apart
+PICTURE_UNIT_FLAGS := $(if $(filter arnica_doa,$(LEVEL)),,--engines)
 
 .PHONY: pictures picture-units picture-clock picture-congestion
 pictures: picture-units picture-clock picture-congestion
 
 picture-units: $(PICTURE_DEF)
-	$(PICTURE_DRAW) --def $< --output runs/$(LEVEL)_units.png units
+	$(PICTURE_DRAW) $(PICTURE_UNIT_FLAGS) --def $< --output runs/$(LEVEL)_units.png units
 
 picture-clock: $(PICTURE_DEF)
 	$(PICTURE_DRAW) --def $< --output runs/$(LEVEL)_clock_tree.png clock

@@ -61,8 +61,12 @@ if {$trims} {
 }
 
 # repair on the global routes too, since the placement estimate misses the long sram clock wires by up to 0.5 ns
-# hold into the srams is repaired to 0.1 ns, against the flops' margin
-set sram_hold [expr {0.05 + 0.1 - $::env(HOLD_SLACK_MARGIN)}]
+# hold into the srams is repaired to SRAM_HOLD_MARGIN, 0.1 ns unless set, against the flops' margin
+set sram_margin 0.1
+if {[info exists ::env(SRAM_HOLD_MARGIN)]} {
+    set sram_margin $::env(SRAM_HOLD_MARGIN)
+}
+set sram_hold [expr {0.05 + $sram_margin - $::env(HOLD_SLACK_MARGIN)}]
 set_clock_uncertainty -hold $sram_hold $sram_clocks
 global_route -start_incremental
 estimate_parasitics -global_routing
@@ -127,9 +131,14 @@ clock_window "repaired, global routes"
 set_mode func
 
 # every switching input gets a buffer of its own at the pin, since the stitch and repair leave some ports on logic
+# With BUFFER_SCAN_ENABLE scan_en is taken too, for a netlist whose repair leaves a gate on the port's net.
+set unbuffered {clk pclk scan_en scan_mode}
+if {[info exists ::env(BUFFER_SCAN_ENABLE)] && $::env(BUFFER_SCAN_ENABLE)} {
+    set unbuffered {clk pclk scan_mode}
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || $name in {clk pclk scan_en scan_mode} || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getIoType] ne "INPUT" || $name in $unbuffered || [$bterm getNet] eq "NULL"} continue
     set logic 0
     foreach iterm [[$bterm getNet] getITerms] {
         if {![regexp {_(buf_|antennanp)} [[[$iterm getInst] getMaster] getName]]} {

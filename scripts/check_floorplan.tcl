@@ -35,9 +35,8 @@ proc near {a b tolerance} {
     expr {abs($a - $b) <= $tolerance}
 }
 
-# flow settings
 # flow settings, a grade's own file after the base's
-set settings {NORTH_PIN_WINDOW north_window SCAN_CHAIN_LIMIT 700 MACRO_EDGE_CHANNEL 0}
+set settings {NORTH_PIN_WINDOW north_window SCAN_CHAIN_LIMIT 700}
 foreach path $::env(FLOW_CONFIG) {
     set config [open $path]
     foreach line [split [read $config] "\n"] {
@@ -59,6 +58,7 @@ lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 # fixed outline of each level, die and core
 set outlines {
     arnica_doa {{0.16 2.68 2657.12 1773.92} {20.16 22.68 2637.12 1753.92}}
+    arnica_doa_s16 {{0.16 2.68 2985.92 1993.16} {20.16 22.68 2965.92 1973.16}}
 }
 set level [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "arnica_doa"}]
 set die [list $die_lx $die_ly $die_ux $die_uy]
@@ -125,16 +125,9 @@ if {$::env(CHECK_STAGE) eq "placed"} {
         expect {$lx >= $core_lx && $ly >= $core_ly && $ux <= $core_ux && $uy <= $core_uy} "$name lies inside the core"
         set grid [[ord::get_db_tech] getManufacturingGrid]
         expect {[[$inst getBBox] xMin] % $grid == 0 && [[$inst getBBox] yMin] % $grid == 0} "$name is on the manufacturing grid"
-        # u_snap2, u_sum2 and u_track may keep a routing channel to the core's edge
-        set channel [expr {$name in {u_snap2 u_sum2 u_track} ? [dict get $settings MACRO_EDGE_CHANNEL] : 0}]
         foreach side $flush {
             set at [dict get {west 0 south 1 east 2 north 3} $side]
-            set apart [expr {abs([lindex [list $lx $ly $ux $uy] $at] - [dict get $edges $side])}]
-            if {$channel} {
-                expect {$apart >= $channel - 0.01 && $apart < $channel + 0.48} [format "%s stands %.2f um off the core's %s edge" $name $apart $side]
-            } else {
-                expect {$apart <= 0.01} "$name is flush with the core's $side edge"
-            }
+            expect {[near [lindex [list $lx $ly $ux $uy] $at] [dict get $edges $side] 0.01]} "$name is flush with the core's $side edge"
         }
         dict set boxes $name [list $lx $ly $ux $uy]
     }
