@@ -408,3 +408,204 @@ on a synchronizer's first stage or misses its scan_out.
      - 71
 
 One pattern load at 25 MHz then takes 635 shift cycles, 25.4 us.
+
+Speed grade arnica_doa_s16
+--------------------------
+
+The speed grade is the same RTL at SLOT_CYCLES = 16 (design_s16.json).
+It holds two engines in each of the solve and root units, and its
+netlist of 136,792 cells and 10,751 registers (RTL of commit 8839804)
+is about 1.5 times the base's. Its layout is built by the same flow with
+``GRADE=s16`` into build/s16, and its own settings stand in
+``flow/arnica_doa_s16.mk``, which the flow reads after
+``flow/config.mk``. The macros, bands, pins, power grid and scan follow
+the base's rules above, except where this section says otherwise.
+
+Outline of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The outline was derived from the grade's scan netlist by the method of
+Derivation at the RTL freeze, at a starting utilization of 53% in a 3:2
+die with 20 um margins, and frozen at the grade's first routed layout.
+It is a fixed figure of the flow for the grade (``flow/outline.tcl``),
+and the floorplan check holds the layout to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells of the scan netlist
+     - 2,026,536 um2
+   * - macros
+     - 1,018,417 um2
+   * - starting utilization
+     - 53.00%
+   * - die
+     - 2,985.76 by 1,990.48 um (5.943 mm2), from (0.16, 2.68) to (2,985.92, 1,993.16)
+   * - core
+     - 2,945.76 by 1,950.48 um (5.746 mm2), from (20.16, 22.68) to (2,965.92, 1,973.16), 516 rows
+   * - utilization measured by the floorplan check
+     - 52.59% on the floorplan, 52.65% placed
+
+The derivation's estimate of the scan netlist lies 23,186 um2 above the
+2,003,350 um2 of cells that the floorplan holds.
+
+Macros and regions of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand by the base's rules, so u_snap1 and u_sum1 keep the
+base's positions and the south edge east of x = 1,650 um stays free of
+macros. The bands are b = (1,950.48 - 1,022.22) / 2 = 464.13 um high.
+Positions are in core coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - position (um)
+   * - u_snap0
+     - MX
+     - 0, 0
+   * - u_snap1
+     - MX
+     - 824.64, 0
+   * - u_snap2
+     - R0
+     - 0, 737.10
+   * - u_sum2
+     - MX
+     - 0, 971.46
+   * - u_sum0
+     - R0
+     - 0, 1,730.71
+   * - u_sum1
+     - R0
+     - 995.52, 1,730.71
+   * - u_track
+     - R0
+     - 2,349.28, 865.62
+   * - u_table
+     - MX
+     - 2,708.96, 1,028.16
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (core, um)
+     - rule
+   * - snapshot band
+     - y 231.34 to 697.10
+     - as the base
+   * - sum band
+     - y 1,231.23 to 1,690.71
+     - as the base
+   * - channel east of the west stack
+     - x 824.64 to 1,074.64, y 697.10 to 1,231.23
+     - at most 30% cells
+
+Every wire between the snapshot band and the sum band passes east of the
+west stack, and at the covariance cells' own density both vertical
+layers overflowed there, so the placement keeps the channel sparse.
+
+Pins of the grade
+~~~~~~~~~~~~~~~~~
+
+The APB, clock, reset and scan pins take the gap of the north edge east
+of u_sum1, which is the gap nearest the core's centre line and so the
+shortest trunk from clk to the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - window (core coordinates, um)
+     - pitch (um)
+   * - snap_data, snap_group, snap_valid
+     - west, Metal3
+     - y 231.34 to 697.10
+     - 2.79
+   * - res_data, res_valid
+     - east, Metal3
+     - y 231.34 to 825.62
+     - 9.14
+   * - APB, clk, pclk, resets, scan
+     - north, Metal2
+     - x 1,721.01 to 1,951.01 (40 um east of u_sum1)
+     - 2.04
+
+clk stands at x = 1,836.16 um, 363 um east of the core's centre line, in
+the same order of pins as the base.
+
+Placement of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The target density is 0.55, and the placer swells cells where its routes
+exceed 0.9 of their target. Placement is not fenced. Each unit's two
+engines settle one north of the other, the solve engines west of the
+root engines, between the covariance unit and the angle unit.
+
+Clocking of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Nine in ten of the grade's flops lie behind the seven clock gates, whose
+trees are the deepest, so the gates do not hang on the quadrant
+branches. Each gate moves to the centroid of its flops and takes a
+branch of its own from the trunk's end, one sg13g2_buf_16 every 800 um
+or less. The four quadrant branches share one buffer at the trunk's end,
+which keeps its fanout at 8. The tap and gate branches are then evened
+out by the base's rule of one buffer for every 0.12 ns early. The SRAM
+clock pins are hung as in the base, and hold into the SRAMs is repaired
+to 0.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed grade, flow extraction
+     - slow corner (ns)
+     - fast corner (ns)
+   * - clk flops, earliest to latest
+     - 1.959 to 2.185 (mean 2.090)
+     - 0.884 to 0.990 (mean 0.935)
+   * - clk SRAM clock pins
+     - 1.984 to 2.091
+     - 0.893 to 0.915
+   * - clk insertion delay
+     - 2.185
+     - 0.989
+   * - clk skew
+     - 0.227
+     - 0.106
+   * - pclk insertion delay and skew
+     - 0.611 and 0.006
+     - 0.278 and 0.003
+
+Scan of the grade
+~~~~~~~~~~~~~~~~~
+
+The thirteen chains follow the base's rules, but the stitch orders the
+clk flops by clock subtree first: each clock gate's flops form one
+group, the flops that the quadrant branches clock directly form one
+group per quadrant, and each group is a serpentine of its own. The
+chains are cut from that order, so a hop changes subtree only where a
+group ends (2 of 10,269 direct hops at placement, against 1,297 of 7,622
+in the base). Scan data pins are repaired for hold to 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 11
+     - clk
+     - 889 or 890 (10,678 flops)
+   * - 12
+     - pclk
+     - 71
+
+The floorplan check fails a chain of the grade longer than 890 flops.
+One pattern load at 25 MHz takes 890 shift cycles, 35.6 us.

@@ -201,3 +201,30 @@ give the paths, causes and fixes.
      - 0
      - 2.481 (core 4.531)
      - release.rst
+   * - speed grade arnica_doa_s16 (SLOT_CYCLES = 16, RTL 8839804), flow to detailed placement, final settings
+     - detailed placement
+     - -1.016 (+0.100 at the tree stage)
+     - -33.862
+     - +0.112 (tree stage, fast corner)
+     - 0.0993 (global placement)
+     - not routed
+     - 3.025 (core 5.746)
+     - placed_s16.rst
+   * - speed grade arnica_doa_s16, first routed layout, outline frozen
+     - sign-off timing (--only slack,electrical; electrical failed)
+     - -0.118
+     - -0.357
+     - +0.077 (fast corner)
+     - 933 tracks over the adjusted capacity on 529 edges, none short
+     - 0 router violations, DRC not run
+     - not recorded
+     - routed_s16.rst
+   * - speed grade arnica_doa_s16, final settings (ee7b831)
+     - sign-off timing (--only slack,electrical, both passed)
+     - +0.223
+     - 0.0
+     - +0.092 (fast corner, both modes)
+     - 125 tracks over the adjusted capacity on 108 edges, none short
+     - 0 router violations, DRC not run
+     - 3.124 (core 5.746)
+     - routed_s16.rst
