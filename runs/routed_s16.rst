@@ -92,6 +92,13 @@ CLOCK_PARASITICS=...6_final.spef``), every sink of each clock::
     fast: clock clk sinks 10689 insertion 0.989 ns at u_covariance.old_part[2][16]$_DFF_P_/CLK, earliest 0.884 ns at u_result.res_data[47]$_DFFE_PP0P_/CLK, skew 0.106 ns (0.190 ns from early to late) CLOCK PASS
     fast: clock pclk sinks 71 insertion 0.278 ns ... skew 0.003 ns (0.029 ns from early to late) CLOCK PASS
 
+On its default stage, the tree stage's DEF with placement estimates,
+the same report reads 2.853 ns and 0.442 ns at the slow corner and
+1.659 ns and 0.422 ns at the fast one, and fails its insertion limit.
+The estimate from a DEF prices the trunk's long wires on the default
+layer, so it reads high, and it read the base's tree stage alike at
+3.042 ns and 0.695 ns against 2.247 ns routed.
+
 The first tree, built by the base's method, came out at 3.18 ns on the
 global routes (3.90 ns by the clock report on the placement estimate of
 the DEF), above 2.55 ns, so its trunk was redesigned before routing.
