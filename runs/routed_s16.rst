@@ -95,9 +95,10 @@ CLOCK_PARASITICS=...6_final.spef``), every sink of each clock::
 On its default stage, the tree stage's DEF with placement estimates,
 the same report reads 2.853 ns and 0.442 ns at the slow corner and
 1.659 ns and 0.422 ns at the fast one, and fails its insertion limit.
-The estimate from a DEF prices the trunk's long wires on the default
-layer, so it reads high, and it read the base's tree stage alike at
-3.042 ns and 0.695 ns against 2.247 ns routed.
+The estimate from a DEF reads the tree's long wires slower than the
+flow's estimate on its own database (the trunk's end at 0.621 ns against
+0.528 ns in the first tree), so it reads high, and it read the base's
+tree stage alike at 3.042 ns and 0.695 ns against 2.247 ns routed.
 
 The first tree, built by the base's method, came out at 3.18 ns on the
 global routes (3.90 ns by the clock report on the placement estimate of
