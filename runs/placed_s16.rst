@@ -121,6 +121,10 @@ tracks) and on the tree stage's setup slack on the global routes.
      - 125, 108
      - +0.100
      - kept
+   * - the same with the channel at most 50% cells
+     - 68, 65
+     - +0.280
+     - routed, its sign-off missed hold by 0.005 ns into u_track's address and found two scan_en repair buffers over their capacitance limit in shift (335.9 fF against 300), so it was dropped
 
 A 40 um routing channel between u_snap2, u_sum2, u_track and the core's
 edge, with the router's layer adjustments also read by the placer, gave

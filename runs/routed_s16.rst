@@ -227,6 +227,12 @@ Open and unchecked
 
 - Global routing ends with 125 tracks over the adjusted capacity on 108
   edges, all with free tracks and none short (runs/placed_s16.rst).
+- The margins are thin against placement noise: a run with the channel
+  east of the west stack at 50% cells met setup by 0.183 ns but missed
+  hold into u_track's address by 0.005 ns, and two buffers that the
+  tree stage's repair put on scan_en reached 335.9 fF against 300 in
+  shift, past the capacitance margin, which binds only repair_design
+  (runs/placed_s16.rst).
 - Only the sign-off's slack and electrical checks ran on this layout;
   the whole sign-off has not been run.
 - The SRAM clock pins lead the flops' mean by 0.00 to 0.11 ns at the
