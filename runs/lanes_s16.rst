@@ -53,6 +53,6 @@ slack, which the routed layout keeps for the wire from the far engine
 
 The whole block's worst path lay in the covariance unit in both runs
 (u_covariance.solve_fb at -2.018 ns before, u_covariance.sum_q at -1.122
-ns after), which the grade's floorplan addresses (runs/README.rst, the grade's rows);
+ns after), which the grade's floorplan addresses (runs/placed_s16.rst);
 those figures follow the placement of each netlist and are not a measure
 of the lanes.
