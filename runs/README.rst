@@ -228,3 +228,12 @@ give the paths, causes and fixes.
      - 0 router violations, DRC not run
      - 3.124 (core 5.746)
      - routed_s16.rst
+   * - speed grade arnica_doa_s16, whole sign-off with --record in a clean clone (e3f4e99), same layout as ee7b831
+     - SIGNOFF PASS, 29 checks, own checks 6 passed
+     - +0.223
+     - 0.0
+     - +0.092 (fast corner, both modes)
+     - 125 tracks over the adjusted capacity on 108 edges, none short (open)
+     - 0 (DRC and LVS clean)
+     - 3.126 (core 5.746)
+     - signoff_s16.rst

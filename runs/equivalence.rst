@@ -86,6 +86,56 @@ The RTL-level faulty copies of the second step (make
 equivalence-negative) end as before, on root lane 1's operand_q[5] and
 on phase[0].
 
+Speed grade arnica_doa_s16
+--------------------------
+
+The grade is proved the same way at SLOT_CYCLES = 16, with the design
+file's define given to the reference (``make equivalence GRADE=s16``
+and ``make equivalence-final GRADE=s16``, in the grade's own checks).
+Figures from the clean clone of runs/signoff_s16.rst (RTL of commit
+8839804), every step on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - wall time
+   * - flattening check: the flow's synthesized netlist against the hierarchical one
+     - PASS, 136,819 cells the same by name, library cell and nets, 22,540 of them in the 12 kept instances
+     - about 30 s
+   * - block, every kept instance a box
+     - EQUIVALENT, with the register pairing PASS (10,913 reference bits: 10,742 by name, 9 in flops with a set pin, 162 removed as unread; 10,751 flip-flops)
+     - 97.5 s
+   * - doa_blend, doa_part and its five variants, doa_scale_r5 (2), doa_scale_fb (2)
+     - EQUIVALENT, each
+     - 0.15 to 1.1 s each
+   * - doa_cmul (u_angle.u_multiply)
+     - EQUIVALENT
+     - 2.9 s
+   * - synthesized to placed (3_3_place_gp)
+     - EQUIVALENT
+     - a few seconds
+   * - synthesized to the grade's final
+     - EQUIVALENT
+     - a few seconds
+
+The block proof takes about four times the base's (23.1 s) for 1.5
+times the registers, and between 42 and 107 s in other runs of the same
+step with other work on the machine. Grade and base share the kept
+modules' RTL, and the twelve module proofs take what they take in the
+base.
+
+The grade's first block proof, at commit 8c81ea3, ended with no answer:
+eight registers that carry the context's unread bit (first) through the
+solve outputs, the root engines and their held results had no partner,
+because synthesis removed them as unread while the check could not see
+them unread behind the root unit's indexed read of the held results,
+which the reference holds as one shifter cell. Every register after the
+selection was found unread. With the selection written as a chain of
+two-way selections (commit a1d895b) the same bits are found unread and
+the block is equivalent; the base's netlist is the same either way.
+
 Thread count and hints of the flat proof
 ----------------------------------------
 
