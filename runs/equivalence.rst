@@ -103,7 +103,7 @@ Figures from the clean clone of runs/signoff_s16.rst (RTL of commit
      - wall time
    * - flattening check: the flow's synthesized netlist against the hierarchical one
      - PASS, 136,819 cells the same by name, library cell and nets, 22,540 of them in the 12 kept instances
-     - about 30 s
+     - not timed alone
    * - block, every kept instance a box
      - EQUIVALENT, with the register pairing PASS (10,913 reference bits: 10,742 by name, 9 in flops with a set pin, 162 removed as unread; 10,751 flip-flops)
      - 97.5 s
@@ -115,10 +115,10 @@ Figures from the clean clone of runs/signoff_s16.rst (RTL of commit
      - 2.9 s
    * - synthesized to placed (3_3_place_gp)
      - EQUIVALENT
-     - a few seconds
+     - within the 143 s of make equivalence, first step included
    * - synthesized to the grade's final
      - EQUIVALENT
-     - a few seconds
+     - 5 s for make equivalence-final, the first step's kept verdict included
 
 The block proof takes about four times the base's (23.1 s) for 1.5
 times the registers, and between 42 and 107 s in other runs of the same
