@@ -31,6 +31,14 @@ routed netlist, the four-state start, the floorplan and scan check, and
 the proof of the placed and the final netlists against the RTL (the
 first step in parts). The static drop is the sign-off's ir check.
 
+The base's synthesized netlists did not move. The RTL of release 1.2
+(commit 9ec4bc4) is that of commit cb7f540, whose synthesis at
+SLOT_CYCLES = 24 gave the flat netlist sha256 bc935bff08db1e76... and
+the hierarchical one 507849d5ed540bb8... Each of the grade's RTL
+changes (8c81ea3, a1d895b, 8839804) was synthesized for the base before
+it was committed and gave both files byte for byte, and so did the clean
+clone above.
+
 From the grade's sign-off report::
 
     PASS  bench        16 of 16 items passed, 11 s
