@@ -11,6 +11,70 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit 30cd8d5, with the speed grade
+-------------------------------------------
+
+Made in a fresh clone of main at 30cd8d5 (the commits after it change
+records and documents alone), with nothing else on the machine. It ended
+``ci: 14 passed, 0 failed`` in 1,188 s with the package install, within
+the aim of 1,200 s and well within 30 minutes. Against 0d66686 it adds
+the speed grade arnica_doa_s16: the sign-off on its sources (lock,
+design, bench, coverage and mutants on the grade's twelve runs), its
+synthesis with the flow's first stage and the RTL proved in parts
+against that netlist (the block 112.0 s, the base's 12.0 s), and the
+early sign-off of its constraints on the same netlist. The grade's
+layout, its sign-off and its own checks run only in make signoff
+(runs/signoff_s16.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 273
+   * - bench
+     - passed
+     - 9
+   * - bench-fb-bound-negative
+     - passed
+     - 1
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 33
+   * - place-gp
+     - passed
+     - 27
+   * - equivalence
+     - passed
+     - 49
+   * - early
+     - passed
+     - 99
+   * - place
+     - passed
+     - 13
+   * - check-floorplan
+     - passed
+     - 1
+   * - grade-bench-signoff (arnica_doa_s16)
+     - passed
+     - 398
+   * - grade-proof (arnica_doa_s16)
+     - passed
+     - 199
+   * - grade-early (arnica_doa_s16)
+     - passed
+     - 80
+
 Run of commit 0d66686
 ---------------------
 
