@@ -32,6 +32,18 @@ clock tree, supply grid and every other pin are those of the base, so
 the two can be exchanged at the top level without replanning anything
 but the result wiring.
 
+A speed grade of the block, arnica_doa_s16, takes a snapshot every 16
+cycles in place of 24 and so serves all 64 groups at the full
+range-sample rate (doc/plan.rst, Speed grade arnica_doa_s16). It has the
+same ports, pin edges, clocks, modes, budgets and latency, so the top
+level can take either grade, but a larger outline of its own (die
+2,985.76 by 1,990.48 um, doc/floorplan.rst, Speed grade arnica_doa_s16),
+its north pins in the gap east of u_sum1, and about 133 mW at the
+workload against the base's 94 mW. Its static drop was judged with the
+same 150 um TopMetal2 straps (signoff/arnica_doa_s16_feeds.toml). The
+figures and views in the rest of this chapter are the base's; the
+grade's ECO revision and hand-off views are not built yet.
+
 Outline
 -------
 
