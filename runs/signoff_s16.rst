@@ -39,6 +39,46 @@ changes (8c81ea3, a1d895b, 8839804) was synthesized for the base before
 it was committed and gave both files byte for byte, and so did the clean
 clone above.
 
+Uninterrupted make signoff at commit 1405ee2
+--------------------------------------------
+
+``make signoff`` then ran once, whole, in a second fresh clone at commit
+1405ee2 with an empty build folder, from 03:23 on 2026-12-24, with
+nothing else on the machine: the base's layout and revision, the
+grade's layout, and the three sign-off runs one after the other, with
+the views and the three sets of own checks after them. All three
+configurations passed with --record and wrote runs/signoff.csv back
+unchanged::
+
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_s16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of make signoff (8 threads, sign-off at -j 7)
+     - wall time
+     - machine's used memory at the peak
+   * - synthesis and layouts of the base, the revision and the grade
+     - about 21 min
+     - not sampled
+   * - sign-off of arnica_doa
+     - 1,312 s
+     - 25.0 GB
+   * - sign-off of arnica_doa_eco
+     - 1,563 s
+     - 26.6 GB
+   * - sign-off of arnica_doa_s16
+     - 2,283 s
+     - 36.1 GB
+   * - the three sign-off runs, start of the first to end of the last
+     - 1 h 26 min
+     - 36.1 GB
+
+The grade's run needs 36.1 GB of the machine's 47.2 GB, so no two of
+the three configurations may run side by side.
+
 From the grade's sign-off report::
 
     PASS  bench        16 of 16 items passed, 11 s
