@@ -61,7 +61,7 @@ unchanged::
      - wall time
      - machine's used memory at the peak
    * - synthesis and layouts of the base, the revision and the grade
-     - about 21 min
+     - about 18 min
      - not sampled
    * - sign-off of arnica_doa
      - 1,312 s
