@@ -76,6 +76,13 @@ unchanged::
      - 1 h 26 min
      - 36.1 GB
 
+The views and every own check followed, and make signoff ended with
+exit 0 after 6,279 s (1 h 45 min)::
+
+    base: 12 passed, 0 pending, 0 failed
+    revision: 5 passed, 0 pending, 0 failed
+    arnica_doa_s16: 6 passed, 0 pending, 0 failed
+
 The grade's run needs 36.1 GB of the machine's 47.2 GB, so no two of
 the three configurations may run side by side.
 
