@@ -14,12 +14,16 @@ ORFS_REVISION_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIG
   WORK_HOME=$(CURDIR)/$(REVISION_DIR) RESULTS_DIR=$(CURDIR)/$(REVISION_RESULTS) LOG_DIR=$(CURDIR)/$(REVISION_DIR)/logs \
   REPORTS_DIR=$(CURDIR)/$(REVISION_DIR)/reports OBJECTS_DIR=$(CURDIR)/$(REVISION_DIR)/objects \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(REVISION_FLOW)/results/1_2_yosys.v OUTLINE_MK=$(CURDIR)/$(REVISION_FLOW)/outline.mk \
-  NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+  NUM_CORES=$(THREADS) FLOW_LEVEL=$(LEVEL) $(FLOW_TOOL_VARS)
+
+# The grade's plan keeps its south edge free east of x 1,650 of the core; the base's free edge scales with its core.
+REVISION_FREE_X_arnica_doa_s16 := 1650
+REVISION_FREE_X := $(REVISION_FREE_X_$(LEVEL))
 
 .PHONY: revision
 revision: $(REVISION_SDC)
 	BASE_DIR=$(REVISION_BASE) REVISION_DIR=$(REVISION_DIR) PNR_EXE=$(PNR_EXE) ORFS_REVISION_MAKE='$(ORFS_REVISION_MAKE)' \
-	  REVISION_THREADS=$(THREADS) REVISION_SDC=$(REVISION_SDC) SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
+	  REVISION_THREADS=$(THREADS) REVISION_SDC=$(REVISION_SDC) $(if $(REVISION_FREE_X),REVISION_FREE_X=$(REVISION_FREE_X)) SLOW_LIBS="$(CORNER_LIBS_slow)" FAST_LIBS="$(CORNER_LIBS_fast)" \
 	  BUFFER_CELL=sg13g2_buf_4 BUFFER_SPACING=200 HOLD_SLACK_MARGIN=0.05 MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_DIR=$(CURDIR)/flow flow/revision.sh
 
@@ -79,20 +83,43 @@ revision-equivalence: $(REVISION_RESULTS)/6_final.v
 revision-equivalence-proof:
 	$(call netlist_proof,$(REVISION_DIR)/equivalence,$(REVISION_DIR)/netlist/6_final.v)
 
+# two faulty copies of the revision's final netlist, each of which the second step must refuse with a difference on
+# the register behind its fault
+REVISION_EQUIV_NEGATIVE_DIR := $(REVISION_DIR)/equivalence_negative
+
+.PHONY: revision-equivalence-negative
+revision-equivalence-negative: $(REVISION_RESULTS)/6_final.v
+	$(call write_netlist,$(REVISION_RESULTS)/6_final.odb,$(REVISION_DIR)/netlist/6_final.v)
+	$(call write_netlist,$(FLOW_DIR)/results/1_synth.odb,$(EQUIV_SYNTH))
+	rm -rf $(REVISION_EQUIV_NEGATIVE_DIR) && mkdir -p $(REVISION_EQUIV_NEGATIVE_DIR)/netlists
+	python3 tests/equivalence/doctor.py $(REVISION_DIR)/netlist/6_final.v $(REVISION_EQUIV_NEGATIVE_DIR)/netlists
+	@failed=0; for entry in $(EQUIV_FAULT_REGISTERS); do \
+	  fault=$${entry%%:*}; register=$${entry#*:}; \
+	  $(MAKE) --no-print-directory equivalence-step STEP_DIR=$(REVISION_EQUIV_NEGATIVE_DIR)/$$fault \
+	    STEP_NETLIST=$(REVISION_EQUIV_NEGATIVE_DIR)/netlists/$$fault.v > $(REVISION_EQUIV_NEGATIVE_DIR)/$$fault.log 2>&1; \
+	  if result=$$(python3 tools/equivalence_difference.py $(REVISION_EQUIV_NEGATIVE_DIR)/$$fault/equivalence.json "$$register" 2>&1); then \
+	    echo "revision-equivalence-negative: $$fault fails as it must: $$result"; \
+	  else \
+	    echo "revision-equivalence-negative: $$fault did not end with a difference on $$register: $$result"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 # insertion delay and skew on the revision's own extraction
 .PHONY: revision-clock
 revision-clock: $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=revision CLOCK_DESIGN=$< CLOCK_PARASITICS=$(REVISION_RESULTS)/6_final.spef
 
 # the south-east corner with the new pins and chains
-REVISION_PICTURE := runs/arnica_doa_revision_se.png
+REVISION_PICTURE := runs/$(LEVEL)_revision_se.png
+# the grade's 65 pins span about 600 um
+REVISION_PICTURE_SPAN_arnica_doa_s16 := 680
 
 .PHONY: revision-picture
 revision-picture: $(REVISION_RESULTS)/6_final.def
-	DEF_IN=$< PICTURE_OUT=$(REVISION_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/revision_picture.tcl
+	DEF_IN=$< PICTURE_OUT=$(REVISION_PICTURE) $(if $(REVISION_PICTURE_SPAN_$(LEVEL)),PICTURE_SPAN=$(REVISION_PICTURE_SPAN_$(LEVEL))) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/revision_picture.tcl
 
 .PHONY: revision-signoff
 revision-signoff: revision
 	mkdir -p $(REVISION_DIR)/signoff
-	set -o pipefail; signoff run signoff/arnica_doa_eco.toml -D base=$(REVISION_FLOW) -j $(THREADS) --out $(REVISION_DIR)/signoff \
+	set -o pipefail; signoff run signoff/$(LEVEL)_eco.toml -D base=$(REVISION_FLOW) -j $(THREADS) --out $(REVISION_DIR)/signoff \
 	  | tee $(REVISION_DIR)/signoff.log

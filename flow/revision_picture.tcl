@@ -13,7 +13,11 @@ set die [$block getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ux [expr {double([$die xMax]) / $dbu}]
 set ly [expr {double([$die yMin]) / $dbu}]
-save_image -width 900 -area [list [expr {$ux - 560}] $ly $ux [expr {$ly + 780}]] \
+set span 560
+if {[info exists ::env(PICTURE_SPAN)]} {
+    set span $::env(PICTURE_SPAN)
+}
+save_image -width 900 -area [list [expr {$ux - $span}] $ly $ux [expr {$ly + 780}]] \
     -display_option {Layers/* true} \
     -display_option {Nets/* false} \
     -display_option {Instances/* true} \
