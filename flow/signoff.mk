@@ -1,7 +1,7 @@
-# sign-off of both revisions and of the speed grade from the committed files
+# sign-off of the base, the speed grade and the ECO revision of each from the committed files
 # Each configuration runs whole with --record, so runs/signoff.csv holds the figures of this build; commit it afterwards.
-# SIGNOFF_FLAGS="--record --release" applies the release bars in the same runs. The configurations run one at a time
-# across both levels, and each run's wall time and the machine's peak memory go to $(MEMORY_RECORD).
+# The configurations run one at a time across both levels, and each run's wall time and the machine's peak memory go
+# to $(MEMORY_RECORD). The release bars compare the record, so they take runs of their own (make release).
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -40,21 +40,25 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory revision
 	$(MAKE) --no-print-directory eco GRADE=s16
+	$(MAKE) --no-print-directory revision GRADE=s16
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=s16 || status=1; \
+	$(MAKE) --no-print-directory signoff-revision GRADE=s16 || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views GRADE=s16 || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
 	$(MAKE) --no-print-directory checks-revision || status=1; \
 	$(MAKE) --no-print-directory checks-grade GRADE=s16 || status=1; \
+	$(MAKE) --no-print-directory checks-revision GRADE=s16 || status=1; \
 	cat $(SIGNOFF_OUT)/*.checks build/s16/signoff/*.checks $(MEMORY_RECORD); exit $$status
 
 signoff-base: eco
 	$(call signoff_whole,signoff/arnica_doa.toml,$(SIGNOFF_OUT)/base)
 
 signoff-revision: revision
-	$(call signoff_whole,signoff/arnica_doa_eco.toml,$(SIGNOFF_OUT)/revision)
+	$(call signoff_whole,signoff/$(LEVEL)_eco.toml,$(SIGNOFF_OUT)/revision)
 
 # the speed grade, with GRADE=s16
 signoff-grade: eco
@@ -70,26 +74,33 @@ scan-shift-revision:
 checks-base:
 	$(call own_checks,base,clock-report-base scan-shift xcheck bench bench-fb-bound-negative mutant-bound check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
 
+# the revision of either grade; the base's lines keep the label revision
+REVISION_LABEL := $(if $(GRADE),$(LEVEL)_eco,revision)
+
 checks-revision:
-	$(call own_checks,revision,revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence)
+	$(call own_checks,$(REVISION_LABEL),revision-compare revision-compare-negative revision-clock scan-shift-revision revision-equivalence revision-equivalence-negative)
 
 # the speed grade's own checks, with GRADE=s16
 checks-grade:
 	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck check-floorplan equivalence equivalence-final)
 
-# the release bars: nothing may be open in either configuration
+# the release bars: nothing may be open in any configuration
 # The configurations run one after the other, as in make signoff: side by side their sign-off runs held 46.3 GB of
 # the machine's 47.2 GB at the peak (release 1.2 build, runs/release.rst), and release 1.1's ECO run was killed for
 # lack of memory that way.
-RELEASE_CONFIGS := arnica_doa arnica_doa_eco
+RELEASE_CONFIGS := arnica_doa arnica_doa_eco arnica_doa_s16 arnica_doa_s16_eco
 
 .PHONY: $(RELEASE_CONFIGS:%=release-%)
 release:
-	mkdir -p $(SIGNOFF_OUT)
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(RELEASE_MEMORY_RECORD)
 	@status=0; for config in $(RELEASE_CONFIGS); do $(MAKE) --no-print-directory release-$$config || status=1; done; \
 	for config in $(RELEASE_CONFIGS); do echo "release $$config: $$(tail -1 $(SIGNOFF_OUT)/release_$$config.log)"; done; \
-	exit $$status
+	cat $(RELEASE_MEMORY_RECORD); exit $$status
+
+RELEASE_MEMORY_RECORD := build/signoff/release_memory.tsv
 
 $(RELEASE_CONFIGS:%=release-%): release-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_$* > $(SIGNOFF_OUT)/release_$*.log 2>&1; \
+	mkdir -p $(dir $(RELEASE_MEMORY_RECORD))
+	scripts/peak_memory.sh $(RELEASE_MEMORY_RECORD) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release_$* \
+	  > $(SIGNOFF_OUT)/release_$*.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/release_$*.log | grep -q '^SIGNOFF PASS'
