@@ -8,10 +8,16 @@ SIDE_THREADS := 2
 ECO_DIR := $(FLOW_DIR)/eco
 
 # clock insertion delay and skew of a saved stage, one corner a session
-# The tree is judged on the placement, on the global routes (a database the router reads) or on extracted wires.
-CLOCK_STAGE ?= 4_cts
+# The routed final layout with its extraction is the default. An earlier stage is read with placement estimates,
+# which read the grade's clk 0.67 ns later than its extraction at the slow corner, or with the global routes.
+CLOCK_STAGE ?= eco
+ifeq ($(CLOCK_STAGE),eco)
+CLOCK_DESIGN ?= $(ECO_DIR)/results/6_final.def
+CLOCK_PARASITICS ?= $(ECO_DIR)/results/6_final.spef
+else
 CLOCK_DESIGN ?= $(FLOW_DIR)/results/$(CLOCK_STAGE).def
 CLOCK_PARASITICS ?= placement
+endif
 CLOCK_LATENCY_LIMIT ?= 2.7
 CLOCK_SKEW_LIMIT ?= 0.6
 CLOCK_DIR := $(BUILD)/clock/$(CLOCK_STAGE)
@@ -24,13 +30,14 @@ CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(for
 $(FLOW_DIR)/results/%.def: $(FLOW_DIR)/results/%.odb
 	LAYOUT_DB=$< DEF_OUT=$@ $(PNR_EXE) -threads $(SIDE_THREADS) -exit flow/def.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+# The final layout is read as it stands, since the rule of the ECO's DEF would run the flow again first.
 .PHONY: clock-report
-clock-report: $(CLOCK_DESIGN)
+clock-report: $(filter-out $(ECO_DIR)/results/%,$(CLOCK_DESIGN))
 	mkdir -p $(CLOCK_DIR)
 	@status=0; $(foreach corner,slow fast,$(foreach clock,clk pclk, \
 	  CORNER_LIBS="$(CORNER_LIBS_$(corner))" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
-	  DESIGN=$< SDC_FILE=constraints/arnica_doa_func.sdc PARASITICS=$(CLOCK_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DESIGN=$(CLOCK_DESIGN) SDC_FILE=constraints/arnica_doa_func.sdc PARASITICS=$(CLOCK_PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(CLOCK_STAGE) \
 	  CLOCK=$(clock) LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) REPORT=$(CLOCK_DIR)/$(corner).$(clock).tsv \
 	  $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/$(corner).$(clock).log 2>&1 || status=1; \
 	  echo "$(corner): $$(grep -h '^clock\|^CLOCK' $(CLOCK_DIR)/$(corner).$(clock).log | tr '\n' ' ')";)) \

@@ -1,3 +1,17 @@
+# every line names the stage and the files it was read on
+if {[string match *.spef $::env(PARASITICS)]} {
+  set parasitics [file tail $::env(PARASITICS)]
+} else {
+  set parasitics "$::env(PARASITICS) estimates"
+}
+set stage "$::env(STAGE) ([file tail $::env(DESIGN)], $parasitics)"
+foreach file [list $::env(DESIGN) $::env(PARASITICS)] {
+  if {[regexp {\.(def|odb|spef)$} $file] && ![file exists $file]} {
+    puts "CLOCK FAIL on $stage: $file is missing"
+    exit 1
+  }
+}
+
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
   read_lef $lef
 }
@@ -40,7 +54,7 @@ foreach pin $candidates {
   }
 }
 if {[llength $sinks] == 0} {
-  puts "CLOCK FAIL no sinks found for $clock_name"
+  puts "CLOCK FAIL on $stage: no sinks found for $clock_name"
   exit 1
 }
 
@@ -56,7 +70,7 @@ foreach pin $sinks {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {$late eq "" || $early eq ""} {
-    puts "CLOCK FAIL [get_full_name $pin] has no clock arrival"
+    puts "CLOCK FAIL on $stage: [get_full_name $pin] has no clock arrival"
     exit 1
   }
   set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -74,16 +88,22 @@ foreach pin $sinks {
 close $table
 
 set skew [expr {$latest - $earliest}]
-puts [format "clock %s sinks %d insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns (%.3f ns from early to late)" \
-  $clock_name [llength $sinks] $latest $latest_pin $earliest $earliest_pin $skew [expr {$latest - $earliest_early}]]
+puts [format "clock %s on %s: sinks %d insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns (%.3f ns from early to late)" \
+  $clock_name $stage [llength $sinks] $latest $latest_pin $earliest $earliest_pin $skew [expr {$latest - $earliest_early}]]
+if {[info exists ::env(SUMMARY)]} {
+  set summary [open $::env(SUMMARY) a]
+  puts $summary [join [list $clock_name [llength $sinks] [format %.3f $earliest] [format %.3f $latest] [format %.3f $skew] \
+    $earliest_pin $latest_pin $stage] "\t"]
+  close $summary
+}
 set verdict PASS
 if {$latest > $latency_limit} {
-  puts [format "CLOCK FAIL insertion %.3f ns over %.3f ns" $latest $latency_limit]
+  puts [format "CLOCK FAIL on %s: insertion %.3f ns over %.3f ns" $stage $latest $latency_limit]
   set verdict FAIL
 }
 if {$skew > $skew_limit} {
-  puts [format "CLOCK FAIL skew %.3f ns over %.3f ns" $skew $skew_limit]
+  puts [format "CLOCK FAIL on %s: skew %.3f ns over %.3f ns" $stage $skew $skew_limit]
   set verdict FAIL
 }
-puts "CLOCK $verdict"
+puts "CLOCK $verdict on $stage"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
