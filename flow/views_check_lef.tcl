@@ -1,9 +1,9 @@
 read_lef $::env(TECH_LEF)
 read_lef $::env(BLOCK_LEF)
 
-set master [[ord::get_db] findMaster arnica_doa]
+set master [[ord::get_db] findMaster $::env(DESIGN)]
 if {$master eq "NULL"} {
-  puts "views FAIL $::env(BLOCK_LEF) has no macro arnica_doa"
+  puts "views FAIL $::env(BLOCK_LEF) has no macro $::env(DESIGN)"
   exit 1
 }
 set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
