@@ -8,41 +8,54 @@ level. This chapter gives what the top level needs to place, supply and
 time the block. The derivation of the outline, the macro positions and
 the grid is in the floorplan chapter (doc/floorplan.rst).
 
-Two revisions of the block are delivered, built from one checkout:
+The block comes in two grades, and each grade in two revisions, so the
+top level can take any of four layouts, all built from one checkout:
 
 .. list-table::
    :header-rows: 1
 
-   * - revision
+   * - layout
+     - grade (cycles per snapshot)
      - result pins
      - snapshot and result budgets
      - use it when
    * - base
+     - arnica_doa (24)
      - east edge
      - 3.3 ns
      - the result consumer sits east of the block
    * - ECO revision
+     - arnica_doa (24)
      - east half of the south edge
      - 4.4 ns
      - the bottom detector is moved south of the block
+   * - speed grade
+     - arnica_doa_s16 (16)
+     - east edge
+     - 3.3 ns
+     - all 64 groups are served at the full range-sample rate
+   * - speed grade's ECO revision
+     - arnica_doa_s16 (16)
+     - east end of the south edge
+     - 4.4 ns
+     - the speed grade is needed with the detector south of the block
 
-The ECO revision is the base's final layout with res_valid and
-res_data moved and buffered (doc/revision.rst). Its outline, macros,
-clock tree, supply grid and every other pin are those of the base, so
-the two can be exchanged at the top level without replanning anything
-but the result wiring.
+An ECO revision is its grade's final layout with res_valid and res_data
+moved and buffered (doc/revision.rst). Its outline, macros, clock tree,
+supply grid and every other pin are those of its grade, so the two can
+be exchanged at the top level without replanning anything but the
+result wiring.
 
-A speed grade of the block, arnica_doa_s16, takes a snapshot every 16
-cycles in place of 24 and so serves all 64 groups at the full
-range-sample rate (doc/plan.rst, Speed grade arnica_doa_s16). It has the
-same ports, pin edges, clocks, modes, budgets and latency, so the top
-level can take either grade, but a larger outline of its own (die
-2,985.76 by 1,990.48 um, doc/floorplan.rst, Speed grade arnica_doa_s16),
-its north pins in the gap east of u_sum1, and about 133 mW at the
-workload against the base's 94 mW. Its static drop was judged with the
-same 150 um TopMetal2 straps (signoff/arnica_doa_s16_feeds.toml). The
-figures and views in the rest of this chapter are the base's; the
-grade's ECO revision and hand-off views are not built yet.
+The speed grade takes a snapshot every 16 cycles in place of 24
+(doc/plan.rst, Speed grade arnica_doa_s16). It is the same RTL with a
+different define, and its cell is named arnica_doa like the base's. Both grades have the
+same ports, clocks, modes, budgets and latency, and the same rules for
+pin edges, layers and order, so the top level instantiates either one
+with the same connections and constraints. What differs is given in each
+section below: the outline, the pin windows with the north pins in
+another gap, the supply stripes and feed points, the power, the scan
+chain length and the clock figures. The top level must be planned for
+the outline, pin windows and feed points of the grade that it takes.
 
 Outline
 -------
@@ -50,16 +63,30 @@ Outline
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value (um)
+   * - item (um)
+     - arnica_doa and its revision
+     - arnica_doa_s16 and its revision
    * - die
-     - 2,656.96 by 1,771.24, lower left corner at (0.16, 2.68) in the block's own coordinates
+     - 2,656.96 by 1,771.24
+     - 2,985.76 by 1,990.48
+   * - die's lower left corner, in the block's own coordinates
+     - (0.16, 2.68)
+     - (0.16, 2.68)
+   * - abstract's outline, from the block's origin
+     - 2,657.12 by 1,773.92
+     - 2,985.92 by 1,993.16
    * - core
+     - 20.00 inside the die on every side
      - 20.00 inside the die on every side
    * - highest signal layer
      - Metal5
+     - Metal5
    * - supply pin layer
      - TopMetal1
+     - TopMetal1
+
+The derivation of the grade's outline is in the floorplan chapter
+(doc/floorplan.rst, Outline of the grade).
 
 The block must be placed without rotation (R0), so that its north-south
 supply stripes cross the top level's east-west TopMetal2 straps and its
@@ -68,11 +95,13 @@ data enters on the west and leaves on the east.
 Pins
 ----
 
-Coordinates are the centres of the first and last pin of each group, in
-the die, in um. Pins are spread evenly between them in the order given.
-Every pin of the base is listed in doc/pins_base.rst, and the moved pins
-of the ECO revision in doc/revision.rst (Pins). ``make views`` writes
-the full table of each revision.
+Both grades put every pin on the same edge and layer and in the same
+order along it, and only the windows differ. Coordinates are the centres
+of the first and last pin of each group, in the die, in um. Pins are
+spread evenly between them in the order given. Every pin of the base is
+listed in doc/pins_base.rst, and the moved pins of the ECO revision in
+doc/revision.rst (Pins). ``make views`` writes the full table of each
+layout (arnica_doa_pins.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -98,25 +127,79 @@ the full table of each revision.
      - x 746.56 to 974.56, clk at 860.80
      - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, pclk, presetn, scan_mode, scan_en, scan_in[4:0], clk, rst_n, scan_in[12:5], scan_out, apb_prdata, apb_pready, apb_pslverr
 
+The windows of the speed grade are these, with the order of the table
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - window
+   * - snap_data, snap_group, snap_valid
+     - west, Metal3
+     - y 255.52 to 718.36
+   * - res_data, res_valid (speed grade)
+     - east, Metal3
+     - y 258.46 to 843.52
+   * - res_data, res_valid (its ECO revision)
+     - south, Metal2
+     - x 2,376.16 to 2,961.28
+   * - APB, clocks, resets, scan
+     - north, Metal2
+     - x 1,742.08 to 1,970.08, clk at 1,856.32
+
+The grade's north pins take the gap of the north edge east of u_sum1,
+995.52 um east of the base's, which is the gap nearest the core's centre
+line (doc/floorplan.rst, Pins of the grade). Its revision's result pins
+stand at a pitch of 9.14 um, east of the die's x = 1,670.16, where its
+south edge is free of macros.
+
 Supply
 ------
 
-VSS has 35 and VDD 34 TopMetal1 stripes, 2.2 um wide, running
-north-south over the whole core height (die y 22.68 to 1,753.92). The
-stripes of one net stand 75.6 um apart. The VSS stripes are centred at
-die x 33.76 to 2,604.16 and the VDD stripes at x 71.56 to 2,566.36. The SRAM array
-supplies (VDD!, VDDARRAY!) are joined to VDD inside the block.
+The supply pins are TopMetal1 stripes, 2.2 um wide, that run north-south
+over the whole core height, and the stripes of one net stand 75.6 um
+apart. The SRAM array supplies (VDD!, VDDARRAY!) are joined to VDD
+inside the block. Each revision has its grade's stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arnica_doa
+     - arnica_doa_s16
+   * - VSS stripes, centres in die x (um)
+     - 35, 33.76 to 2,604.16
+     - 39, 33.76 to 2,906.56
+   * - VDD stripes, centres in die x (um)
+     - 34, 71.56 to 2,566.36
+     - 39, 71.56 to 2,944.36
+   * - extent in die y (um)
+     - 22.68 to 1,753.92
+     - 22.68 to 1,973.16
+   * - feed points, VDD and VSS
+     - 408 and 385
+     - 507 and 507
+   * - power at the workload
+     - 93.57 mW
+     - 133.31 mW
+   * - static drop, worst rail
+     - 0.097% (1.16 mV)
+     - 0.096% (1.15 mV)
 
 The top level feeds the block from TopMetal2 straps that run east-west
 across it, with TopVia2 at every crossing with a stripe of the same net.
-The static drop of the block was computed for straps every 150 um for
+The static drop of each grade was computed for straps every 150 um for
 each net, VDD straps at 37.5 um and VSS straps at 112.5 um above the
-die's lower edge (408 VDD and 385 VSS feed points, one at each
-crossing). In the sign-off of the release build of commit 8eb7e07 the
-block's own static drop was 0.93 mV on VDD (0.078%) and 1.05 mV on VSS
-(0.088%) at the workload's 93.64 mW for the base, and the same to three
-digits at 93.66 mW for the ECO revision, against the limit of 3%. A
-wider strap pitch than 150 um is not covered by that analysis.
+die's lower edge, with one feed point at each crossing
+(signoff/arnica_doa_feeds.toml, signoff/arnica_doa_s16_feeds.toml).
+The power and drop are those of each grade's sign-off
+(runs/signoff_s16.rst, The grade against the base), against a limit of
+3% for the drop. The base's ECO revision draws 93.59 mW
+(runs/signoff.csv), and the power of the grade's revision is not
+recorded yet. A wider strap pitch than 150 um is not covered by this
+analysis.
 
 Antennas at the block's edge
 ----------------------------
@@ -217,6 +300,15 @@ metal on the pin. That is at least 3,293 um2 (snap_valid), 16.5 mm of
 minimum-width wire or 1.65 mm of TopMetal2 at its minimum width of
 2 um.
 
+The speed grade's abstract carries the same kinds of figures, from its
+own views (Views). Its inputs have the same diode, gate areas of 0.1807
+to 1.6276 um2 and 4.39 to 286.97 um2 of own metal (scan_in[11] has the
+most), and its outputs 0.7068 to 1.4136 um2 of diffusion and 4.52 to
+556.29 um2 of own metal. Its smallest budget for added metal at an input
+is 3,340 um2 (apb_paddr[11]), above the base's 3,293 um2, so the budget
+above holds for either grade. In its ECO revision each result pin is
+driven by an sg13g2_buf_1 with 4.54 to 5.16 um2 of own metal.
+
 The diodes are placed by flow/pin_diodes.tcl at the end of the clock
 tree stage, before global routing, each within 27.0 um of its pin
 (snap_data[133]; the core starts 20 um inside the die). Each adds about
@@ -245,41 +337,79 @@ Clocks
 clk and pclk are asynchronous to each other. Each has a tree of its own
 inside the block, and the top level balances its own clock tree against
 the insertion delays below, taken from the pin to the clock pins of the
-registers and SRAMs on the routed and extracted block. Both revisions
-have the same tree, and the clock report of each gave the same figures
-(make clock-report-base and make revision-clock in the release build of
-commit 8eb7e07).
+registers and SRAMs of each routed final layout. Each set of views
+carries them in arnica_doa_clock.tsv, written by ``make views`` with the
+project's clock report (scripts/clock_report.tcl). Each corner is read
+in a session of its own on the final DEF with the corner's SPEF of the
+views and the SDC without driving cells, so the delays start from an
+ideal edge at the pin, as the timing views do. The figures below are
+those of the views of Views, given as earliest to latest sink with the
+skew in parentheses, in ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - corner
-     - insertion delay, earliest to latest sink (ns)
-     - skew (ns)
-   * - clk
+   * - layout
+     - clock
      - slow (1.08 V, 125 C)
-     - 1.934 to 2.279
-     - 0.345
-   * - clk
+     - typ (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
-     - 0.850 to 1.042
-     - 0.193
-   * - pclk
-     - slow
-     - 0.692 to 0.697
-     - 0.005
-   * - pclk
-     - fast
-     - 0.310 to 0.314
-     - 0.003
+   * - base
+     - clk
+     - 1.882 to 2.274 (0.392)
+     - 1.206 to 1.459 (0.253)
+     - 0.832 to 1.006 (0.175)
+   * - base
+     - pclk
+     - 0.426 to 0.435 (0.009)
+     - 0.290 to 0.296 (0.006)
+     - 0.212 to 0.215 (0.004)
+   * - ECO revision
+     - clk
+     - 1.882 to 2.274 (0.392)
+     - 1.206 to 1.459 (0.253)
+     - 0.832 to 1.006 (0.175)
+   * - ECO revision
+     - pclk
+     - 0.426 to 0.435 (0.009)
+     - 0.290 to 0.296 (0.006)
+     - 0.212 to 0.215 (0.004)
+   * - speed grade
+     - clk
+     - 1.923 to 2.150 (0.227)
+     - 1.246 to 1.396 (0.150)
+     - 0.871 to 0.977 (0.106)
+   * - speed grade
+     - pclk
+     - 0.529 to 0.535 (0.006)
+     - 0.349 to 0.353 (0.004)
+     - 0.250 to 0.253 (0.003)
+   * - speed grade's ECO revision
+     - clk
+     - 1.924 to 2.150 (0.225)
+     - 1.247 to 1.396 (0.149)
+     - 0.872 to 0.977 (0.105)
+   * - speed grade's ECO revision
+     - pclk
+     - 0.529 to 0.535 (0.006)
+     - 0.349 to 0.353 (0.004)
+     - 0.250 to 0.253 (0.003)
 
-The 7,611 clk flops alone span 2.064 to 2.279 ns at the slow corner
-(mean 2.164 ns) and 0.920 to 1.042 ns at the fast corner (mean
-0.973 ns). The eleven SRAM clock pins arrive 1.934 to 2.048 ns at the
-slow corner, 0.12 to 0.23 ns before the flops' mean, and set the
-earliest sink of clk. The limits are 2.7 ns of insertion delay and
-0.6 ns of skew at every sink.
+Each revision has its grade's tree, and its figures are its grade's
+within 1 ps. In the base the 7,611 clk flops span 2.053 to 2.274 ns at
+the slow corner (mean 2.172 ns) and the eleven SRAM clock pins arrive at
+1.882 to 2.008 ns, so the SRAMs set the earliest sink of clk. In the
+speed grade the 10,678 clk flops span 1.923 to 2.150 ns (mean 2.054 ns)
+and the SRAM clock pins 1.948 to 2.055 ns, within the flops' range. The
+limits are 2.7 ns of insertion delay and 0.6 ns of skew at every sink,
+and ``make views`` fails a layout that exceeds them.
+
+``make clock-report`` reads the routed final layout and its flow
+extraction with the signed-off SDC, whose sg13g2_buf_8 at clk and pclk
+it counts into every arrival. It reads clk at the slow corner at 2.310 ns
+(skew 0.392 ns) for the base and 2.185 ns (skew 0.227 ns) for the speed
+grade, 0.036 and 0.035 ns later than the views, and pclk 0.130 and
+0.076 ns later. The skews are the same.
 
 Port timing
 -----------
@@ -324,9 +454,11 @@ sg13g2_buf_8.
      - 0.0, 10.0
      - 0.0, 10.0
 
-The locked limit of 3.3 ns on the snapshot and result ports also binds
-the ECO revision's sign-off: an SDC budget must be at least that limit,
-and the revision's own SDC carries 4.4 ns.
+Both grades have these budgets, and both ECO revisions take the 4.4 ns
+of constraints/arnica_doa_eco_func.sdc. The locked limit of 3.3 ns on
+the snapshot and result ports also binds each revision's sign-off: an
+SDC budget must be at least that limit, and the revision's own SDC
+carries 4.4 ns.
 
 rst_n and presetn are asserted asynchronously and released through
 synchronizers inside the block, so only their wire delay to the block's
@@ -340,36 +472,64 @@ high while the chains shift.
 Scan
 ----
 
-The block holds thirteen scan chains, stitched by location. Chains 0 to
-11 are clocked by clk and chain 12 by pclk alone, so no chain changes
-clock and no lockup latch is needed at the top level.
+The block holds thirteen scan chains, stitched by location, in the
+speed grade by clock subtree first. Chains 0 to 11 are clocked by clk
+and chain 12 by pclk alone, so no chain changes clock and no lockup
+latch is needed at the top level.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops
+     - flops, arnica_doa
+     - flops, arnica_doa_s16
    * - 0 to 11
      - clk
      - 634 or 635 (635 in chains 3, 7 and 11)
+     - 889 or 890
    * - 12
      - pclk
      - 71
+     - 71
 
 Each chain runs from scan_in[n] to scan_out[n] and shifts on the rising
-edge. The longest chain takes 635 shift cycles, 25.4 us at 25 MHz.
+edge. The longest chain takes 635 shift cycles in the base, 25.4 us at
+25 MHz, and 890 in the speed grade, 35.6 us.
 
 Views
 -----
 
-The top level receives the views of each layout, the base and the ECO
-revision, which moves res_valid and res_data to the south edge.
-``make views`` writes them to build/views/base and build/views/revision
-from the final results of each layout, which are taken from
-build/flow/eco/results and build/revision/results unless VIEWS_BASE or
-VIEWS_REVISION names other folders. The target fails for a layout whose
-results are missing. The views are rebuilt, never committed.
+The top level receives the views of the layout that it takes.
+``make views`` writes those of a grade and its ECO revision from their
+final results, and ``make views GRADE=s16`` those of the speed grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - views
+     - final results read
+   * - base
+     - build/views/base
+     - build/flow/eco/results
+   * - ECO revision
+     - build/views/revision
+     - build/revision/results
+   * - speed grade
+     - build/s16/views/base
+     - build/s16/flow/eco/results
+   * - speed grade's ECO revision
+     - build/s16/views/revision
+     - build/s16/revision/results
+
+VIEWS_BASE and VIEWS_REVISION name other folders of final results. The
+target fails for a layout whose results are missing, and the views are
+rebuilt, never committed. The block's name and its macros are taken from
+the grade's design file (design.json, design_s16.json), so every file
+of either grade holds the cell arnica_doa. The Liberty libraries are
+named after the grade, mode and corner (arnica_doa_s16_func_slow, for
+example), and each revision's after its grade.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +550,20 @@ results are missing. The views are rebuilt, never committed.
      - timing view of each mode (func, shift) at each corner (slow, typ, fast)
    * - arnica_doa_pins.tsv
      - pin order table: port, edge, order along the edge, centre (x and y, um) and layer
+   * - arnica_doa_clock.tsv
+     - insertion delay and skew of clk and pclk at each corner, with the earliest and latest sink and the files read (Clocks)
 
-The revision's functional SDC is constraints/arnica_doa_eco_func.sdc.
+The figures of this chapter's Views and Clocks sections were read by
+``make views`` of commit be08d0f. The final layouts of the base, its
+revision and the speed grade were those of make signoff at commit
+1405ee2 (runs/signoff_s16.rst). Those of the base and the grade are
+byte-identical to their results in the build folder, and the revision's
+were named by VIEWS_REVISION. The speed grade's revision was the layout
+that flow/revision.tcl of commit 34d7982 first built, read before its
+own sign-off had ended. The base's views other than arnica_doa_clock.tsv
+are byte-identical to those that make signoff wrote at commit 1405ee2.
+
+Each revision's functional SDC is constraints/arnica_doa_eco_func.sdc.
 
 .. list-table::
    :header-rows: 1
@@ -457,22 +629,24 @@ OpenROAD and compares every signal pin with the pin table. It then
 writes the abstract out again from OpenROAD's database and fails if an
 input has no gate or diffusion area, an output has no diffusion area, or
 any signal pin has no metal area. ``make views-check-negative`` runs
-that check on a copy of the base's abstract without its antenna
+that check on a copy of the grade's abstract without its antenna
 statements, and it passes only if the check fails on the antenna figures
-alone. On the build of Antennas at the block's edge the check reported
-233 pins without gate area, 345 without diffusion area and 345 without
-metal area.
+alone. On the views of both grades the check reported 233 pins without
+gate area, 345 without diffusion area and 345 without metal area.
 
 For the timing views, ``make views`` reads the three Liberty files of
-each mode in OpenSTA, links them into one instance of the block,
-compares the ports with the netlist and the pin table, and requires one
+each mode in OpenSTA, links them into one instance of the block and
+compares the ports with the netlist and the pin table. It requires one
 clock-to-output arc to be slower at slow than at typ and at typ than at
-fast. In the release build of commit 8eb7e07 these were:
+fast, and that arc and the setup and hold checks of one input on each
+clock in every corner's library. The netlist links only to the first
+corner's cell, so each corner's arcs are looked up in its own library.
+These were:
 
 .. list-table::
    :header-rows: 1
 
-   * - revision
+   * - layout
      - mode
      - arc
      - slow (ns)
@@ -482,19 +656,47 @@ fast. In the release build of commit 8eb7e07 these were:
      - func
      - clk to res_data[0]
      - 2.934
-     - 1.888
-     - 1.281
+     - 1.899
+     - 1.300
    * - base
      - shift
      - clk to scan_out[0]
-     - 3.394
-     - 2.218
-     - 1.529
+     - 3.355
+     - 2.189
+     - 1.513
    * - ECO revision
      - func
      - clk to res_data[0] (south edge)
-     - 3.814
-     - 2.440
-     - 1.626
+     - 4.119
+     - 2.639
+     - 1.765
+   * - speed grade
+     - func
+     - clk to res_data[0]
+     - 2.725
+     - 1.767
+     - 1.215
+   * - speed grade
+     - shift
+     - clk to scan_out[0]
+     - 3.227
+     - 2.105
+     - 1.444
+   * - speed grade's ECO revision
+     - func
+     - clk to res_data[0] (south edge)
+     - 3.997
+     - 2.567
+     - 1.716
+
+The shift views of each revision give its grade's figures.
+``make views-check-negative`` also runs the Liberty check on two faulty
+copies of the grade's functional views, and passes only if each fails
+on its own fault alone. In the first the fast view holds the slow view's
+tables, and the check finds clk to res_data[0] no faster at fast than at
+slow (2.934 ns at both in the base, 2.725 ns in the speed grade). In the
+second the fast view lacks the hold check of snap_valid against clk,
+which the check finds missing in that corner. A check that looked the
+arcs up in the linked netlist alone passed the second copy.
 
 The pin order of the base, 345 pins, is listed in doc/pins_base.rst.
