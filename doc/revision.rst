@@ -201,6 +201,9 @@ Checks
    * - equivalence with the RTL
      - ``make revision-equivalence``
      - the project's equivalence check proves the revision's netlist equal to the RTL
+   * - the proof fails on faults
+     - ``make revision-equivalence-negative``
+     - the second step of the proof ends with a difference on each of two faulty copies of the revision's final netlist (``tests/equivalence/doctor.py``): a NAND2 behind a root engine lane register made a NOR2, and the data inverter of a set flop removed
    * - insertion delay and skew
      - ``make revision-clock``
      - the base's clock report, on the revision's DEF and SPEF, gives at most 2.7 ns of insertion delay and 0.6 ns of skew over every sink at each corner
@@ -213,3 +216,48 @@ points as the base's. Its [frozen] table keeps ports, logic, clock tree,
 outline, pins, pin order and placement of the base's final DEF, with the
 65 moved ports excepted. Fill does not count in its placement item, so
 the comparison script states the fill that gave way.
+
+Speed grade
+-----------
+
+The speed grade arnica_doa_s16 has a revision of its own, made by the
+same script and targets with ``GRADE=s16`` from the grade's signed-off
+final database (``build/s16/flow/eco/results``) into
+``build/s16/revision``. Its sign-off configuration is
+``signoff/arnica_doa_s16_eco.toml``, which includes the grade's locked
+limits and feed points and holds a [frozen] table against the grade's
+final DEF with the same exception. Its functional constraints are the
+base revision's, because the grade keeps the base's ports and budgets.
+
+The grade's core is 2,945.76 um wide, and its plan keeps the south edge
+free of macros east of x 1,650 of the core, so ``REVISION_FREE_X`` is
+1,650 for the grade (x 1,670.16 in the die). For the base the free edge
+still scales with the core as above. For either grade the script also
+stops if the first pin would lie west of the die's centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base's revision
+     - grade's revision
+   * - pin pitch on the old east edge, as placed on the south edge
+     - 7.462 um
+     - 9.142 um
+   * - result pins, res_data[0] to res_valid
+     - x 2,155.84 to 2,633.44 um
+     - x 2,376.16 to 2,961.28 um
+   * - free edge, die's centre line
+     - x 2,014.61 um, x 1,328.64 um
+     - x 1,670.16 um, x 1,493.04 um
+   * - new routes, old output buffer to pin
+     - about 700 to 820 um
+     - 705 to 1,275 um
+   * - cells added (all buffers on res_* nets)
+     - 278
+     - 385
+
+The grade's result unit stands farther from the south edge than the
+base's, so its chains are longer: six buffers on 53 nets, up to eight on
+the longest (res_data[61]).
+
