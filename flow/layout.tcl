@@ -53,6 +53,14 @@ proc ::layout::plan {core_width core_height} {
     set pin_gap 230.0
     set sum1_x [snap_up [expr {$sum_w + 2 * $halo + $pin_gap}] $site_width]
     set track_y [snap_up [expr {$snap2_y + 125.0}] $row_height]
+    # The router's gcell lines count from the die's corner. A pin edge just above one leaves the pins in a gcell row
+    # that the macro fills, and global routes then reach them only over the macro from its side, hundreds of um long.
+    if {[info exists ::env(MACRO_PIN_CLEARANCE)]} {
+        variable margin
+        while {fmod($track_y + $margin, $::env(ROUTING_GCELL)) < $::env(MACRO_PIN_CLEARANCE)} {
+            set track_y [expr {$track_y + $row_height}]
+        }
+    }
     set table_y [snap_up [expr {$track_y + $track_h + $halo}] $row_height]
 
     set plan [dict create]
@@ -71,6 +79,7 @@ proc ::layout::plan {core_width core_height} {
     dict set plan north_window [list [expr {$sum_w + $halo}] [expr {$sum1_x - $halo}]]
     dict set plan west_channel [list [expr {$snap_w + $halo}] [expr {$snap2_y - $halo}] [expr {$snap_w + $halo + 250.0}] \
         [expr {$sum2_y + $sum_h + $halo}]]
+    dict set plan sum2_mouth [list [expr {$sum_w + $halo}] $sum2_y [expr {$snap_w + $halo}] [expr {$sum2_y + $sum_h + $halo}]]
     dict set plan north_east_window [list [expr {$sum1_x + $sum_w + $halo}] [expr {$sum1_x + $sum_w + $halo + $pin_gap}]]
     return $plan
 }

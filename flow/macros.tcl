@@ -38,3 +38,27 @@ if {[info exists ::env(WEST_CHANNEL_DENSITY)]} {
         -max_density $::env(WEST_CHANNEL_DENSITY)
     utl::info FLW 903 [format "channel east of the west stack, %.0f %.0f to %.0f %.0f, at most %s%% cells" $x0 $y0 $x1 $y1 $::env(WEST_CHANNEL_DENSITY)]
 }
+
+# the pocket between u_sum2's east end and the channel, where the wires from the channel turn round u_sum2
+if {[info exists ::env(SUM2_MOUTH_DENSITY)]} {
+    lassign [dict get $plan sum2_mouth] x0 y0 x1 y1
+    create_blockage -region [list [expr {$core_lx + $x0}] [expr {$core_ly + $y0}] [expr {$core_lx + $x1}] [expr {$core_ly + $y1}]] \
+        -max_density $::env(SUM2_MOUTH_DENSITY)
+    utl::info FLW 906 [format "mouth east of u_sum2, %.0f %.0f to %.0f %.0f, at most %s%% cells" $x0 $y0 $x1 $y1 $::env(SUM2_MOUTH_DENSITY)]
+}
+
+# room between each macro's pin edge and the gcell line on its far side, which the router's pin access needs
+if {[info exists ::env(MACRO_PIN_CLEARANCE)]} {
+    set gcell $::env(ROUTING_GCELL)
+    set die_ly [expr {[[[ord::get_db_block] getDieArea] yMin] / double($dbu)}]
+    foreach {name master_name orientation} $::layout::macros {
+        set box [[::layout::find_macro $name $master_name] getBBox]
+        set low [expr {fmod([$box yMin] / double($dbu) - $die_ly, $gcell)}]
+        set high [expr {$gcell - fmod([$box yMax] / double($dbu) - $die_ly, $gcell)}]
+        set room [expr {$orientation eq "MX" ? $high : $low}]
+        utl::info FLW 904 [format "%-8s pin edge %.2f um clear of the gcell line" $name $room]
+        if {$room < $::env(MACRO_PIN_CLEARANCE)} {
+            utl::warn FLW 905 "$name has its pins within $::env(MACRO_PIN_CLEARANCE) um of a gcell line"
+        }
+    }
+}

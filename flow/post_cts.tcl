@@ -85,6 +85,14 @@ set_mode func
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing_helper -hold
+# scan_en is held at 0 in func, where repair_design leaves the net of a port under case analysis alone, so the
+# buffers that hold repair puts on it are checked for capacitance and slew only in shift
+if {[info exists ::env(SHIFT_REPAIR_DESIGN)] && $::env(SHIFT_REPAIR_DESIGN)} {
+    set_mode shift
+    repair_design_helper
+    set_mode func
+    repair_timing_helper -hold
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -127,6 +135,24 @@ foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat 
 }
 report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] \
     -to [get_pins -quiet {*/A_MEN */B_MEN}] -format end -group_path_count 4
+
+# hold into the srams by kind of pin, as the sign-off will read it with the clocks' own uncertainty
+if {[info exists ::env(SRAM_HOLD_MARGIN)]} {
+    set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "direction == input"]
+    foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]] {
+        foreach {kind pattern} {address *_ADDR* control *_?EN data *_DIN*} {
+            set pins [lmap pin $sram_inputs {
+                set name [get_full_name $pin]
+                if {![string match $pattern $name] || [string match *BIST* $name]} continue
+                set pin
+            }]
+            set path [lindex [find_timing_paths -path_delay min -scenes $scene -to $pins] 0]
+            if {$path eq ""} continue
+            utl::info FLW 950 [format "%s: sram %s hold %.3f ns at %s" $scene $kind \
+                [expr {[get_property $path slack] + $sram_hold - 0.05}] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
 clock_window "repaired, global routes"
 set_mode func
 
