@@ -79,6 +79,8 @@ rebuild: eco
 SCAN_ENABLE_DESIGN ?= $(ECO_DIR)/results/6_final.def
 SCAN_ENABLE_PARASITICS ?= $(ECO_DIR)/results/6_final.spef
 SCAN_ENABLE_DIR ?= $(BUILD)/scan_enable
+# buffers are held to the capacitance margin that the flow's repair keeps, a grade's own setting first
+CAP_MARGIN ?= $(or $(lastword $(shell sed -n 's/^export CAP_MARGIN *= *//p' flow/config.mk $(LEVEL_CONFIG))),0)
 
 .PHONY: scan-enable-report
 scan-enable-report: $(SCAN_ENABLE_DESIGN)
@@ -86,7 +88,24 @@ scan-enable-report: $(SCAN_ENABLE_DESIGN)
 	@status=0; $(foreach corner,slow fast, \
 	  CORNER_LIBS="$(CORNER_LIBS_$(corner))" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
-	  DESIGN=$< SDC_FILE=constraints/arnica_doa_shift.sdc PARASITICS=$(SCAN_ENABLE_PARASITICS) REPORT=$(SCAN_ENABLE_DIR)/$(corner).tsv \
+	  DESIGN=$< SDC_FILE=constraints/arnica_doa_shift.sdc PARASITICS=$(SCAN_ENABLE_PARASITICS) REPORT=$(SCAN_ENABLE_DIR)/$(corner).tsv CAP_MARGIN=$(CAP_MARGIN) \
 	  $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/scan_enable_report.tcl > $(SCAN_ENABLE_DIR)/$(corner).log 2>&1 || status=1; \
 	  grep -h '^scan_en\|^SCAN_EN' $(SCAN_ENABLE_DIR)/$(corner).log | sed 's/^/$(corner): /';) \
+	exit $$status
+
+# hold into every SRAM input at the fast corner on the final layout, in both modes, against the flow's SRAM margin
+SRAM_HOLD_DESIGN ?= $(ECO_DIR)/results/6_final.def
+SRAM_HOLD_PARASITICS ?= $(ECO_DIR)/results/6_final.spef
+SRAM_HOLD_DIR ?= $(BUILD)/sram_hold
+SRAM_HOLD_MARGIN ?= $(or $(lastword $(shell sed -n 's/^export SRAM_HOLD_MARGIN *= *//p' flow/config.mk $(LEVEL_CONFIG))),0.1)
+
+.PHONY: sram-hold-report
+sram-hold-report: $(SRAM_HOLD_DESIGN)
+	mkdir -p $(SRAM_HOLD_DIR)
+	@status=0; $(foreach mode,func shift, \
+	  CORNER_LIBS="$(CORNER_LIBS_fast)" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
+	  DESIGN=$< SDC_FILE=constraints/arnica_doa_$(mode).sdc PARASITICS=$(SRAM_HOLD_PARASITICS) REPORT=$(SRAM_HOLD_DIR)/$(mode).tsv \
+	  SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/sram_hold_report.tcl > $(SRAM_HOLD_DIR)/$(mode).log 2>&1 || status=1; \
+	  grep -h '^sram hold\|^SRAM_HOLD' $(SRAM_HOLD_DIR)/$(mode).log | sed 's/^/$(mode): /';) \
 	exit $$status

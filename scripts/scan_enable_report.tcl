@@ -97,6 +97,47 @@ foreach pin [get_pins -hierarchical {*/A_MEN */B_MEN}] {
   puts $report [format "SRAM MEN %s\t1\t%.3f\t%.3f\t%.3f" [get_full_name $pin] $early $late [get_property $pin slew_max_rise]]
   puts [format "scan_en to %s: delay from the port %.3f to %.3f ns, hold slack %.3f ns" [get_full_name $pin] $early $late [get_property $early_path slack]]
 }
+
+# each buffer of the tree against its cell's capacitance limit, less the margin that repair keeps
+set limits [dict create]
+foreach lib $::env(CORNER_LIBS) {
+  set file [open $lib]
+  set cell ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && ![dict exists $limits $cell] && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+      dict set limits $cell $value
+    }
+  }
+  close $file
+}
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] && $::env(CAP_MARGIN) ne "" ? $::env(CAP_MARGIN) : 0}]
+set worst_ratio 0.0
+foreach name $buffers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set load [expr {[[get_nets [[$output getNet] getName]] capacitance [sta::cmd_scene] max] * 1e12}]
+    if {![dict exists $limits $master]} {
+      puts "SCAN_EN FAIL $name ($master) has no capacitance limit in the libraries"
+      set status 1
+      continue
+    }
+    set limit [dict get $limits $master]
+    if {$load / $limit > $worst_ratio} {
+      set worst_ratio [expr {$load / $limit}]
+      set worst [format "%s (%s) drives %.1f fF of its %.0f fF" $name $master [expr {$load * 1000}] [expr {$limit * 1000}]]
+    }
+    if {$load > $limit * (1 - $cap_margin / 100.0)} {
+      puts [format "SCAN_EN FAIL %s (%s) drives %.1f fF, over %.0f fF less the %s%% margin" $name $master [expr {$load * 1000}] [expr {$limit * 1000}] $cap_margin]
+      set status 1
+    }
+  }
+}
+if {[info exists worst]} {
+  puts [format "scan_en buffers: worst load %s, %.0f%% of it" $worst [expr {100 * $worst_ratio}]]
+}
 close $report
 if {[llength $sinks] == 0} {
   puts "SCAN_EN FAIL no sink found"
