@@ -3,8 +3,13 @@
 # clock trunk's end.
 export NORTH_PIN_WINDOW = north_east_window
 # Every wire between the snapshot and sum bands passes east of the west stack, where both vertical layers
-# overflowed at the covariance cells' own density.
-export WEST_CHANNEL_DENSITY = 30
+# overflowed at the covariance cells' own density. The placer leaves the channel nearly empty at 30% and at 50% alike,
+# and at 30% the cells kept out of it packed the solve engines' matrix selection against its east side.
+export WEST_CHANNEL_DENSITY = 50
+# u_track's pin edge stood 0.02 um above a gcell line, so global routes into its pins ran over the macro from its west
+# end, up to 600 um for a 50 um net. It is raised by whole rows until its pins have 1 um of the gcell below them.
+export ROUTING_GCELL = 7.2
+export MACRO_PIN_CLEARANCE = 1.0
 
 # placement
 # The engines' cores overflowed Metal2 at a target density of 0.60. At 0.55 the placer still read the densest 1% of
@@ -24,6 +29,9 @@ export CLOCK_GATES_FROM_TRUNK = 1
 # The sign-off found scan_en meeting a gate at the pin, and a scan_en buffer 3% over its capacitance limit.
 export BUFFER_SCAN_ENABLE = 1
 export CAP_MARGIN = 10
+# Hold repair in shift put buf_1 cells on scan_en that reached 336 fF, and the flow's repair_design runs only in func,
+# where scan_en is held at 0, so the tree is repaired in shift too.
+export SHIFT_REPAIR_DESIGN = 1
 # The sign-off read a nand4_1 of the solve engine's matrix selection, driving 400 um at a 1.6 ns edge, 0.22 ns slower
 # than the flow's extraction did, so repair keeps every edge within half the library's limit of 2.5 ns.
 export SLEW_MARGIN = 50
