@@ -79,7 +79,6 @@ proc ::layout::plan {core_width core_height} {
     dict set plan north_window [list [expr {$sum_w + $halo}] [expr {$sum1_x - $halo}]]
     dict set plan west_channel [list [expr {$snap_w + $halo}] [expr {$snap2_y - $halo}] [expr {$snap_w + $halo + 250.0}] \
         [expr {$sum2_y + $sum_h + $halo}]]
-    dict set plan sum2_mouth [list [expr {$sum_w + $halo}] $sum2_y [expr {$snap_w + $halo}] [expr {$sum2_y + $sum_h + $halo}]]
     dict set plan north_east_window [list [expr {$sum1_x + $sum_w + $halo}] [expr {$sum1_x + $sum_w + $halo + $pin_gap}]]
     return $plan
 }

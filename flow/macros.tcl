@@ -39,14 +39,6 @@ if {[info exists ::env(WEST_CHANNEL_DENSITY)]} {
     utl::info FLW 903 [format "channel east of the west stack, %.0f %.0f to %.0f %.0f, at most %s%% cells" $x0 $y0 $x1 $y1 $::env(WEST_CHANNEL_DENSITY)]
 }
 
-# the pocket between u_sum2's east end and the channel, where the wires from the channel turn round u_sum2
-if {[info exists ::env(SUM2_MOUTH_DENSITY)]} {
-    lassign [dict get $plan sum2_mouth] x0 y0 x1 y1
-    create_blockage -region [list [expr {$core_lx + $x0}] [expr {$core_ly + $y0}] [expr {$core_lx + $x1}] [expr {$core_ly + $y1}]] \
-        -max_density $::env(SUM2_MOUTH_DENSITY)
-    utl::info FLW 906 [format "mouth east of u_sum2, %.0f %.0f to %.0f %.0f, at most %s%% cells" $x0 $y0 $x1 $y1 $::env(SUM2_MOUTH_DENSITY)]
-}
-
 # room between each macro's pin edge and the gcell line on its far side, which the router's pin access needs
 if {[info exists ::env(MACRO_PIN_CLEARANCE)]} {
     set gcell $::env(ROUTING_GCELL)
