@@ -485,10 +485,10 @@ Positions are in core coordinates.
      - 995.52, 1,730.71
    * - u_track
      - R0
-     - 2,349.28, 865.62
+     - 2,349.28, 869.40
    * - u_table
      - MX
-     - 2,708.96, 1,028.16
+     - 2,708.96, 1,031.94
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +504,28 @@ Positions are in core coordinates.
      - as the base
    * - channel east of the west stack
      - x 824.64 to 1,074.64, y 697.10 to 1,231.23
-     - at most 30% cells
+     - at most 50% cells
+
+u_track stands one row (3.78 um) above the base's rule. The global
+router's gcells are 7.2 um square from the die's lower left corner, and
+at 865.62 um the macro's pin edge lay 0.02 um above a gcell line, so the
+gcell row of its pins lay inside the macro. The global routes into those
+pins then climbed over the macro from its west end, up to 600 um for a
+net of 50 um, and the repair before routing read the pins' edges at
+0.31 ns where the routed wires give 0.06 ns. The flow raises the macro
+by whole rows until its pins have at least 1 um of their gcell outside
+it (ROUTING_GCELL and MACRO_PIN_CLEARANCE), and u_table follows. The
+other macros' pin edges stand 1.10 to 5.57 um clear.
 
 Every wire between the snapshot band and the sum band passes east of the
 west stack, and at the covariance cells' own density both vertical
 layers overflowed there, so the placement keeps the channel sparse.
+Global placement leaves it at about 21% cells, but the legalizer takes a
+blockage with a density limit for a full one and moves those cells to
+its edges, so the routed layout holds 1% there at a limit of 50% and 2%
+at 30%. At 30% the cells kept out packed the solve engines' matrix
+selection against the channel's east side, and at both limits they fill
+the pocket between u_sum2's halo and the channel to 70 to 90%.
 
 Pins of the grade
 ~~~~~~~~~~~~~~~~~
@@ -530,8 +547,8 @@ shortest trunk from clk to the centre.
      - 2.79
    * - res_data, res_valid
      - east, Metal3
-     - y 231.34 to 825.62
-     - 9.14
+     - y 231.34 to 829.40
+     - 9.20
    * - APB, clk, pclk, resets, scan
      - north, Metal2
      - x 1,721.01 to 1,951.01 (40 um east of u_sum1)
@@ -592,7 +609,10 @@ group, the flops that the quadrant branches clock directly form one
 group per quadrant, and each group is a serpentine of its own. The
 chains are cut from that order, so a hop changes subtree only where a
 group ends (2 of 10,269 direct hops at placement, against 1,297 of 7,622
-in the base). Scan data pins are repaired for hold to 0.15 ns.
+in the base). Scan data pins are repaired for hold to 0.15 ns. scan_en
+is held at 0 in func, where the repair leaves the net of a port under
+case analysis alone, so the scan_en tree is repaired for capacitance and
+slew in shift, with the flow's 10% capacitance margin.
 
 .. list-table::
    :header-rows: 1
