@@ -243,21 +243,21 @@ stops if the first pin would lie west of the die's centre line.
      - grade's revision
    * - pin pitch on the old east edge, as placed on the south edge
      - 7.462 um
-     - 9.142 um
+     - 9.201 um
    * - result pins, res_data[0] to res_valid
      - x 2,155.84 to 2,633.44 um
-     - x 2,376.16 to 2,961.28 um
+     - x 2,372.32 to 2,961.28 um
    * - free edge, die's centre line
      - x 2,014.61 um, x 1,328.64 um
      - x 1,670.16 um, x 1,493.04 um
    * - new routes, old output buffer to pin
      - about 700 to 820 um
-     - 705 to 1,275 um
+     - 819 to 831 um
    * - cells added (all buffers on res_* nets)
      - 278
-     - 385
+     - 338
 
 The grade's result unit stands farther from the south edge than the
-base's, so its chains are longer: six buffers on 53 nets, up to eight on
-the longest (res_data[61]).
+base's, so each chain starts with six buffers, and repair leaves 338 of
+the 390 (runs/revision_s16.rst).
 

@@ -1,0 +1,148 @@
+ECO revision of the speed grade
+===============================
+
+The grade's revision was built by ``make revision GRADE=s16 THREADS=4``
+from the grade's final layout (channel at 50% cells, u_track raised off
+the gcell line, scan_en repaired in shift; runs/placed_s16.rst) with
+flow/revision.tcl, the script of the base's revision, and the grade's
+free edge at x 1,650 of the core (doc/revision.rst, Speed grade)::
+
+    [INFO FLW-0971] result pins on Metal2 at a pitch of 9.201 um from x 2372.48 um, the free edge starting at 1670.16 um
+    [INFO FLW-0973] 338 cells added, 455 nets changed
+    [INFO FLW-0974] 77248 fill cells lifted, 76423 put back
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+What moved
+----------
+
+The 65 result pins went from the east edge (Metal3, y 258.46 to 847.30)
+to the south edge (Metal2, centres x 2,372.32 to 2,961.28, res_data[0]
+westmost and res_valid eastmost, 4.64 um inside the core's east edge).
+The pitch is the one the pins had on the east edge, 9.201 um on this
+layout. The plan's 9.14 um was the pitch on the grade's earlier layout,
+where u_track and u_table stood one row lower. Each result net got a
+chain of six sg13g2_buf_4 from the buffer at its old pin, about 820 to
+830 um of route, and repair on the chains alone took out 52 of them and
+sized the rest down to sg13g2_buf_1, which left 338 buffers. The output
+flops and the base's output buffers stayed where they were.
+
+Output paths
+------------
+
+Both columns are timed against the revision's 4.4 ns budgets at the slow
+corner (setup) and the fast corner (hold), before on the grade's wires
+and pins, after on the revision's, each with the flow's extraction
+(``build/s16/revision/reports/ports_*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup before (ns)
+     - setup after (ns)
+     - hold before (ns)
+     - hold after (ns)
+   * - res_*
+     - +2.278 (res_data[50])
+     - +0.891 (res_data[49])
+     - +0.232 (res_data[31])
+     - +0.512 (res_valid)
+   * - snap_*
+     - +2.160 (snap_group[4])
+     - +2.160
+     - +0.206 (snap_valid)
+     - +0.206
+
+The worst result path after the change, at the slow corner::
+
+    2.063 ^ u_result.res_data[49]$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+    2.671 ^ u_result.res_data[49]$_DFFE_PP0P_/Q (sg13g2_sdfrbp_1)
+    2.971 ^ output14219/X (sg13g2_buf_1)
+    3.119 ^ hold47830/X (sg13g2_buf_1)
+    3.349 ^ revision_res_data49_1/X (sg13g2_buf_1)
+    ...
+    4.739 ^ revision_res_data49_6/X (sg13g2_buf_1)
+    4.739 ^ res_data[49] (out)
+    5.630   data required time
+    0.891   slack (MET)
+
+A hold buffer that the grade's flow had put on this net and the chain
+take 1.77 ns from the old output buffer to the pin.
+
+Comparison with the grade
+-------------------------
+
+``make revision-compare GRADE=s16`` passed, and each doctored copy failed
+it (``make revision-compare-negative GRADE=s16``)::
+
+    compare: 1961 clock cells, 10769 clock sinks, 338 logic cells changed (338 added, 0 removed, 0 resized, 0 moved), fill 128 added and 676 removed
+    compare: PASS
+    revision-compare-negative: resized fails as it must: difference: clock cell clkbuf_leaf_0__000449_ resized from sg13g2_buf_4 to sg13g2_buf_8
+    revision-compare-negative: removed fails as it must: difference: clock cell sram_clock_trim236594 (sg13g2_buf_2) is not in the revision's clock network
+    revision-compare-negative: moved fails as it must: difference: clock cell clkbuf_leaf_0__000449_ moved from 2728800 359100 MX to 2729760 359100 MX
+    revision-compare-negative: leaf fails as it must: difference: clock sink snap_data_q\[0\]$_DFF_P_/CLK is driven by clknet_leaf_0__000449_, not clknet_leaf_15_clk_sw_2
+
+No clock buffer, inverter or clock gate was added, removed, resized or
+moved, every clock sink (the eleven SRAM clock pins included) is on the
+same net both ways, and the macros and the other 282 pins (supply pins included) are in place.
+Fill is counted apart: 128 fill cells added and 676 removed where the
+chains went. The 338 logic cells are far under the cap of 1,000.
+
+The revision's final netlist was proved equal to the grade's RTL in two
+steps, through the grade's synthesized netlist (``make
+revision-equivalence GRADE=s16``), and both faulty copies of it failed
+the second step (``make revision-equivalence-negative GRADE=s16``)::
+
+    equivalence: RTL to the synthesized netlist exit 0, the synthesized netlist to build/s16/revision/netlist/6_final.v exit 0
+    revision-equivalence-negative: gate fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_root.g_engine[0].u_engine.g_lane[1].operand_q[5]$_DFFE_PP_:data, suspect cell _165334_ (sg13g2_nor2_1)
+    revision-equivalence-negative: inverter fails as it must: difference PASS NOT-EQUIVALENT (exit 1), 1 point differs, u_root.g_engine[0].u_engine.phase[0]$_DFFE_PP1P_:data, suspect cell u_root.g_engine[0].u_engine.phase[0]$_DFFE_PP1P_ (sg13g2_sdfbbp_1)
+
+The clock report on the revision's DEF and SPEF (``make revision-clock
+GRADE=s16``), at every sink with the SRAM clock pins::
+
+    slow: clock clk on revision (6_final.def, 6_final.spef): sinks 10689 insertion 2.259 ns, earliest 1.942 ns at u_covariance.u_sum2.u_macro/A_CLK, skew 0.316 ns
+    fast: clock clk on revision (6_final.def, 6_final.spef): sinks 10689 insertion 1.030 ns, earliest 0.880 ns at u_covariance.u_sum2.u_macro/A_CLK, skew 0.150 ns
+    slow: clock pclk: insertion 0.662 ns, skew 0.004 ns; fast: 0.293 ns, 0.002 ns
+
+These are the grade's own figures, since the tree is unchanged. Every
+chain shifts at its stitched length (twelve of 889 or 890 flops and
+the pclk chain of 71) in the revision's netlist (``make
+scan-shift-revision GRADE=s16``).
+
+The script's stop at the free edge was seen to fire on a bad setting:
+with REVISION_FREE_X at 2,400 um it ended with ``[ERROR FLW-0970] the
+result pins would start at x 2376.29 um, west of the free edge at
+2420.16 um`` (on the grade's earlier layout). The stop at the die's
+centre line was not exercised, since no pitch of these pins reaches it.
+
+Grade's revision against the base's revision
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base's revision (release 1.2 build)
+     - grade's revision
+   * - die
+     - 2,657.12 by 1,773.92 um
+     - 2,985.76 by 1,990.48 um
+   * - result pins on the south edge, pitch
+     - x 2,155.84 to 2,633.44 um, 7.462 um
+     - x 2,372.32 to 2,961.28 um, 9.201 um
+   * - new routes, old output buffer to pin
+     - about 700 to 820 um
+     - 819 to 831 um
+   * - logic cells added (chain buffers), removed, resized, moved
+     - 278, 0, 0, 0
+     - 338, 0, 0, 0
+   * - worst res_* setup and hold at 4.4 ns (flow's extraction)
+     - +1.430 ns, +0.414 ns
+     - +0.891 ns, +0.512 ns
+   * - worst snap_* setup and hold at 4.4 ns (flow's extraction)
+     - +2.229 ns, +0.049 ns
+     - +2.160 ns, +0.206 ns
+   * - clk insertion and skew, slow corner (clock report)
+     - 2.310 ns, 0.392 ns
+     - 2.259 ns, 0.316 ns
