@@ -557,6 +557,14 @@ shortest trunk from clk to the centre.
 clk stands at x = 1,836.16 um, 363 um east of the core's centre line, in
 the same order of pins as the base.
 
+The grade's ECO revision takes res_data and res_valid to the south edge
+on Metal2 at the pitch they have on the east edge (9.201 um as placed),
+bit 0 westmost and res_valid eastmost, half a pitch inside the core's
+east edge, which puts them at die x 2,372.32 to 2,961.28 um. The south
+edge is free of macros east of x 1,650 of the core (die x 1,670.16),
+and the pins must also lie east of the die's centre line (x 1,493.04),
+which flow/revision.tcl checks (doc/revision.rst, Speed grade).
+
 Placement of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 

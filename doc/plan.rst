@@ -772,3 +772,16 @@ The solve and root units are twice the base's (28,532 against 14,212
 and 55,646 against 27,198), the track unit holds two more entries, and
 the other units are the base's within the spread of the unit synthesis.
 
+
+The grade has an ECO revision of its own, arnica_doa_s16_eco, for the
+same top-level change as the base's: res_valid and res_data move to the
+east half of the south edge, with buffers on their nets only, from the
+grade's signed-off final database, by the base's method and script
+(doc/revision.rst, Speed grade). Its configuration,
+signoff/arnica_doa_s16_eco.toml, includes the grade's locked limits and
+feed points, times snap_* and res_* at 4.4 ns, and freezes everything
+but the 65 result pins against the grade's final DEF. The grade's
+locked limits carry its frozen outline, 2,985.76 by 1,990.48 um, as a
+goal on die_area_um2 of at most 5,943,200 um2. Release 2.0 holds the
+four configurations (arnica_doa, arnica_doa_eco, arnica_doa_s16 and
+arnica_doa_s16_eco) from one checkout.

@@ -263,7 +263,10 @@ func and shift alike::
 
 Open and unchecked:
 
-- The sign-off has not been run on this layout.
+- The sign-off ran afterwards on this layout, with --record in the
+  working build: SIGNOFF PASS arnica_doa_s16, setup +0.268 ns, hold
+  +0.096 ns, and the grade's own checks passed 7 of 7, so the layout is
+  kept (runs/routed_s16.rst, Kept layout).
 - Hold into u_sum1 ends 0.034 to 0.044 ns under the 0.2 ns margin on
   the routed layout, although the tree stage left at least 0.206 ns. Its
   write flops hang on the north-west branch and their wires are long,

@@ -9,6 +9,57 @@ build/s16/flow/eco/results. The outline was frozen at the first routed
 layout (doc/floorplan.rst, Speed grade arnica_doa_s16), and every routed
 run below has that outline.
 
+Kept layout
+-----------
+
+The layout kept for the grade, and the start of its ECO revision, is the
+one with the channel east of the west stack at 50% cells, u_track one
+row higher, clear of the router's gcell line, and the scan_en tree
+repaired in shift (runs/placed_s16.rst, Overflow, SRAM hold and the
+scan_en tree; settings of commit c8ae527). Its sign-off ran in the
+working build with --record (commit e271454 holds its row of
+runs/signoff.csv)::
+
+    SIGNOFF PASS arnica_doa_s16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    arnica_doa_s16: 7 passed, 0 pending, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - kept layout
+     - earlier layout (the tables below)
+   * - setup slack, func, slow corner
+     - +0.268 ns
+     - +0.223 ns
+   * - hold slack, fast corner, both modes
+     - +0.096 ns
+     - +0.092 ns
+   * - clk latency and skew at the registers
+     - 2.163 ns, 0.227 ns
+     - 2.119 ns, 0.236 ns
+   * - placed cells, utilization
+     - 155,504, 54.55%
+     - 155,214, 54.41%
+   * - signal wire, vias
+     - 9,110 mm, 1,186,363
+     - 9,093 mm, 1,182,678
+   * - power at the workload, static drop
+     - 133.51 mW, 0.102% (1.22 mV)
+     - 133.31 mW, 0.096%
+   * - global routing (end of the stage)
+     - 84 tracks over the adjusted capacity on 71 edges, none short
+     - 125 tracks on 108 edges, none short
+   * - DRC markers, LVS, router violations
+     - 0, 13 of 13, 0
+     - 0, 13 of 13, 0
+
+The rest of this record is of the earlier layout, which release 2.0
+does not keep.
+
+Earlier layout
+--------------
+
 .. list-table::
    :header-rows: 1
 
