@@ -237,3 +237,22 @@ give the paths, causes and fixes.
      - 0 (DRC and LVS clean)
      - 3.126 (core 5.746)
      - signoff_s16.rst
+   * - speed grade's ECO revision on the earlier layout (34d7982, working build), whole sign-off with --record
+     - SIGNOFF PASS, 30 checks, own checks 6 passed
+     - +0.223 (res_* +0.890 at 4.4 ns)
+     - 0.0
+     - +0.092 (fast corner, both modes)
+     - the grade's routes
+     - 0 (DRC and LVS clean)
+     - 3.129 (core 5.746)
+     - revision_s16.rst
+   * - speed grade, channel at 50%, u_track off the gcell line, scan_en repaired in shift (c8ae527 settings, working build), whole sign-off with --record
+     - SIGNOFF PASS, 29 checks, own checks 7 passed
+     - +0.268
+     - 0.0
+     - +0.096 (fast corner, both modes)
+     - 84 tracks over the adjusted capacity on 71 edges, none short (open)
+     - 0 (DRC and LVS clean)
+     - 3.134 (core 5.746)
+     - placed_s16.rst, routed_s16.rst
+

@@ -179,9 +179,12 @@ hold margin of their own (runs/routed_s16.rst).
 Open
 ----
 
-- Global routing of the grade ends with 125 tracks over the adjusted
-  capacity on 108 edges, none short, against a target of none before
-  detailed routing (signoff/pending, runs/placed_s16.rst). Detailed
-  routing ends with no violation.
-- The grade's ECO revision, its outline goal in the limits, its hand-off
-  views and its release bars are not built yet.
+These figures are of the grade's earlier layout. Release 2.0 keeps a
+later one (runs/routed_s16.rst, Kept layout), with its ECO revision,
+outline goal, views and release bars (runs/release.rst, Release 2.0).
+
+- Global routing of the earlier layout ended with 125 tracks over the
+  adjusted capacity on 108 edges, none short; the kept layout ends with
+  84 on 71, still against a target of none before detailed routing
+  (signoff/pending, runs/placed_s16.rst). Detailed routing ends with no
+  violation in both.
