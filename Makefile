@@ -35,13 +35,13 @@ help:
 	@echo "make equivalence-final    prove the base's final routed netlist equal to the RTL"
 	@echo "make equivalence-negative show the proof failing on two faulty copies of the placed netlist"
 	@echo "make ci             run every check of CI on 4 threads and time each step"
-	@echo "make revision       build the ECO revision with the result pins on the south edge from the base's final layout"
+	@echo "make revision       build the ECO revision with the result pins on the south edge from the final layout (GRADE=s16: the grade's)"
 	@echo "make views          write the hand-off views of the layout and its revision under build/views (GRADE=s16: build/s16/views)"
 	@echo "make views-check-negative show the views' LEF and Liberty checks failing on faulty copies"
 	@echo "make clock-report   clock insertion delay and skew of the routed final layout (CLOCK_STAGE=4_cts: the tree stage)"
 	@echo "make pictures       draw the cells by unit, the clock tree and the congestion map of the final layout"
-	@echo "make signoff        rebuild both revisions, sign each off with a record, and run every own check"
-	@echo "make release        apply the release bars to both sign-off configurations"
+	@echo "make signoff        rebuild both grades and their ECO revisions, sign the four off one at a time with a record, and run every own check"
+	@echo "make release        apply the release bars to the four sign-off configurations"
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth/n$(SLOT_CYCLES)
