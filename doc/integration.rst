@@ -141,10 +141,10 @@ above:
      - y 255.52 to 718.36
    * - res_data, res_valid (speed grade)
      - east, Metal3
-     - y 258.46 to 843.52
+     - y 258.46 to 847.30
    * - res_data, res_valid (its ECO revision)
      - south, Metal2
-     - x 2,376.16 to 2,961.28
+     - x 2,372.32 to 2,961.28
    * - APB, clocks, resets, scan
      - north, Metal2
      - x 1,742.08 to 1,970.08, clk at 1,856.32
@@ -152,7 +152,7 @@ above:
 The grade's north pins take the gap of the north edge east of u_sum1,
 995.52 um east of the base's, which is the gap nearest the core's centre
 line (doc/floorplan.rst, Pins of the grade). Its revision's result pins
-stand at a pitch of 9.14 um, east of the die's x = 1,670.16, where its
+stand at a pitch of 9.20 um, east of the die's x = 1,670.16, where its
 south edge is free of macros.
 
 Supply
@@ -183,10 +183,10 @@ inside the block. Each revision has its grade's stripes.
      - 507 and 507
    * - power at the workload
      - 93.57 mW
-     - 133.31 mW
+     - 133.51 mW
    * - static drop, worst rail
      - 0.097% (1.16 mV)
-     - 0.096% (1.15 mV)
+     - 0.102% (1.22 mV)
 
 The top level feeds the block from TopMetal2 straps that run east-west
 across it, with TopVia2 at every crossing with a stripe of the same net.
@@ -194,11 +194,10 @@ The static drop of each grade was computed for straps every 150 um for
 each net, VDD straps at 37.5 um and VSS straps at 112.5 um above the
 die's lower edge, with one feed point at each crossing
 (signoff/arnica_doa_feeds.toml, signoff/arnica_doa_s16_feeds.toml).
-The power and drop are those of each grade's sign-off
-(runs/signoff_s16.rst, The grade against the base), against a limit of
-3% for the drop. The base's ECO revision draws 93.59 mW
-(runs/signoff.csv), and the power of the grade's revision is not
-recorded yet. A wider strap pitch than 150 um is not covered by this
+The power and drop are those of each grade's sign-off in the release
+2.0 build (runs/release.rst, Release 2.0), against a limit of 3% for
+the drop. The base's ECO revision draws 93.59 mW and the grade's
+133.56 mW (runs/signoff.csv). A wider strap pitch than 150 um is not covered by this
 analysis.
 
 Antennas at the block's edge
@@ -376,40 +375,41 @@ skew in parentheses, in ns.
      - 0.212 to 0.215 (0.004)
    * - speed grade
      - clk
-     - 1.923 to 2.150 (0.227)
-     - 1.246 to 1.396 (0.150)
-     - 0.871 to 0.977 (0.106)
+     - 1.907 to 2.223 (0.316)
+     - 1.234 to 1.452 (0.217)
+     - 0.867 to 1.017 (0.150)
    * - speed grade
      - pclk
-     - 0.529 to 0.535 (0.006)
-     - 0.349 to 0.353 (0.004)
-     - 0.250 to 0.253 (0.003)
+     - 0.588 to 0.592 (0.004)
+     - 0.383 to 0.386 (0.002)
+     - 0.267 to 0.269 (0.002)
    * - speed grade's ECO revision
      - clk
-     - 1.924 to 2.150 (0.225)
-     - 1.247 to 1.396 (0.149)
-     - 0.872 to 0.977 (0.105)
+     - 1.907 to 2.223 (0.316)
+     - 1.234 to 1.452 (0.217)
+     - 0.867 to 1.017 (0.150)
    * - speed grade's ECO revision
      - pclk
-     - 0.529 to 0.535 (0.006)
-     - 0.349 to 0.353 (0.004)
-     - 0.250 to 0.253 (0.003)
+     - 0.588 to 0.592 (0.004)
+     - 0.383 to 0.386 (0.002)
+     - 0.267 to 0.269 (0.002)
 
 Each revision has its grade's tree, and its figures are its grade's
 within 1 ps. In the base the 7,611 clk flops span 2.053 to 2.274 ns at
 the slow corner (mean 2.172 ns) and the eleven SRAM clock pins arrive at
 1.882 to 2.008 ns, so the SRAMs set the earliest sink of clk. In the
-speed grade the 10,678 clk flops span 1.923 to 2.150 ns (mean 2.054 ns)
-and the SRAM clock pins 1.948 to 2.055 ns, within the flops' range. The
+speed grade the 10,678 clk flops span 2.013 to 2.223 ns (mean 2.128 ns)
+and the SRAM clock pins 1.907 to 2.092 ns, so there too the SRAMs set
+the earliest sink. The
 limits are 2.7 ns of insertion delay and 0.6 ns of skew at every sink,
 and ``make views`` fails a layout that exceeds them.
 
 ``make clock-report`` reads the routed final layout and its flow
 extraction with the signed-off SDC, whose sg13g2_buf_8 at clk and pclk
 it counts into every arrival. It reads clk at the slow corner at 2.310 ns
-(skew 0.392 ns) for the base and 2.185 ns (skew 0.227 ns) for the speed
-grade, 0.036 and 0.035 ns later than the views, and pclk 0.130 and
-0.076 ns later. The skews are the same.
+(skew 0.392 ns) for the base and 2.259 ns (skew 0.316 ns) for the speed
+grade, 0.036 ns later than the views in both, and pclk 0.130 and
+0.070 ns later. The skews are the same.
 
 Port timing
 -----------
@@ -553,15 +553,11 @@ example), and each revision's after its grade.
    * - arnica_doa_clock.tsv
      - insertion delay and skew of clk and pclk at each corner, with the earliest and latest sink and the files read (Clocks)
 
-The figures of this chapter's Views and Clocks sections were read by
-``make views`` of commit be08d0f. The final layouts of the base, its
-revision and the speed grade were those of make signoff at commit
-1405ee2 (runs/signoff_s16.rst). Those of the base and the grade are
-byte-identical to their results in the build folder, and the revision's
-were named by VIEWS_REVISION. The speed grade's revision was the layout
-that flow/revision.tcl of commit 34d7982 first built, read before its
-own sign-off had ended. The base's views other than arnica_doa_clock.tsv
-are byte-identical to those that make signoff wrote at commit 1405ee2.
+The figures of this chapter's Views and Clocks sections are those of
+the views that make signoff wrote in the release 2.0 build
+(runs/release.rst, Release 2.0), from the final layouts of that build.
+The base's views other than arnica_doa_clock.tsv are byte-identical to
+those that make signoff wrote at commit 1405ee2.
 
 Each revision's functional SDC is constraints/arnica_doa_eco_func.sdc.
 
@@ -673,28 +669,28 @@ These were:
    * - speed grade
      - func
      - clk to res_data[0]
-     - 2.725
-     - 1.767
-     - 1.215
+     - 2.961
+     - 1.911
+     - 1.314
    * - speed grade
      - shift
      - clk to scan_out[0]
-     - 3.227
-     - 2.105
-     - 1.444
+     - 3.449
+     - 2.240
+     - 1.530
    * - speed grade's ECO revision
      - func
      - clk to res_data[0] (south edge)
-     - 3.997
-     - 2.567
-     - 1.716
+     - 4.201
+     - 2.688
+     - 1.802
 
 The shift views of each revision give its grade's figures.
 ``make views-check-negative`` also runs the Liberty check on two faulty
 copies of the grade's functional views, and passes only if each fails
 on its own fault alone. In the first the fast view holds the slow view's
 tables, and the check finds clk to res_data[0] no faster at fast than at
-slow (2.934 ns at both in the base, 2.725 ns in the speed grade). In the
+slow (2.934 ns at both in the base, 2.961 ns in the speed grade). In the
 second the fast view lacks the hold check of snap_valid against clk,
 which the check finds missing in that corner. A check that looked the
 arcs up in the linked netlist alone passed the second copy.

@@ -13,6 +13,20 @@ free edge at x 1,650 of the core (doc/revision.rst, Speed grade)::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
+In the release 2.0 build (runs/release.rst, Release 2.0) the revision
+was rebuilt byte-identical from an empty build folder and signed off
+with signoff/arnica_doa_s16_eco.toml and --record, and every own check of
+the revision passed::
+
+    SIGNOFF PASS arnica_doa_s16_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    arnica_doa_s16_eco: 6 passed, 0 pending, 0 failed
+
+Its sign-off setup and hold are the grade's (+0.268 ns and +0.096 ns at
+120 MHz, both modes), at 133.56 mW and a static drop of 0.102%
+(1.22 mV). The frozen check against the grade's final DEF passed with
+the 65 result pins excepted. The same revision built on the grade's
+earlier layout had signed off too (30 checks, runs/README.rst).
+
 What moved
 ----------
 
@@ -146,3 +160,6 @@ Grade's revision against the base's revision
    * - clk insertion and skew, slow corner (clock report)
      - 2.310 ns, 0.392 ns
      - 2.259 ns, 0.316 ns
+   * - sign-off setup and hold, power, static drop
+     - +0.274 ns, +0.043 ns, 93.59 mW, 0.097%
+     - +0.268 ns, +0.096 ns, 133.56 mW, 0.102%
