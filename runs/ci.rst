@@ -11,6 +11,69 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit 75ecb14, release 2.0
+----------------------------------
+
+Made in a fresh clone of main at 75ecb14, whose code is that of release
+2.0 (b7fbabd); the commits after it change records and documents
+alone. It shared the machine with make release of the release 2.0 build
+(the sign-off runs of arnica_doa_eco and then arnica_doa_s16 on 7 jobs,
+runs/release.rst), so its step times are not those of an idle machine.
+It ended ``ci: 14 passed, 0 failed`` in 1,171 s with the package
+install, within 30 minutes. The grade's ECO revision has the grade's
+design file, RTL and bench, so its source checks are the grade's and CI
+gained no step for it; its layout, its sign-off and its own checks run
+only in make signoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 266
+   * - bench
+     - passed
+     - 8
+   * - bench-fb-bound-negative
+     - passed
+     - 1
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 33
+   * - place-gp
+     - passed
+     - 27
+   * - equivalence
+     - passed
+     - 60
+   * - early
+     - passed
+     - 81
+   * - place
+     - passed
+     - 10
+   * - check-floorplan
+     - passed
+     - 1
+   * - grade-bench-signoff (arnica_doa_s16)
+     - passed
+     - 409
+   * - grade-proof (arnica_doa_s16)
+     - passed
+     - 196
+   * - grade-early (arnica_doa_s16)
+     - passed
+     - 74
+
 Run of commit 30cd8d5, with the speed grade
 -------------------------------------------
 
