@@ -1,5 +1,190 @@
-Release build of commit 9ec4bc4 (release 1.2)
-=============================================
+Release builds
+==============
+
+Release 2.0 (commit b7fbabd)
+----------------------------
+
+Release 2.0 holds four configurations: the base arnica_doa and its ECO
+revision arnica_doa_eco as released in 1.2, and the speed grade
+arnica_doa_s16 and its ECO revision arnica_doa_s16_eco. ``make signoff
+THREADS=8`` and then ``make release THREADS=8`` ran in a fresh clone of
+commit b7fbabd with an empty build folder, on 2026-12-24 from 07:08,
+with nothing else on the machine but a CI run during part of make
+release (runs/ci.rst). The commits after b7fbabd change records,
+documents and make's help text alone.
+
+make signoff built the four layouts, signed each configuration off with
+--record, one at a time, and ran the views and every own check of each.
+It ended with exit 0 after 7,960 s (2 h 13 min)::
+
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_s16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_s16_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    base: 12 passed, 0 pending, 0 failed
+    revision: 6 passed, 0 pending, 0 failed
+    arnica_doa_s16: 7 passed, 0 pending, 0 failed
+    arnica_doa_s16_eco: 6 passed, 0 pending, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of make signoff
+     - wall time
+     - machine's used memory at the peak
+   * - synthesis of both grades, the four layouts
+     - about 12 min
+     - not sampled
+   * - sign-off of arnica_doa with --record
+     - 1,192 s
+     - 24.1 GB
+   * - sign-off of arnica_doa_eco with --record
+     - 1,262 s
+     - 27.3 GB
+   * - sign-off of arnica_doa_s16 with --record
+     - 1,983 s
+     - 32.8 GB
+   * - sign-off of arnica_doa_s16_eco with --record
+     - 2,048 s
+     - 38.9 GB
+   * - views of the four layouts and every own check
+     - about 13 min
+     - not sampled
+   * - make signoff in all
+     - 7,960 s
+     - 38.9 GB
+
+The memory figures are the machine's used memory sampled every 5 s
+during each run (build/signoff/memory.tsv). The --record runs wrote
+runs/signoff.csv back with the rows of the base, its revision and the
+grade unchanged; the grade revision's row changed, since it had been
+recorded on the grade's earlier layout, and the build's file is
+committed (75ecb14).
+
+The base's synthesized netlists are those of release 1.2 (sha256
+bc935bff flat, 507849d5 hierarchical), and the base's final DEF,
+database and netlist and its revision's DEF and netlist are
+byte-identical to those of the make signoff of commit 1405ee2, whose
+base equals release 1.2's; its sign-off figures are those of release
+1.2. The base's own checks gained the views' Liberty check on two faulty
+copies (views-check-negative) and the revision's proof on two faulty
+copies of its final netlist (revision-equivalence-negative). The grade's
+final DEF and its revision's are byte-identical to those of the working
+build in which they were first signed off (runs/routed_s16.rst,
+runs/revision_s16.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - arnica_doa
+     - arnica_doa_eco
+     - arnica_doa_s16
+     - arnica_doa_s16_eco
+   * - setup slack, slow corner
+     - +0.274 ns
+     - +0.274 ns
+     - +0.268 ns
+     - +0.268 ns
+   * - hold slack, fast corner, both modes
+     - +0.043 ns
+     - +0.043 ns
+     - +0.096 ns
+     - +0.096 ns
+   * - res_* at 4.4 ns, setup and hold (flow extraction)
+     -
+     - +1.430, +0.414 ns
+     -
+     - +0.891, +0.512 ns
+   * - synthesized cells, registers
+     - 91,424, 7,684
+     - the same netlist
+     - 136,811, 10,751
+     - the same netlist
+   * - die
+     - 2,656.96 by 1,771.24 um
+     - the same
+     - 2,985.76 by 1,990.48 um
+     - the same
+   * - power at the workload, static drop
+     - 93.57 mW, 0.097%
+     - 93.59 mW, 0.097%
+     - 133.51 mW, 0.102%
+     - 133.56 mW, 0.102%
+   * - clock latency and skew at the registers
+     - 2.223, 0.207 ns
+     - 2.223, 0.207 ns
+     - 2.163, 0.227 ns
+     - 2.164, 0.226 ns
+   * - wire length
+     - 5.64 m
+     - 5.69 m
+     - 9.11 m
+     - 9.17 m
+   * - cells added by the revision
+     -
+     - 278
+     -
+     - 338
+   * - DRC markers, LVS
+     - 0, 13 of 13
+     - 0, 13 of 13
+     - 0, 13 of 13
+     - 0, 13 of 13
+   * - global routing, end of the stage
+     - 87 tracks on 79 edges (open)
+     - the base's
+     - 84 tracks on 71 edges (open)
+     - the grade's
+
+Release bars
+~~~~~~~~~~~~
+
+``make release THREADS=8`` ran on the same build right after make
+signoff, from 09:20 to 11:21, and ended with exit 0 after 7,255 s
+(2 h 01 min). It ran the four configurations one at a time with
+--release and without --record, so the record item compared each
+configuration's figures against runs/signoff.csv as written by make
+signoff (17 of 17 items in each) and the goals item passed 4 of 4 in
+each; the grade's goals include its frozen outline (die_area_um2
+5,943,096 um2 against at most 5,943,200)::
+
+    SIGNOFF PASS arnica_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_s16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_s16_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of make release
+     - wall time
+     - machine's used memory at the peak
+   * - arnica_doa
+     - 1,312 s
+     - 24.5 GB
+   * - arnica_doa_eco
+     - 1,467 s
+     - 28.2 GB
+   * - arnica_doa_s16
+     - 2,259 s
+     - 35.8 GB
+   * - arnica_doa_s16_eco
+     - 2,213 s
+     - 41.7 GB
+   * - make release in all
+     - 7,255 s
+     - 41.7 GB
+
+The times and peaks come from build/signoff/release_memory.tsv, sampled
+as for make signoff. A CI run (runs/ci.rst) shared the machine during
+part of these runs, so the release runs' times and peaks are above those
+of make signoff's runs of the same configurations; make signoff and make
+release together took 15,215 s (4 h 14 min).
+
+Release 1.2 (commit 9ec4bc4)
+----------------------------
+
 
 Release 1.2 was rebuilt by ``make signoff`` in a fresh clone of commit
 9ec4bc4 with an empty build folder, on 8 threads (sign-off at -j 7, both
@@ -9,7 +194,7 @@ that build. A CI run of a2cbf6a shared the machine for its first 20
 minutes (runs/ci.rst). The record of release 1.1 is runs/release_1.1.rst.
 
 Changes since release 1.1
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +225,7 @@ Changes since release 1.1
      - 54e895f
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -133,7 +318,7 @@ argument, and a bench probe checks the bound on every operand that the
 bench drives; neither ran in this build.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -178,7 +363,7 @@ Every own check of both revisions passed, and signoff/pending is empty.
      - setup +1.430 ns (res_data[0]), hold +0.414 ns (res_data[39])
 
 Memory
-------
+~~~~~~
 
 A sampler of the machine's used memory every 10 s ran through the build.
 The peak was 46.3 GB of 47.2 GB at 15:57, with both sign-off runs in
@@ -191,7 +376,7 @@ and make release. The sign-off above was made with the former schedule;
 the release bars below ran one configuration at a time.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``make release`` on the same build, run again from 17:56 to 19:23 in the
 clone after the first attempt was cut off by the end of a session: the two
@@ -226,7 +411,7 @@ rtl check again left 1,385 of 25,244 points to random cycles
 machine kept more than 20 GB free throughout.
 
 Clean rebuild of commit 0d66686
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To run the schedule of one configuration at a time end to end, and the
 two checks added after 9ec4bc4 (the shifter bound probe's faulty copy and
@@ -281,7 +466,7 @@ schedule fits with room to spare; it takes about 40 minutes longer than
 the side-by-side one.
 
 Pictures
---------
+~~~~~~~~
 
 runs/arnica_doa_units.png, arnica_doa_clock_tree.png,
 arnica_doa_congestion.png and arnica_doa_revision_se.png were drawn
