@@ -11,6 +11,70 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit d4e3471, final head of release 2.0
+------------------------------------------------
+
+Made in a fresh clone of main at d4e3471, whose code is that of release
+2.0 (b7fbabd); the commits after b7fbabd change records and documents
+alone, and the one after d4e3471 adds this section. Nothing else ran
+on the machine. It ended ``ci: 14 passed, 0 failed`` in 1,306 s with
+the package install; the steps add up to 1,301 s. That is within 30
+minutes but above the 1,188 s of the idle run of 30cd8d5, with the same
+steps: most took 8 to 33% longer (bench-signoff 301 s against 273 s,
+the grade's bench sign-off 440 s against 398 s, equivalence 65 s against
+49 s), while early and place took less. The cause of the gap was not
+traced. The grade's ECO revision adds no source check, as in the run
+below; its layout, sign-off and own checks run only in make signoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 301
+   * - bench
+     - passed
+     - 9
+   * - bench-fb-bound-negative
+     - passed
+     - 2
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 41
+   * - place-gp
+     - passed
+     - 32
+   * - equivalence
+     - passed
+     - 65
+   * - early
+     - passed
+     - 88
+   * - place
+     - passed
+     - 12
+   * - check-floorplan
+     - passed
+     - 2
+   * - grade-bench-signoff (arnica_doa_s16)
+     - passed
+     - 440
+   * - grade-proof (arnica_doa_s16)
+     - passed
+     - 214
+   * - grade-early (arnica_doa_s16)
+     - passed
+     - 93
+
 Run of commit 75ecb14, release 2.0
 ----------------------------------
 
