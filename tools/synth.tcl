@@ -12,7 +12,13 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 
 # cells
 # scan flops are swapped in after the floorplan, and the q-only flops have no scan twin of the same pins there
-set_dont_use {sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+# The grade infers register-bank gates with the unit gates' cell, so only there is it free for synthesis.
+set clock_gating [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] && $::env(CLOCK_GATE_MIN_BITS) ne ""}]
+set dont_use {sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+if {$clock_gating} {
+    set dont_use [lsearch -all -inline -not -exact $dont_use sg13g2_slgcp_1]
+}
+set_dont_use $dont_use
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $threads
 
@@ -37,7 +43,17 @@ set_keep_registers
 # constraints
 read_sdc -read_dir /opt/signoff constraints/arnica_doa_func.sdc
 
+# register-bank gates, the grade only
+if {$clock_gating} {
+    read_sdc $::env(CLOCK_GATE_SDC)
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) -except $::env(CLOCK_GATE_EXCEPT)
+}
+
 synthesize -stages $out_dir/stages
+if {$clock_gating} {
+    write_hints $out_dir/hints
+}
+write_register_record -flat $out_dir/registers.tsv
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_estimate > $out_dir/synth_estimate.txt

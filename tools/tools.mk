@@ -14,11 +14,23 @@ SYNTH_VERSION = $(shell gatesyn --version)
 # the arithmetic modules that synthesis keeps as borders with the ports of the text, each built where it stands
 KEPT_MODULES := doa_part doa_scale_fb doa_scale_r5 doa_blend doa_cmul
 
+# register-bank clock gates, the speed grade only
+# Banks of four flops and more get gates, eight flops at most to a gate. The pclk domain, the clk side of the APB
+# bridge and the reset synchronizers keep their multiplexers, and so does every bank whose enable comes later than the
+# gate's lead allows (constraints/arnica_doa_s16_synth.sdc).
+ifeq ($(LEVEL),arnica_doa_s16)
+# the proof takes each gate with its flops as the enable that synthesis turned into it
+EQUIV_CLOCK_GATES := echo "clock_gates: as_enables";
+CLOCK_GATE_SDC := constraints/arnica_doa_s16_synth.sdc
+SYNTH_GATING := CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=8 CLOCK_GATE_SDC=$(CLOCK_GATE_SDC) \
+  CLOCK_GATE_EXCEPT="u_apb u_regs u_reset_clk u_preset_clk u_reset_pclk u_preset_pclk"
+endif
+
 # $(call synthesize,out_dir,slot_cycles): the flat netlist for the layout, the hierarchical one for the proof,
 # and the check that the flat one holds the same cells by name
 define synthesize
 mkdir -p $(1)
-SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" KEPT_MODULES="$(KEPT_MODULES)" gatesyn --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
+SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" KEPT_MODULES="$(KEPT_MODULES)" $(SYNTH_GATING) gatesyn --run-record $(1)/synth.run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040" $(1)/synth.log
 python3 flow/set_flops.py $(1)/arnica_doa_mapped_hier.v $(1)/arnica_doa_hier.v
@@ -86,6 +98,7 @@ cp -r $(3) $(1)/inputs/stages
   echo "clock: ['clk', 'pclk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
+  $(EQUIV_CLOCK_GATES) \
   $(if $(EQUIV_HINTS),echo "hints: ['inputs/stages']";) \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
@@ -158,6 +171,7 @@ cp $(3) $(1)/inputs/netlist.v
   echo "clock: ['clk', 'pclk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
+  $(EQUIV_CLOCK_GATES) \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_STEP_WALL_S)"; \
   echo "report_json: 'equivalence.json'"; \
