@@ -50,7 +50,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/arnica_doa.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) flow/set_flops.py tools/kept_modules.py constraints/arnica_doa_func.sdc
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) flow/set_flops.py tools/kept_modules.py constraints/arnica_doa_func.sdc $(CLOCK_GATE_SDC)
 	$(call synthesize,$(SYNTH_DIR),$(SLOT_CYCLES))
 
 .PHONY: slot-sweep

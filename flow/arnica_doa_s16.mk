@@ -42,3 +42,11 @@ export SETUP_SLACK_MARGIN = 0.35
 export SRAM_HOLD_MARGIN = 0.2
 # A hop between clock subtrees read 35 to 40 ps less hold at the base's sign-off than on the global routes.
 export SCAN_HOLD_MARGIN = 0.15
+
+# register-bank clock gates
+# Synthesis gives a bank one gate for each eight flops in bit order. After global placement the flops are dealt out
+# to the bank's gates again by location, and each gate takes a leaf's place in the tree.
+export CLOCK_GATE_LEAF_SIZE = 8
+# A gate drives 33 fF at the typical corner with a 0.15 ns edge, the clock pins' limit there, so a leaf's flops and
+# wire stay within 32 fF.
+export CLOCK_GATE_LEAF_CAP = 0.032

@@ -87,6 +87,19 @@ proc tree_nets {root} {
     return $found
 }
 
+# a register-bank gate clocks a leaf of flops and nothing else, and stands where a leaf buffer would
+proc bank_gate {gate} {
+    set loads 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+        incr loads
+    }
+    expr {$loads <= 8}
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -135,7 +148,7 @@ set gate_taps {}
 if {[info exists ::env(CLOCK_GATES_FROM_TRUNK)] && $::env(CLOCK_GATES_FROM_TRUNK)} {
     set gate_pins {}
     foreach iterm [$clk_net getITerms] {
-        if {[$iterm isInputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [string match *gcp* [[[$iterm getInst] getMaster] getName]] && ![bank_gate [$iterm getInst]]} {
             lappend gate_pins $iterm
         }
     }
@@ -208,11 +221,12 @@ dict for {quadrant iterms} $sinks {
 }
 set_dont_touch [get_cells [lmap inst $::trunk_cells { $inst getName }]]
 
-# trees behind the clock gates first, so that the trees below the taps see their delay and balance against it
-# The trees take no inverters, because the flow splits a tree's inverters at the registers after this hook.
+# trees behind the unit clock gates first, so that the trees below the taps see their delay and balance against it
+# The trees take no inverters, because the flow splits a tree's inverters at the registers after this hook. A
+# register-bank gate drives its leaf itself and gets no tree, and the trees above count its delay as the flops'.
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match *gcp* [[$inst getMaster] getName]]} {
+    if {[string match *gcp* [[$inst getMaster] getName]] && ![bank_gate $inst]} {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

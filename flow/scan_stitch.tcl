@@ -7,6 +7,10 @@ if {[info exists ::env(SCAN_CHAIN_LIMIT)]} {
 }
 set clk_chains 12
 
+if {[info exists ::env(CLOCK_GATE_LEAF_SIZE)]} {
+    source $::env(DESIGN_DIR)/gate_leaves.tcl
+}
+
 # the clock port that a clock pin's net comes from, through buffers and clock gates
 proc clock_source {net} {
     while {$net ne "NULL"} {
@@ -144,7 +148,20 @@ proc drive_scan_out {chain source} {
     }
 }
 
-# the clock gate above a clock pin's net, or none for a flop that the tree's branches clock directly
+# a gate that clocks only flops, at most a leaf of them, which the stitch passes over to the unit gate above
+proc bank_gate {gate} {
+    set loads 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+        incr loads
+    }
+    expr {$loads <= 8}
+}
+
+# the unit clock gate above a clock pin's net, or none for a flop that the tree's branches clock directly
 proc clock_gate {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver ""
@@ -157,8 +174,12 @@ proc clock_gate {net} {
             return ""
         }
         set master_name [[$driver getMaster] getName]
-        if {[string match *gcp* $master_name]} {
+        if {[string match *gcp* $master_name] && ![bank_gate $driver]} {
             return [$driver getName]
+        }
+        if {[string match *gcp* $master_name]} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
         }
         if {![regexp {_(buf|inv)_} $master_name]} {
             return ""

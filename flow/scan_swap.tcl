@@ -4,9 +4,22 @@ set db [ord::get_db]
 set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+proc tied_low {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # the scan twin has two pins more, so each flop is made anew under its own name and nets
 set swapped 0
 set set_flops 0
+set bank_gates 0
 set tied_nets {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -22,6 +35,19 @@ foreach inst [$block getInsts] {
         }
         incr set_flops
         incr swapped
+        continue
+    }
+
+    # a gate that synthesis inferred on a register bank comes with SCE held low, and opens in shift like the unit gates
+    if {$master_name eq "sg13g2_slgcp_1" && [tied_low [[$inst findITerm SCE] getNet]]} {
+        set enable [$inst findITerm SCE]
+        set tied [$enable getNet]
+        $enable disconnect
+        $enable connect $scan_enable
+        if {$tied ne "NULL"} {
+            lappend tied_nets $tied
+        }
+        incr bank_gates
         continue
     }
 
@@ -58,3 +84,6 @@ foreach net $tied_nets {
     }
 }
 utl::info FLW 922 "$swapped flops on scan_en, $set_flops of them flops with a set pin from synthesis"
+if {$bank_gates} {
+    utl::info FLW 923 "$bank_gates register-bank clock gates on scan_en"
+}
