@@ -182,6 +182,19 @@ part of these runs, so the release runs' times and peaks are above those
 of make signoff's runs of the same configurations; make signoff and make
 release together took 15,215 s (4 h 14 min).
 
+Pictures
+~~~~~~~~
+
+runs/arnica_doa_congestion.png was redrawn from the base layout of this
+build, which is that of release 1.2, once the picture target gave the
+overflow in the records' unit. Its legend reads 87 tracks on 79 edges,
+the router's figure after its last pass, where the picture of release
+1.2 counted the 76 gcells that hold those edges ("over capacity 76").
+runs/arnica_doa_s16_congestion.png, drawn from the grade's kept layout
+before that change, still counts gcells: its "over capacity 68" stands
+for the 68 gcells that hold the grade's 84 tracks on 71 edges, as the
+grid of this build's grade database gives them.
+
 Release 1.2 (commit 9ec4bc4)
 ----------------------------
 
@@ -472,3 +485,5 @@ runs/arnica_doa_units.png, arnica_doa_clock_tree.png,
 arnica_doa_congestion.png and arnica_doa_revision_se.png were drawn
 from this build (make pictures and make revision-picture in the clone),
 with the pin diodes, the set flops and the kept modules' cells in them.
+The congestion map has since been redrawn from the release 2.0 build
+(Release 2.0, Pictures).

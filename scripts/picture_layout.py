@@ -237,8 +237,10 @@ class Picture:
             self.outline(colour_layer, key)
         else:
             self.box(colour_layer, key)
-        self.write(layer, text, x + 2.4 * self.text, y)
-        self.legend_y -= 1.7 * self.text
+        lines = text.split("\n")
+        for row, line in enumerate(lines):
+            self.write(layer, line, x + 2.4 * self.text, y - 1.2 * row * self.text)
+        self.legend_y -= (1.7 + 1.2 * (len(lines) - 1)) * self.text
 
     def caption(self, layer, text):
         self.write(layer, text, self.die[0], self.caption_y, 0.9)
@@ -465,7 +467,8 @@ def draw_congestion(args):
     low, high = 0.4, 1.0
     bins = [picture.layer(colour_scale(low + (high - low) * (step + 0.5) / steps, low, high)) for step in range(steps)]
     over_layer = picture.layer(0x000000)
-    ratios, overflowed = [], 0
+    ratios, marked = [], 0
+    tracks, edges = collections.Counter(), collections.Counter()
     for row in rows:
         capacity = sum(float(row[name + "_capacity"]) for name in layers)
         usage = sum(float(row[name + "_usage"]) for name in layers)
@@ -476,13 +479,28 @@ def draw_congestion(args):
         ratios.append(ratio)
         step = min(max(int((ratio - low) / (high - low) * steps), 0), steps - 1)
         picture.box(bins[step], box)
-        if any(float(row[name + "_usage"]) > float(row[name + "_capacity"]) for name in layers):
-            overflowed += 1
+        # each gcell holds one edge per layer, in the layer's direction, so a layer over capacity is one edge over
+        over = {name: round(float(row[name + "_usage"]) - float(row[name + "_capacity"])) for name in layers}
+        over = {name: count for name, count in over.items() if count > 0}
+        if over:
+            marked += 1
+            tracks.update(over)
+            edges.update(over.keys())
             centre = box.center()
             size = 1.5 * box.width()
             picture.box(over_layer, db.DBox(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
     die_outline(picture)
     macro_layer, macros = macro_outlines(picture, components, sizes, classes, colour=0x000000) if components else (None, 0)
+
+    # The legend gives the router's own figure of its last pass, and the grid must hold the same.
+    total = (sum(tracks.values()), sum(edges.values()))
+    router = tuple(int(word) for word in args.router_overflow.split()) if args.router_overflow.strip() else None
+    if router is None and total[0] > 0:
+        raise SystemExit(f"congestion: the grid holds {total[0]} tracks over capacity on {total[1]} edges, "
+                         f"but the router's log gives no overflow figure")
+    if router is not None and router != total:
+        raise SystemExit(f"congestion: the grid holds {total[0]} tracks over capacity on {total[1]} edges, "
+                         f"the router's log {router[0]} on {router[1]} after its last pass")
 
     text = picture.layer(0x000000)
     picture.write(text, "usage over capacity", picture.legend_x, die[3] - 1.2 * picture.text if die else grid_die[3], 1.2)
@@ -494,17 +512,22 @@ def draw_congestion(args):
         if step == steps - 1:
             label = f"{bottom:.2f} and over"
         picture.legend(text, bins[step], label)
-    picture.legend(text, over_layer, f"over capacity {overflowed}")
+    over_label = f"overflow {total[0]} tracks\non {total[1]} edges" if total[0] else "overflow: none"
+    picture.legend(text, over_layer, over_label)
     if macros:
         picture.legend(text, macro_layer, f"macros {macros}", "outline")
     ratios.sort()
     median = ratios[len(ratios) // 2]
+    by_layer = ", ".join(f"{name} {tracks[name]} on {edges[name]}" for name in layers if tracks[name])
     picture.caption(text, f"layout {args.run}, {args.congestion_source}: {len(ratios)} gcells, {'+'.join(layers)}, "
                     f"median {median:.2f}, top {ratios[-1]:.2f}")
+    if total[0]:
+        picture.caption(text, f"marked {marked} gcells, tracks on edges after the router's last pass: {by_layer}")
     picture.caption(text, "usage counts the tracks that blockages and layer adjustments hold back")
     picture.save(args.output)
     print(f"congestion: {len(ratios)} gcells on {' '.join(layers)}, median {median:.3f}, highest {ratios[-1]:.3f}, "
-          f"{overflowed} gcells with a layer over capacity -> {args.output}")
+          f"{total[0]} tracks over capacity on {total[1]} edges as the router's log gives ({by_layer or 'none'}), "
+          f"{marked} gcells marked -> {args.output}")
 
 
 def main():
@@ -513,6 +536,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--congestion")
     parser.add_argument("--congestion-source", default="global route")
+    parser.add_argument("--router-overflow", default="")
     parser.add_argument("--run", required=True)
     parser.add_argument("--engines", action="store_true")
     parser.add_argument("--output", required=True)
