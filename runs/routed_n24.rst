@@ -240,3 +240,119 @@ routed block with the renamed nets only) and passed on ports, logic,
 pins, pin order and outline. The project's own checks that stay open are
 in signoff/pending: the scan chain length and the equivalence check of
 the placed netlist.
+
+Global-route overflow of the release 2.0 build
+----------------------------------------------
+
+The base layout is that of release 1.2, unchanged in release 2.0, and
+its global routing ends over the router's adjusted capacity
+(signoff/pending, global_route_overflow). Where the overflow lies was
+read from the release 2.0 build of commit b7fbabd, without a new
+layout: the global-route log (build/flow/logs/5_1_grt.log), the
+router's congestion report of its last pass
+(build/flow/reports/congestion_post_recover_power.rpt) and the gcell
+grid of build/flow/results/5_1_grt.odb, which the router wrote out
+through flow/picture_congestion.tcl as ``make picture-congestion``
+does. The log lines are in tools/backend_excerpts.rst, Global-route
+overflow of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass of global routing
+     - tracks over the adjusted capacity
+     - gcell edges
+   * - first full route
+     - 106 (Metal2 85, Metal3 17, Metal4 4)
+     - 90
+   * - after repair_design
+     - 97
+     - 86
+   * - after repair_timing
+     - 87
+     - 79
+   * - after the power recovery, kept in 5_1_grt.odb
+     - 87 (Metal2 72, Metal3 11, Metal4 3, Metal5 1)
+     - 79 (Metal2 65, Metal3 10, Metal4 3, Metal5 1)
+
+The grid in the database is that of the last pass. Summed over layers
+it holds the same 87 tracks on 79 edges, in 76 gcells, and the 77
+entries of the congestion report also add up to 87 tracks. The figures
+by layer of the last pass come from the grid, because the log gives
+them only for the first route. 71 edges are over by one track and 8 by
+two.
+
+The edges lie in six places, each in the logic of one unit beside a
+macro or the die's edge. The cells whose origin lies in each place are
+counted by unit on the final DEF, as the unit picture counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place (die coordinates in um)
+     - cells there
+     - tracks on edges
+     - by layer
+   * - south-west of u_track, x 1,685 to 1,908, y 571 to 687
+     - u_root, 1,033 of 1,252 (207 repair buffers)
+     - 42 on 39
+     - Metal2 41 on 38, Metal4 1 on 1
+   * - the south-east corner of u_snap2, x 799 to 879, y 636 to 665
+     - u_covariance, 26 of 31
+     - 19 on 14
+     - Metal2 16 on 12, Metal3 2 on 1, Metal4 1 on 1
+   * - one gcell column 163 um south of u_sum1, x 1,426 to 1,433, y 1,284 to 1,371
+     - u_solve, 28 of 37
+     - 10 on 10
+     - Metal3 9 on 9, Metal5 1 on 1
+   * - east of the north end of u_snap2, x 843 to 915, y 795 to 823
+     - u_window, 48 of 56
+     - 7 on 7
+     - Metal2 7 on 7
+   * - north-west of u_track, x 1,757 to 1,872, y 924 to 960
+     - u_root, 214 of 252
+     - 7 on 7
+     - Metal2 6 on 6, Metal4 1 on 1
+   * - the die's 20 um margin east of u_track, x 2,643 to 2,657, y 773 to 795
+     - none (nets of u_angle and u_track pass)
+     - 2 on 2
+     - Metal2 2 on 2
+
+The grid lines of the worst gcell of each place follow, in the order of
+the table, with the columns of Metal1, TopMetal1 and TopMetal2 left out
+(all zero). Coordinates are in database units (1,000 to the um), and
+each layer gives its capacity and then its usage in tracks::
+
+    x0       y0       x1       y1       Metal2     Metal3     Metal4     Metal5
+    1800160  600280   1807360  607480   15.0 17.0  17.0 16.0  15.0 15.0  17.0 14.0
+    799360   643480   806560   650680   15.0 17.0  17.0 19.0  15.0 16.0  17.0 17.0
+    1425760  1298680  1432960  1305880  15.0 15.0  17.0 18.0  15.0 13.0  17.0 18.0
+    856960   794680   864160   801880   15.0 16.0  17.0 12.0  15.0 14.0  17.0 9.0
+    1756960  924280   1764160  931480   15.0 16.0  17.0 16.0  15.0 15.0  17.0 12.0
+    2642560  773080   2649760  780280   15.0 16.0  17.0 10.0  15.0 15.0  17.0 6.0
+
+Metal2 carries 72 of the 87 tracks, and its layer adjustment limits
+it. flow/fastroute.tcl holds back 65% of Metal2 for pin access, and the
+grid counts what this holds back as used, 10 of the 15 tracks of nearly
+every Metal2 gcell edge, so such an edge counts as over from its sixth
+wire. The overflowed edges carry one or two wires more
+than the adjusted capacity, the router reports free tracks on every one
+of them, and detailed routing ends with no violation. Metal3 keeps 8 of
+its 17 tracks, and nearly all its overflow lies in the one column of
+the solve engine. The highest usage over capacity on the map is 1.08,
+in the corner gcell of u_snap2, and the router's tightest area,
+(1,886.6, 953.1) to (1,915.4, 981.9) um at 105% of what detailed
+routing can fill, lies 15 um east of the place north-west of u_track.
+No layout change was tried on the base.
+
+.. image:: arnica_doa_congestion.png
+   :width: 600
+
+The congestion map of the same build (``make picture-congestion``).
+Each gcell is coloured by its usage over capacity summed over Metal2 to
+Metal5, with the tracks that blockages and layer adjustments hold back
+counted as used, and the black marks are the 76 gcells that hold the 79
+edges over capacity. The legend gives the router's figure after its
+last pass, 87 tracks on 79 edges, and the target stops unless the grid
+holds the same. The picture of release 1.2 counted the same gcells as
+"over capacity 76".
