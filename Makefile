@@ -270,16 +270,20 @@ early-synth:
 	$(call signoff_run,--early $(FLOW_DIR)/results/1_2_yosys.v,$(BUILD)/signoff/early)
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step THREADS=4; then \
-	    result=passed; passed=$$((passed + 1)); \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); \
-	  fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p $(BUILD)/ci; \
+	lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step THREADS=4; then result=passed; else result=FAILED; fi; \
+	    echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	}; \
+	lane $(filter grade-%,$(CI_STEPS)) > $(BUILD)/ci/grade.log 2>&1 & grade=$$!; \
+	lane $(filter-out grade-%,$(CI_STEPS)) 2>&1 | tee $(BUILD)/ci/base.log; \
+	wait $$grade; \
+	cat $(BUILD)/ci/grade.log; \
+	passed=$$(cat $(BUILD)/ci/base.log $(BUILD)/ci/grade.log | grep -c '^ci: [^ ]* passed in '); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -287,6 +291,8 @@ ci:
 PICTURE := runs/$(LEVEL)_placed.png
 
 .PHONY: picture
+# The grade's steps read and write only build/s16, so they run as a second lane beside the base's, each on 4 threads.
+# The grade's lane prints its output when it ends, and a step that leaves no line of its own counts as failed.
 picture:
 	test -f $(FLOW_DIR)/results/3_place.def -a $(FLOW_DIR)/results/3_place.def -nt $(FLOW_DIR)/results/3_place.odb || LAYOUT_DB=$(FLOW_DIR)/results/3_place.odb DEF_OUT=$(FLOW_DIR)/results/3_place.def \
 	  $(PNR_EXE) -threads $(THREADS) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1

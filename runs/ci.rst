@@ -5,11 +5,152 @@ CI runs
 check on its pinned 8) and prints the
 wall time of each step. A step that fails does not stop the ones after
 it, and the run ends with a line of the form ``ci: 7 passed, 1 failed``
-and make fails if any step failed. The runs below were made as CI makes them, by
-``bash .ci/run`` in a fresh clone of main, under ``env -i``
+and make fails if any step failed. The speed grade's steps run as a
+second lane beside the base's (the first run below). The runs below
+were made as CI makes them, by ``bash .ci/run`` in a fresh clone of
+main, under ``env -i``
 with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
+
+Run with the grade's steps in a second lane, on 8b5ff80
+-------------------------------------------------------
+
+The run of d4e3471 below took 1,306 s, against 1,188 s at 30cd8d5 with
+the same steps. Between the two commits nothing that CI runs changed
+but make's help text, a goal of the grade that ``--only`` leaves out
+and the rows of signoff/pending, and every step grew by a similar
+share. The logs show that the same work cost more processor time. The
+five placement commands of place-gp and place (global_placement,
+repair_design, detailed_placement, improve_placement and repair_timing)
+wrote byte-identical databases in every run below (stage checksums
+7b76857f, 91972fd4 and c6b9c870), but their processor time differed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - processor time of the five commands (s)
+     - whole run (s)
+   * - 75ecb14, beside make release
+     - 54.7
+     - 1,171
+   * - d4e3471
+     - 70.0
+     - 1,306
+   * - 8b5ff80, steps one after the other
+     - 61.0
+     - 1,194
+   * - 8b5ff80 with two lanes
+     - 61.1
+     - 712
+
+The same work took 28% more processor time during the run of d4e3471
+than during that of 75ecb14, which itself shared the machine with make
+release. The gap lies in the machine, a virtual machine whose host's
+load cannot be seen from inside, and not in the steps.
+
+The steps were then searched for work that could go. The equivalence
+step depends on place-gp, so it runs place-gp's up-to-date check and
+the placed design check again, and grade-early runs the grade's
+up-to-date flow stage again. Run alone in the clone of the first run
+below, these took 2.6 s and 1.4 s, so both are left. Every
+tool runs on the 4 threads of ``THREADS=4``, the equivalence check on
+its pinned 8 and the simulator on 1. The only call without a thread
+count is the flow's outline step, which reads the netlist and writes
+the outline. No synthesis runs twice: the base's runs in synth and the
+grade's in grade-proof. What remained was the order. The steps ran one
+after the other, most keeping about 4 of the 15 cores busy, although
+the grade's three steps (687 s of the 1,194) read and write nothing of
+the base's but the checkout.
+
+The ci target in the Makefile now runs the steps of CI_STEPS named
+``grade-*`` as a second lane beside the others, each step on 4 threads
+as before. The base's lane prints as it runs, and the grade's lane
+writes build/ci/grade.log and prints it when it ends. The closing line
+counts the steps' own lines against CI_STEPS, so a step that fails or
+leaves no line fails the run (``make ci CI_STEPS="xcheck
+grade-missing"`` ended ``ci: 1 passed, 1 failed`` with exit 2).
+CI_STEPS and the steps themselves are unchanged.
+
+Both runs were made on 2026-12-24 in fresh clones of main at 8b5ff80:
+the first as committed, from 16:19 to 16:39, and the second with the
+change above committed in the clone, from 16:42 to 16:54. That clone
+also held the uncommitted changes of the congestion picture and of the
+base's overflow record, which CI does not run. The machine was not idle
+during either run. The first ran beside other layout, picture and timing
+scripts (the machine's load average with the run's own processes,
+sampled every 15 s, median 6.0, at most 10.1 on 15 cores), and the second beside a whole sign-off of the grade in the
+working build, with its mutants, gate simulation, timing, grid and
+proof (median 9.0, at most 12.4).
+Both ended ``ci: 14 passed, 0 failed`` with the same verdicts: the
+survivors 7, 17, 98 and 103 of the base and 6, 17, 100 and 105 of the
+grade, and both block proofs equivalent (12.8 s and 12.8 s for the
+base, 116.2 s and 113.8 s for the grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - one after the other (s)
+     - two lanes (s)
+   * - bench-signoff
+     - 283
+     - 295
+   * - bench
+     - 9
+     - 9
+   * - bench-fb-bound-negative
+     - 1
+     - 1
+   * - mutant-bound
+     - 1
+     - 1
+   * - xcheck
+     - 1
+     - 1
+   * - synth
+     - 39
+     - 37
+   * - place-gp
+     - 28
+     - 27
+   * - equivalence
+     - 57
+     - 62
+   * - early
+     - 72
+     - 97
+   * - place
+     - 11
+     - 12
+   * - check-floorplan
+     - 2
+     - 2
+   * - grade-bench-signoff (arnica_doa_s16)
+     - 388
+     - 418
+   * - grade-proof (arnica_doa_s16)
+     - 209
+     - 203
+   * - grade-early (arnica_doa_s16)
+     - 90
+     - 87
+   * - base's lane
+     -
+     - 544
+   * - grade's lane
+     -
+     - 708
+   * - whole run with the package install
+     - 1,194
+     - 712
+
+CI now takes 712 s, within the aim of 1,200 s. The grade's lane sets
+that time: its bench sign-off took 418 s (the mutants item 415 s), its
+proof 203 s (the block 113.8 s) and its early sign-off 87 s, while the
+base's lane ended after 544 s. The run on CI's own idle machine was not
+made.
 
 Run of commit d4e3471, final head of release 2.0
 ------------------------------------------------
