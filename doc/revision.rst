@@ -233,7 +233,8 @@ The grade's core is 2,945.76 um wide, and its plan keeps the south edge
 free of macros east of x 1,650 of the core, so ``REVISION_FREE_X`` is
 1,650 for the grade (x 1,670.16 in the die). For the base the free edge
 still scales with the core as above. For either grade the script also
-stops if the first pin would lie west of the die's centre line.
+stops if the free edge lies west of the die's centre line, which keeps
+the pins in the east half of the die.
 
 .. list-table::
    :header-rows: 1

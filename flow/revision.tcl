@@ -43,6 +43,8 @@ set die_ly [expr {double([$die yMin]) / $dbu}]
 # The pins keep the pitch they had on the east edge and end at the core's east edge, res_data[0] westmost and
 # res_valid eastmost. The base's plan keeps the south edge free of macros east of x 1,650 of its 2,165 um core,
 # and the grade's east of x 1,650 of its core (REVISION_FREE_X); neither may reach west of the die's centre line.
+# A free edge west of the centre line is refused. The pins start east of the free edge, so they stay in the east
+# half too, whereas a stop on the pins alone could not catch a wrong setting on either layout.
 set old_first [pin_center "res_data\[0\]"]
 set old_last [pin_center res_valid]
 set pitch [expr {abs([lindex $old_last 1] - [lindex $old_first 1]) / ([llength $result_ports] - 1)}]
@@ -51,13 +53,13 @@ if {[info exists ::env(REVISION_FREE_X)]} {
 } else {
     set free_x [expr {$core_lx + 1650.0 / 2165.0 * ($core_ux - $core_lx)}]
 }
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+if {$free_x < $centre_x} {
+    utl::error FLW 975 [format "the free edge at x %.2f um lies west of the die's centre line at %.2f um" $free_x $centre_x]
+}
 set west_x [expr {$core_ux - ([llength $result_ports] - 0.5) * $pitch}]
 if {$west_x < $free_x} {
     utl::error FLW 970 [format "the result pins would start at x %.2f um, west of the free edge at %.2f um" $west_x $free_x]
-}
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-if {$west_x < $centre_x} {
-    utl::error FLW 975 [format "the result pins would start at x %.2f um, west of the die's centre line at %.2f um" $west_x $centre_x]
 }
 utl::info FLW 971 [format "result pins on Metal2 at a pitch of %.3f um from x %.2f um, the free edge starting at %.2f um" $pitch $west_x $free_x]
 

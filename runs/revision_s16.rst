@@ -127,8 +127,67 @@ scan-shift-revision GRADE=s16``).
 The script's stop at the free edge was seen to fire on a bad setting:
 with REVISION_FREE_X at 2,400 um it ended with ``[ERROR FLW-0970] the
 result pins would start at x 2376.29 um, west of the free edge at
-2420.16 um`` (on the grade's earlier layout). The stop at the die's
-centre line was not exercised, since no pitch of these pins reaches it.
+2420.16 um`` (on the grade's earlier layout).
+
+The stop at the die's centre line compared the first pin with the line.
+The pins start 879 um east of it on this layout, and no setting moves
+them, so that stop could not fire. With REVISION_FREE_X at 1,400 um,
+which puts the free edge 73 um west of the centre line, the script ran
+to the end in 40 s with exit 0 and 338 cells added, as at 1,650 um. The stop
+now compares the free edge with the centre line, before the pins are
+checked against the free edge. Since the pins start east of the free
+edge, they still stay east of the centre line.
+
+Each case was run on the release 2.0 build's final database of the grade,
+directly and with the environment that ``make revision GRADE=s16`` sets.
+REVISION_FREE_X was changed for each case, and the outputs went to a
+work folder (``$work``), not to a build folder::
+
+    REVISION_FREE_X=1400 BASE_DB=/var/cache/arnica_doa_r20/s16/flow/eco/results/6_final.odb \
+      BASE_SPEF=/var/cache/arnica_doa_r20/s16/flow/eco/results/6_final.spef \
+      REVISION_DB=$work/6_1_fill.odb REVISION_SDC_OUT=$work/6_1_fill.sdc REVISION_SDC=constraints/arnica_doa_eco_func.sdc \
+      SLOW_LIBS=... FAST_LIBS=... BUFFER_CELL=sg13g2_buf_4 BUFFER_SPACING=200 HOLD_SLACK_MARGIN=0.05 \
+      MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+      PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2 DESIGN_DIR=$PWD/flow \
+      "$PNR_EXE" -threads 4 -exit flow/revision.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION_FREE_X
+     - free edge (die x)
+     - script of b7fbabd
+     - script now
+   * - 1,400 um
+     - 1,420.16 um
+     - runs to the end, exit 0
+     - FLW-0975, exit 1 after 6 s
+   * - 1,650 um (the grade's)
+     - 1,670.16 um
+     - the release build's revision
+     - runs to the end, 6_1_fill.odb and .sdc byte-identical to the release build's
+   * - 2,400 um
+     - 2,420.16 um
+     - FLW-0970 (earlier layout)
+     - FLW-0970, exit 1 after 6 s
+
+The base's revision, run the same way from the base's final database of
+that build without REVISION_FREE_X (free edge at x 2,014.61 um), also
+gave that build's 6_1_fill.odb and .sdc byte for byte, in 16 s.
+
+The two stops with the script now::
+
+    [ERROR FLW-0975] the free edge at x 1420.16 um lies west of the die's centre line at 1493.04 um
+    Error: revision.tcl, 59 FLW-0975
+
+    [ERROR FLW-0970] the result pins would start at x 2372.48 um, west of the free edge at 2420.16 um
+    Error: revision.tcl, 63 FLW-0970
+
+The run of the script of b7fbabd at 1,400 um gave::
+
+    [INFO FLW-0971] result pins on Metal2 at a pitch of 9.201 um from x 2372.48 um, the free edge starting at 1420.16 um
+    [INFO FLW-0973] 338 cells added, 455 nets changed
+    [INFO FLW-0974] 77248 fill cells lifted, 76423 put back
 
 Grade's revision against the base's revision
 --------------------------------------------
