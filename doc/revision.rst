@@ -217,6 +217,20 @@ outline, pins, pin order and placement of the base's final DEF, with the
 65 moved ports excepted. Fill does not count in its placement item, so
 the comparison script states the fill that gave way.
 
+Picture
+-------
+
+``make revision-picture`` draws the south-east corner of the revision
+into ``runs/<configuration>_revision_se.png`` with
+``scripts/revision_picture.py``. The picture marks the cells that the
+base's final DEF does not hold and the res_* nets, which are traced from
+each pin back through buffers to the result register. Nets whose wires
+differ from the base's are told apart from those that keep them. The
+base's buffers on these nets, the new pins and the old pins are marked
+too, and the legend gives each count. The window is fitted to the marked
+cells, wires and pins, so the same target serves either grade. The
+script stops if no cell is added or no result pin is driven by a buffer.
+
 Speed grade
 -----------
 

@@ -109,14 +109,14 @@ revision-equivalence-negative: $(REVISION_RESULTS)/6_final.v
 revision-clock: $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=revision CLOCK_DESIGN=$< CLOCK_PARASITICS=$(REVISION_RESULTS)/6_final.spef
 
-# the south-east corner with the new pins and chains
+# the south-east corner, with the cells that the base lacks and the result nets marked
 REVISION_PICTURE := runs/$(LEVEL)_revision_se.png
-# the grade's 65 pins span about 600 um
-REVISION_PICTURE_SPAN_arnica_doa_s16 := 680
+REVISION_PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: revision-picture
 revision-picture: $(REVISION_RESULTS)/6_final.def
-	DEF_IN=$< PICTURE_OUT=$(REVISION_PICTURE) $(if $(REVISION_PICTURE_SPAN_$(LEVEL)),PICTURE_SPAN=$(REVISION_PICTURE_SPAN_$(LEVEL))) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/revision_picture.tcl
+	$(REVISION_PICTURE_PYTHON) scripts/revision_picture.py --lef $(REVISION_LEFS) --run $(REVISION_DIR) --def $< \
+	  --base-def $(REVISION_BASE)/6_final.def --output $(REVISION_PICTURE)
 
 .PHONY: revision-signoff
 revision-signoff: revision

@@ -55,6 +55,34 @@ cells added and 389 nets rerouted, with ports, logic, clock tree,
 outline, pins, pin order and placement otherwise unchanged. Every chain
 shifts at its stitched length in the revision's netlist.
 
+.. image:: arnica_doa_revision_se.png
+   :width: 600
+
+The south-east corner of the revision in the release 2.0 build of commit
+b7fbabd (runs/release.rst, Release 2.0). Its base is the base of release
+1.2, which is newer than the one above, so the counts differ. The 278 cells that the base's final DEF does not hold are red,
+and every one of them is a chain buffer on a res_* net. The res_* nets
+are traced from each pin back through buffers to the result register.
+The 343 whose wires differ from the base's are dark blue. They are the
+65 pin nets and the net into each new buffer. The two that keep the
+base's wires run between the base's own buffers and are light blue.
+Those 67 buffers are orange. The new pins are black squares on the
+south edge, and the old ones are open squares on the east edge. Every
+other cell is grey, and fill is left out.
+
+The picture was drawn by scripts/revision_picture.py, the recipe of
+``make revision-picture``, from that build's final DEFs::
+
+    $PYTHON_EXE scripts/revision_picture.py --lef <the technology, cell and SRAM LEFs> \
+      --run /var/cache/arnica_doa_r20/revision --def /var/cache/arnica_doa_r20/revision/results/6_final.def \
+      --base-def /var/cache/arnica_doa_r20/flow/eco/results/6_final.def --output runs/arnica_doa_revision_se.png
+    revision picture: 278 cells added (0 off the res_* nets), 345 res_* nets (343 rerouted) through 345 buffers (67 of the base), 65 pins, 0 macros in x 2128 to 2665 um, y -5 to 760 um -> runs/arnica_doa_revision_se.png
+
+It was run directly because the make target first brings the revision up
+to date, which would have built it again inside the release build
+folder, since the revision script has changed after that build
+(runs/revision_s16.rst, Stops on a bad free edge).
+
 The trial on the older base
 ---------------------------
 

@@ -41,6 +41,37 @@ chain of six sg13g2_buf_4 from the buffer at its old pin, about 820 to
 sized the rest down to sg13g2_buf_1, which left 338 buffers. The output
 flops and the base's output buffers stayed where they were.
 
+.. image:: arnica_doa_s16_revision_se.png
+   :width: 600
+
+The south-east corner of the revision in the release 2.0 build. The 338
+cells that the grade's final DEF does not hold are red, and every one of
+them is a chain buffer on a res_* net. The res_* nets are traced from
+each pin back through buffers to the result register. The 403 whose
+wires differ from the grade's are dark blue. They are the 65 pin nets
+and the net into each new buffer. The 161 that keep the grade's wires
+run between the grade's own buffers and are light blue. Those 226
+buffers are orange. The new pins are black squares on the south edge,
+and the old ones are open squares on the east edge. Every other cell is
+grey, and fill is left out.
+
+The picture was drawn by scripts/revision_picture.py, the recipe of
+``make revision-picture GRADE=s16``, from that build's final DEFs::
+
+    $PYTHON_EXE scripts/revision_picture.py --lef <the technology, cell and SRAM LEFs> \
+      --run /var/cache/arnica_doa_r20/s16/revision --def /var/cache/arnica_doa_r20/s16/revision/results/6_final.def \
+      --base-def /var/cache/arnica_doa_r20/s16/flow/eco/results/6_final.def --output runs/arnica_doa_s16_revision_se.png
+    revision picture: 338 cells added (0 off the res_* nets), 564 res_* nets (403 rerouted) through 564 buffers (226 of the base), 65 pins, 0 macros in x 2342 to 2994 um, y -5 to 876 um -> runs/arnica_doa_s16_revision_se.png
+
+It was run directly because the make target first brings the revision up
+to date. The script of the revision has changed since that build (Stops
+on a bad free edge, below), so the target would have built the revision
+again inside the release build folder. The target itself ran with
+GRADE=s16 from a work folder that links the release build's results and
+holds a current stamp, and gave the same counts. The picture is to be
+drawn again, with the same target, from the grade's next final
+database.
+
 Output paths
 ------------
 
@@ -123,6 +154,9 @@ These are the grade's own figures, since the tree is unchanged. Every
 chain shifts at its stitched length (twelve of 889 or 890 flops and
 the pclk chain of 71) in the revision's netlist (``make
 scan-shift-revision GRADE=s16``).
+
+Stops on a bad free edge
+------------------------
 
 The script's stop at the free edge was seen to fire on a bad setting:
 with REVISION_FREE_X at 2,400 um it ended with ``[ERROR FLW-0970] the
