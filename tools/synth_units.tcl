@@ -11,7 +11,12 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist R
 read_lef -tech $platform/lef/sg13g2_tech.lef
 
 # cells, as in synth.tcl
-set_dont_use {sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+set clock_gating [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] && $::env(CLOCK_GATE_MIN_BITS) ne ""}]
+set dont_use {sg13g2_sdf* sg13g2_dfrbpq_* sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+if {$clock_gating} {
+    set dont_use [lsearch -all -inline -not -exact $dont_use sg13g2_slgcp_1]
+}
+set_dont_use $dont_use
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $threads
 
@@ -33,6 +38,12 @@ set_keep_registers
 
 # constraints
 read_sdc -read_dir /opt/signoff constraints/arnica_doa_func.sdc
+
+# register-bank gates, the grade only, as in synth.tcl
+if {$clock_gating} {
+    read_sdc $::env(CLOCK_GATE_SDC)
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) -except $::env(CLOCK_GATE_EXCEPT)
+}
 
 synthesize
 report_results > $out_dir/synth_results.txt

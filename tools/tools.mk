@@ -41,7 +41,7 @@ endef
 # $(call synthesize_units,out_dir,slot_cycles): the cell report by unit alone; it writes no netlist
 define synthesize_units
 mkdir -p $(1)
-SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" gatesyn --run-record $(1)/synth.run.json tools/synth_units.tcl $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
+SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH_GATING) gatesyn --run-record $(1)/synth.run.json tools/synth_units.tcl $(1) $(2) $(SYNTH_THREADS) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040" $(1)/synth.log
 endef
