@@ -36,7 +36,7 @@ picture-congestion: $(PICTURE_ROUTE) $(PICTURE_DEF)
 UNITS_SYNTH_DIR ?= $(BUILD)/synth/units_n$(SLOT_CYCLES)
 
 .PHONY: synth-units
-synth-units: $(RTL_FILES) tools/synth_units.tcl constraints/arnica_doa_func.sdc
+synth-units: $(RTL_FILES) tools/synth_units.tcl constraints/arnica_doa_func.sdc $(CLOCK_GATE_SDC)
 	$(call synthesize_units,$(UNITS_SYNTH_DIR),$(SLOT_CYCLES))
 	@awk '/^=== /{if (module != "") print module, cells, registers, area; module = $$2; registers = 0} \
 	  / cells$$/{cells = $$1; area = $$2} /_dfrbp_|_sdfrbp_/{registers += $$1} \
