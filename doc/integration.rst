@@ -200,6 +200,35 @@ the drop. The base's ECO revision draws 93.59 mW and the grade's
 133.56 mW (runs/signoff.csv). A wider strap pitch than 150 um is not covered by this
 analysis.
 
+The released grade's 133.51 mW falls into the sign-off's groups as
+below, at the typical corner and the workload (runs/power_s16.rst,
+Release 2.0 breakdown). Of the registers' power, 49.91 mW is internal
+power of their clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group of arnica_doa_s16
+     - power
+     - share
+   * - clock network (1,961 buffers and gates)
+     - 28.58 mW
+     - 21.4%
+   * - registers (10,749 flops)
+     - 56.84 mW
+     - 42.6%
+   * - combinational logic
+     - 37.64 mW
+     - 28.2%
+   * - SRAM macros (8)
+     - 10.46 mW
+     - 7.8%
+
+By unit, with each unit's registers, logic and clock leaves, u_root
+draws 45.36 mW, u_solve 20.30 mW, u_covariance 19.20 mW, u_angle
+16.55 mW, u_track 10.02 mW and u_window 5.11 mW. The remaining units,
+the top level and the trunk of the clock tree draw 6.51 mW together.
+
 Antennas at the block's edge
 ----------------------------
 
