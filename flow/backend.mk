@@ -116,3 +116,17 @@ sram-hold-report: $(SRAM_HOLD_DESIGN)
 	  SRAM_HOLD_MARGIN=$(SRAM_HOLD_MARGIN) $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/sram_hold_report.tcl > $(SRAM_HOLD_DIR)/$(mode).log 2>&1 || status=1; \
 	  grep -h '^sram hold\|^SRAM_HOLD' $(SRAM_HOLD_DIR)/$(mode).log | sed 's/^/$(mode): /';) \
 	exit $$status
+
+# setup and hold on the enable of every clock gate, unit and register-bank gates apart, on the final layout
+GATE_ENABLE_DIR ?= $(BUILD)/gate_enable
+
+.PHONY: gate-enable-report
+gate-enable-report: $(ECO_DIR)/results/6_final.def
+	mkdir -p $(GATE_ENABLE_DIR)
+	@status=0; $(foreach corner,slow fast, \
+	  CORNER_LIBS="$(CORNER_LIBS_$(corner))" TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  CELL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/lef/$(sram).lef)" \
+	  DESIGN=$< SDC_FILE=constraints/arnica_doa_func.sdc PARASITICS=$(ECO_DIR)/results/6_final.spef REPORT=$(GATE_ENABLE_DIR)/$(corner).tsv \
+	  $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/gate_enable_report.tcl > $(GATE_ENABLE_DIR)/$(corner).log 2>&1 || status=1; \
+	  grep -h '^gate enable\|^GATE_ENABLE' $(GATE_ENABLE_DIR)/$(corner).log | sed 's/^/$(corner): /';) \
+	exit $$status
