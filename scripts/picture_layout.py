@@ -27,6 +27,7 @@ UNITS = [
 ]
 GREYS = [
     ("clock tree", 0x505050),
+    ("bank gates", 0x00c000),
     ("repair", 0x9a9a9a),
     ("port buffers", 0xcccccc),
 ]
@@ -34,6 +35,8 @@ GREYS = [
 MEMORY_WRAPPERS = re.compile(r"^u_window\.u_snap\d|^u_covariance\.u_sum\d|^u_track\.u_track|^u_angle\.u_table")
 CLOCK_CELLS = re.compile(r"^(clkbuf_|clk_\w+_buffer|sram_clock|eco_sram_clock)")
 REPAIR_CELLS = re.compile(r"^(rebuffer|hold|fanout|load_slew|max_cap|split|wire)\d")
+# logic that timing repair wrote anew belongs to the unit it serves, as synthesis's unnamed logic does
+REMAPPED_CELLS = re.compile(r"^remap\d")
 PORT_CELLS = re.compile(r"^(input|output)(\d|_)")
 PHYSICAL = re.compile(r"fill|decap|tap|antenna", re.IGNORECASE)
 CLOCK_GATES = re.compile(r"lgcp")
@@ -168,8 +171,25 @@ def clock_drivers(components, nets, outputs):
     return drivers
 
 
-def cell_class(name, master, clock_cells):
+def bank_gates(components, nets, outputs):
+    """Clock gates whose output clocks flops alone, at most a leaf of eight."""
+    gates = set()
+    for net in nets:
+        driver = [comp for comp, pin in net["pins"] if comp in components and pin in outputs[components[comp][0]]]
+        if len(driver) != 1 or not CLOCK_GATES.search(components[driver[0]][0]):
+            continue
+        loads = [comp for comp, pin in net["pins"] if comp in components and comp != driver[0]]
+        if 0 < len(loads) <= 8 and all(components[load][0].startswith("sg13g2_sdf") for load in loads):
+            gates.add(driver[0])
+    return gates
+
+
+def cell_class(name, master, clock_cells, banks=frozenset()):
     """The unit or grey class of an instance by its name, or None for logic that synthesis left unnamed."""
+    if name in banks:
+        return "bank gates"
+    if REMAPPED_CELLS.match(name):
+        return None
     if CLOCK_GATES.search(master) or CLOCK_CELLS.match(name) or name in clock_cells:
         return "clock tree"
     if REPAIR_CELLS.match(name):
@@ -316,10 +336,11 @@ def draw_units(args):
     logic = {name: component for name, component in components.items()
              if classes.get(component[0]) != "BLOCK" and not PHYSICAL.search(component[0])}
     clock_cells = clock_drivers(components, nets, outputs)
+    banks = bank_gates(components, nets, outputs)
     named = {}
     kinds = {}
     for name, (master, *_) in logic.items():
-        kind = cell_class(name, master, clock_cells)
+        kind = cell_class(name, master, clock_cells, banks)
         kinds[name] = kind
         if kind is not None:
             named[name] = kind if kind in dict(UNITS) else None
@@ -365,6 +386,7 @@ def draw_clock(args):
     picture = Picture(die)
 
     gates = {name for name, component in components.items() if CLOCK_GATES.search(component[0])}
+    banks = bank_gates(components, nets, outputs)
     buffers = {name for name in clock_drivers(components, nets, outputs) | {name for name in components if CLOCK_CELLS.match(name)}
                if name not in gates}
     drivers = buffers | gates
@@ -373,6 +395,7 @@ def draw_clock(args):
     leaf_layers = {"clk": picture.layer(0x1f77b4, width=2), "pclk": picture.layer(0xff7f0e, width=2)}
     buffer_layer = picture.layer(0x000000)
     gate_layer = picture.layer(0xd62728)
+    bank_layer = picture.layer(0x00c000)
     die_outline(picture)
     macro_layer, macros = macro_outlines(picture, components, sizes, classes, colour=0x2ca02c)
 
@@ -422,9 +445,9 @@ def draw_clock(args):
     mark = 0.0022 * (die[3] - die[1])
     for name in sorted(drivers):
         centre = cell_box(components[name], sizes).center()
-        size = 3 * mark if name in gates else mark
-        picture.box(gate_layer if name in gates else buffer_layer,
-                    db.DBox(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
+        size = 3 * mark if name in gates - banks else mark
+        layer = bank_layer if name in banks else gate_layer if name in gates else buffer_layer
+        picture.box(layer, db.DBox(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
 
     text = picture.layer(0x000000)
     picture.write(text, "clock tree", picture.legend_x, die[3] - 1.2 * picture.text, 1.2)
@@ -432,12 +455,14 @@ def draw_clock(args):
     picture.legend(text, leaf_layers["pclk"], "pclk leaf nets", "line")
     picture.legend(text, trunk, "nets between buffers", "line")
     picture.legend(text, buffer_layer, f"clock buffers {len(buffers)}")
-    picture.legend(text, gate_layer, f"clock gates {len(gates)}")
+    picture.legend(text, gate_layer, f"unit clock gates {len(gates - banks)}")
+    if banks:
+        picture.legend(text, bank_layer, f"bank gates {len(banks)}")
     picture.legend(text, macro_layer, f"macros {macros}", "outline")
     drawn = "routed wires" if any(net["wires"] for net in nets) else "driver to sink lines"
     picture.caption(text, f"layout {args.run}, {os.path.relpath(args.def_file, args.run)}: {leaves} leaf nets to {sinks} sinks, as {drawn}")
     picture.save(args.output)
-    print(f"clock: {len(buffers)} buffers, {len(gates)} gates, {leaves} leaf nets, {sinks} sinks, {macros} macros -> {args.output}")
+    print(f"clock: {len(buffers)} buffers, {len(gates - banks)} unit gates, {len(banks)} register-bank gates, {leaves} leaf nets, {sinks} sinks, {macros} macros -> {args.output}")
 
 
 def colour_scale(value, low, high):
