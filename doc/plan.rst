@@ -773,6 +773,94 @@ and 55,646 against 27,198), the track unit holds two more entries, and
 the other units are the base's within the spread of the unit synthesis.
 
 
+Register-bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade serves all 64 groups, so its seven unit clock gates stay open
+through the workload, while most of its registers load in a few of the 16
+cycles of a slot. Synthesis of the grade therefore turns the enable of
+each bank of registers into a clock gate (sg13g2_slgcp_1, the unit
+gates' cell, with scan_en on its test enable), and the hold logic in
+front of those registers goes. The base's synthesis is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+     - reason
+   * - least bank width
+     - 4 registers
+     - 6,802 of the 6,845 enable registers of the gated units lie in banks
+       of four or more (runs/power_s16.rst), and below four a gate's own
+       clock pin costs about as much as the flops it stops
+   * - most flops behind one gate
+     - 8, and 32 fF of flops and wire
+     - the kit's fanout limit, and a 0.15 ns edge at the typical corner,
+       the clock pins' limit
+   * - gate delay taken for the enable rule
+     - 0.355 ns
+     - the gate's slow-corner delay at eight flops (39 fF, 0.174 ns input
+       edge), from the kit's tables
+   * - left out
+     - u_apb (the pclk domain), u_regs (the clk side of the APB bridge),
+       the four reset synchronizers
+     - the bridge's crossing is qualified by a multiplexer that a gated
+       clock would replace, and the synchronizers must see every edge
+
+A gate's clock pin leads its flops by the gate's own delay, so synthesis
+carries that lead as the clock-gating setup check
+(constraints/arnica_doa_s16_synth.sdc), and a bank whose enable arrives
+later keeps its hold logic. In the grade's synthesis 26 registers keep it
+that way and 105 in banks under four. The same file times scan_en,
+scan_mode, rst_n and presetn from their clocks for synthesis alone,
+because synthesis gates no enable behind an untimed input or a path
+exception, and without this no bank behind the unit gates or the reset
+synchronizers is gated.
+
+Synthesis gives each bank one gate for each eight registers in bit
+order. After global placement the layout flow deals each bank's flops
+out again by location (flow/gate_leaves.tcl), halving a bank along its
+wider spread until each part holds at most eight flops and 32 fF, and
+adds copies of the bank's gate, on the same clock, enable and test
+enable, where the parts outnumber the gates. Each gate then stands at
+the centroid of its leaf and drives it directly, in the place of the leaf
+buffer, and the tree builder takes the gate's delay into its balance.
+The unit gates keep their branches from the trunk's end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - gated grade
+   * - cells in synthesis (flat)
+     - 136,792
+     - 122,930
+   * - registers
+     - 10,751
+     - 10,751
+   * - gated registers, gates in synthesis
+     - none
+     - 7,057 behind 969 gates
+   * - gates in the layout
+     - 7 unit gates
+     - 7 unit gates and 2,013 bank gates (1,044 copies)
+   * - power at the workload, typical corner
+     - 133.51 mW
+     - 113.81 mW
+   * - clk insertion and skew, slow corner
+     - 2.259 ns and 0.316 ns
+     - 2.580 ns and 0.357 ns
+   * - clk insertion and skew, fast corner
+     - 1.030 ns and 0.150 ns
+     - 1.151 ns and 0.140 ns
+
+The planned size of the grade falls with the hold logic, from about
+137,000 to about 123,000 cells (runs/size_s16.rst, Register-bank clock
+gates). The power, clock and closure figures of the gated layout are in
+runs/power_s16.rst.
+
 The grade has an ECO revision of its own, arnica_doa_s16_eco, for the
 same top-level change as the base's: res_valid and res_data move to the
 east half of the south edge, with buffers on their nets only, from the

@@ -31,19 +31,19 @@ arnica_doa_eco,timed_endpoints,41115
 arnica_doa_eco,wire_length_um,5.68895e+06
 arnica_doa_s16,bench_cycles_per_snapshot,16
 arnica_doa_s16,bench_latency_cycles,90
-arnica_doa_s16,cell_area_um2,2.11584e+06
+arnica_doa_s16,cell_area_um2,2.06395e+06
 arnica_doa_s16,core_area_um2,5.74565e+06
 arnica_doa_s16,die_area_um2,5.9431e+06
-arnica_doa_s16,excepted_endpoints,24242
+arnica_doa_s16,excepted_endpoints,28268
 arnica_doa_s16,exceptions,19
-arnica_doa_s16,hold_slack_ns,0.095868
+arnica_doa_s16,hold_slack_ns,0.05887
 arnica_doa_s16,max_delays_ns,48.333
 arnica_doa_s16,period_ns,8.333
-arnica_doa_s16,power_mw,133.514
-arnica_doa_s16,setup_slack_ns,0.268249
-arnica_doa_s16,synth_cells,136811
-arnica_doa_s16,timed_endpoints,56486
-arnica_doa_s16,wire_length_um,9.11009e+06
+arnica_doa_s16,power_mw,113.808
+arnica_doa_s16,setup_slack_ns,0.375108
+arnica_doa_s16,synth_cells,122949
+arnica_doa_s16,timed_endpoints,62359
+arnica_doa_s16,wire_length_um,8.90827e+06
 arnica_doa_s16_eco,bench_cycles_per_snapshot,16
 arnica_doa_s16_eco,bench_latency_cycles,90
 arnica_doa_s16_eco,cell_area_um2,2.11829e+06
