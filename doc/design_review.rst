@@ -271,3 +271,46 @@ the grade that covers it.
      - make signoff runs one sign-off configuration at a time across both levels and records each run's wall time and the machine's peak memory.
      - make signoff from a clean checkout, build/signoff/memory.tsv
 
+
+Power recovery of the speed grade
+---------------------------------
+
+The plan for the grade's register-bank clock gates was reviewed the same
+way before its layout (Arnica-DOA design review of the architecture
+plan, Fourth round). Its cases 33 to 37 stand here as cases 42 to 46,
+each with the run or test of the gated grade that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 42
+     - The kit's only gate, sg13g2_slgcp_1, takes 0.355 ns at the slow corner driving eight flops (39 fF, 0.174 ns input edge), against about 0.19 ns for the buf_8 of a leaf, and about 0.62 ns with a buffer level below it. A 32-bit bank gated where its flops hang would reach about 2.88 ns of insertion delay against 2.7, and an enable rule taken at 0.2 to 0.4 ns admits banks that then miss setup.
+     - serious
+     - Each gate drives one leaf, at most eight flops and 32 fF, with no tree below it. The layout flow deals each bank out by location after global placement and copies the gate where the bank spreads (flow/gate_leaves.tcl), and the tree builder balances the ungated leaves and SRAM branches against the gates. The enable rule takes the gate's 0.355 ns as the clock-gating setup check in synthesis (constraints/arnica_doa_s16_synth.sdc).
+     - make clock-report GRADE=s16 on the routed layout at every sink, SRAM clock pins included: 2.580 ns and 0.357 ns slow, 1.151 ns and 0.140 ns fast. The tree stage read 2.94 ns at its latest sink on the global routes, above the plan's 2.55 ns, and was not restructured (runs/power_s16.rst, Tries). make gate-enable-report GRADE=s16: worst enable setup +1.860 ns on a bank gate.
+   * - 43
+     - The released skew was thought to leave out sinks, since 2.259 ns of insertion and an earliest sink at 1.907 ns give 0.352 ns, not 0.316.
+     - not a fault
+     - None needed. 2.259 and 1.942 ns are read with the constraints' port driver (runs/revision_s16.rst), and 1.907 to 2.223 ns without it (doc/integration.rst), and both spreads are 0.316 ns. Hand-off figures keep naming their reading.
+     - The clock report and the views' clock file, each naming its reading
+   * - 44
+     - If the gated flops arrive later while the seven unit gates' clock pins stay, each unit gate's enable path (a snapshot in the slot, a pending APB access) loses the same margin, and a unit gate has no multiplexer to fall back on.
+     - minor
+     - The enable check covers the unit gates too, and the tree keeps the flops' mean.
+     - make gate-enable-report GRADE=s16 on the routed layout: the seven unit gates' enables at +1.550 to +5.958 ns of setup at the slow corner
+   * - 45
+     - Gating the clk side of the APB bridge changes a qualified crossing: its capture registers load pclk data under a synchronized enable, and inference would put a gated clock where the crossing check expects a multiplexer.
+     - minor
+     - u_regs (the clk side of the bridge), u_apb (the pclk domain) and the reset and bridge synchronizers are left out of inference.
+     - The sign-off crossing check of the gated grade, 9 of 9 items
+   * - 46
+     - The grade's chain load figure was stale: 10,680 clk flops on twelve chains give 889 or 890 flops and 35.6 us a load, not 810 and 33 us.
+     - minor
+     - doc/floorplan.rst states the measured figure, which no requirement bounds. Gating changes no chain length: the gated layout stitches 889 or 890 flops a chain, as before.
+     - make scan-shift GRADE=s16 on the gated grade's routed netlist at its stitched lengths, passed
