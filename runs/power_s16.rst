@@ -819,3 +819,277 @@ rule misses. The 328 of these in the gated units would add about 1.5 mW
 of clock pins while held, at 5.18 uW each and a hold fraction of 0.86.
 The ranges rest on the duty of each select net alone, because the
 activity file holds no joint figures, and on one workload.
+
+Gated grade
+-----------
+
+The grade's synthesis now infers a gate on every bank of four or more
+registers (doc/plan.rst, Register-bank clock gates), and the layout flow
+deals each bank out by location after global placement. The layout was
+built with ``make eco GRADE=s16`` on 8 threads in the working build and
+signed off with ``make signoff-grade GRADE=s16`` (``signoff run
+signoff/arnica_doa_s16.toml -j 7 --record``), which ended ``SIGNOFF PASS
+arnica_doa_s16: 29 passed`` in 2,522 s at a machine peak of 38.0 GB,
+beside other jobs. Its power at the workload is 113.81 mW, 19.71 mW
+(14.8%) under release 2.0 and 6.19 mW under the target of 120 mW. The
+tables below were printed by ``python3 scripts/power_breakdown.py
+build/s16/signoff/grade`` on that run, and the release 2.0 column by the
+same script on the release build, as above.
+
+.. list-table:: Release 2.0 against the gated grade
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - gated grade
+   * - power at the workload, typical corner (mW)
+     - 133.51
+     - 113.81
+   * - clock network (mW)
+     - 28.58
+     - 28.39
+   * - registers (mW)
+     - 56.84
+     - 38.88
+   * - combinational (mW)
+     - 37.64
+     - 36.08
+   * - SRAM macros (mW)
+     - 10.46
+     - 10.46
+   * - internal, switching, leakage (mW)
+     - 90.68, 42.80, 0.03
+     - 74.72, 39.06, 0.03
+   * - cells in synthesis (sign-off's count)
+     - 136,811
+     - 122,949
+   * - cells in the layout, fill and taps left out
+     - 155,512
+     - 144,665
+   * - registers (clk and pclk)
+     - 10,678 and 71
+     - 10,678 and 71
+   * - clock gates
+     - 7 unit gates
+     - 7 unit gates, 2,013 bank gates
+   * - clock cells (buffers and gates)
+     - 1,961
+     - 3,458
+   * - clk insertion delay and skew, slow corner (ns)
+     - 2.259 and 0.316
+     - 2.580 and 0.357
+   * - clk insertion delay and skew, fast corner (ns)
+     - 1.030 and 0.150
+     - 1.151 and 0.140
+   * - setup slack, worst of both modes and corners (ns)
+     - +0.268
+     - +0.375
+   * - hold slack, worst of both modes and corners (ns)
+     - +0.096
+     - +0.059
+   * - global-route overflow after the last pass
+     - 84 tracks on 71 edges
+     - 566 tracks on 353 edges
+   * - layout, tree stage to final (make cts and make eco)
+     - about 4 min
+     - 2 min 40 s and 1 min 44 s
+   * - sign-off run
+     - 1,983 s (release build)
+     - 2,522 s (working build, shared)
+
+The clock figures are those of ``make clock-report GRADE=s16`` on the
+final layout and its extraction. The release 2.0 figures of that row are
+from runs/revision_s16.rst and doc/integration.rst.
+
+.. list-table:: Power by unit, release 2.0 and gated (mW)
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - combinational
+     - clock buffers
+     - clock gates
+     - clock nets
+     - total
+   * - u_window
+     - 3.030 / 1.451
+     - 0.228 / 0.210
+     - 1.087 / 0.555
+     - 0.002 / 0.226
+     - 0.762 / 0.416
+     - 5.110 / 2.858
+   * - u_covariance
+     - 7.782 / 5.943
+     - 7.443 / 6.954
+     - 2.231 / 2.172
+     - 0.004 / 0.490
+     - 1.744 / 1.368
+     - 19.203 / 16.926
+   * - u_solve
+     - 9.450 / 4.781
+     - 6.361 / 5.950
+     - 2.148 / 1.921
+     - 0.003 / 1.003
+     - 2.335 / 1.622
+     - 20.298 / 15.277
+   * - u_track
+     - 6.301 / 3.630
+     - 0.732 / 0.778
+     - 1.545 / 1.658
+     - 0.003 / 0.553
+     - 1.439 / 1.298
+     - 10.021 / 7.917
+   * - u_root
+     - 19.615 / 14.442
+     - 17.608 / 16.978
+     - 4.295 / 2.806
+     - 0.003 / 2.159
+     - 3.830 / 3.196
+     - 45.352 / 39.581
+   * - u_angle
+     - 8.161 / 6.359
+     - 5.165 / 4.888
+     - 1.776 / 1.339
+     - 0.003 / 0.319
+     - 1.424 / 1.157
+     - 16.529 / 14.062
+   * - u_result
+     - 0.322 / 0.088
+     - 0.014 / 0.013
+     - 0.170 / 0.233
+     - 0.002 / 0.040
+     - 0.089 / 0.083
+     - 0.597 / 0.457
+   * - u_apb, u_regs, reset synchronizers
+     - 1.178 / 1.178
+     - 0.002 / 0.004
+     - 0.276 / 0.257
+     - 0.000 / 0.000
+     - 0.190 / 0.154
+     - 1.647 / 1.593
+   * - top level and several units
+     - 1.000 / 1.007
+     - 0.084 / 0.308
+     - 1.842 / 1.820
+     - 0.000 / 0.000
+     - 1.373 / 1.545
+     - 4.299 / 4.679
+   * - SRAM macros
+     -
+     -
+     -
+     -
+     -
+     - 10.458 / 10.460
+   * - total
+     - 56.839 / 38.879
+     - 37.637 / 36.082
+     - 15.372 / 12.760
+     - 0.022 / 4.790
+     - 13.186 / 10.838
+     - 133.514 / 113.808
+
+.. list-table:: Clock network by level, clk (mW)
+   :header-rows: 1
+
+   * - level
+     - release 2.0 cells
+     - release 2.0 power
+     - gated cells
+     - gated power
+   * - leaf buffers
+     - 1,463 (10,678 flops)
+     - 17.861
+     - 497 (3,621 flops)
+     - 5.859
+   * - register-bank gates
+     -
+     -
+     - 2,013 (7,057 flops)
+     - 5.537
+   * - trunk and branch buffers
+     - 467
+     - 10.503
+     - 916
+     - 16.769
+   * - unit clock gates
+     - 7
+     - 0.032
+     - 7
+     - 0.032
+   * - macro clock buffers
+     - 11
+     - 0.042
+     - 11
+     - 0.042
+
+The registers' clock pins give the saving, 17.96 mW, and the leaf level
+adds 6.47 mW more (17.86 mW of leaf buffers against 5.86 mW of leaf
+buffers and 5.54 mW of gates). The trunk and branches take 6.27 mW of it
+back: the tree builder treats each of the 2,013 gates as a sink whose
+own delay it must balance, and builds twice the buffers above them, and
+the balancing buffers in front of the branches run at the full clock.
+The removed hold logic gives 1.56 mW of combinational power. The
+expected 34.3 to 36.8 mW (release 2.0 breakdown above) counted neither
+the tree above the gates nor the copies that the layout adds where a
+bank's flops spread, which double the gates (969 in synthesis, 2,013 in
+the layout) at a mean of 3.5 flops a gate against the planned eight.
+
+Tries
+~~~~~
+
+Two layouts were built, each judged at the tree stage before routing.
+The first dealt each bank's flops out to the gates that synthesis made,
+by count alone. Its leaves spread over up to 77 fF (a gate in u_track
+drove seven flops with a 0.49 ns edge at the slow corner), the tree
+builder balanced the rest of the tree to those slow leaves, and the
+flops' mean clock arrival rose to 3.62 ns on the placement estimate
+(2.31 ns in release 2.0), with one branch at 3.80 ns. It was dropped at
+the tree stage. The second bounds each leaf by load as well (32 fF, a
+0.15 ns edge at the typical corner) and adds copies of a bank's gate
+where needed: the mean came to 2.61 ns and the latest sink to 2.94 ns on
+the global routes, and the routed figures above. This layout is kept.
+
+The plan restructures a first tree above 2.55 ns before routing. The
+kept tree reads 2.94 ns at its latest sink on the global routes at the
+tree stage (3.40 ns and 0.66 ns by ``make clock-report GRADE=s16
+CLOCK_STAGE=4_cts`` on the placement estimate of its DEF, a reading
+that came out 0.59 ns over the routed release 2.0 tree as well), and it
+was not restructured: routed and extracted, it meets the plan's 2.6 ns
+and 0.5 ns at the slow corner. Its insertion delay is 0.32 ns above
+release 2.0's, of which the gates' own delay over a leaf buffer accounts
+for about 0.17 ns.
+
+Worst paths
+~~~~~~~~~~~
+
+From the sign-off's reports of the run above
+(build/s16/signoff/grade/timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ns)
+     - from
+     - to
+   * - setup, func, slow
+     - +0.375
+     - u_covariance.u_sum1.u_macro (read)
+     - u_covariance.u_sum1.read_data[31]
+   * - hold, func and shift, fast
+     - +0.059
+     - u_covariance.solve_fb[93]
+     - u_solve.g_engine[0].u_engine.m32[21]
+   * - setup, shift, slow
+     - +19.306
+     - scan_en
+     - u_window.u_snap2.read_pending
+
+``make gate-enable-report GRADE=s16`` reads setup and hold on every gate's
+enable on the final layout and its extraction. At the slow corner the
+worst setup is +1.550 ns on u_root's unit gate (the seven unit gates
+read +1.550 to +5.958 ns) and +1.860 ns on a bank gate
+(clockgate$_513_leaf10). At the fast corner the worst hold is +0.602 ns
+on a unit gate and +0.089 ns on a bank gate (clockgate$_205_leaf1). With
+clk at 2 ns in place of 8.333 ns the report fails on 1,728 enables.

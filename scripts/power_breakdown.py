@@ -621,7 +621,9 @@ def main():
         cell, internal, switching, leakage, _ = power[name]
         loads = [(load, pin) for net in design.output_nets(name) for load, pin in design.loads.get(net, [])]
         registers = [load for load, pin in loads if design.kind(load) == "flop" and design.is_clock_pin(load, pin)]
-        if design.kind(name) == "clock gate":
+        if design.kind(name) == "clock gate" and registers and len(registers) == len(loads) <= 8:
+            level = "register-bank gates (drive register clock pins)"
+        elif design.kind(name) == "clock gate":
             level = "unit clock gates"
         elif registers:
             level = "leaf buffers (drive register clock pins)"
