@@ -130,3 +130,14 @@ gate-enable-report: $(ECO_DIR)/results/6_final.def
 	  $(PNR_EXE) -threads $(SIDE_THREADS) -exit scripts/gate_enable_report.tcl > $(GATE_ENABLE_DIR)/$(corner).log 2>&1 || status=1; \
 	  grep -h '^gate enable\|^GATE_ENABLE' $(GATE_ENABLE_DIR)/$(corner).log | sed 's/^/$(corner): /';) \
 	exit $$status
+
+# the grade's SRAM hold against the flow's margin, open while its row stands in signoff/pending
+.PHONY: sram-hold-check
+sram-hold-check:
+	@status=0; $(MAKE) --no-print-directory sram-hold-report || status=$$?; \
+	  if grep -q '^s16_sram_hold_margin ' signoff/pending; then \
+	    if [ $$status -eq 0 ]; then echo "sram-hold-check: met, so the row s16_sram_hold_margin must leave signoff/pending"; exit 1; fi; \
+	    echo "PENDING sram-hold-check: under the margin (exit $$status), open in signoff/pending"; \
+	  else \
+	    exit $$status; \
+	  fi

@@ -82,7 +82,8 @@ checks-revision:
 
 # the speed grade's own checks, with GRADE=s16
 checks-grade:
-	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck check-floorplan equivalence equivalence-final views-check-negative)
+	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck xcheck-final check-floorplan scan-enable-report gate-enable-report \
+	  sram-hold-check equivalence equivalence-final equivalence-gate-negative views-check-negative)
 
 # the release bars: nothing may be open in any configuration
 # The configurations run one after the other, as in make signoff: side by side their sign-off runs held 46.3 GB of
