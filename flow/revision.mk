@@ -46,7 +46,8 @@ revision-compare: $(REVISION_RESULTS)/6_final.def
 
 # four doctored copies of the revision, each of which the comparison must fail
 REVISION_NEGATIVE_DIR := $(REVISION_DIR)/negative
-REVISION_FAULTS := resized removed moved leaf
+# the gated grade's copied bank gates are clock cells too
+REVISION_FAULTS := resized removed moved leaf $(if $(GRADE),gate)
 
 .PHONY: revision-compare-negative
 revision-compare-negative: $(REVISION_RESULTS)/6_final.def

@@ -1,6 +1,6 @@
-# Writes four doctored copies of the revision's DEF into OUT_DIR, each with one fault that the comparison with the
-# base must find: a clock buffer resized, one moved, a flop moved to another leaf, and a buffer ahead of an SRAM
-# clock pin removed with its load joined to its input net.
+# Writes doctored copies of the revision's DEF into OUT_DIR, each with one fault that the comparison with the
+# base must find: a clock buffer resized, one moved, a flop moved to another leaf, a buffer ahead of an SRAM
+# clock pin removed with its load joined to its input net, and on the gated grade a copied bank gate moved.
 #
 # LEFS, DEF_IN, OUT_DIR
 
@@ -53,6 +53,18 @@ write_def $::env(OUT_DIR)/leaf.def
 $clock_pin disconnect
 $clock_pin connect $leaf
 puts "leaf: [$flop getName] from [$leaf getName] to [$other_leaf getName]"
+
+# a copy of a register-bank gate moved by two sites, where the layout has such copies
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [string match *_leaf* [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 960}] $y
+        write_def $::env(OUT_DIR)/gate.def
+        $inst setLocation $x $y
+        puts "gate: [$inst getName] by 0.96 um"
+        break
+    }
+}
 
 # removed, ahead of an SRAM clock pin
 set removed NULL
