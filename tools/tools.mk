@@ -21,6 +21,12 @@ KEPT_MODULES := doa_part doa_scale_fb doa_scale_r5 doa_blend doa_cmul
 ifeq ($(LEVEL),arnica_doa_s16)
 # the proof takes each gate with its flops as the enable that synthesis turned into it
 EQUIV_CLOCK_GATES := echo "clock_gates: as_enables";
+# The block is proved in two hops: the RTL against the block with each inferred gate taken back into the enables of
+# its flops, with the unit gates compared as cells as in the base, then that block against the gated one. In one hop
+# with every gate taken as an enable, the unit gate in front of the solve engines folds its enable into the
+# multiply-accumulate product[2], and 59 of its points stayed undecided at 900 s. The register record names the gate
+# in front of each flop.
+EQUIV_GATE_RECORD = $(SYNTH_DIR)/registers.tsv
 CLOCK_GATE_SDC := constraints/arnica_doa_s16_synth.sdc
 SYNTH_GATING := CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=8 CLOCK_GATE_SDC=$(CLOCK_GATE_SDC) \
   CLOCK_GATE_EXCEPT="u_apb u_regs u_reset_clk u_preset_clk u_reset_pclk u_preset_pclk"
@@ -85,7 +91,7 @@ python3 tools/kept_modules.py split $(2) $(1)/parts --removed-port scan_out
 gatesyn ref --top arnica_doa $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(KEPT_MODULES)) --remove-port scan_out \
   -G SLOT_CYCLES=$(4) $(addprefix -D ,$(RTL_DEFINES)) -o $(1)/inputs/reference.v --findings $(1)/inputs/reference.found $(RTL_FILES) > $(1)/reference.log 2>&1 \
   || { tail -20 $(1)/reference.log; exit 1; }
-cp $(1)/parts/block.v $(1)/inputs/netlist.v
+$(if $(EQUIV_GATE_RECORD),cp $(EQUIV_GATE_RECORD) $(1)/inputs/registers.tsv && python3 tools/register_pairing.py enables $(1)/inputs/reference.v $(1)/inputs/registers.tsv $(1)/parts/block.v $(1)/inputs/netlist.v,cp $(1)/parts/block.v $(1)/inputs/netlist.v)
 cp -r $(3) $(1)/inputs/stages
 { echo "input_paths:"; \
   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
@@ -98,18 +104,48 @@ cp -r $(3) $(1)/inputs/stages
   echo "clock: ['clk', 'pclk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
-  $(EQUIV_CLOCK_GATES) \
   $(if $(EQUIV_HINTS),echo "hints: ['inputs/stages']";) \
   echo "threads: $(EQUIV_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
   echo "report_json: 'equivalence.json'"; \
   echo "log_file: 'equivalence.log'"; } > $(1)/job.yaml
+$(if $(EQUIV_GATE_RECORD),$(call equivalence_gates,$(1)/gates,$(1)/inputs/netlist.v,$(1)/parts/block.v,$(1)/inputs/reference.v.boxes))
 cd $(1) && cd "$$(pwd -P)" && start=$$(date +%s%N); eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   echo "block: exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$(grep -h 'Verdict' eqcheck.out | sed 's/.*Verdict: //' | cut -c1-120)"; \
-  python3 $(CURDIR)/tools/register_pairing.py inputs/reference.v inputs/stages/ladder.txt inputs/netlist.v equivalence.json pairing.tsv \
+  if [ -d gates ]; then \
+    start=$$(date +%s%N); (cd gates && eqcheck --config job.yaml > eqcheck.out 2>&1); gates=$$?; \
+    grep -h 'Verdict' gates/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-120 > gates/verdict; \
+    echo "gates: exit $$gates, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, $$(cat gates/verdict)"; \
+    [ $$gates -eq 0 ] || status=1; \
+  fi; \
+  python3 $(CURDIR)/tools/register_pairing.py inputs/reference.v inputs/stages/ladder.txt $(if $(EQUIV_GATE_RECORD),parts/block.v,inputs/netlist.v) equivalence.json pairing.tsv $(if $(EQUIV_GATE_RECORD),inputs/registers.tsv) \
   || status=1; \
   modules=0; $(MAKE) --no-print-directory -C $(CURDIR) module-proofs MODULE_PROOF_DIR=$(1) || modules=$$?; \
   [ $$status -eq 0 ] && [ $$modules -eq 0 ]
+endef
+
+# $(call equivalence_gates,work_dir,golden_block,gated_block,boxes): the block with every inferred clock gate taken as
+# an enable against the same block with the enables in multiplexers, registers paired by name
+define equivalence_gates
+mkdir -p $(1)/inputs
+cp $(2) $(1)/inputs/golden.v
+cp $(3) $(1)/inputs/netlist.v
+cp $(4) $(1)/inputs/reference.v.boxes
+{ echo "input_paths:"; \
+  echo "  - ['inputs/golden.v', 'inputs/reference.v.boxes']"; \
+  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+  echo "verilog_design1_top: 'arnica_doa'"; \
+  echo "verilog_design2_top: 'arnica_doa'"; \
+  echo "liberty_files: [$(shell echo $(SLOW_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+  echo "registers: paired"; \
+  echo "clock: ['clk', 'pclk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  $(EQUIV_CLOCK_GATES) \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_STEP_WALL_S)"; \
+  echo "report_json: 'equivalence.json'"; \
+  echo "log_file: 'equivalence.log'"; } > $(1)/job.yaml
 endef
 
 # $(call equivalence_job,work_dir): the job already written in work_dir, run again on its inputs
