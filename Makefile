@@ -127,13 +127,13 @@ equivalence-rtl:
 
 equivalence-rtl-proof:
 	$(call write_netlist,$(FLOW_DIR)/results/1_synth.odb,$(EQUIV_SYNTH))
-	@key=$$(cat $(EQUIV_SYNTH) $(SYNTH_DIR)/arnica_doa_hier.v $(RTL_FILES) tools/tools.mk tools/register_pairing.py tools/kept_modules.py | sha256sum | cut -c1-16); \
+	@key=$$(cat $(EQUIV_SYNTH) $(SYNTH_DIR)/arnica_doa_hier.v $(EQUIV_GATE_RECORD) $(RTL_FILES) tools/tools.mk tools/register_pairing.py tools/kept_modules.py | sha256sum | cut -c1-16); \
 	  if [ -f $(EQUIV_RTL_DIR)/verdict ] && [ "$$(cut -d' ' -f1 $(EQUIV_RTL_DIR)/verdict)" = "$$key" ]; then \
 	    echo "equivalence-rtl: kept verdict for these inputs: $$(cut -d' ' -f2- $(EQUIV_RTL_DIR)/verdict)"; \
 	    [ "$$(cut -d' ' -f2 $(EQUIV_RTL_DIR)/verdict)" = 0 ]; exit $$?; \
 	  fi; \
 	  status=0; $(MAKE) --no-print-directory equivalence-rtl-run || status=$$?; \
-	  echo "$$key $$status block $$(grep -h 'Verdict' $(EQUIV_RTL_DIR)/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-100); modules $$(tail -n +2 $(EQUIV_RTL_DIR)/modules.tsv 2>/dev/null | awk -F'\t' '$$4 == 0' | wc -l) of $$(tail -n +2 $(EQUIV_RTL_DIR)/modules.tsv 2>/dev/null | wc -l) proved" > $(EQUIV_RTL_DIR)/verdict; \
+	  echo "$$key $$status block $$(grep -h 'Verdict' $(EQUIV_RTL_DIR)/eqcheck.out | sed 's/.*Verdict: //' | cut -c1-100);$(if $(EQUIV_GATE_RECORD), gates $$(cut -c1-40 $(EQUIV_RTL_DIR)/gates/verdict 2>/dev/null);) modules $$(tail -n +2 $(EQUIV_RTL_DIR)/modules.tsv 2>/dev/null | awk -F'\t' '$$4 == 0' | wc -l) of $$(tail -n +2 $(EQUIV_RTL_DIR)/modules.tsv 2>/dev/null | wc -l) proved" > $(EQUIV_RTL_DIR)/verdict; \
 	  exit $$status
 
 equivalence-rtl-run:
@@ -155,19 +155,19 @@ EQUIV_NETLIST = $(FLOW_DIR)/netlist/$(EQUIV_STAGE).v
 
 .PHONY: equivalence equivalence-proof
 equivalence: place-gp
-	$(call write_netlist,$(FLOW_DIR)/results/$(EQUIV_STAGE).odb,$(EQUIV_NETLIST))
 	$(call proved_or_pending,equivalence,equivalence_placed,equivalence-proof)
 
 equivalence-proof:
+	$(call write_netlist,$(FLOW_DIR)/results/$(EQUIV_STAGE).odb,$(EQUIV_NETLIST))
 	$(call netlist_proof,$(EQUIV_DIR),$(EQUIV_NETLIST))
 
 # the base's final routed netlist, the one handed over
 .PHONY: equivalence-final equivalence-final-proof
 equivalence-final:
-	$(call write_netlist,$(FLOW_DIR)/eco/results/6_final.odb,$(FLOW_DIR)/netlist/6_final.v)
 	$(call proved_or_pending,equivalence-final,equivalence_final,equivalence-final-proof)
 
 equivalence-final-proof:
+	$(call write_netlist,$(FLOW_DIR)/eco/results/6_final.odb,$(FLOW_DIR)/netlist/6_final.v)
 	$(call netlist_proof,$(BUILD)/equivalence_final,$(FLOW_DIR)/netlist/6_final.v)
 
 # two faulty copies of the placed netlist, each of which must end with a difference on the register behind its fault
@@ -190,6 +190,32 @@ equivalence-negative:
 	  fi; \
 	done; exit $$failed
 
+# the speed grade's register-bank gates: one that opens on the inverse of its enable must end with a difference on a
+# register behind it, in the placed netlist against the synthesized one and in the block's gate hop
+EQUIV_GATE_REGISTER := u_root.g_engine[0].u_engine.g_lane[1].operand_q[5]
+
+.PHONY: equivalence-gate-negative
+equivalence-gate-negative:
+	@[ -f $(EQUIV_RTL_DIR)/gates/job.yaml ] || { echo "equivalence-gate-negative: no gate hop in $(EQUIV_RTL_DIR); run make equivalence-rtl"; exit 1; }
+	$(call write_netlist,$(FLOW_DIR)/results/1_synth.odb,$(EQUIV_SYNTH))
+	$(call write_netlist,$(FLOW_DIR)/results/$(EQUIV_STAGE).odb,$(EQUIV_NETLIST))
+	rm -rf $(EQUIV_NEGATIVE_DIR)/gate_enable $(EQUIV_NEGATIVE_DIR)/gate_block && mkdir -p $(EQUIV_NEGATIVE_DIR)/netlists $(EQUIV_NEGATIVE_DIR)/gate_block
+	python3 tests/equivalence/doctor_gate.py $(EQUIV_NETLIST) $(EQUIV_NEGATIVE_DIR)/netlists '$(EQUIV_GATE_REGISTER)'
+	cp -r $(EQUIV_RTL_DIR)/gates/inputs $(EQUIV_RTL_DIR)/gates/job.yaml $(EQUIV_NEGATIVE_DIR)/gate_block/
+	python3 tests/equivalence/doctor_gate.py $(EQUIV_RTL_DIR)/parts/block.v $(EQUIV_NEGATIVE_DIR)/gate_block/inputs '$(EQUIV_GATE_REGISTER)'
+	mv $(EQUIV_NEGATIVE_DIR)/gate_block/inputs/gate_enable.v $(EQUIV_NEGATIVE_DIR)/gate_block/inputs/netlist.v
+	@failed=0; \
+	$(MAKE) --no-print-directory equivalence-step STEP_DIR=$(EQUIV_NEGATIVE_DIR)/gate_enable \
+	  STEP_NETLIST=$(EQUIV_NEGATIVE_DIR)/netlists/gate_enable.v > $(EQUIV_NEGATIVE_DIR)/gate_enable.log 2>&1; \
+	($(call equivalence_job,$(EQUIV_NEGATIVE_DIR)/gate_block)); \
+	for fault in gate_enable gate_block; do \
+	  if result=$$(python3 tools/equivalence_difference.py $(EQUIV_NEGATIVE_DIR)/$$fault/equivalence.json '$(EQUIV_GATE_REGISTER)' 2>&1); then \
+	    echo "equivalence-gate-negative: $$fault fails as it must: $$result"; \
+	  else \
+	    echo "equivalence-gate-negative: $$fault did not end with a difference on $(EQUIV_GATE_REGISTER): $$result"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 # the proof in parts on two faulty copies: a gate of the kept complex multiplier for the module's proof, and two
 # pins of one box swapped for the block's proof; each must end with a difference
 .PHONY: equivalence-parts-negative
@@ -205,7 +231,8 @@ equivalence-parts-negative:
 	else echo "equivalence-parts-negative: module did not end with a difference: $$result"; failed=1; fi; \
 	rm -rf $(EQUIV_NEGATIVE_DIR)/parts/block && cp -r $(EQUIV_RTL_DIR)/inputs $(EQUIV_NEGATIVE_DIR)/parts/block_inputs && \
 	mkdir -p $(EQUIV_NEGATIVE_DIR)/parts/block && mv $(EQUIV_NEGATIVE_DIR)/parts/block_inputs $(EQUIV_NEGATIVE_DIR)/parts/block/inputs && \
-	cp $(EQUIV_NEGATIVE_DIR)/parts/netlists/block.v $(EQUIV_NEGATIVE_DIR)/parts/block/inputs/netlist.v && \
+	$(if $(EQUIV_GATE_RECORD),python3 tools/register_pairing.py enables $(EQUIV_RTL_DIR)/inputs/reference.v $(EQUIV_RTL_DIR)/inputs/registers.tsv \
+	  $(EQUIV_NEGATIVE_DIR)/parts/netlists/block.v $(EQUIV_NEGATIVE_DIR)/parts/block/inputs/netlist.v,cp $(EQUIV_NEGATIVE_DIR)/parts/netlists/block.v $(EQUIV_NEGATIVE_DIR)/parts/block/inputs/netlist.v) && \
 	cp $(EQUIV_RTL_DIR)/job.yaml $(EQUIV_NEGATIVE_DIR)/parts/block/job.yaml && \
 	($(call equivalence_job,$(EQUIV_NEGATIVE_DIR)/parts/block)); \
 	if result=$$(python3 tools/equivalence_difference.py $(EQUIV_NEGATIVE_DIR)/parts/block/equivalence.json "u_new_part" 2>&1); then \
@@ -269,6 +296,8 @@ synth-flow: $(FLOW_NETLIST)
 early-synth:
 	$(call signoff_run,--early $(FLOW_DIR)/results/1_2_yosys.v,$(BUILD)/signoff/early)
 
+# The grade's steps read and write only build/s16, so they run as a second lane beside the base's, each on 4 threads.
+# The grade's lane prints its output when it ends, and a step that leaves no line of its own counts as failed.
 ci:
 	@mkdir -p $(BUILD)/ci; \
 	lane() { \
@@ -291,8 +320,6 @@ ci:
 PICTURE := runs/$(LEVEL)_placed.png
 
 .PHONY: picture
-# The grade's steps read and write only build/s16, so they run as a second lane beside the base's, each on 4 threads.
-# The grade's lane prints its output when it ends, and a step that leaves no line of its own counts as failed.
 picture:
 	test -f $(FLOW_DIR)/results/3_place.def -a $(FLOW_DIR)/results/3_place.def -nt $(FLOW_DIR)/results/3_place.odb || LAYOUT_DB=$(FLOW_DIR)/results/3_place.odb DEF_OUT=$(FLOW_DIR)/results/3_place.def \
 	  $(PNR_EXE) -threads $(THREADS) -exit flow/def.tcl > $(FLOW_DIR)/results/3_place.def.log 2>&1
