@@ -576,15 +576,40 @@ root engines, between the covariance unit and the angle unit.
 Clocking of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-Nine in ten of the grade's flops lie behind the seven clock gates, whose
-trees are the deepest, so the gates do not hang on the quadrant
-branches. Each gate moves to the centroid of its flops and takes a
-branch of its own from the trunk's end, one sg13g2_buf_16 every 800 um
-or less. The four quadrant branches share one buffer at the trunk's end,
-which keeps its fanout at 8. The tap and gate branches are then evened
+Nine in ten of the grade's flops lie behind the seven unit clock gates,
+whose trees are the deepest, so the unit gates do not hang on the
+quadrant branches. Each unit gate moves to the centroid of its flops and
+takes a branch of its own from the trunk's end, one sg13g2_buf_16 every
+800 um or less. The four quadrant branches share one buffer at the
+trunk's end, which keeps its fanout at 8.
+
+Below the unit gates stand the register-bank gates that synthesis infers
+for the grade (doc/plan.rst, Register-bank clock gates). After global
+placement flow/gate_leaves.tcl deals each bank's flops out by location,
+halving a bank along its wider spread until every part holds at most
+eight flops (CLOCK_GATE_LEAF_SIZE) and 32 fF of flop pins and estimated
+wire (CLOCK_GATE_LEAF_CAP), and copies the bank's gate where the parts
+outnumber its gates. The layout holds 2,013 bank gates, 1,044 of them
+copies, for 7,057 flops in 305 banks. Each gate is placed at the
+centroid of its leaf and drives the leaf directly, in the place of a
+leaf buffer, with no tree below it.
+
+The tree builder then grows the trees behind the unit gates and below
+the four taps with each bank gate as one sink, and the delay of the gate
+counts as that of its flops. The ungated leaves and the SRAM branches
+are balanced against that delay. The tap and gate branches are evened
 out by the base's rule of one buffer for every 0.12 ns early. The SRAM
 clock pins are hung as in the base, and hold into the SRAMs is repaired
 to 0.2 ns.
+
+On the global routes at the tree stage the latest sink read 2.94 ns,
+above the 2.55 ns over which a first tree of the grade has its trunk
+redesigned before routing (doc/design_review.rst, Speed grade
+arnica_doa_s16). This tree was not redesigned, because routed and
+extracted it meets the limits (runs/power_s16.rst, Tries). The figures
+below are those of ``make clock-report GRADE=s16`` on the routed final
+layout and its flow extraction, with the SDC's driving cell at the clk
+and pclk ports counted.
 
 .. list-table::
    :header-rows: 1
@@ -593,20 +618,27 @@ to 0.2 ns.
      - slow corner (ns)
      - fast corner (ns)
    * - clk flops, earliest to latest
-     - 1.959 to 2.185 (mean 2.090)
-     - 0.884 to 0.990 (mean 0.935)
+     - 2.267 to 2.580 (mean 2.446)
+     - 1.018 to 1.151 (mean 1.093)
    * - clk SRAM clock pins
-     - 1.984 to 2.091
-     - 0.893 to 0.915
+     - 2.224 to 2.449
+     - 1.011 to 1.087
    * - clk insertion delay
-     - 2.185
-     - 0.989
+     - 2.580
+     - 1.151
    * - clk skew
-     - 0.227
-     - 0.106
+     - 0.357
+     - 0.140
    * - pclk insertion delay and skew
-     - 0.611 and 0.006
-     - 0.278 and 0.003
+     - 0.470 and 0.007
+     - 0.207 and 0.002
+
+The latest sink is a flop of u_root's second engine and the earliest is
+port A of u_snap1 at both corners. The layout of release 2.0, without
+bank gates, read 2.259 ns and 0.316 ns at the slow corner and 1.030 ns
+and 0.150 ns at the fast one by ``make clock-report-base GRADE=s16``.
+Of the 0.32 ns rise in insertion delay, the gates' own delay over that
+of a leaf buffer accounts for about 0.17 ns.
 
 Scan of the grade
 ~~~~~~~~~~~~~~~~~

@@ -181,12 +181,15 @@ inside the block. Each revision has its grade's stripes.
    * - feed points, VDD and VSS
      - 408 and 385
      - 507 and 507
-   * - power at the workload
+   * - power at the workload, release 2.0
      - 93.57 mW
      - 133.51 mW
-   * - static drop, worst rail
+   * - static drop, worst rail, release 2.0
      - 0.097% (1.16 mV)
      - 0.102% (1.22 mV)
+   * - power at the workload and static drop with register-bank gates
+     -
+     - 113.81 mW, 0.077% (0.92 mV)
 
 The top level feeds the block from TopMetal2 straps that run east-west
 across it, with TopVia2 at every crossing with a stripe of the same net.
@@ -194,40 +197,65 @@ The static drop of each grade was computed for straps every 150 um for
 each net, VDD straps at 37.5 um and VSS straps at 112.5 um above the
 die's lower edge, with one feed point at each crossing
 (signoff/arnica_doa_feeds.toml, signoff/arnica_doa_s16_feeds.toml).
-The power and drop are those of each grade's sign-off in the release
-2.0 build (runs/release.rst, Release 2.0), against a limit of 3% for
-the drop. The base's ECO revision draws 93.59 mW and the grade's
-133.56 mW (runs/signoff.csv). A wider strap pitch than 150 um is not covered by this
-analysis.
+The release 2.0 figures are those of each grade's sign-off in the
+release 2.0 build (runs/release.rst, Release 2.0), against a limit of 3%
+for the drop. In that build the base's ECO revision draws 93.59 mW and
+the grade's 133.56 mW. The main branch has since put register-bank clock
+gates into the speed grade alone (doc/plan.rst, Register-bank clock
+gates). The gated grade's figures are those of its sign-off with
+--record in the working build (build/s16/signoff/grade/report.json),
+with the same feed points. Its ECO revision, signed off the same way,
+draws 113.86 mW with the same drop
+(build/s16/signoff/revision/report.json). A wider strap pitch than
+150 um is not covered by this analysis.
 
-The released grade's 133.51 mW falls into the sign-off's groups as
-below, at the typical corner and the workload (runs/power_s16.rst,
-Release 2.0 breakdown). Of the registers' power, 49.91 mW is internal
-power of their clock pins.
+The grade's power falls into the sign-off's groups as below, at the
+typical corner and the workload. The release 2.0 column is the released
+grade's (runs/power_s16.rst, Release 2.0 breakdown) and the gated
+column that of the working build's sign-off above (runs/power_s16.rst,
+Gated grade). In release 2.0, 49.91 mW of the registers' power is
+internal power of their clock pins.
 
 .. list-table::
    :header-rows: 1
 
    * - group of arnica_doa_s16
-     - power
+     - release 2.0
      - share
-   * - clock network (1,961 buffers and gates)
-     - 28.58 mW
+     - gated grade
+     - share
+   * - clock network
+     - 28.58 mW (1,961 buffers and gates)
      - 21.4%
+     - 28.39 mW (3,458 buffers and gates)
+     - 24.9%
    * - registers (10,749 flops)
      - 56.84 mW
      - 42.6%
+     - 38.88 mW
+     - 34.2%
    * - combinational logic
      - 37.64 mW
      - 28.2%
+     - 36.08 mW
+     - 31.7%
    * - SRAM macros (8)
      - 10.46 mW
      - 7.8%
+     - 10.46 mW
+     - 9.2%
+   * - total
+     - 133.51 mW
+     - 100%
+     - 113.81 mW
+     - 100%
 
-By unit, with each unit's registers, logic and clock leaves, u_root
-draws 45.36 mW, u_solve 20.30 mW, u_covariance 19.20 mW, u_angle
-16.55 mW, u_track 10.02 mW and u_window 5.11 mW. The remaining units,
-the top level and the trunk of the clock tree draw 6.51 mW together.
+By unit, with each unit's registers, logic and clock leaves, in
+release 2.0 u_root draws 45.35 mW, u_solve 20.30 mW, u_covariance
+19.20 mW, u_angle 16.53 mW, u_track 10.02 mW and u_window 5.11 mW, and
+the remaining units, the top level and the trunk of the clock tree
+6.54 mW together. In the gated grade the same units draw 39.58, 15.28,
+16.93, 14.06, 7.92 and 2.86 mW, and the rest 6.73 mW.
 
 Antennas at the block's edge
 ----------------------------
@@ -329,13 +357,18 @@ minimum-width wire or 1.65 mm of TopMetal2 at its minimum width of
 2 um.
 
 The speed grade's abstract carries the same kinds of figures, from its
-own views (Views). Its inputs have the same diode, gate areas of 0.1807
-to 1.6276 um2 and 4.39 to 286.97 um2 of own metal (scan_in[11] has the
-most), and its outputs 0.7068 to 1.4136 um2 of diffusion and 4.52 to
-556.29 um2 of own metal. Its smallest budget for added metal at an input
-is 3,340 um2 (apb_paddr[11]), above the base's 3,293 um2, so the budget
-above holds for either grade. In its ECO revision each result pin is
-driven by an sg13g2_buf_1 with 4.54 to 5.16 um2 of own metal.
+own views (Views). In release 2.0 its inputs have the same diode, gate
+areas of 0.1807 to 1.6276 um2 and 4.39 to 286.97 um2 of own metal
+(scan_in[11] has the most), and its outputs 0.7068 to 1.4136 um2 of
+diffusion and 4.52 to 556.29 um2 of own metal. Its smallest budget for
+added metal at an input is 3,340 um2 (apb_paddr[11]), above the base's
+3,293 um2. In its ECO revision each result pin is driven by an
+sg13g2_buf_1 with 4.54 to 5.16 um2 of own metal. The gated grade's
+inputs have gate areas of 0.1807 to 1.4508 um2 and 4.39 to 254.33 um2 of
+own metal (scan_in[9]), its outputs 4.52 to 497.92 um2 (scan_out[8]),
+its smallest budget is 3,437 um2 (apb_paddr[2]), and its revision's
+result pins have 4.54 to 4.81 um2 of own metal. The budget above
+therefore holds for either grade.
 
 The diodes are placed by flow/pin_diodes.tcl at the end of the clock
 tree stage, before global routing, each within 27.0 um of its pin
@@ -372,7 +405,8 @@ in a session of its own on the final DEF with the corner's SPEF of the
 views and the SDC without driving cells, so the delays start from an
 ideal edge at the pin, as the timing views do. The figures below are
 those of the views of Views, given as earliest to latest sink with the
-skew in parentheses, in ns.
+skew in parentheses, in ns. The speed grade has two sets, that of
+release 2.0 and that of the gated grade of the working build.
 
 .. list-table::
    :header-rows: 1
@@ -402,26 +436,36 @@ skew in parentheses, in ns.
      - 0.426 to 0.435 (0.009)
      - 0.290 to 0.296 (0.006)
      - 0.212 to 0.215 (0.004)
-   * - speed grade
+   * - speed grade, release 2.0
      - clk
      - 1.907 to 2.223 (0.316)
      - 1.234 to 1.452 (0.217)
      - 0.867 to 1.017 (0.150)
-   * - speed grade
+   * - speed grade, release 2.0
      - pclk
      - 0.588 to 0.592 (0.004)
      - 0.383 to 0.386 (0.002)
      - 0.267 to 0.269 (0.002)
-   * - speed grade's ECO revision
+   * - speed grade's ECO revision, release 2.0
      - clk
      - 1.907 to 2.223 (0.316)
      - 1.234 to 1.452 (0.217)
      - 0.867 to 1.017 (0.150)
-   * - speed grade's ECO revision
+   * - speed grade's ECO revision, release 2.0
      - pclk
      - 0.588 to 0.592 (0.004)
      - 0.383 to 0.386 (0.002)
      - 0.267 to 0.269 (0.002)
+   * - gated speed grade and its ECO revision
+     - clk
+     - 2.188 to 2.545 (0.357)
+     - 1.420 to 1.651 (0.231)
+     - 0.999 to 1.138 (0.140)
+   * - gated speed grade and its ECO revision
+     - pclk
+     - 0.376 to 0.382 (0.007)
+     - 0.248 to 0.251 (0.003)
+     - 0.177 to 0.178 (0.002)
 
 Each revision has its grade's tree, and its figures are its grade's
 within 1 ps. In the base the 7,611 clk flops span 2.053 to 2.274 ns at
@@ -429,16 +473,45 @@ the slow corner (mean 2.172 ns) and the eleven SRAM clock pins arrive at
 1.882 to 2.008 ns, so the SRAMs set the earliest sink of clk. In the
 speed grade the 10,678 clk flops span 2.013 to 2.223 ns (mean 2.128 ns)
 and the SRAM clock pins 1.907 to 2.092 ns, so there too the SRAMs set
-the earliest sink. The
+the earliest sink. These are release 2.0 figures. In the gated grade
+the clk flops span 2.232 to 2.545 ns (mean 2.411 ns) and the SRAM clock
+pins 2.188 to 2.414 ns, and port A of u_snap1 is the earliest sink at
+every corner. The
 limits are 2.7 ns of insertion delay and 0.6 ns of skew at every sink,
 and ``make views`` fails a layout that exceeds them.
 
+The register-bank gates of the gated grade stand inside the block's
+clock tree, each in the place of a leaf buffer, and add no pin, arc or
+check to the views. The abstract keeps its outline and pins, the Liberty
+views carry no clock-gating check, and clk still enters an
+sg13g2_buf_16 (21.0 fF in the slow functional view). The top level sees
+the gates as a later insertion delay, 0.322 ns later at the slow corner
+than in release 2.0 with 0.041 ns more skew, and as later
+clock-to-output arcs (Views).
+
 ``make clock-report`` reads the routed final layout and its flow
 extraction with the signed-off SDC, whose sg13g2_buf_8 at clk and pclk
-it counts into every arrival. It reads clk at the slow corner at 2.310 ns
-(skew 0.392 ns) for the base and 2.259 ns (skew 0.316 ns) for the speed
-grade, 0.036 ns later than the views in both, and pclk 0.130 and
-0.070 ns later. The skews are the same.
+it counts into every arrival. In release 2.0 it read clk at the slow
+corner at 2.310 ns (skew 0.392 ns) for the base and 2.259 ns (skew
+0.316 ns) for the speed grade, 0.036 ns later than the views in both,
+and pclk 0.130 and 0.070 ns later. The skews are the same. On the
+gated grade (``make clock-report GRADE=s16``) it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gated speed grade, make clock-report
+     - slow (ns)
+     - fast (ns)
+   * - clk insertion delay and skew
+     - 2.580 and 0.357
+     - 1.151 and 0.140
+   * - pclk insertion delay and skew
+     - 0.470 and 0.007
+     - 0.207 and 0.002
+
+These are 0.035 ns (slow) and 0.013 ns (fast) later on clk and 0.088 and
+0.029 ns later on pclk than the views' clock file, with the same skews.
 
 Port timing
 -----------
@@ -497,6 +570,33 @@ at 25 MHz, and scan_en is timed as an input of both clocks, so its tree
 reaches every scan flop, clock gate and memory enable within a shift
 cycle (runs/closure.rst gives its figures). rst_n and presetn must stay
 high while the chains shift.
+
+In the gated speed grade scan_en also drives the test enable of every
+register-bank gate, and a gate passes the clock while its test enable is
+high, so the grade's power figures hold only with scan_en low.
+``make scan-enable-report GRADE=s16`` on the gated layout's final DEF
+and flow extraction, with the shift SDC, counts 2,997 buffers and
+inverters in the scan_en tree, none of them hold delay cells, and 12,781
+sinks. Among the sinks are 10,749 scan flop SE pins and 2,020 clock gate
+test enables, the seven unit gates' and the 2,013 bank gates'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_en to the clock gates' test enables
+     - slow
+     - fast
+   * - delay from the port
+     - 1.072 to 8.835 ns
+     - 0.449 to 3.676 ns
+   * - worst slew
+     - 1.409 ns
+     - 0.605 ns
+
+The tree is inside the block, so the top level still drives one pin
+(6.2 fF in the slow shift view). The most heavily loaded cell of the
+tree, an sg13g2_inv_1, drives 225.4 fF of its 300 fF limit at the slow
+corner.
 
 Scan
 ----
@@ -584,7 +684,14 @@ example), and each revision's after its grade.
 
 The figures of this chapter's Views and Clocks sections are those of
 the views that make signoff wrote in the release 2.0 build
-(runs/release.rst, Release 2.0), from the final layouts of that build.
+(runs/release.rst, Release 2.0), from the final layouts of that build,
+except those marked as the gated grade's. These come from
+``make views GRADE=s16`` in the working build, on the gated grade's
+final layout and its revision (build/s16/flow/eco/results and
+build/s16/revision/results). Their files have the names above, with the
+cell arnica_doa in the abstract and the netlist and the Liberty
+libraries arnica_doa_s16_func_slow to arnica_doa_s16_shift_fast, and
+their pin tables give the windows of Pins.
 The base's views other than arnica_doa_clock.tsv are byte-identical to
 those that make signoff wrote at commit 1405ee2.
 
@@ -695,31 +802,50 @@ These were:
      - 4.119
      - 2.639
      - 1.765
-   * - speed grade
+   * - speed grade, release 2.0
      - func
      - clk to res_data[0]
      - 2.961
      - 1.911
      - 1.314
-   * - speed grade
+   * - speed grade, release 2.0
      - shift
      - clk to scan_out[0]
      - 3.449
      - 2.240
      - 1.530
-   * - speed grade's ECO revision
+   * - speed grade's ECO revision, release 2.0
      - func
      - clk to res_data[0] (south edge)
      - 4.201
      - 2.688
      - 1.802
+   * - gated speed grade
+     - func
+     - clk to res_data[0]
+     - 3.355
+     - 2.159
+     - 1.474
+   * - gated speed grade
+     - shift
+     - clk to scan_out[0]
+     - 4.203
+     - 2.742
+     - 1.886
+   * - gated speed grade's ECO revision
+     - func
+     - clk to res_data[0] (south edge)
+     - 4.692
+     - 2.996
+     - 2.001
 
 The shift views of each revision give its grade's figures.
 ``make views-check-negative`` also runs the Liberty check on two faulty
 copies of the grade's functional views, and passes only if each fails
 on its own fault alone. In the first the fast view holds the slow view's
 tables, and the check finds clk to res_data[0] no faster at fast than at
-slow (2.934 ns at both in the base, 2.961 ns in the speed grade). In the
+slow (2.934 ns at both in the base, 2.961 ns in the speed grade of
+release 2.0). In the
 second the fast view lacks the hold check of snap_valid against clk,
 which the check finds missing in that corner. A check that looked the
 arcs up in the linked netlist alone passed the second copy.
