@@ -1,6 +1,73 @@
 ECO revision of the speed grade
 ===============================
 
+Revision of the gated grade
+---------------------------
+
+With the register-bank clock gates (runs/power_s16.rst, Gated grade) the
+revision was built again by ``make revision GRADE=s16 THREADS=4`` from
+the gated grade's final layout in the working build, with the same script
+and free edge::
+
+    [INFO FLW-0971] result pins on Metal2 at a pitch of 9.201 um from x 2372.48 um, the free edge starting at 1670.16 um
+    [INFO FLW-0973] 390 cells added, 455 nets changed
+    [INFO FLW-0974] 81693 fill cells lifted, 80756 put back
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+``make signoff-revision GRADE=s16`` (``signoff run
+signoff/arnica_doa_s16_eco.toml -j 7 --record``) ended ``SIGNOFF PASS
+arnica_doa_s16_eco: 30 passed`` in 2,274 s at a machine peak of 39.8 GB,
+beside other jobs. Its setup and hold are the gated grade's (+0.375 ns
+and +0.059 ns), at 113.86 mW and a static drop of 0.077% (0.92 mV).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision of release 2.0
+     - revision of the gated grade
+   * - cells added (at most 1,000)
+     - 338
+     - 390
+   * - res_* setup and hold at 4.4 ns (ns)
+     - +0.891 and +0.512
+     - +0.923 and +0.619
+   * - snap_* setup and hold (ns)
+     - +2.160 and +0.206
+     - +1.792 and +0.120
+   * - clock cells compared both ways, clock sinks
+     - 1,961 and 10,769
+     - 3,458 (7 unit gates, 2,013 bank gates) and 12,782
+   * - clk insertion delay and skew, slow and fast (ns)
+     - 2.259 and 0.316, 1.030 and 0.150
+     - 2.580 and 0.357, 1.151 and 0.140
+   * - power at the workload (mW)
+     - 133.56
+     - 113.86
+
+``make revision-compare GRADE=s16`` passed both ways, with every clock
+buffer, inverter and gate, the 2,013 bank gates and their 1,044 copies
+among them, and the driving net of every clock sink the same in the
+revision and the grade::
+
+    compare: 3458 clock cells, 12782 clock sinks, 390 logic cells changed (390 added, 0 removed, 0 resized, 0 moved), fill 133 added and 780 removed
+    compare: PASS
+
+``make revision-compare-negative GRADE=s16`` now writes a fifth doctored
+copy on the gated grade, a copied bank gate moved by two sites, and all
+five fail the comparison::
+
+    revision-compare-negative: gate fails as it must: difference: clock cell clockgate$_100_leaf4 moved from 432960 1270080 R0 to 433920 1270080 R0
+
+``make revision-clock GRADE=s16`` reads the grade's own figures above,
+and ``make scan-shift-revision GRADE=s16`` shifts every chain of the
+revision's netlist at its stitched length (889 or 890 flops, and 71 on
+the pclk chain). The south-east picture in What moved is drawn from
+this revision, with its 390 buffers and the res_* nets apart.
+
+The sections below are of the revision of release 2.0.
+
 The grade's revision was built by ``make revision GRADE=s16 THREADS=4``
 from the grade's final layout (channel at 50% cells, u_track raised off
 the gcell line, scan_en repaired in shift; runs/placed_s16.rst) with
@@ -44,33 +111,34 @@ flops and the base's output buffers stayed where they were.
 .. image:: arnica_doa_s16_revision_se.png
    :width: 600
 
-The south-east corner of the revision in the release 2.0 build. The 338
-cells that the grade's final DEF does not hold are red, and every one of
-them is a chain buffer on a res_* net. The res_* nets are traced from
-each pin back through buffers to the result register. The 403 whose
-wires differ from the grade's are dark blue. They are the 65 pin nets
-and the net into each new buffer. The 161 that keep the grade's wires
-run between the grade's own buffers and are light blue. Those 226
-buffers are orange. The new pins are black squares on the south edge,
-and the old ones are open squares on the east edge. Every other cell is
-grey, and fill is left out.
+The south-east corner of the revision of the gated grade, drawn by
+``make revision-picture GRADE=s16`` in the working build (scripts/revision_picture.py)::
 
-The picture was drawn by scripts/revision_picture.py, the recipe of
-``make revision-picture GRADE=s16``, from that build's final DEFs::
+    revision picture: 390 cells added (0 off the res_* nets), 595 res_* nets (458 rerouted) through 595 buffers (205 of the base), 65 pins, 0 macros in x 2347 to 2994 um, y -5 to 876 um -> runs/arnica_doa_s16_revision_se.png
+
+The cells that the grade's final DEF does not hold are red, and every
+one of them is a chain buffer on a res_* net. The res_* nets are traced
+from each pin back through buffers to the result register. Those whose
+wires differ from the grade's are dark blue, and those that keep the
+grade's wires run between the grade's own buffers and are light blue.
+Those buffers are orange. The new pins are black squares on the south
+edge, and the old ones are open squares on the east edge. Every other
+cell is grey, and fill is left out.
+
+The picture of the revision of release 2.0, drawn by the same script
+from that build's final DEFs, counted 338 cells added and 564 res_* nets
+(403 rerouted) through 564 buffers (226 of the base)::
 
     $PYTHON_EXE scripts/revision_picture.py --lef <the technology, cell and SRAM LEFs> \
       --run /var/cache/arnica_doa_r20/s16/revision --def /var/cache/arnica_doa_r20/s16/revision/results/6_final.def \
       --base-def /var/cache/arnica_doa_r20/s16/flow/eco/results/6_final.def --output runs/arnica_doa_s16_revision_se.png
-    revision picture: 338 cells added (0 off the res_* nets), 564 res_* nets (403 rerouted) through 564 buffers (226 of the base), 65 pins, 0 macros in x 2342 to 2994 um, y -5 to 876 um -> runs/arnica_doa_s16_revision_se.png
 
 It was run directly because the make target first brings the revision up
 to date. The script of the revision has changed since that build (Stops
 on a bad free edge, below), so the target would have built the revision
 again inside the release build folder. The target itself ran with
 GRADE=s16 from a work folder that links the release build's results and
-holds a current stamp, and gave the same counts. The picture is to be
-drawn again, with the same target, from the grade's next final
-database.
+holds a current stamp, and gave the same counts.
 
 Output paths
 ------------

@@ -46,16 +46,16 @@ arnica_doa_s16,timed_endpoints,62359
 arnica_doa_s16,wire_length_um,8.90827e+06
 arnica_doa_s16_eco,bench_cycles_per_snapshot,16
 arnica_doa_s16_eco,bench_latency_cycles,90
-arnica_doa_s16_eco,cell_area_um2,2.11829e+06
+arnica_doa_s16_eco,cell_area_um2,2.06678e+06
 arnica_doa_s16_eco,core_area_um2,5.74565e+06
 arnica_doa_s16_eco,die_area_um2,5.9431e+06
-arnica_doa_s16_eco,excepted_endpoints,24242
+arnica_doa_s16_eco,excepted_endpoints,28268
 arnica_doa_s16_eco,exceptions,19
-arnica_doa_s16_eco,hold_slack_ns,0.095868
+arnica_doa_s16_eco,hold_slack_ns,0.05887
 arnica_doa_s16_eco,max_delays_ns,48.333
 arnica_doa_s16_eco,period_ns,8.333
-arnica_doa_s16_eco,power_mw,133.558
-arnica_doa_s16_eco,setup_slack_ns,0.268249
-arnica_doa_s16_eco,synth_cells,136811
-arnica_doa_s16_eco,timed_endpoints,56486
-arnica_doa_s16_eco,wire_length_um,9.16502e+06
+arnica_doa_s16_eco,power_mw,113.856
+arnica_doa_s16_eco,setup_slack_ns,0.375108
+arnica_doa_s16_eco,synth_cells,122949
+arnica_doa_s16_eco,timed_endpoints,62359
+arnica_doa_s16_eco,wire_length_um,8.96366e+06
