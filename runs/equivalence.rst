@@ -136,6 +136,66 @@ selection was found unread. With the selection written as a chain of
 two-way selections (commit a1d895b) the same bits are found unread and
 the block is equivalent; the base's netlist is the same either way.
 
+Gated grade
+~~~~~~~~~~~
+
+With the register-bank clock gates (doc/plan.rst, Register-bank clock
+gates) the block of the grade is proved in two parts. The RTL is proved
+against the block with each of the 969 inferred gates turned back into
+enable multiplexers in front of its flops, with the unit gates compared
+as cells as before, and that block against the gated one, with each gate
+and its flops taken as the enable that synthesis turned into it. The
+register pairing accounts every inferred gate against the synthesis
+register record: a gate must clock exactly the flops that the record puts
+behind it and drive nothing else. The placed and final steps take the
+gates, the layout's 1,044 copies included, as enables too. Figures of
+the working build of the gated grade, every proof on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - wall time
+   * - RTL to the block with the gates turned back into enables
+     - EQUIVALENT
+     - 24.8 s
+   * - that block to the gated block
+     - EQUIVALENT
+     - 3.5 s
+   * - register pairing
+     - PASS, 10,913 reference bits (10,742 by name, 9 in flops with a set pin, 162 removed as unread); 10,751 flops, 7,057 of them behind 969 inferred gates
+     - not timed alone
+   * - kept modules
+     - 12 of 12 EQUIVALENT
+     - within the 76 s of make equivalence-rtl-proof GRADE=s16
+   * - synthesized to placed, 2,013 gates
+     - EQUIVALENT
+     - 3.5 s
+   * - synthesized to final
+     - EQUIVALENT
+     - 4.3 s
+
+``make equivalence-gate-negative GRADE=s16`` opens the gate in front of
+u_root.g_engine[0].u_engine.g_lane[1].operand_q[5] on the inverse of its
+enable, once in the placed netlist and once in the gated block, and both
+end NOT-EQUIVALENT with the differing point on that register. The pairing
+fails when the record puts a flop behind another gate than the netlist
+does, and when a flop's clock pin is moved to clk.
+
+The synthesis hints were tried and do not serve this proof: their stages
+hold the kept modules whole and no inferred gate (gating is the last step
+of synthesis), so none of them can be read against the block with its
+boxes, and a whole-design run with them left 9,191 points undecided after
+595 s. A first attempt with the gates taken as enables in the single
+block proof ended with no answer after 900 s: taken as an enable, the
+unit gate of the solve unit wraps the multiply-accumulate's next state,
+and 59 of its points stayed open. In that run the checker's diagnosis
+also paired u_window's read_pending, write_q and start_e2 by behaviour
+across names, which carry one waveform from reset, and listed four
+points as differing in a state that no run from reset reaches; with
+registers paired by name they agree.
+
 Thread count and hints of the flat proof
 ----------------------------------------
 
