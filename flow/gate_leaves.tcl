@@ -107,3 +107,6 @@ dict for {key gates} $banks {
     }
 }
 utl::info FLW 937 "[dict size $banks] register banks, $flops flops in $leaves leaves, $added gates copied and $removed removed, $moved flops moved to another gate of their bank"
+
+# the copies join the supply nets, as every cell did at the floorplan
+global_connect
