@@ -1093,3 +1093,27 @@ read +1.550 to +5.958 ns) and +1.860 ns on a bank gate
 (clockgate$_513_leaf10). At the fast corner the worst hold is +0.602 ns
 on a unit gate and +0.089 ns on a bank gate (clockgate$_205_leaf1). With
 clk at 2 ns in place of 8.333 ns the report fails on 1,728 enables.
+
+Own checks
+~~~~~~~~~~
+
+``make checks-grade GRADE=s16`` and ``make checks-revision GRADE=s16`` in
+the working build, on the layout signed off above::
+
+    arnica_doa_s16: 11 passed, 1 pending, 0 failed
+    arnica_doa_s16_eco: 6 passed, 0 pending, 0 failed
+
+The grade's checks now take the four-state reset check of the final
+netlist (``make xcheck-final``, with the gates' latches starting
+unknown), the scan_en report, whose tree of 2,997 buffers and inverters
+reaches all 12,781 sinks with the 2,020 gates' test enables among them,
+the gate-enable report and the inverted gate of
+``make equivalence-gate-negative``. The pending line is
+``sram-hold-check``, open in signoff/pending (s16_sram_hold_margin).
+
+The placed check first failed on the supply pins of the 1,044 gate
+copies, which the placement hook made after the floorplan had joined
+every cell to the supply nets. The hook now joins them too. The layout
+built again with that change has the same final DEF and netlist, byte for
+byte, as the one signed off, and a GDS that differs only in the dates of
+its records, so the sign-off above was not run again.
