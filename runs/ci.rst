@@ -13,6 +13,66 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit 78cff74, the gated grade
+--------------------------------------
+
+Made in a fresh clone of main at 78cff74, whose grade infers
+register-bank clock gates and proves its block in two steps
+(runs/equivalence.rst, Gated grade), with a build folder of its own.
+Nothing else ran on the machine but the writing of records. It ended
+``ci: 14 passed, 0 failed`` in 573 s with the package install. The
+grade's lane set the time (bench sign-off 403 s, proof 107 s, early
+check 59 s), and the base's lane took 495 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 281
+   * - bench
+     - passed
+     - 8
+   * - bench-fb-bound-negative
+     - passed
+     - 2
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 34
+   * - place-gp
+     - passed
+     - 27
+   * - equivalence
+     - passed
+     - 56
+   * - early
+     - passed
+     - 73
+   * - place
+     - passed
+     - 10
+   * - check-floorplan
+     - passed
+     - 2
+   * - grade-bench-signoff
+     - passed
+     - 403
+   * - grade-proof
+     - passed
+     - 107
+   * - grade-early
+     - passed
+     - 59
+
 Run with the grade's steps in a second lane, on 8b5ff80
 -------------------------------------------------------
 
