@@ -826,7 +826,12 @@ adds copies of the bank's gate, on the same clock, enable and test
 enable, where the parts outnumber the gates. Each gate then stands at
 the centroid of its leaf and drives it directly, in the place of the leaf
 buffer, and the tree builder takes the gate's delay into its balance.
-The unit gates keep their branches from the trunk's end.
+The unit gates keep their branches from the trunk's end. The gates are
+sinks of the unit gates' trees, and the tree builder hangs each where
+its balance puts it, four to seven buffers below its unit gate (six for
+1,413 of the 2,013, read on the tree stage's database), not on a level
+chosen by the flow. The flops' mean and the SRAM clock pins' lead are
+left to that balance, and the insertion delay rose by 0.32 ns.
 
 .. list-table::
    :header-rows: 1
