@@ -1058,7 +1058,13 @@ that came out 0.59 ns over the routed release 2.0 tree as well), and it
 was not restructured: routed and extracted, it meets the plan's 2.6 ns
 and 0.5 ns at the slow corner. Its insertion delay is 0.32 ns above
 release 2.0's, of which the gates' own delay over a leaf buffer accounts
-for about 0.17 ns.
+for about 0.17 ns. The flops' mean arrival at the slow corner rose from
+2.164 to 2.446 ns, and the SRAM clock pins now come 0.004 ns after that
+mean to 0.222 ns before it, against 0.037 to 0.222 ns before it in
+release 2.0 (per-sink tables of ``make clock-report-base GRADE=s16``
+in both builds, build/s16/clock/base/slow.clk.tsv). At the fast corner
+the lead is 0.006 to 0.082 ns, against 0.021 to 0.085 ns. So the mean
+was not kept, and the lead was kept within 0.04 ns at its short end.
 
 Worst paths
 ~~~~~~~~~~~
