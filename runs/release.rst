@@ -1,6 +1,45 @@
 Release builds
 ==============
 
+Release 2.1 build of commit b522267, make signoff
+--------------------------------------------------
+
+Release 2.1 is to hold the four configurations with the speed grade's
+register-bank clock gates (doc/plan.rst, Register-bank clock gates).
+``make signoff THREADS=8`` started on 2026-12-24 at 19:26 in a fresh
+clone of commit b522267 with an empty build folder, with nothing else
+on the machine, and ``make release`` is to follow on the same build. The
+lines below are those written when this section was committed, while
+the grade's revision was still being signed off::
+
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_s16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - wall time
+     - machine peak
+   * - arnica_doa
+     - 1,363 s
+     - 24.4 GB
+   * - arnica_doa_eco
+     - 1,452 s
+     - 25.9 GB
+   * - arnica_doa_s16
+     - 2,458 s
+     - 35.4 GB
+
+The base's synthesized netlists (bc935bff and 507849d5), its final DEF,
+odb and netlist and its revision's DEF and netlist are byte-identical
+to those of the release 2.0 build, so the base and its revision stay as
+released in 1.2. The grade's synthesized netlist (0bb01556), its final
+DEF (beb691e1) and netlist (864ee201) and its revision's DEF (9033339b)
+are byte-identical to those of the working build that runs/power_s16.rst
+and runs/revision_s16.rst record.
+
 Release 2.0 (commit b7fbabd)
 ----------------------------
 
