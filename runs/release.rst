@@ -8,13 +8,21 @@ Release 2.1 is to hold the four configurations with the speed grade's
 register-bank clock gates (doc/plan.rst, Register-bank clock gates).
 ``make signoff THREADS=8`` started on 2026-12-24 at 19:26 in a fresh
 clone of commit b522267 with an empty build folder, with nothing else
-on the machine, and ``make release`` is to follow on the same build. The
-lines below are those written when this section was committed, while
-the grade's revision was still being signed off::
+on the machine, and ``make release`` is to follow on the same build.
+make signoff ended with exit 0 after 9,218 s::
 
     SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS arnica_doa_s16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_s16_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    base: 12 passed, 0 pending, 0 failed
+    revision: 6 passed, 0 pending, 0 failed
+    arnica_doa_s16: 11 passed, 1 pending, 0 failed
+    arnica_doa_s16_eco: 6 passed, 0 pending, 0 failed
+
+The pending own check is the grade's sram-hold-check, open in
+signoff/pending (s16_sram_hold_margin). The runs/signoff.csv that the
+four runs wrote is the committed one, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +39,9 @@ the grade's revision was still being signed off::
    * - arnica_doa_s16
      - 2,458 s
      - 35.4 GB
+   * - arnica_doa_s16_eco
+     - 2,198 s
+     - 40.2 GB
 
 The base's synthesized netlists (bc935bff and 507849d5), its final DEF,
 odb and netlist and its revision's DEF and netlist are byte-identical
