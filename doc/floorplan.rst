@@ -584,7 +584,8 @@ takes a branch of its own from the trunk's end, one sg13g2_buf_16 every
 trunk's end, which keeps its fanout at 8.
 
 Below the unit gates stand the register-bank gates that synthesis infers
-for the grade (doc/plan.rst, Register-bank clock gates). After global
+for the grade since release 2.1 (doc/plan.rst, Register-bank clock
+gates). After global
 placement flow/gate_leaves.tcl deals each bank's flops out by location,
 halving a bank along its wider spread until every part holds at most
 eight flops (CLOCK_GATE_LEAF_SIZE) and 32 fF of flop pins and estimated
@@ -609,7 +610,8 @@ arnica_doa_s16). This tree was not redesigned, because routed and
 extracted it meets the limits (runs/power_s16.rst, Tries). The figures
 below are those of ``make clock-report GRADE=s16`` on the routed final
 layout and its flow extraction, with the SDC's driving cell at the clk
-and pclk ports counted.
+and pclk ports counted; the release 2.1 build wrote the same per-sink
+tables, byte for byte (runs/release.rst, Release 2.1).
 
 .. list-table::
    :header-rows: 1

@@ -57,6 +57,12 @@ another gap, the supply stripes and feed points, the power, the scan
 chain length and the clock figures. The top level must be planned for
 the outline, pin windows and feed points of the grade that it takes.
 
+Release 2.1 (commit b522267) gives the speed grade register-bank clock
+gates (doc/plan.rst, Register-bank clock gates): it draws 113.81 mW at
+the workload where release 2.0 drew 133.51 mW, and its clock arrives
+about 0.32 ns later (Clocks). Its outline, pins, feed points and
+budgets, and the base and the base's revision, are those of release 2.0.
+
 Outline
 -------
 
@@ -187,7 +193,7 @@ inside the block. Each revision has its grade's stripes.
    * - static drop, worst rail, release 2.0
      - 0.097% (1.16 mV)
      - 0.102% (1.22 mV)
-   * - power at the workload and static drop with register-bank gates
+   * - power at the workload and static drop, release 2.1, with register-bank gates
      -
      - 113.81 mW, 0.077% (0.92 mV)
 
@@ -200,19 +206,19 @@ die's lower edge, with one feed point at each crossing
 The release 2.0 figures are those of each grade's sign-off in the
 release 2.0 build (runs/release.rst, Release 2.0), against a limit of 3%
 for the drop. In that build the base's ECO revision draws 93.59 mW and
-the grade's 133.56 mW. The main branch has since put register-bank clock
-gates into the speed grade alone (doc/plan.rst, Register-bank clock
-gates). The gated grade's figures are those of its sign-off with
---record in the working build (build/s16/signoff/grade/report.json),
-with the same feed points. Its ECO revision, signed off the same way,
-draws 113.86 mW with the same drop
-(build/s16/signoff/revision/report.json). A wider strap pitch than
+the grade's 133.56 mW. Release 2.1 puts register-bank clock gates into
+the speed grade alone (doc/plan.rst, Register-bank clock gates). The
+gated grade's figures are those of its sign-off with --record in the
+release 2.1 build (runs/release.rst, Release 2.1), with the same feed
+points; they equal those of its first sign-off in the build where it was
+closed (runs/power_s16.rst, Gated grade). Its ECO revision, signed off
+the same way, draws 113.86 mW with the same drop. A wider strap pitch than
 150 um is not covered by this analysis.
 
 The grade's power falls into the sign-off's groups as below, at the
 typical corner and the workload. The release 2.0 column is the released
-grade's (runs/power_s16.rst, Release 2.0 breakdown) and the gated
-column that of the working build's sign-off above (runs/power_s16.rst,
+grade's (runs/power_s16.rst, Release 2.0 breakdown) and the release 2.1
+column that of the gated grade's sign-off above (runs/power_s16.rst,
 Gated grade). In release 2.0, 49.91 mW of the registers' power is
 internal power of their clock pins.
 
@@ -222,7 +228,7 @@ internal power of their clock pins.
    * - group of arnica_doa_s16
      - release 2.0
      - share
-     - gated grade
+     - release 2.1
      - share
    * - clock network
      - 28.58 mW (1,961 buffers and gates)
@@ -254,7 +260,7 @@ By unit, with each unit's registers, logic and clock leaves, in
 release 2.0 u_root draws 45.35 mW, u_solve 20.30 mW, u_covariance
 19.20 mW, u_angle 16.53 mW, u_track 10.02 mW and u_window 5.11 mW, and
 the remaining units, the top level and the trunk of the clock tree
-6.54 mW together. In the gated grade the same units draw 39.58, 15.28,
+6.54 mW together. In release 2.1 the same units draw 39.58, 15.28,
 16.93, 14.06, 7.92 and 2.86 mW, and the rest 6.73 mW.
 
 Antennas at the block's edge
@@ -406,7 +412,7 @@ views and the SDC without driving cells, so the delays start from an
 ideal edge at the pin, as the timing views do. The figures below are
 those of the views of Views, given as earliest to latest sink with the
 skew in parentheses, in ns. The speed grade has two sets, that of
-release 2.0 and that of the gated grade of the working build.
+release 2.0 and that of release 2.1 with the register-bank gates.
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +462,12 @@ release 2.0 and that of the gated grade of the working build.
      - 0.588 to 0.592 (0.004)
      - 0.383 to 0.386 (0.002)
      - 0.267 to 0.269 (0.002)
-   * - gated speed grade and its ECO revision
+   * - speed grade and its ECO revision, release 2.1
      - clk
      - 2.188 to 2.545 (0.357)
      - 1.420 to 1.651 (0.231)
      - 0.999 to 1.138 (0.140)
-   * - gated speed grade and its ECO revision
+   * - speed grade and its ECO revision, release 2.1
      - pclk
      - 0.376 to 0.382 (0.007)
      - 0.248 to 0.251 (0.003)
@@ -685,13 +691,15 @@ example), and each revision's after its grade.
 The figures of this chapter's Views and Clocks sections are those of
 the views that make signoff wrote in the release 2.0 build
 (runs/release.rst, Release 2.0), from the final layouts of that build,
-except those marked as the gated grade's. These come from
-``make views GRADE=s16`` in the working build, on the gated grade's
-final layout and its revision (build/s16/flow/eco/results and
-build/s16/revision/results). Their files have the names above, with the
-cell arnica_doa in the abstract and the netlist and the Liberty
-libraries arnica_doa_s16_func_slow to arnica_doa_s16_shift_fast, and
-their pin tables give the windows of Pins.
+except those marked as release 2.1's or the gated grade's. These come
+from ``make views GRADE=s16`` on the gated grade's final layout and its
+revision (build/s16/flow/eco/results and build/s16/revision/results);
+the release 2.1 build wrote every one of these files byte for byte as
+the build where the gated grade was closed. Their files have the names
+above, with the cell arnica_doa in the abstract and the netlist and the
+Liberty libraries arnica_doa_s16_func_slow to
+arnica_doa_s16_shift_fast, and their pin tables give the windows of
+Pins.
 The base's views other than arnica_doa_clock.tsv are byte-identical to
 those that make signoff wrote at commit 1405ee2.
 
@@ -820,19 +828,19 @@ These were:
      - 4.201
      - 2.688
      - 1.802
-   * - gated speed grade
+   * - speed grade, release 2.1
      - func
      - clk to res_data[0]
      - 3.355
      - 2.159
      - 1.474
-   * - gated speed grade
+   * - speed grade, release 2.1
      - shift
      - clk to scan_out[0]
      - 4.203
      - 2.742
      - 1.886
-   * - gated speed grade's ECO revision
+   * - speed grade's ECO revision, release 2.1
      - func
      - clk to res_data[0] (south edge)
      - 4.692

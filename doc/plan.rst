@@ -838,7 +838,7 @@ left to that balance, and the insertion delay rose by 0.32 ns.
 
    * - figure
      - release 2.0
-     - gated grade
+     - release 2.1, gated
    * - cells in synthesis (flat)
      - 136,792
      - 122,930
@@ -875,6 +875,8 @@ signoff/arnica_doa_s16_eco.toml, includes the grade's locked limits and
 feed points, times snap_* and res_* at 4.4 ns, and freezes everything
 but the 65 result pins against the grade's final DEF. The grade's
 locked limits carry its frozen outline, 2,985.76 by 1,990.48 um, as a
-goal on die_area_um2 of at most 5,943,200 um2. Release 2.0 holds the
+goal on die_area_um2 of at most 5,943,200 um2. Release 2.0 held the
 four configurations (arnica_doa, arnica_doa_eco, arnica_doa_s16 and
-arnica_doa_s16_eco) from one checkout.
+arnica_doa_s16_eco) from one checkout, and release 2.1 (commit b522267)
+holds them with the grade's register-bank clock gates, signed off and
+released from one fresh checkout (runs/release.rst, Release 2.1).

@@ -8,8 +8,9 @@ Release 2.1 is to hold the four configurations with the speed grade's
 register-bank clock gates (doc/plan.rst, Register-bank clock gates).
 ``make signoff THREADS=8`` started on 2026-12-24 at 19:26 in a fresh
 clone of commit b522267 with an empty build folder, with nothing else
-on the machine, and ``make release`` is to follow on the same build.
-make signoff ended with exit 0 after 9,218 s::
+on the machine, and ``make release THREADS=8`` followed on the same build
+(Release bars of 2.1, below). The commits after b522267 change records
+and documents alone. make signoff ended with exit 0 after 9,218 s::
 
     SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -49,7 +50,125 @@ to those of the release 2.0 build, so the base and its revision stay as
 released in 1.2. The grade's synthesized netlist (0bb01556), its final
 DEF (beb691e1) and netlist (864ee201) and its revision's DEF (9033339b)
 are byte-identical to those of the working build that runs/power_s16.rst
-and runs/revision_s16.rst record.
+and runs/revision_s16.rst record. The grade's sign-off figures equal
+that build's, all 90 of the grade and 95 of its revision, but for the
+simulation's wall time, and the views that make signoff wrote for the
+grade and its revision (build/s16/views) and the clock reports' per-sink
+tables are byte-identical to that build's too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - arnica_doa
+     - arnica_doa_eco
+     - arnica_doa_s16
+     - arnica_doa_s16_eco
+   * - setup slack, slow corner
+     - +0.274 ns
+     - +0.274 ns
+     - +0.375 ns
+     - +0.375 ns
+   * - hold slack, fast corner, both modes
+     - +0.043 ns
+     - +0.043 ns
+     - +0.059 ns
+     - +0.059 ns
+   * - res_* at 4.4 ns, setup and hold (flow extraction)
+     -
+     - +1.430, +0.414 ns
+     -
+     - +0.923, +0.619 ns
+   * - synthesized cells, registers
+     - 91,424, 7,684
+     - the same netlist
+     - 122,949, 10,751 (969 bank gates)
+     - the same netlist
+   * - die
+     - 2,656.96 by 1,771.24 um
+     - the same
+     - 2,985.76 by 1,990.48 um
+     - the same
+   * - power at the workload (at most 120 mW for the grade), static drop
+     - 93.57 mW, 0.097%
+     - 93.59 mW, 0.097%
+     - 113.81 mW, 0.077%
+     - 113.86 mW, 0.077%
+   * - clock latency and skew at the registers
+     - 2.223, 0.207 ns
+     - 2.223, 0.207 ns
+     - 2.435, 0.323 ns
+     - 2.436, 0.323 ns
+   * - wire length
+     - 5.64 m
+     - 5.69 m
+     - 8.91 m
+     - 8.96 m
+   * - cells added by the revision
+     -
+     - 278
+     -
+     - 390
+   * - DRC markers, LVS
+     - 0, 13 of 13
+     - 0, 13 of 13
+     - 0, 13 of 13
+     - 0, 13 of 13
+   * - global routing, end of the stage
+     - 87 tracks on 79 edges (open)
+     - the base's
+     - 566 tracks on 353 edges (open)
+     - the grade's
+   * - routed SRAM hold at the flow's 0.2 ns margin (make sram-hold-check)
+     - not among its own checks
+     - not among its own checks
+     - 0.156 ns (open)
+     - not among its own checks
+
+Release bars of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+``make release THREADS=8`` ran on the same build and the same untouched
+checkout from 2026-12-24 22:30 to 2026-12-25 00:24, with nothing else on
+the machine, and ended with exit 0 after 6,819 s (1 h 54 min). It ran
+the four configurations one at a time with --release and without
+--record, so the record item compared each configuration's figures
+against runs/signoff.csv as committed and as make signoff had written it
+(17 of 17 items in each), and the goals item passed 4 of 4 in each; the
+grade's goals include its frozen outline (die_area_um2 5,943,096 um2
+against at most 5,943,200)::
+
+    SIGNOFF PASS arnica_doa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_s16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS arnica_doa_s16_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - run of make release
+     - wall time
+     - machine's used memory at the peak
+   * - arnica_doa
+     - 1,327 s
+     - 24.5 GB
+   * - arnica_doa_eco
+     - 1,397 s
+     - 26.0 GB
+   * - arnica_doa_s16
+     - 1,983 s
+     - 36.1 GB
+   * - arnica_doa_s16_eco
+     - 2,108 s
+     - 40.2 GB
+   * - make release in all
+     - 6,819 s
+     - 40.2 GB
+
+The times and peaks come from build/signoff/release_memory.tsv, sampled
+as for make signoff. make signoff and make release together took
+16,037 s (4 h 27 min). The checkout's working tree was unchanged after
+both (git status clean).
 
 Release 2.0 (commit b7fbabd)
 ----------------------------
