@@ -13,6 +13,68 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit 106fafe, release 2.1 recorded
+-------------------------------------------
+
+Made in a fresh clone of main at 106fafe, the head once release 2.1 was
+recorded (runs/release.rst, Release 2.1), with a build folder of its
+own, from 00:29 to 00:40 on 2026-12-25. Nothing else ran on the machine.
+It ended ``ci: 14 passed, 0 failed`` in 629 s with the package install,
+within the 20-minute aim. The grade's lane set the time (bench sign-off
+438 s, proof 123 s, early check 64 s, 625 s in all), and the base's lane
+took 559 s. Against the run of 78cff74 below, the bench sign-offs took
+35 s more in each lane; RTL, bench and flow are the same at both
+commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 316
+   * - bench
+     - passed
+     - 8
+   * - bench-fb-bound-negative
+     - passed
+     - 2
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 35
+   * - place-gp
+     - passed
+     - 30
+   * - equivalence
+     - passed
+     - 59
+   * - early
+     - passed
+     - 94
+   * - place
+     - passed
+     - 12
+   * - check-floorplan
+     - passed
+     - 1
+   * - grade-bench-signoff
+     - passed
+     - 438
+   * - grade-proof
+     - passed
+     - 123
+   * - grade-early
+     - passed
+     - 64
+
 Run of commit 78cff74, the gated grade
 --------------------------------------
 
