@@ -13,6 +13,66 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit f89a694, release 2.1 with its open rows
+-----------------------------------------------------
+
+Made in a fresh clone of main at f89a694, which adds to 106fafe below
+the project's pending rows s16_first_tree_restructure and
+s16_bank_gate_level and documents alone, with a build folder of its
+own, from 00:45 to 00:55 on 2026-12-25. Nothing else ran on the machine.
+It ended ``ci: 14 passed, 0 failed`` in 611 s with the package install,
+within the 20-minute aim. The grade's lane set the time (607 s), and the
+base's lane took 518 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 279
+   * - bench
+     - passed
+     - 7
+   * - bench-fb-bound-negative
+     - passed
+     - 1
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 34
+   * - place-gp
+     - passed
+     - 29
+   * - equivalence
+     - passed
+     - 58
+   * - early
+     - passed
+     - 93
+   * - place
+     - passed
+     - 13
+   * - check-floorplan
+     - passed
+     - 2
+   * - grade-bench-signoff
+     - passed
+     - 405
+   * - grade-proof
+     - passed
+     - 133
+   * - grade-early
+     - passed
+     - 69
+
 Run of commit 106fafe, release 2.1 recorded
 -------------------------------------------
 
