@@ -10,7 +10,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan_mode is high while shifting, so the reset pins bypass the synchronizers and the unit clock gates stay open
+# scan_mode is high while shifting, so the reset pins bypass the synchronizers. scan_en holds the unit clock gates open on their test enable.
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads

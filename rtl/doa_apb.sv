@@ -3,7 +3,6 @@ module doa_apb
 (
   input  logic        pclk,
   input  logic        presetn_sync_n,
-  input  logic        bridge_reset_n,
   input  logic        clock_domain_reset,
   input  logic        scan_en,
   input  logic [11:0] apb_paddr,
@@ -30,9 +29,11 @@ module doa_apb
   logic finish;
   logic fail;
 
+  // Every register of this half is reset by presetn alone. The clk domain's reset reaches it only through
+  // u_domain_reset and, as a fallen acknowledge, through u_acknowledge, so it acts at pclk edges only.
   doa_sync u_acknowledge (
     .clk(pclk),
-    .rst_n(bridge_reset_n),
+    .rst_n(presetn_sync_n),
     .data_in(bridge_acknowledge),
     .data_out(acknowledge_seen)
   );
@@ -75,9 +76,11 @@ module doa_apb
     end
   end
 
-  // request, held in reset by either reset
-  always_ff @(posedge pclk or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
+  // request, withdrawn while the clk domain is in reset
+  always_ff @(posedge pclk or negedge presetn_sync_n) begin
+    if (!presetn_sync_n) begin
+      bridge_request <= 1'b0;
+    end else if (domain_reset_seen) begin
       bridge_request <= 1'b0;
     end else if (start) begin
       bridge_request <= 1'b1;

@@ -5,7 +5,6 @@ module doa_regs
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        bridge_reset_n,
   input  logic        scan_en,
   input  logic        bridge_request,
   input  logic [11:0] bridge_address,
@@ -43,6 +42,8 @@ module doa_regs
   } word_t;
 
   logic        request_seen;
+  logic        request_low_seen;
+  logic        table_abandoned;
   logic        start;
   logic        table_access;
   logic        register_access;
@@ -56,15 +57,20 @@ module doa_regs
   logic        clear_overrun;
   logic        clear_repeated;
 
-  doa_sync u_request (
+  // Every register of this half is reset by rst_n alone; presetn reaches it only as a withdrawn request, through
+  // u_request. The synchronizer resets high, so that a request is served only once it has been seen low since
+  // the reset: one that was raised before the reset is withdrawn by the pclk half, not served.
+  doa_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_request (
     .clk(clk),
-    .rst_n(bridge_reset_n),
+    .rst_n(rst_n),
     .data_in(bridge_request),
     .data_out(request_seen)
   );
 
   // address and data are held by the pclk half while the request is high
-  assign start = request_seen & ~bridge_acknowledge & ~tbl_request;
+  assign start = request_seen & request_low_seen & ~bridge_acknowledge & ~tbl_request;
   assign table_access = bridge_address[11];
   assign register_access = bridge_address[11:5] == 7'd0;
   assign word = word_t'(bridge_address[4:2]);
@@ -83,26 +89,45 @@ module doa_regs
     endcase
   end
 
-  // handshake and table requests
-  always_ff @(posedge clk or negedge bridge_reset_n) begin
-    if (!bridge_reset_n) begin
+  // Handshake and table requests. A request withdrawn during its table access (presetn of the pclk half)
+  // marks the access abandoned: it still runs to tbl_done, so that the angle unit never holds two, and it is
+  // not acknowledged, so that a request raised after the withdrawal is served by an access of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_low_seen <= 1'b0;
       bridge_acknowledge <= 1'b0;
-      bridge_read_data <= '0;
-      bridge_error <= 1'b0;
       tbl_request <= 1'b0;
-    end else if (start && table_access) begin
-      tbl_request <= 1'b1;
-    end else if (start) begin
-      bridge_acknowledge <= 1'b1;
+      table_abandoned <= 1'b0;
+    end else begin
+      if (!request_seen) begin
+        request_low_seen <= 1'b1;
+      end
+      if (start && table_access) begin
+        tbl_request <= 1'b1;
+      end else if (start) begin
+        bridge_acknowledge <= 1'b1;
+      end else if (tbl_request && tbl_done) begin
+        tbl_request <= 1'b0;
+        table_abandoned <= 1'b0;
+        bridge_acknowledge <= request_seen & ~table_abandoned;
+      end else if (bridge_acknowledge && !request_seen) begin
+        bridge_acknowledge <= 1'b0;
+      end
+      if (tbl_request && !tbl_done && !request_seen) begin
+        table_abandoned <= 1'b1;
+      end
+    end
+  end
+
+  // The data that the acknowledge qualifies have no reset, so that the clk domain's reset never changes them
+  // while the pclk half may take them.
+  always_ff @(posedge clk) begin
+    if (start && !table_access) begin
       bridge_read_data <= register_access && !bridge_write ? register_value : 32'd0;
       bridge_error <= ~register_access;
     end else if (tbl_request && tbl_done) begin
-      tbl_request <= 1'b0;
-      bridge_acknowledge <= 1'b1;
-      bridge_read_data <= bridge_write ? 32'd0 : {16'd0, tbl_read_data};
+      bridge_read_data <= tbl_write ? 32'd0 : {16'd0, tbl_read_data};
       bridge_error <= 1'b0;
-    end else if (bridge_acknowledge && !request_seen) begin
-      bridge_acknowledge <= 1'b0;
     end
   end
 

@@ -83,9 +83,9 @@ reason = "set by the clk side with the rise of bridge_acknowledge and held until
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-to = ["u_reset_clk.meta", "u_reset_clk.release_n", "u_reset_pclk.meta", "u_reset_pclk.release_n", "u_preset_clk.meta", "u_preset_clk.release_n", "u_preset_pclk.meta", "u_preset_pclk.release_n"]
+to = ["u_reset_clk.meta", "u_reset_clk.release_n", "u_reset_pclk.meta", "u_reset_pclk.release_n", "u_preset_pclk.meta", "u_preset_pclk.release_n"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of clk and one of pclk"
+reason = "each reset is asserted at once and released through a two-flop synchronizer of its own clock, and rst_n through one of pclk too, whose output the pclk side synchronizes again as a level"
 
 # In shift mode scan_mode takes both reset pins past their synchronizers to the flops' asynchronous resets
 [[crossing]]
