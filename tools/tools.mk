@@ -29,7 +29,7 @@ EQUIV_CLOCK_GATES := echo "clock_gates: as_enables";
 EQUIV_GATE_RECORD = $(SYNTH_DIR)/registers.tsv
 CLOCK_GATE_SDC := constraints/arnica_doa_s16_synth.sdc
 SYNTH_GATING := CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=8 CLOCK_GATE_SDC=$(CLOCK_GATE_SDC) \
-  CLOCK_GATE_EXCEPT="u_apb u_regs u_reset_clk u_preset_clk u_reset_pclk u_preset_pclk"
+  CLOCK_GATE_EXCEPT="u_apb u_regs u_reset_clk u_reset_pclk u_preset_pclk"
 endif
 
 # $(call synthesize,out_dir,slot_cycles): the flat netlist for the layout, the hierarchical one for the proof,
