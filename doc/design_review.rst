@@ -38,7 +38,7 @@ those of tests/cases/make_vectors.py.
    * - 4
      - A one-cycle presetn pulse between two transfers: the clk half misses the short request low and the next write ends without being performed.
      - serious
-     - Four-phase handshake, both resets synchronized into both domains, each half held in reset while either reset is active, requests only with the acknowledge low and the clk domain out of reset, apb_pslverr for a transfer that a reset meets.
+     - Four-phase handshake, each half reset by its own domain's reset alone and told of the other's through synchronizers (case 47), requests only with the acknowledge low and the clk domain out of reset, apb_pslverr for a transfer that a reset meets.
      - Bench: one-cycle presetn between transfers, rst_n during a transfer, access in the first cycle after each reset
    * - 5
      - rst_n in mid-traffic: the next snapshots subtract old products that were never added, so the sums stay wrong.
@@ -98,7 +98,7 @@ those of tests/cases/make_vectors.py.
    * - 16
      - Snapshots spaced 17 cycles apart at N = 16 collide in a modulo schedule (steps 13 and 30 on one multiplier), and u_track reads meet earlier writes.
      - serious
-     - No modulo schedule: the solve and root units deal snapshots to ceil(L / N) engines in turn, the angle unit uses each resource at fixed edges within 12 edges of a start, every memory's access window is at most 12 cycles, the track words are read once per snapshot, and track writes wait for free cycles. Any spacing of N or more is legal.
+     - No modulo schedule: the solve and root units deal snapshots to ceil(L / N) engines in turn, the angle unit uses each resource at fixed edges within a span of at most 12 edges, every memory's access window is at most 12 cycles, the track words are read once per snapshot, and track writes wait for free cycles. Any spacing of N or more is legal.
      - Bench run traffic at N = 24 with off-grid gaps of 24 to 47 cycles, including pairs whose track reads meet the queued writes of an earlier snapshot
    * - 17
      - An arrival at sin(theta) = 0.998 falls in the last table step, whose upper entry would be entry 512.
@@ -226,7 +226,7 @@ the grade that covers it.
      - Solve and root engines are paired in lanes by one turn register, each solve engine with output registers of its own that only its root engine reads, and the root results are held a cycle before one collect register, whose cycle comes out of the result unit's padding (doc/plan.rst, Pipeline).
      - runs/lanes_s16.rst (hand-off slack at placement before and after), the grade's sign-off slack, and the bench's latency of exactly 90 cycles in every grade run
    * - 33
-     - The angle unit's engine count contradicted itself, and with it the planned size and the outline: two angle engines at N = 16 were built into the earlier 138,770 cells, while the RTL uses every angle resource within 12 edges and needs none.
+     - The angle unit's engine count contradicted itself, and with it the planned size and the outline: two angle engines at N = 16 were built into the earlier 138,770 cells, while the RTL uses every angle resource within a span of at most 12 edges and needs none.
      - serious
      - The angle unit has no engines at any N. The grade's size is counted by unit with engines by instance at each synthesis, and the planned size corrected from the count (doc/plan.rst, Speed grade arnica_doa_s16).
      - make size-record GRADE=s16 (runs/size_s16.rst: two solve and two root engines, no angle engine, four track entries); the grade's workload with all 64 groups at 16-cycle spacing, every result equal to the model's
@@ -314,3 +314,25 @@ each with the run or test of the gated grade that covers it.
      - minor
      - doc/floorplan.rst states the measured figure, which no requirement bounds. Gating changes no chain length: the gated layout stitches 889 or 890 flops a chain, as before.
      - make scan-shift GRADE=s16 on the gated grade's routed netlist at its stitched lengths, passed
+
+Reset crossings of the APB bridge
+---------------------------------
+
+The APB bridge was worked through again for a reset of one domain
+alone falling inside the setup and hold window of an edge of the other
+clock, which zero-delay simulation of the block cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 47
+     - Each half of the APB bridge was held in reset by both resets, asserted at once, so the other domain's reset cleared its handshake registers between edges of its own clock while registers that reset does not clear sampled them. rst_n inside the setup window of a pclk edge could end a transfer without error and leave the pclk half waiting for an acknowledge that never comes, which hangs the APB port until presetn. presetn at the clk edge where the angle unit takes a table read could let it serve a write to an entry that mixes the read's address with the last write's.
+     - serious
+     - The pclk half is reset by presetn alone, learns of rst_n through u_domain_reset and withdraws its request while the clk domain is in reset. The clk half is reset by rst_n alone and learns of presetn only as a withdrawn request through its request synchronizer, which resets high so that a request raised before its reset is never served. A table access whose request is withdrawn runs to completion unacknowledged. The data that the acknowledge qualifies have no reset.
+     - make bench-reset-crossing: both resets asserted just before every edge of the other clock in register and table transfers, each window compared against the same reset just after the edge. make bench-reset-crossing-negative: the bench fails on copies of the RTL with the fault put back

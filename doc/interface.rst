@@ -36,7 +36,7 @@ Ports
      - 1
      -
      - north
-     - APB clock, 50 MHz, asynchronous to clk
+     - APB clock, 50 MHz, asynchronous to clk. It may stop between transfers, and processing does not need it.
    * - presetn
      - in
      - 1
@@ -160,7 +160,7 @@ Result word
      - number of arrivals, 0 to 3
    * - 57:50
      - quality
-     - weakest accepted pivot against the first, in 1/256, 255 at most; 0 when count is 0 or a value was clamped
+     - the last accepted pivot D_m against the first, in 1/256, 255 at most; 0 when count is 0 or the solve or the root unit was clamped
    * - 63:58
      - group
      - group of the snapshot
@@ -190,10 +190,11 @@ was cleared. A snapshot whose group's previous track update has not yet
 been written (see the specification, Memories) is a repeat: it is
 processed and updates the window, but its result has count 0 and
 quality 0, its track update is skipped, and REPEAT counts it. At a
-spacing of 24 cycles a group that comes back within three snapshots (78
-cycles) is a repeat. In the speed grade arnica_doa_s16, whose writes are
-queued one edge later, a group that comes back within four snapshots at
-a spacing of 16 cycles (79 cycles) is a repeat.
+spacing of 24 cycles a group that comes back within three snapshots
+(fewer than 78 cycles) is a repeat. In the speed grade arnica_doa_s16,
+whose writes are queued one edge later, a group that comes back within
+four snapshots at a spacing of 16 cycles (fewer than 79 cycles) is a
+repeat.
 
 Registers
 ---------
@@ -267,7 +268,8 @@ to the clk domain and are reset by rst_n alone.
      - kept
      - table entry (address - 0x800) / 4, 0 to 511
 
-The counters wrap at 2^32. The table has no reset value and keeps its
+ACCEPTED, OVERRUN and REPEAT count a snapshot at edge E+2 (the
+specification, Pipeline), and wrap at 2^32. The table has no reset value and keeps its
 contents through either reset. It must be loaded before the first
 snapshot whose result is used.
 
@@ -276,10 +278,13 @@ APB transfers
 
 The port is an APB3 slave with wait states. A transfer is taken into the
 clk domain by a four-phase request and acknowledge handshake, so that
-every transfer has wait states: a register access ends four to six pclk
+every transfer has wait states: a register access ends four to seven pclk
 cycles after its setup cycle (apb_pready high in that cycle), and a table
 access ends seven to fifteen cycles after it, because table lookups of
-the angle unit come first. apb_prdata is valid in the cycle in which
+the angle unit come first. An access to an unmapped address ends like a
+register access. A transfer that meets the reset of the clk domain ends
+with apb_pslverr two cycles after its setup cycle, or in the cycle that
+begins at the third rising pclk edge after rst_n falls if that is later. apb_prdata is valid in the cycle in which
 apb_pready is high with a read. Writes to the read-only registers ID and
 CONFIG end without error and change nothing.
 
@@ -309,17 +314,17 @@ Where requests meet
    * - table write while snapshots are in the angle unit
      - the order is free: a result in flight may use the old or the new entry
    * - configuration write (ORDER, GAIN, TABLE_END) while snapshots are in flight
-     - each unit takes the value at the edge at which it starts a snapshot (solve for ORDER at E+16, angle for TABLE_END at E+62, track for GAIN at E+64; at SLOT_CYCLES 12 to 23, as in the speed grade arnica_doa_s16, angle at E+63 and track at E+65); the value lands in the clk domain between the first access cycle and the cycle in which apb_pready rises
+     - each unit takes the value at the edge at which it starts a snapshot (solve for ORDER at E+16, angle for TABLE_END at E+62, track for GAIN at E+64; at SLOT_CYCLES 12 to 23, as in the speed grade arnica_doa_s16, angle at E+63 and track at E+65); the value lands at a clk edge after the first access cycle begins and before apb_pready rises
    * - counter write in the same cycle as an increment
      - the counter reads 1 afterwards
    * - APB transfer while the clk domain is in reset
      - ends with apb_pslverr, reads 0, changes nothing
    * - rst_n asserted during an APB transfer
-     - the transfer ends with apb_pslverr; a register write is lost with the reset, a table write leaves that entry either old or new and no other entry changed, so software must repeat it
+     - the transfer ends with apb_pslverr, unless apb_pready is already high or rises at one of the first two rising pclk edges after rst_n falls, when it ends as it would without the reset; a register write is lost with the reset, a table write leaves that entry either old or new and no other entry changed, so software must repeat it
    * - rst_n alone
      - clears the pipeline, window state, track busy flags, counters and configuration; results in flight are lost; the table is kept
    * - presetn alone
-     - resets the APB slave and the bridge; processing goes on and the configuration is unchanged; a transfer in progress is abandoned
+     - resets the APB slave, which withdraws a request of the bridge; processing goes on and the configuration is unchanged; a transfer in progress is abandoned, and a write in progress leaves its register or table entry either old or new and no other entry changed, so software must repeat it
    * - presetn pulse of one pclk cycle between two transfers
      - the second transfer is served normally once the reset has ended, and the first completed before the pulse
 
@@ -331,7 +336,8 @@ In scan shift mode scan_mode and scan_en are high and both clocks run at
 that with scan_mode high a snapshot offered in the cycle in which rst_n
 rises is accepted. scan_en holds the unit clock gates open for shifting
 and the memory enables low. The thirteen chains are stitched in the layout. Chains 0 to 11
-hold the clk domain, at most 700 flops each, and chain 12 holds the pclk
+hold the clk domain, at most 700 flops each in the base and 890 in the
+speed grade, and chain 12 holds the pclk
 domain alone, so no chain changes clock and no lockup latch is needed.
 rst_n and presetn must be held high while the chains shift, because
 they reach every flop's asynchronous reset directly in scan mode.

@@ -158,9 +158,11 @@ roots lie close to exp(j phi_k) of the arrivals. With every product a
             g1 = cmul(L_43, L_32) - L_42
             g0 = (cmul(L_42, L_21) - L_41) - cmul(L_43, h0)
 
-The solve is clamped if any L entry or coefficient is clamped. Its
-quality figure is ``min(255, (D_m r_1) >> (6 + n_1))``, the weakest
-accepted pivot against the first in 1/256.
+The solve is clamped if an L entry of pivots 1 to m or a product, sum
+or coefficient of the polynomial is clamped; saturation in the
+normalisation, the M updates and the angle unit does not count. Its
+quality figure is ``min(255, (D_m r_1) >> (6 + n_1))``, the last
+accepted pivot D_m against the first in 1/256.
 
 Root refinement
 ~~~~~~~~~~~~~~~
@@ -247,13 +249,13 @@ not to the arithmetic (runs/model_accuracy.rst gives the figures).
   of equal power at 20 dB, 7.65% of the results take a wrong wrap.
 - Two arrivals whose long-baseline phases coincide, such as two equal
   arrivals at plus and minus 30 degrees, give one root, and their
-  short-baseline phasors cancel. The block reports one arrival near 0
-  degrees with quality 255.
+  short-baseline phasors cancel. The block reports one arrival with
+  quality 255, at 0 degrees or, about as often, at 90 or -90 degrees.
 - A dead row breaks the shift structure of the rows. With row 3 dead and
   one arrival at 10 degrees the block reports two arrivals, 10.0 and
   67.4 degrees (scene dead_row of tests/cases/scene.py, 30 dB).
 - Near endfire the table's linear interpolation departs from asin: at
-  sin(theta) = 0.998 the loaded table gives 87.1 degrees for 86.4.
+  sin(theta) = 0.998 the loaded table gives 87.4 degrees for 86.4.
 
 
 Tracks
@@ -378,8 +380,8 @@ engines placed apart costs about 0.2 ns of logic and 0.4 ns of wire at
 the slow corner, which a full-period chain cannot carry (Arnica-DOA
 design review of the architecture plan, Third round, case 23). The angle unit has one pipeline whose
 vectoring CORDIC, complex multiplier, table port and interpolation
-multiplier are each used at fixed edges within 12 edges of a snapshot's
-start, so snapshots 12 or more edges apart never meet in it. The
+multiplier are each used at fixed edges within a span of at most 12
+edges, so snapshots 12 or more edges apart never meet in it. The
 covariance unit updates one sum word of each of its three memories per
 cycle and finishes in eight cycles at every N. The track unit keeps the
 words read for each snapshot until its update, in ceil(48 / N) entries,
@@ -439,8 +441,9 @@ wait. Reads of two snapshots never meet, because snapshots are at least
 12 edges apart. The words kept from E+24 are still the group's words at
 E+76 or E+77: the writes of an earlier snapshot of the group have landed before
 this one is accepted, and a later one is a repeat, which writes nothing. A group is busy from the acceptance of a snapshot that is not
-a repeat until the edge that writes its last word. A snapshot accepted
-while its group is busy is a repeat.
+a repeat until the edge that writes its last word, and a snapshot
+sampled at that edge is not a repeat. A snapshot accepted while its
+group is busy is a repeat.
 
 Implementation
 --------------
@@ -502,9 +505,10 @@ runs/equivalence.rst lists each kept instance with its proof.
 
 The RTL was frozen at commit 831ac40. From then on an RTL change needs
 its reason from a report, a review or a failing test, named in its
-commit. Five changes followed for the base, and three for the speed
-grade, which leave the base's synthesized netlist byte-identical (sha256
-bc935bff... of the flat netlist):
+commit. Five changes followed for the base and three for the speed
+grade that left the base's synthesized netlist byte-identical (sha256
+bc935bff... of the flat netlist), and then one for both grades, to the
+APB bridge, which gives the base the flat netlist b3007568...:
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +540,9 @@ bc935bff... of the flat netlist):
    * - 8839804
      - the track unit keeps ceil(49 / N) entries with two lanes
      - the grade's bench: the workload's update of group 1's ninth snapshot used another group's track word (runs/bench.rst)
+   * - 9b21459
+     - each half of the APB bridge reset by its own domain's reset alone, the other domain's reset taken through synchronizers, a withdrawn table access left unacknowledged, the acknowledged data without reset
+     - a reset of one domain alone inside the window of an edge of the other clock could end a transfer without error and hang the APB port, or write a table entry that was never addressed (doc/design_review.rst, case 47; make bench-reset-crossing)
 
 The outline was derived once, from the netlist of the RTL of commit
 831ac40 at SLOT_CYCLES = 24 (doc/floorplan.rst), and is a fixed figure
