@@ -246,7 +246,22 @@ not to the arithmetic (runs/model_accuracy.rst gives the figures).
 
 - The row-5 filter removes the other arrivals only as far as their cross
   terms average out over the eight-snapshot window. With three arrivals
-  of equal power at 20 dB, 7.65% of the results take a wrong wrap.
+  of equal power at 20 dB, 7.65% of the angles, paired with the arrivals
+  by least squared error, lie more than 1 degree from theirs.
+- A weaker arrival keeps more of the stronger one's cross term. With two
+  arrivals at sin(theta) = 0.3 and -0.5, the second 6 dB weaker, at
+  40 dB and with each amplitude varying from 0.7 to 1.3 between
+  snapshots, the stronger arrival is always right and the weaker one
+  takes a wrong wrap (to 0, 30, -90 or 90 degrees) in 11.4 to 19.1% of
+  the 1408 results of each seed, 15.7% over eight seeds.
+- Arrivals closer than 90 degrees in long-baseline phase also meet wrong
+  wraps. Three equal arrivals at sin(theta) = 0.1, 0.45 and -0.3 at
+  45 dB, two of them 72 degrees apart, give a result with a wrong wrap
+  in 9.7 to 15.6% per seed, 12.9% over eight seeds.
+- These rates are set by the window's cross terms, not by the noise.
+  The weaker arrival's rate is 15.7% at 40 dB and 15.6% at 80 dB, and
+  the three close arrivals give 12.8% at 65 dB (runs/model_accuracy.rst,
+  Weaker and close arrivals).
 - Two arrivals whose long-baseline phases coincide, such as two equal
   arrivals at plus and minus 30 degrees, give one root, and their
   short-baseline phasors cancel. The block reports one arrival with
