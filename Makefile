@@ -269,10 +269,10 @@ endef
 
 # continuous integration
 comma := ,
-CI_STEPS := bench-signoff bench bench-fb-bound-negative mutant-bound xcheck synth place-gp equivalence early place check-floorplan \
-  grade-bench-signoff grade-proof grade-early
+CI_STEPS := bench-signoff bench bench-fb-bound-negative bench-reset-crossing bench-reset-crossing-negative mutant-bound xcheck synth \
+  place-gp equivalence early place check-floorplan grade-bench-signoff grade-bench-reset-crossing grade-proof grade-early
 
-.PHONY: bench-signoff ci grade-bench-signoff grade-proof grade-early synth-flow
+.PHONY: bench-signoff ci grade-bench-signoff grade-bench-reset-crossing grade-proof grade-early synth-flow
 bench-signoff:
 	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(BUILD)/signoff/bench)
 
@@ -280,6 +280,9 @@ bench-signoff:
 # its limits on the synthesized netlist
 grade-bench-signoff:
 	$(MAKE) --no-print-directory bench-signoff GRADE=s16
+
+grade-bench-reset-crossing:
+	$(MAKE) --no-print-directory bench-reset-crossing GRADE=s16
 
 grade-proof:
 	$(MAKE) --no-print-directory synth-flow equivalence-rtl GRADE=s16

@@ -72,7 +72,8 @@ scan-shift-revision:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=$(BUILD)/scan/revision
 
 checks-base:
-	$(call own_checks,base,clock-report-base scan-shift xcheck bench bench-fb-bound-negative mutant-bound check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
+	$(call own_checks,base,clock-report-base scan-shift xcheck bench bench-fb-bound-negative bench-reset-crossing bench-reset-crossing-negative \
+	  mutant-bound check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
 
 # the revision of either grade; the base's lines keep the label revision
 REVISION_LABEL := $(if $(GRADE),$(LEVEL)_eco,revision)
@@ -82,8 +83,9 @@ checks-revision:
 
 # the speed grade's own checks, with GRADE=s16
 checks-grade:
-	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck xcheck-final check-floorplan scan-enable-report gate-enable-report \
-	  sram-hold-check equivalence equivalence-final equivalence-gate-negative views-check-negative)
+	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck xcheck-final bench-reset-crossing bench-reset-crossing-negative \
+	  check-floorplan scan-enable-report gate-enable-report sram-hold-check equivalence equivalence-final equivalence-gate-negative \
+	  views-check-negative)
 
 # the release bars: nothing may be open in any configuration
 # The configurations run one after the other, as in make signoff: side by side their sign-off runs held 46.3 GB of

@@ -58,12 +58,10 @@ module tb_apb;
 
   // resets wired as at the top
   logic clk_rst_n;
-  logic clk_presetn;
   logic pclk_rst_n;
   logic pclk_presetn;
 
   doa_reset_sync u_reset_clk (.clk(clk), .reset_n(rst_n), .scan_mode(scan_mode), .sync_reset_n(clk_rst_n));
-  doa_reset_sync u_preset_clk (.clk(clk), .reset_n(presetn), .scan_mode(scan_mode), .sync_reset_n(clk_presetn));
   doa_reset_sync u_reset_pclk (.clk(pclk), .reset_n(rst_n), .scan_mode(scan_mode), .sync_reset_n(pclk_rst_n));
   doa_reset_sync u_preset_pclk (.clk(pclk), .reset_n(presetn), .scan_mode(scan_mode), .sync_reset_n(pclk_presetn));
 
@@ -78,7 +76,6 @@ module tb_apb;
   doa_apb u_apb (
     .pclk(pclk),
     .presetn_sync_n(pclk_presetn),
-    .bridge_reset_n(pclk_presetn & pclk_rst_n),
     .clock_domain_reset(~pclk_rst_n),
     .scan_en(scan_en),
     .apb_paddr(apb_paddr),
@@ -103,7 +100,6 @@ module tb_apb;
   ) u_regs (
     .clk(clk),
     .rst_n(clk_rst_n),
-    .bridge_reset_n(clk_rst_n & clk_presetn),
     .scan_en(scan_en),
     .bridge_request(bridge_request),
     .bridge_address(bridge_address),
