@@ -24,6 +24,9 @@ export SCAN_BY_SUBTREE = 1
 # clock tree
 # Nine in ten flops lie behind the clock gates, so the gates take their own branches from the trunk's end.
 export CLOCK_GATES_FROM_TRUNK = 1
+# The routed tree read 2.740 ns at u_covariance's flops against 2.7 ns. Its deepest gated trees, u_covariance's and
+# u_track's, started with two buf_8 levels at 0.07 to 0.15 ns edges on the placement estimate.
+export CLOCK_GATE_TREE_EDGE = 0.07
 
 # repair
 # The sign-off found scan_en meeting a gate at the pin, and a scan_en buffer 3% over its capacitance limit.

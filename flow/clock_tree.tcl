@@ -231,6 +231,22 @@ foreach inst [$block getInsts] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.3 -no_inverters
+
+# with CLOCK_GATE_TREE_EDGE a buffer above the leaves of a gate's tree whose edge is slower than that is sized up
+# The deepest gated trees set the insertion delay of the whole clock, and their first levels come out as small
+# buffers driving long wires. Only the gated trees exist at this point.
+if {[info exists ::env(CLOCK_GATE_TREE_EDGE)]} {
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} continue
+        set master [[$inst getMaster] getName]
+        if {$master ne "sg13g2_buf_16" && [get_property [get_pins $name/X] slew_max] > $::env(CLOCK_GATE_TREE_EDGE)} {
+            utl::info FLW 956 "$name sized up from $master"
+            replace_cell $name sg13g2_buf_16
+        }
+    }
+}
 clock_tree_synthesis -clk_nets [concat $tap_nets [[[$block findBTerm pclk] getNet] getName]] -sink_clustering_size 8 -max_skew 0.3 -no_inverters -clone_clock_gates
 estimate_parasitics -placement
 
