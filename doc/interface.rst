@@ -269,9 +269,9 @@ to the clk domain and are reset by rst_n alone.
      - table entry (address - 0x800) / 4, 0 to 511
 
 ACCEPTED, OVERRUN and REPEAT count a snapshot at edge E+2 (the
-specification, Pipeline), and wrap at 2^32. The table has no reset value and keeps its
-contents through either reset. It must be loaded before the first
-snapshot whose result is used.
+specification, Pipeline), and wrap at 2^32. The table has no reset value
+and keeps its contents through either reset. It must be loaded before
+the first snapshot whose result is used.
 
 APB transfers
 -------------
@@ -284,8 +284,9 @@ access ends seven to fifteen cycles after it, because table lookups of
 the angle unit come first. An access to an unmapped address ends like a
 register access. A transfer that meets the reset of the clk domain ends
 with apb_pslverr two cycles after its setup cycle, or in the cycle that
-begins at the third rising pclk edge after rst_n falls if that is later. apb_prdata is valid in the cycle in which
-apb_pready is high with a read. Writes to the read-only registers ID and
+begins at the third rising pclk edge after rst_n falls if that is later,
+unless its apb_pready was already due (Where requests meet). apb_prdata
+is valid in the cycle in which apb_pready is high with a read. Writes to the read-only registers ID and
 CONFIG end without error and change nothing.
 
 After rst_n rises, the pclk side learns that the clk domain has left
