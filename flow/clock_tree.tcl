@@ -1,5 +1,12 @@
 source $::env(DESIGN_DIR)/layout.tcl
 
+# with CLOCK_GATE_LEAF_SIZE the bank gates' leaves are dealt out again on the legal placement
+# Detailed placement can move a leaf's flops far apart where the core is dense: one leaf of u_solve spread over
+# 270 um and drove 55 fF with a 0.23 ns edge at the typical corner, against the clock pins' limit of 0.15 ns.
+if {[info exists ::env(CLOCK_GATE_LEAF_SIZE)]} {
+    source $::env(DESIGN_DIR)/gate_leaves.tcl
+}
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 

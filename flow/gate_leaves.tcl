@@ -72,7 +72,12 @@ dict for {key gates} $banks {
     incr leaves [llength $bank_leaves]
     set first [lindex $gates 0]
     while {[llength $gates] < [llength $bank_leaves]} {
-        set name "[$first getName]_leaf[llength $gates]"
+        # a second dealing finds the copies of the first, which may now stand in another bank
+        set index [llength $gates]
+        while {[$block findInst "[$first getName]_leaf$index"] ne "NULL"} {
+            incr index
+        }
+        set name "[$first getName]_leaf$index"
         set gate [odb::dbInst_create $block $master $name]
         foreach pin {CLK GATE SCE} {
             [$gate findITerm $pin] connect [[$first findITerm $pin] getNet]
