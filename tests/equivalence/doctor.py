@@ -5,8 +5,8 @@ usage: doctor.py NETLIST.v OUT_DIR
 
 gate.v: the first NAND2 found behind the data pin of a root engine lane
 register becomes a NOR2 with the same pins.
-inverter.v: the data inverter of the root engine's phase[0], a register that
-resets to 1 and is held in a flop with a set pin, is removed and its input
+inverter.v: the data inverter of the first root engine's phase[0] held in a
+flop with a set pin (a register that resets to 1), is removed and its input
 joined to the flop.
 """
 import re
@@ -56,7 +56,8 @@ open(f"{out_dir}/gate.v", "w").write(faulty)
 print(f"doctor: gate.v has {gate.group(2).strip()} as a NOR2, behind {register.group(2).strip()}")
 
 # inverter fault: the flop takes the inverter's input
-inverter = find(r"\\u_root\.g_engine\[0\]\.u_engine\.phase\[0\]\$_DFFE_PP1P__inverter")
+# synthesis keeps the set flop in one engine or another, so the first one found is taken
+inverter = find(r"\\u_root\.g_engine\[\d+\]\.u_engine\.phase\[0\]\$_DFFE_PP1P__inverter")
 inverter_pins = pins(inverter)
 faulty = text[:inverter.start()] + text[inverter.end():]
 joined, count = re.subn(r"\.D\(" + re.escape(inverter_pins["Y"]) + r"\s*\)", lambda _: f".D({inverter_pins['A']})", faulty)
