@@ -590,28 +590,34 @@ placement flow/gate_leaves.tcl deals each bank's flops out by location,
 halving a bank along its wider spread until every part holds at most
 eight flops (CLOCK_GATE_LEAF_SIZE) and 32 fF of flop pins and estimated
 wire (CLOCK_GATE_LEAF_CAP), and copies the bank's gate where the parts
-outnumber its gates. The layout holds 2,013 bank gates, 1,044 of them
-copies, for 7,057 flops in 305 banks. Each gate is placed at the
-centroid of its leaf and drives the leaf directly, in the place of a
-leaf buffer, with no tree below it.
+outnumber its gates. The tree stage deals the banks out again in the
+same way on the legal placement, because detailed placement can pull a
+leaf's flops apart where the core is dense. The layout of the bridge fix
+holds 1,934 bank gates for 7,083 flops in 568 banks, the enable repair
+having split some banks. Each gate is placed at the centroid of its leaf
+and drives the leaf directly, in the place of a leaf buffer, with no
+tree below it.
 
 The tree builder then grows the trees behind the unit gates and below
-the four taps with each bank gate as one sink, and the delay of the gate
+the four taps with each bank gate as one sink. A buffer above the leaves
+of a unit gate's tree whose edge is slower than 0.07 ns on the placement
+estimate is sized up to sg13g2_buf_16 before the trees below the taps
+are grown (CLOCK_GATE_TREE_EDGE, eleven cells), because u_covariance's
+and u_track's gated trees set the insertion delay of the whole clock, and the delay of the gate
 counts as that of its flops. The ungated leaves and the SRAM branches
 are balanced against that delay. The tap and gate branches are evened
 out by the base's rule of one buffer for every 0.12 ns early. The SRAM
 clock pins are hung as in the base, and hold into the SRAMs is repaired
 to 0.2 ns.
 
-On the global routes at the tree stage the latest sink read 2.94 ns,
+On the global routes at the tree stage the latest sink read 2.889 ns,
 above the 2.55 ns over which a first tree of the grade has its trunk
 redesigned before routing (doc/design_review.rst, Speed grade
 arnica_doa_s16). This tree was not redesigned, because routed and
-extracted it meets the limits (runs/power_s16.rst, Tries). The figures
-below are those of ``make clock-report GRADE=s16`` on the routed final
-layout and its flow extraction, with the SDC's driving cell at the clk
-and pclk ports counted; the release 2.1 build wrote the same per-sink
-tables, byte for byte (runs/release.rst, Release 2.1).
+extracted it meets the limits (runs/reset_crossing.rst, Layouts). The
+figures below are those of ``make clock-report GRADE=s16`` on the routed
+final layout of the bridge fix and its flow extraction, with the SDC's
+driving cell at the clk and pclk ports counted.
 
 .. list-table::
    :header-rows: 1
@@ -620,27 +626,28 @@ tables, byte for byte (runs/release.rst, Release 2.1).
      - slow corner (ns)
      - fast corner (ns)
    * - clk flops, earliest to latest
-     - 2.267 to 2.580 (mean 2.446)
-     - 1.018 to 1.151 (mean 1.093)
+     - 2.270 to 2.593 (mean 2.414)
+     - 1.027 to 1.172 (mean 1.079)
    * - clk SRAM clock pins
-     - 2.224 to 2.449
-     - 1.011 to 1.087
+     - 2.306 to 2.399
+     - 1.023 to 1.065
    * - clk insertion delay
-     - 2.580
-     - 1.151
+     - 2.593
+     - 1.172
    * - clk skew
-     - 0.357
-     - 0.140
+     - 0.323
+     - 0.148
    * - pclk insertion delay and skew
-     - 0.470 and 0.007
-     - 0.207 and 0.002
+     - 0.473 and 0.013
+     - 0.207 and 0.003
 
-The latest sink is a flop of u_root's second engine and the earliest is
-port A of u_snap1 at both corners. The layout of release 2.0, without
-bank gates, read 2.259 ns and 0.316 ns at the slow corner and 1.030 ns
-and 0.150 ns at the fast one by ``make clock-report-base GRADE=s16``.
-Of the 0.32 ns rise in insertion delay, the gates' own delay over that
-of a leaf buffer accounts for about 0.17 ns.
+The latest sink is a flop of u_covariance at both corners. The earliest
+is a write-data flop of u_snap1 at the slow corner and port B of u_sum1
+at the fast one. The layout of release 2.0, without bank gates, read
+2.259 ns and 0.316 ns at the slow corner and 1.030 ns and 0.150 ns at
+the fast one by ``make clock-report-base GRADE=s16``. Of the 0.32 ns
+rise in insertion delay in release 2.1, the gates' own delay over that of
+a leaf buffer accounted for about 0.17 ns.
 
 Scan of the grade
 ~~~~~~~~~~~~~~~~~

@@ -63,6 +63,37 @@ the workload where release 2.0 drew 133.51 mW, and its clock arrives
 about 0.32 ns later (Clocks). Its outline, pins, feed points and
 budgets, and the base and the base's revision, are those of release 2.0.
 
+After release 2.1 the APB bridge was changed in both grades, so that
+each half is reset by its own domain's reset alone (doc/design_review.rst,
+case 47), and both grades and both revisions were laid out again
+(runs/reset_crossing.rst). The outline, pins, pin order, feed points,
+budgets and chain lengths are unchanged. The views that ``make views``
+writes on these layouts are the hand-off views. The tables below that
+name release 2.0 or 2.1 give those releases' figures, and the current
+layouts give these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base and its ECO revision
+     - speed grade and its ECO revision
+   * - power at the workload, typical corner
+     - 97.67 mW, revision 97.69 mW
+     - 115.42 mW, revision 115.47 mW
+   * - static drop, worst rail
+     - 0.084% (1.00 mV)
+     - 0.102% (1.23 mV)
+   * - clk insertion delay and skew, make clock-report, slow corner
+     - 2.239 and 0.383 ns
+     - 2.593 and 0.323 ns
+   * - clk insertion delay and skew, make clock-report, fast corner
+     - 1.010 and 0.187 ns
+     - 1.172 and 0.148 ns
+   * - register-bank gates, scan_en test enables
+     - none
+     - 1,934 bank gates, 1,941 test enables at 1.282 to 8.490 ns from the port (slow corner)
+
 Outline
 -------
 
@@ -411,8 +442,9 @@ in a session of its own on the final DEF with the corner's SPEF of the
 views and the SDC without driving cells, so the delays start from an
 ideal edge at the pin, as the timing views do. The figures below are
 those of the views of Views, given as earliest to latest sink with the
-skew in parentheses, in ns. The speed grade has two sets, that of
-release 2.0 and that of release 2.1 with the register-bank gates.
+skew in parentheses, in ns. The speed grade has three sets, that of
+release 2.0, that of release 2.1 with the register-bank gates, and that
+of the current layouts of the bridge fix, which the base has too.
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +504,26 @@ release 2.0 and that of release 2.1 with the register-bank gates.
      - 0.376 to 0.382 (0.007)
      - 0.248 to 0.251 (0.003)
      - 0.177 to 0.178 (0.002)
+   * - base and its ECO revision, bridge fix
+     - clk
+     - 1.821 to 2.204 (0.383)
+     - 1.179 to 1.430 (0.251)
+     - 0.811 to 0.998 (0.187)
+   * - base and its ECO revision, bridge fix
+     - pclk
+     - 0.413 to 0.419 (0.006)
+     - 0.280 to 0.284 (0.004)
+     - 0.203 to 0.206 (0.003)
+   * - speed grade and its ECO revision, bridge fix
+     - clk
+     - 2.234 to 2.557 (0.323)
+     - 1.448 to 1.665 (0.217)
+     - 1.010 to 1.159 (0.148)
+   * - speed grade and its ECO revision, bridge fix
+     - pclk
+     - 0.371 to 0.383 (0.013)
+     - 0.246 to 0.252 (0.006)
+     - 0.177 to 0.179 (0.003)
 
 Each revision has its grade's tree, and its figures are its grade's
 within 1 ps. In the base the 7,611 clk flops span 2.053 to 2.274 ns at
@@ -580,11 +632,13 @@ high while the chains shift.
 In the gated speed grade scan_en also drives the test enable of every
 register-bank gate, and a gate passes the clock while its test enable is
 high, so the grade's power figures hold only with scan_en low.
-``make scan-enable-report GRADE=s16`` on the gated layout's final DEF
-and flow extraction, with the shift SDC, counts 2,997 buffers and
-inverters in the scan_en tree, none of them hold delay cells, and 12,781
-sinks. Among the sinks are 10,749 scan flop SE pins and 2,020 clock gate
-test enables, the seven unit gates' and the 2,013 bank gates'.
+``make scan-enable-report GRADE=s16`` on the final DEF and flow
+extraction of the layout of the bridge fix, with the shift SDC, counts
+3,075 buffers and inverters in the scan_en tree, one of them a hold delay
+cell, and 12,702 sinks. Among the sinks are 10,749 scan flop SE pins and
+1,941 clock gate test enables, the seven unit gates' and the 1,934 bank
+gates' (release 2.1: 2,997 buffers and inverters and 2,020 test
+enables).
 
 .. list-table::
    :header-rows: 1
@@ -593,16 +647,15 @@ test enables, the seven unit gates' and the 2,013 bank gates'.
      - slow
      - fast
    * - delay from the port
-     - 1.072 to 8.835 ns
-     - 0.449 to 3.676 ns
+     - 1.282 to 8.490 ns
+     - 0.541 to 3.583 ns
    * - worst slew
-     - 1.409 ns
-     - 0.605 ns
+     - 1.143 ns
+     - 0.490 ns
 
-The tree is inside the block, so the top level still drives one pin
-(6.2 fF in the slow shift view). The most heavily loaded cell of the
-tree, an sg13g2_inv_1, drives 225.4 fF of its 300 fF limit at the slow
-corner.
+The tree is inside the block, so the top level still drives one pin. The
+most heavily loaded cell of the tree, an sg13g2_inv_2, drives 443.0 fF of
+its 600 fF limit at the slow corner.
 
 Scan
 ----

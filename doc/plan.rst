@@ -845,15 +845,20 @@ order. After global placement the layout flow deals each bank's flops
 out again by location (flow/gate_leaves.tcl), halving a bank along its
 wider spread until each part holds at most eight flops and 32 fF, and
 adds copies of the bank's gate, on the same clock, enable and test
-enable, where the parts outnumber the gates. Each gate then stands at
-the centroid of its leaf and drives it directly, in the place of the leaf
-buffer, and the tree builder takes the gate's delay into its balance.
-The unit gates keep their branches from the trunk's end. The gates are
+enable, where the parts outnumber the gates. The tree stage deals the banks out
+again in the same way on the legal placement (flow/clock_tree.tcl),
+because detailed placement can pull a leaf's flops apart in a dense
+core. Each gate then stands at the centroid of its leaf and drives it
+directly, in the place of the leaf buffer, and the tree builder takes
+the gate's delay into its balance. Before the other trees are built, a
+buffer above the leaves of a unit gate's tree whose edge is slower than
+0.07 ns on the placement estimate is sized up to sg13g2_buf_16, because
+the deepest gated trees set the insertion delay of the whole clock. The
+unit gates keep their branches from the trunk's end. The gates are
 sinks of the unit gates' trees, and the tree builder hangs each where
-its balance puts it, four to seven buffers below its unit gate (six for
-1,413 of the 2,013, read on the tree stage's database), not on a level
-chosen by the flow. The flops' mean and the SRAM clock pins' lead are
-left to that balance, and the insertion delay rose by 0.32 ns.
+its balance puts it (in release 2.1 four to seven buffers below its unit
+gate, six for 1,413 of the 2,013), not on a level chosen by the flow.
+The flops' mean and the SRAM clock pins' lead are left to that balance.
 
 .. list-table::
    :header-rows: 1
@@ -861,27 +866,35 @@ left to that balance, and the insertion delay rose by 0.32 ns.
    * - figure
      - release 2.0
      - release 2.1, gated
+     - bridge fix, gated
    * - cells in synthesis (flat)
      - 136,792
      - 122,930
+     - 123,507
    * - registers
+     - 10,751
      - 10,751
      - 10,751
    * - gated registers, gates in synthesis
      - none
      - 7,057 behind 969 gates
+     - 7,083 behind 973 gates
    * - gates in the layout
      - 7 unit gates
      - 7 unit gates and 2,013 bank gates (1,044 copies)
+     - 7 unit gates and 1,934 bank gates
    * - power at the workload, typical corner
      - 133.51 mW
      - 113.81 mW
+     - 115.42 mW
    * - clk insertion and skew, slow corner
      - 2.259 ns and 0.316 ns
      - 2.580 ns and 0.357 ns
+     - 2.593 ns and 0.323 ns
    * - clk insertion and skew, fast corner
      - 1.030 ns and 0.150 ns
      - 1.151 ns and 0.140 ns
+     - 1.172 ns and 0.148 ns
 
 The planned size of the grade falls with the hold logic, from about
 137,000 to about 123,000 cells (runs/size_s16.rst, Register-bank clock
@@ -901,4 +914,6 @@ goal on die_area_um2 of at most 5,943,200 um2. Release 2.0 held the
 four configurations (arnica_doa, arnica_doa_eco, arnica_doa_s16 and
 arnica_doa_s16_eco) from one checkout, and release 2.1 (commit b522267)
 holds them with the grade's register-bank clock gates, signed off and
-released from one fresh checkout (runs/release.rst, Release 2.1).
+released from one fresh checkout (runs/release.rst, Release 2.1). After
+the bridge fix all four were laid out and signed off again
+(runs/reset_crossing.rst).

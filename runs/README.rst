@@ -256,3 +256,48 @@ give the paths, causes and fixes.
      - 3.134 (core 5.746)
      - placed_s16.rst, routed_s16.rst
 
+   * - base on the APB bridge's reset fix (9b21459), make signoff at 362d586, whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 29 checks), own checks 14 passed
+     - +0.322
+     - 0.0
+     - +0.042 (fast corner, both modes)
+     - 60 tracks over the adjusted capacity on 59 edges, none short (open)
+     - 0 (DRC and LVS clean)
+     - 2.499 (core 4.531)
+     - reset_crossing.rst
+   * - its ECO revision (26b712c), whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 30 checks), own checks 6 passed
+     - +0.322 (res_* +1.484 at 4.4 ns, flow extraction)
+     - 0.0
+     - +0.042 (fast corner, both modes)
+     - the base's routes
+     - 0 (DRC and LVS clean)
+     - as the base
+     - reset_crossing.rst
+   * - speed grade on the bridge fix, upper gated buffers sized up (7f4b3bf), whole sign-off with --record
+     - sign-off failed: clocks, a bank leaf's 0.228 ns edge at the typical corner
+     - not read
+     -
+     -
+     - 76 tracks over on 72 edges
+     - not read
+     - not read
+     - reset_crossing.rst
+   * - speed grade with the bank leaves dealt out again at the tree stage (26b712c), whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 29 checks), own checks 13 passed, 1 pending
+     - +0.131
+     - 0.0
+     - +0.087 (fast corner, both modes)
+     - 63 tracks over the adjusted capacity on 63 edges, none short (open)
+     - 0 (DRC and LVS clean)
+     - 3.066 (core 5.746)
+     - reset_crossing.rst
+   * - its ECO revision (26b712c), whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 30 checks), own checks 6 passed
+     - +0.131 (res_* +0.937 at 4.4 ns, flow extraction)
+     - 0.0
+     - +0.087 (fast corner, both modes)
+     - the grade's routes
+     - 0 (DRC and LVS clean)
+     - as the grade
+     - reset_crossing.rst
