@@ -13,6 +13,77 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit ac83c7c, the four configurations on the bridge fix
+------------------------------------------------------------------
+
+Made in a fresh clone of main at ac83c7c, which holds the APB bridge's
+reset fix, the layouts rebuilt on it and their records, with a build
+folder of its own, from 10:19 to 10:29 on 2026-12-25. Nothing else ran
+on the machine. The bench of the bridge's reset crossings and its four
+faulty copies are new steps of the base's lane, and its run at
+SLOT_CYCLES 16 a new step of the grade's. It ended ``ci: 17 passed, 0
+failed`` in 597 s with the package install, within the 20-minute aim.
+The grade's lane set the time (593 s), and the base's lane took
+467 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 247
+   * - bench
+     - passed
+     - 6
+   * - bench-fb-bound-negative
+     - passed
+     - 1
+   * - bench-reset-crossing
+     - passed
+     - 5
+   * - bench-reset-crossing-negative
+     - passed
+     - 17
+   * - mutant-bound
+     - passed
+     - 0
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 29
+   * - place-gp
+     - passed
+     - 23
+   * - equivalence
+     - passed
+     - 47
+   * - early
+     - passed
+     - 80
+   * - place
+     - passed
+     - 9
+   * - check-floorplan
+     - passed
+     - 2
+   * - grade-bench-signoff
+     - passed
+     - 380
+   * - grade-bench-reset-crossing
+     - passed
+     - 7
+   * - grade-proof
+     - passed
+     - 138
+   * - grade-early
+     - passed
+     - 68
+
 Run of commit f89a694, release 2.1 with its open rows
 -----------------------------------------------------
 
