@@ -201,7 +201,7 @@ Failures on the way
 -------------------
 
 The first flow run with the set flops stopped in detailed routing on a
-net named one_, which the router took for a supply net
+net named ``one_``, which the router took for a supply net
 (DRT-0305), because the step wrote the tied pins as constants. It now
 writes tie cells. The scan swap then stopped on an instance that it had
 destroyed while still walking the instance list, and now removes the

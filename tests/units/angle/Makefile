@@ -1,6 +1,8 @@
 ROOT := $(abspath ../../..)
 include $(ROOT)/tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 HERE := $(ROOT)/tests/units/angle
 OUT := $(ROOT)/build/angle
 SEED ?= 1

@@ -1,6 +1,8 @@
 ROOT := $(abspath ../../..)
 include $(ROOT)/tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 OUT ?= $(ROOT)/build/apb
 HERE := $(abspath .)
 RTL := $(ROOT)/rtl/doa_pkg.sv $(ROOT)/rtl/doa_sync.sv $(ROOT)/rtl/doa_reset_sync.sv \

@@ -1,6 +1,8 @@
 ROOT := ../../..
 include $(ROOT)/tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 BUILD := $(ROOT)/build/units/covariance
 RTL := $(ROOT)/rtl
 SLOTS := 12 13 16 24

@@ -1,6 +1,8 @@
 ROOT := $(abspath ../../..)
 include $(ROOT)/tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 HERE := $(ROOT)/tests/units/solve
 OUT := $(ROOT)/build/solve
 SEED ?= 1

@@ -1,6 +1,8 @@
 ROOT := $(abspath ../../..)
 include $(ROOT)/tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 OUT ?= $(ROOT)/build/track
 ROT_RTL ?= $(ROOT)/rtl/doa_cordic_rot.sv
 HERE := $(abspath .)

@@ -1,6 +1,8 @@
 ROOT := ../../..
 include $(ROOT)/tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 BUILD := $(ROOT)/build/units/window
 RTL := $(ROOT)/rtl
 CELLS := $(ROOT)/tests/units/cells/sg13g2_slgcp_1.v
