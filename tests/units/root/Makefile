@@ -1,5 +1,7 @@
 include ../../../tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 TOP_DIR := ../../..
 BUILD ?= $(TOP_DIR)/build/root
 PYTHON ?= python3
