@@ -247,6 +247,7 @@ module bridge_reset_tb;
     compare("u_apb.apb_pslverr", dut_a.u_apb.apb_pslverr, dut_b.u_apb.apb_pslverr);
     compare("u_apb.apb_prdata", dut_a.u_apb.apb_prdata, dut_b.u_apb.apb_prdata);
     compare("u_apb.bridge_request", dut_a.u_apb.bridge_request, dut_b.u_apb.bridge_request);
+    compare("u_apb.request_release", dut_a.u_apb.request_release, dut_b.u_apb.request_release);
     compare("u_apb.bridge_address", dut_a.u_apb.bridge_address, dut_b.u_apb.bridge_address);
     compare("u_apb.bridge_write", dut_a.u_apb.bridge_write, dut_b.u_apb.bridge_write);
     compare("u_apb.bridge_write_data", dut_a.u_apb.bridge_write_data, dut_b.u_apb.bridge_write_data);

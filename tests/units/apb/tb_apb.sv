@@ -77,6 +77,7 @@ module tb_apb;
     .pclk(pclk),
     .presetn_sync_n(pclk_presetn),
     .clock_domain_reset(~pclk_rst_n),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .apb_paddr(apb_paddr),
     .apb_psel(apb_psel),
