@@ -78,3 +78,27 @@ bench-reset-crossing-negative:
 	$(call bridge_fault,regs_preset,arnica_doa.sv,$(BRIDGE_FAULT_REGS_PRESET),u_angle.pending)
 	$(call bridge_fault,apb_held,arnica_doa.sv,$(BRIDGE_FAULT_APB_HELD),apb_pready)
 	@echo "bench-reset-crossing-negative: pass, the check fails on all four faulty copies"
+
+# Short rst_n pulses of 1.5 to 40 ns at every phase around a register or table write, with a read set up in the
+# cycle after the write ends and a read-back once the clk domain has recovered. An order section releases presetn
+# and rst_n in either order, from power-up too, and uses the bus at once.
+PULSE_DIR := $(BUILD)/tb_reset_pulse
+PULSE_TOP := reset_pulse_tb
+PULSE_FILES := tb/reset_pulse_tb.sv
+
+.PHONY: bench-reset-pulse grade-bench-reset-pulse
+
+bench-reset-pulse:
+	@mkdir -p $(PULSE_DIR)
+	@$(SIM) $(SIM_FLAGS) $(SRAM_MODELS) $(BENCH_CELLS) $(RTL_FILES) $(PULSE_FILES) --top $(PULSE_TOP) \
+	  > $(PULSE_DIR)/reset_pulse.log 2>&1; \
+	status=$$?; verdict=$$(grep '^BENCH' $(PULSE_DIR)/reset_pulse.log | tail -1); \
+	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(PULSE_DIR)/reset_pulse.log; then \
+	  echo "bench-reset-pulse: pass, $${verdict#BENCH PASS }"; \
+	else \
+	  echo "bench-reset-pulse: FAIL with exit $$status, $$(grep -c 'BENCH FAIL' $(PULSE_DIR)/reset_pulse.log) failure lines (see $(PULSE_DIR)/reset_pulse.log)"; \
+	  exit 1; \
+	fi
+
+grade-bench-reset-pulse:
+	$(MAKE) --no-print-directory bench-reset-pulse GRADE=s16
