@@ -269,10 +269,11 @@ endef
 
 # continuous integration
 comma := ,
-CI_STEPS := bench-signoff bench bench-fb-bound-negative bench-reset-crossing bench-reset-crossing-negative mutant-bound xcheck synth \
-  place-gp equivalence early place check-floorplan grade-bench-signoff grade-bench-reset-crossing grade-proof grade-early
+CI_STEPS := bench-signoff bench bench-fb-bound-negative bench-reset-crossing bench-reset-crossing-negative bench-reset-pulse \
+  bench-reset-pulse-negative mutant-bound xcheck synth place-gp equivalence early place check-floorplan grade-bench-signoff \
+  grade-bench-reset-crossing grade-bench-reset-pulse grade-proof grade-early
 
-.PHONY: bench-signoff ci grade-bench-signoff grade-bench-reset-crossing grade-proof grade-early synth-flow
+.PHONY: bench-signoff ci grade-bench-signoff grade-bench-reset-crossing grade-bench-reset-pulse grade-proof grade-early synth-flow
 bench-signoff:
 	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(BUILD)/signoff/bench)
 

@@ -336,3 +336,8 @@ clock, which zero-delay simulation of the block cannot show.
      - serious
      - The pclk half is reset by presetn alone, learns of rst_n through u_domain_reset and withdraws its request while the clk domain is in reset. The clk half is reset by rst_n alone and learns of presetn only as a withdrawn request through its request synchronizer, which resets high so that a request raised before its reset is never served. A table access whose request is withdrawn runs to completion unacknowledged. The data that the acknowledge qualifies have no reset.
      - make bench-reset-crossing: both resets asserted just before every edge of the other clock in register and table transfers, each window compared against the same reset just after the edge. make bench-reset-crossing-negative: the bench fails on copies of the RTL with the fault put back
+   * - 48
+     - The pclk half learns of rst_n two rising pclk edges after it falls, and could raise a request at those edges. After a pulse of up to about 23 ns the clk half was out of reset and had seen the request low, so it served a request that the pclk half then withdrew and ended with apb_pslverr. The write landed, and its acknowledge, still high, ended the next transfer two cycles after its setup cycle with the withdrawn request's read data and no error.
+     - serious
+     - bridge_request is cleared at once by rst_n, through the pclk reset synchronizer, and held low for two further pclk edges after that synchronizer releases, by which edge domain_reset_seen is high. A transfer taken since rst_n fell raises no request and ends through fail. The synchronizer that gives domain_reset_seen has no reset, so that presetn never hides a fall of rst_n from it.
+     - make bench-reset-pulse: rst_n pulses of 1.5 to 40 ns at every phase around register and table writes, each followed at once by a read of ID, and presetn and rst_n released in either order

@@ -321,7 +321,7 @@ Where requests meet
    * - APB transfer while the clk domain is in reset
      - ends with apb_pslverr, reads 0, changes nothing
    * - rst_n asserted during an APB transfer
-     - the transfer ends with apb_pslverr, unless apb_pready is already high or rises at one of the first two rising pclk edges after rst_n falls, when it ends as it would without the reset; a register write is lost with the reset, a table write leaves that entry either old or new and no other entry changed, so software must repeat it
+     - the transfer ends with apb_pslverr, unless apb_pready is already high or rises at one of the first two rising pclk edges after rst_n falls, when it ends as it would without the reset; a register write is lost with the reset. A table write that ends with apb_pslverr has written its entry only if rst_n fell after the clk edge at which the table macro took the write, three clk cycles before the clk side raises its acknowledge. If rst_n falls before that edge the entry is unchanged, and if it falls at that edge the entry is old or new. No other entry changes, and software must repeat the write
    * - rst_n alone
      - clears the pipeline, window state, track busy flags, counters and configuration; results in flight are lost; the table is kept
    * - presetn alone

@@ -522,8 +522,8 @@ The RTL was frozen at commit 831ac40. From then on an RTL change needs
 its reason from a report, a review or a failing test, named in its
 commit. Five changes followed for the base and three for the speed
 grade that left the base's synthesized netlist byte-identical (sha256
-bc935bff... of the flat netlist), and then one for both grades, to the
-APB bridge, which gives the base the flat netlist b3007568...:
+bc935bff... of the flat netlist), and then two for both grades, to the
+APB bridge, which give the base the flat netlist 7e074a97...:
 
 .. list-table::
    :header-rows: 1
@@ -558,6 +558,9 @@ APB bridge, which gives the base the flat netlist b3007568...:
    * - 9b21459
      - each half of the APB bridge reset by its own domain's reset alone, the other domain's reset taken through synchronizers, a withdrawn table access left unacknowledged, the acknowledged data without reset
      - a reset of one domain alone inside the window of an edge of the other clock could end a transfer without error and hang the APB port, or write a table entry that was never addressed (doc/design_review.rst, case 47; make bench-reset-crossing)
+   * - 8b66db8
+     - bridge_request cleared by rst_n at once and held low until two pclk edges after the clk domain's reset releases in the pclk domain, the pclk synchronizer of that reset without a reset of its own
+     - after a short rst_n pulse the clk half served a request that the pclk half ended with apb_pslverr, so the write landed and its acknowledge ended the next transfer with the wrong data (doc/design_review.rst, case 48; make bench-reset-pulse)
 
 The outline was derived once, from the netlist of the RTL of commit
 831ac40 at SLOT_CYCLES = 24 (doc/floorplan.rst), and is a fixed figure

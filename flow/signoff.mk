@@ -73,7 +73,7 @@ scan-shift-revision:
 
 checks-base:
 	$(call own_checks,base,clock-report-base scan-shift xcheck bench bench-fb-bound-negative bench-reset-crossing bench-reset-crossing-negative \
-	  mutant-bound check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
+	  bench-reset-pulse bench-reset-pulse-negative mutant-bound check-floorplan equivalence equivalence-final equivalence-negative equivalence-parts-negative views-check-negative)
 
 # the revision of either grade; the base's lines keep the label revision
 REVISION_LABEL := $(if $(GRADE),$(LEVEL)_eco,revision)
@@ -83,7 +83,7 @@ checks-revision:
 
 # the speed grade's own checks, with GRADE=s16
 checks-grade:
-	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck xcheck-final bench-reset-crossing bench-reset-crossing-negative \
+	$(call own_checks,$(LEVEL),clock-report-base scan-shift xcheck xcheck-final bench-reset-crossing bench-reset-crossing-negative bench-reset-pulse \
 	  check-floorplan scan-enable-report gate-enable-report sram-hold-check equivalence equivalence-final equivalence-gate-negative \
 	  views-check-negative)
 

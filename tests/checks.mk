@@ -102,3 +102,31 @@ bench-reset-pulse:
 
 grade-bench-reset-pulse:
 	$(MAKE) --no-print-directory bench-reset-pulse GRADE=s16
+
+# The check must fail on each faulty copy of the pclk half with a line of the named kind: the request reset by presetn
+# alone, so that it can rise in the two pclk edges before the pclk half learns of rst_n, and the synchronizer of the
+# clk domain's reset cleared by presetn, so that it misses a fall of rst_n that presetn overlaps.
+PULSE_NEGATIVE_DIR := $(PULSE_DIR)/negative
+PULSE_FAULT_REQUEST := 's/negedge request_reset_n/negedge presetn_sync_n/; s/if (!request_reset_n)/if (!presetn_sync_n)/'
+PULSE_FAULT_DOMAIN_RESET := '/doa_sync u_domain_reset (/,/);/s/\.rst_n(1.b1)/.rst_n(presetn_sync_n)/'
+
+# $(call pulse_fault,name,sed script,text of a failure line)
+define pulse_fault
+mkdir -p $(PULSE_NEGATIVE_DIR)/$(1)
+sed $(2) rtl/doa_apb.sv > $(PULSE_NEGATIVE_DIR)/$(1)/doa_apb.sv
+! cmp -s rtl/doa_apb.sv $(PULSE_NEGATIVE_DIR)/$(1)/doa_apb.sv || { echo "bench-reset-pulse-negative: the $(1) edit left rtl/doa_apb.sv unchanged"; exit 1; }
+@$(SIM) $(SIM_FLAGS) $(SRAM_MODELS) $(BENCH_CELLS) $(subst rtl/doa_apb.sv,$(PULSE_NEGATIVE_DIR)/$(1)/doa_apb.sv,$(RTL_FILES)) \
+  $(PULSE_FILES) --top $(PULSE_TOP) > $(PULSE_NEGATIVE_DIR)/$(1)/reset_pulse.log 2>&1; \
+if [ $$? -ne 0 ] && grep -q 'BENCH FAIL .*$(3)' $(PULSE_NEGATIVE_DIR)/$(1)/reset_pulse.log; then \
+  echo "$(1): fails, $$(grep -m 1 'BENCH FAIL .*$(3)' $(PULSE_NEGATIVE_DIR)/$(1)/reset_pulse.log | cut -c1-160)"; \
+else \
+  echo "$(1): FAIL, the check passed or gave no line with '$(3)' (see $(PULSE_NEGATIVE_DIR)/$(1)/reset_pulse.log)"; exit 1; \
+fi
+endef
+
+.PHONY: bench-reset-pulse-negative
+bench-reset-pulse-negative:
+	rm -rf $(PULSE_NEGATIVE_DIR) && mkdir -p $(PULSE_NEGATIVE_DIR)
+	$(call pulse_fault,request_presetn,$(PULSE_FAULT_REQUEST),write landed)
+	$(call pulse_fault,domain_reset_presetn,$(PULSE_FAULT_DOMAIN_RESET),after the resets)
+	@echo "bench-reset-pulse-negative: pass, the check fails on both faulty copies"
