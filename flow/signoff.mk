@@ -1,7 +1,8 @@
 # sign-off of the base, the speed grade and the ECO revision of each from the committed files
 # Each configuration runs whole with --record, so runs/signoff.csv holds the figures of this build; commit it afterwards.
-# The configurations run one at a time across both levels, and each run's wall time and the machine's peak memory go
-# to $(MEMORY_RECORD). The release bars compare the record, so they take runs of their own (make release).
+# The configurations run one at a time across both levels, the grade first since its layout closes with the least
+# margin, and each run's wall time and the machine's peak memory go to $(MEMORY_RECORD). The release bars compare
+# the record, so they take runs of their own (make release).
 SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -42,10 +43,10 @@ signoff:
 	$(MAKE) --no-print-directory eco GRADE=s16
 	$(MAKE) --no-print-directory revision GRADE=s16
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	$(MAKE) --no-print-directory signoff-grade GRADE=s16 || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-revision GRADE=s16 || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views GRADE=s16 || status=1; \
 	$(MAKE) --no-print-directory checks-base || status=1; \
