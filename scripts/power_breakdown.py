@@ -837,6 +837,10 @@ def main():
         saving_low = low[0] + low[1] + low[2] - low[3]
         saving_high = high[0] + high[1] + high[2] - high[3]
         registers = sum(v[0] for v in chosen)
+        # a layout with its banks gated already has no plain enable bank left to estimate
+        if not registers:
+            reach_rows.append([str(width), "0", "0", "-", "0", "-", "-", "-", "-", "-"])
+            continue
         held = [sum(v[3] for v in chosen) / registers, sum(v[4] for v in chosen) / registers]
         held = f"{held[0]:.3f}" if f"{held[0]:.3f}" == f"{held[1]:.3f}" else f"{held[0]:.3f} to {held[1]:.3f}"
         reach_rows.append([str(width), f"{len(chosen):,}", f"{registers:,}", held,
