@@ -293,7 +293,7 @@ each with the run or test of the gated grade that covers it.
      - The kit's only gate, sg13g2_slgcp_1, takes 0.355 ns at the slow corner driving eight flops (39 fF, 0.174 ns input edge), against about 0.19 ns for the buf_8 of a leaf, and about 0.62 ns with a buffer level below it. A 32-bit bank gated where its flops hang would reach about 2.88 ns of insertion delay against 2.7, and an enable rule taken at 0.2 to 0.4 ns admits banks that then miss setup.
      - serious
      - Each gate drives one leaf, at most eight flops and 32 fF, with no tree below it. The layout flow deals each bank out by location after global placement and copies the gate where the bank spreads (flow/gate_leaves.tcl), and the tree builder balances the ungated leaves and SRAM branches against the gates. The enable rule takes the gate's 0.355 ns as the clock-gating setup check in synthesis (constraints/arnica_doa_s16_synth.sdc).
-     - make clock-report GRADE=s16 on the routed layout of the bridge fix at every sink, SRAM clock pins included: 2.593 ns and 0.323 ns slow, 1.172 ns and 0.148 ns fast, with the leaves dealt out again at the tree stage and the gated trees' slow upper buffers sized up (runs/reset_crossing.rst, Layouts). The tree stage read 2.889 ns at its latest sink on the global routes, above the plan's 2.55 ns, and was not restructured (open in signoff/pending as s16_first_tree_restructure). The gates hang where the tree builder's balance puts them, and the flops' mean rose from 2.164 to 2.414 ns (open as s16_bank_gate_level). make gate-enable-report GRADE=s16: worst enable setup +1.811 ns on a bank gate.
+     - make clock-report GRADE=s16 on the routed layout of the APB request's reset (commit 8b66db8) at every sink, SRAM clock pins included: 2.599 ns and 0.375 ns slow, 1.154 ns and 0.144 ns fast, with the leaves dealt out again at the tree stage and the gated trees' slow upper buffers sized up (runs/reset_pulse.rst, Layouts). The tree stage read 2.934 ns at its latest sink on the global routes, above the plan's 2.55 ns, and was not restructured (open in signoff/pending as s16_first_tree_restructure). The gates hang where the tree builder's balance puts them, and the flops' mean rose from 2.164 to 2.445 ns (open as s16_bank_gate_level). make gate-enable-report GRADE=s16: worst enable setup +1.779 ns on a bank gate.
    * - 43
      - The released skew was thought to leave out sinks, since 2.259 ns of insertion and an earliest sink at 1.907 ns give 0.352 ns, not 0.316.
      - not a fault
@@ -303,7 +303,7 @@ each with the run or test of the gated grade that covers it.
      - If the gated flops arrive later while the seven unit gates' clock pins stay, each unit gate's enable path (a snapshot in the slot, a pending APB access) loses the same margin, and a unit gate has no multiplexer to fall back on.
      - minor
      - The enable check covers the unit gates too, and the tree keeps the flops' mean.
-     - make gate-enable-report GRADE=s16 on the routed layout of the bridge fix: the seven unit gates' enables at +1.643 to +6.562 ns of setup at the slow corner
+     - make gate-enable-report GRADE=s16 on the routed layout of the APB request's reset: the seven unit gates' enables at +1.324 to +6.491 ns of setup at the slow corner
    * - 45
      - Gating the clk side of the APB bridge changes a qualified crossing: its capture registers load pclk data under a synchronized enable, and inference would put a gated clock where the crossing check expects a multiplexer.
      - minor

@@ -355,7 +355,7 @@ came out earlier on the routed wires than on the placement estimate that
 placed them. One more buffer in front of each of these three pins would
 bring them within the limit.
 
-pclk has a tree of its own for its 71 flops. scan_en reaches every scan
+pclk has a tree of its own for its 73 flops. scan_en reaches every scan
 flop, clock gate and memory enable through a buffer tree that placement
 repair builds for the fanout limit. In scan shift it has an input delay
 of 0 to 10 ns against the mean arrival of each clock (pclk by
@@ -405,7 +405,7 @@ on a synchronizer's first stage or misses its scan_out.
      - 634 or 635 (7,611 flops)
    * - 12
      - pclk
-     - 71
+     - 73
 
 One pattern load at 25 MHz then takes 635 shift cycles, 25.4 us.
 
@@ -592,17 +592,17 @@ eight flops (CLOCK_GATE_LEAF_SIZE) and 32 fF of flop pins and estimated
 wire (CLOCK_GATE_LEAF_CAP), and copies the bank's gate where the parts
 outnumber its gates. The tree stage deals the banks out again in the
 same way on the legal placement, because detailed placement can pull a
-leaf's flops apart where the core is dense. The layout of the bridge fix
-holds 1,934 bank gates for 7,083 flops in 568 banks, the enable repair
-having split some banks. Each gate is placed at the centroid of its leaf
-and drives the leaf directly, in the place of a leaf buffer, with no
-tree below it.
+leaf's flops apart where the core is dense. The layout of the APB
+request's reset (commit 8b66db8) holds 1,903 bank gates for 7,083 flops
+in 561 banks, the enable repair having split some banks. Each gate is
+placed at the centroid of its leaf and drives the leaf directly, in the
+place of a leaf buffer, with no tree below it.
 
 The tree builder then grows the trees behind the unit gates and below
 the four taps with each bank gate as one sink. A buffer above the leaves
 of a unit gate's tree whose edge is slower than 0.07 ns on the placement
 estimate is sized up to sg13g2_buf_16 before the trees below the taps
-are grown (CLOCK_GATE_TREE_EDGE, eleven cells), because u_covariance's
+are grown (CLOCK_GATE_TREE_EDGE, 21 cells), because u_covariance's
 and u_track's gated trees set the insertion delay of the whole clock, and the delay of the gate
 counts as that of its flops. The ungated leaves and the SRAM branches
 are balanced against that delay. The tap and gate branches are evened
@@ -610,13 +610,13 @@ out by the base's rule of one buffer for every 0.12 ns early. The SRAM
 clock pins are hung as in the base, and hold into the SRAMs is repaired
 to 0.2 ns.
 
-On the global routes at the tree stage the latest sink read 2.889 ns,
+On the global routes at the tree stage the latest sink read 2.934 ns,
 above the 2.55 ns over which a first tree of the grade has its trunk
 redesigned before routing (doc/design_review.rst, Speed grade
 arnica_doa_s16). This tree was not redesigned, because routed and
 extracted it meets the limits (runs/reset_crossing.rst, Layouts). The
 figures below are those of ``make clock-report GRADE=s16`` on the routed
-final layout of the bridge fix and its flow extraction, with the SDC's
+final layout of the request reset and its flow extraction, with the SDC's
 driving cell at the clk and pclk ports counted.
 
 .. list-table::
@@ -626,28 +626,27 @@ driving cell at the clk and pclk ports counted.
      - slow corner (ns)
      - fast corner (ns)
    * - clk flops, earliest to latest
-     - 2.270 to 2.593 (mean 2.414)
-     - 1.027 to 1.172 (mean 1.079)
+     - 2.280 to 2.599 (mean 2.445)
+     - 1.029 to 1.154 (mean 1.095)
    * - clk SRAM clock pins
-     - 2.306 to 2.399
-     - 1.023 to 1.065
+     - 2.224 to 2.485
+     - 1.011 to 1.082
    * - clk insertion delay
-     - 2.593
-     - 1.172
+     - 2.599
+     - 1.154
    * - clk skew
-     - 0.323
-     - 0.148
+     - 0.375
+     - 0.144
    * - pclk insertion delay and skew
-     - 0.473 and 0.013
-     - 0.207 and 0.003
+     - 0.474 and 0.013
+     - 0.208 and 0.003
 
-The latest sink is a flop of u_covariance at both corners. The earliest
-is a write-data flop of u_snap1 at the slow corner and port B of u_sum1
-at the fast one. The layout of release 2.0, without bank gates, read
-2.259 ns and 0.316 ns at the slow corner and 1.030 ns and 0.150 ns at
-the fast one by ``make clock-report-base GRADE=s16``. Of the 0.32 ns
-rise in insertion delay in release 2.1, the gates' own delay over that of
-a leaf buffer accounted for about 0.17 ns.
+The latest sink is a flop of u_root's engine 1 and the earliest is port
+A of u_table, at both corners. The layout of release 2.0, without bank
+gates, read 2.259 ns and 0.316 ns at the slow corner and 1.030 ns and
+0.150 ns at the fast one by ``make clock-report-base GRADE=s16``. Of the
+0.32 ns rise in insertion delay in release 2.1, the gates' own delay over
+that of a leaf buffer accounted for about 0.17 ns.
 
 Scan of the grade
 ~~~~~~~~~~~~~~~~~
@@ -674,7 +673,7 @@ slew in shift, with the flow's 10% capacitance margin.
      - 889 or 890 (10,678 flops)
    * - 12
      - pclk
-     - 71
+     - 73
 
 The floorplan check fails a chain of the grade longer than 890 flops.
 One pattern load at 25 MHz takes 890 shift cycles, 35.6 us.

@@ -67,10 +67,15 @@ After release 2.1 the APB bridge was changed in both grades, so that
 each half is reset by its own domain's reset alone (doc/design_review.rst,
 case 47), and both grades and both revisions were laid out again
 (runs/reset_crossing.rst). The outline, pins, pin order, feed points,
-budgets and chain lengths are unchanged. The views that ``make views``
-writes on these layouts are the hand-off views. The tables below that
-name release 2.0 or 2.1 give those releases' figures, and the current
-layouts give these:
+budgets and chain lengths did not change. The bridge's request then got
+a reset of its own (commit 8b66db8, doc/design_review.rst, case 48), and
+the four layouts were made again (runs/reset_pulse.rst, Layouts). On
+these layouts of the request reset the pclk chain holds 73 flops in
+place of 71. The views that ``make views`` writes on them are the
+hand-off views. The tables below that name release 2.0 or 2.1 give those
+releases' figures, and the layouts of the request reset give these,
+apart from the power and the drop, which are still those of the layouts
+of the bridge fix:
 
 .. list-table::
    :header-rows: 1
@@ -78,21 +83,21 @@ layouts give these:
    * - figure
      - base and its ECO revision
      - speed grade and its ECO revision
-   * - power at the workload, typical corner
+   * - power at the workload, typical corner, layouts of the bridge fix
      - 97.67 mW, revision 97.69 mW
      - 115.42 mW, revision 115.47 mW
-   * - static drop, worst rail
+   * - static drop, worst rail, layouts of the bridge fix
      - 0.084% (1.00 mV)
      - 0.102% (1.23 mV)
    * - clk insertion delay and skew, make clock-report, slow corner
-     - 2.239 and 0.383 ns
-     - 2.593 and 0.323 ns
+     - 2.204 and 0.411 ns
+     - 2.599 and 0.375 ns
    * - clk insertion delay and skew, make clock-report, fast corner
-     - 1.010 and 0.187 ns
-     - 1.172 and 0.148 ns
+     - 0.975 and 0.181 ns
+     - 1.154 and 0.144 ns
    * - register-bank gates, scan_en test enables
      - none
-     - 1,934 bank gates, 1,941 test enables at 1.282 to 8.490 ns from the port (slow corner)
+     - 1,903 bank gates, 1,910 test enables at 0.778 to 8.954 ns from the port (slow corner)
 
 Outline
 -------
@@ -444,7 +449,8 @@ ideal edge at the pin, as the timing views do. The figures below are
 those of the views of Views, given as earliest to latest sink with the
 skew in parentheses, in ns. The speed grade has three sets, that of
 release 2.0, that of release 2.1 with the register-bank gates, and that
-of the current layouts of the bridge fix, which the base has too.
+of the layouts of the bridge fix, which the base has too. The views of
+the layouts of the request reset are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -633,12 +639,12 @@ In the gated speed grade scan_en also drives the test enable of every
 register-bank gate, and a gate passes the clock while its test enable is
 high, so the grade's power figures hold only with scan_en low.
 ``make scan-enable-report GRADE=s16`` on the final DEF and flow
-extraction of the layout of the bridge fix, with the shift SDC, counts
-3,075 buffers and inverters in the scan_en tree, one of them a hold delay
-cell, and 12,702 sinks. Among the sinks are 10,749 scan flop SE pins and
-1,941 clock gate test enables, the seven unit gates' and the 1,934 bank
-gates' (release 2.1: 2,997 buffers and inverters and 2,020 test
-enables).
+extraction of the layout of the request reset, with the shift SDC,
+counts 3,059 buffers and inverters in the scan_en tree, one of them a
+hold delay cell, and 12,673 sinks. Among the sinks are 10,751 scan flop
+SE pins and 1,910 clock gate test enables, the seven unit gates' and the
+1,903 bank gates' (release 2.1: 2,997 buffers and inverters and 2,020
+test enables).
 
 .. list-table::
    :header-rows: 1
@@ -647,15 +653,15 @@ enables).
      - slow
      - fast
    * - delay from the port
-     - 1.282 to 8.490 ns
-     - 0.541 to 3.583 ns
+     - 0.778 to 8.954 ns
+     - 0.324 to 3.699 ns
    * - worst slew
-     - 1.143 ns
-     - 0.490 ns
+     - 1.248 ns
+     - 0.530 ns
 
 The tree is inside the block, so the top level still drives one pin. The
-most heavily loaded cell of the tree, an sg13g2_inv_2, drives 443.0 fF of
-its 600 fF limit at the slow corner.
+most heavily loaded cell of the tree, an sg13g2_buf_1, drives 197.4 fF of
+its 300 fF limit at the slow corner.
 
 Scan
 ----
@@ -678,8 +684,8 @@ latch is needed at the top level.
      - 889 or 890
    * - 12
      - pclk
-     - 71
-     - 71
+     - 73
+     - 73
 
 Each chain runs from scan_in[n] to scan_out[n] and shifts on the rising
 edge. The longest chain takes 635 shift cycles in the base, 25.4 us at

@@ -268,12 +268,13 @@ the pins in the east half of the die.
    * - new routes, old output buffer to pin
      - about 700 to 820 um
      - 819 to 831 um
-   * - cells added (all buffers on res_* nets), on the layouts of the bridge fix
-     - 263
-     - 390
+   * - cells added (all buffers on res_* nets), on the layouts of the request reset
+     - 265
+     - 346
 
 The grade's result unit stands farther from the south edge than the
 base's, so each chain starts with six buffers (runs/revision_s16.rst).
-The counts are those of make revision-compare on the current layouts
-(runs/reset_crossing.rst); release 1.2's base revision added 278.
+The counts are those of make revision-compare on the layouts of the APB
+request's reset (commit 8b66db8, runs/reset_pulse.rst, Layouts), and
+release 1.2's base revision added 278.
 
