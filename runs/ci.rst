@@ -13,6 +13,87 @@ with PATH, PDK_ROOT, FLOW_HOME, PYTHON_EXE, PDK and LANG alone, CI=true,
 no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
+Run of commit a982d2f, the request reset and the base's shift repair
+-------------------------------------------------------------------
+
+Made in a fresh clone of main at a982d2f, which holds the reset of the
+APB bridge's request, the bench of short rst_n pulses and the base's
+repair of scan_en in shift, with a build folder of its own, from 12:09 to
+12:25 on 2026-12-25. The layout steps and the first sign-off run of make
+signoff in another clean checkout ran beside it, so the machine was not
+idle and the times are longer than alone. It ended ``ci: 20 passed, 0
+failed`` in 947 s with the package install, within the 20-minute aim.
+The pulse bench and its two faulty copies are new steps of the base's
+lane, whose 944 s set the time, and the pulse bench at SLOT_CYCLES 16 a
+new step of the grade's lane (796 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - wall time (s)
+   * - bench-signoff
+     - passed
+     - 267
+   * - bench
+     - passed
+     - 6
+   * - bench-fb-bound-negative
+     - passed
+     - 1
+   * - bench-reset-crossing
+     - passed
+     - 5
+   * - bench-reset-crossing-negative
+     - passed
+     - 19
+   * - bench-reset-pulse
+     - passed
+     - 144
+   * - bench-reset-pulse-negative
+     - passed
+     - 303
+   * - mutant-bound
+     - passed
+     - 1
+   * - xcheck
+     - passed
+     - 1
+   * - synth
+     - passed
+     - 30
+   * - place-gp
+     - passed
+     - 25
+   * - equivalence
+     - passed
+     - 49
+   * - early
+     - passed
+     - 81
+   * - place
+     - passed
+     - 11
+   * - check-floorplan
+     - passed
+     - 1
+   * - grade-bench-signoff
+     - passed
+     - 409
+   * - grade-bench-reset-crossing
+     - passed
+     - 7
+   * - grade-bench-reset-pulse
+     - passed
+     - 145
+   * - grade-proof
+     - passed
+     - 160
+   * - grade-early
+     - passed
+     - 75
+
 Run of commit ac83c7c, the four configurations on the bridge fix
 ------------------------------------------------------------------
 
