@@ -14,7 +14,7 @@ no standard input and no HOME. The tool messages behind the lines quoted
 here are kept in tools/excerpts.rst.
 
 Run of commit a982d2f, the request reset and the base's shift repair
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 Made in a fresh clone of main at a982d2f, which holds the reset of the
 APB bridge's request, the bench of short rst_n pulses and the base's
