@@ -73,9 +73,7 @@ the four layouts were made again (runs/reset_pulse.rst, Layouts). On
 these layouts of the request reset the pclk chain holds 73 flops in
 place of 71. The views that ``make views`` writes on them are the
 hand-off views. The tables below that name release 2.0 or 2.1 give those
-releases' figures, and the layouts of the request reset give these,
-apart from the power and the drop, which are still those of the layouts
-of the bridge fix:
+releases' figures, and the layouts of the request reset give these:
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +81,12 @@ of the bridge fix:
    * - figure
      - base and its ECO revision
      - speed grade and its ECO revision
-   * - power at the workload, typical corner, layouts of the bridge fix
-     - 97.67 mW, revision 97.69 mW
-     - 115.42 mW, revision 115.47 mW
-   * - static drop, worst rail, layouts of the bridge fix
-     - 0.084% (1.00 mV)
-     - 0.102% (1.23 mV)
+   * - power at the workload, typical corner
+     - 93.05 mW, revision 93.07 mW
+     - 115.94 mW, revision 115.98 mW
+   * - static drop, worst rail
+     - 0.095% (1.15 mV)
+     - 0.100% (1.20 mV)
    * - clk insertion delay and skew, make clock-report, slow corner
      - 2.204 and 0.411 ns
      - 2.599 and 0.375 ns
@@ -449,8 +447,9 @@ ideal edge at the pin, as the timing views do. The figures below are
 those of the views of Views, given as earliest to latest sink with the
 skew in parentheses, in ns. The speed grade has three sets, that of
 release 2.0, that of release 2.1 with the register-bank gates, and that
-of the layouts of the bridge fix, which the base has too. The views of
-the layouts of the request reset are not listed.
+of the layouts of the request reset, which the base has too, read from
+the views that make signoff wrote in a clean checkout of a982d2f. Each
+revision's figures equal its grade's.
 
 .. list-table::
    :header-rows: 1
@@ -510,26 +509,26 @@ the layouts of the request reset are not listed.
      - 0.376 to 0.382 (0.007)
      - 0.248 to 0.251 (0.003)
      - 0.177 to 0.178 (0.002)
-   * - base and its ECO revision, bridge fix
+   * - base and its ECO revision, request reset
      - clk
-     - 1.821 to 2.204 (0.383)
-     - 1.179 to 1.430 (0.251)
-     - 0.811 to 0.998 (0.187)
-   * - base and its ECO revision, bridge fix
+     - 1.757 to 2.168 (0.411)
+     - 1.133 to 1.396 (0.263)
+     - 0.781 to 0.962 (0.181)
+   * - base and its ECO revision, request reset
      - pclk
-     - 0.413 to 0.419 (0.006)
-     - 0.280 to 0.284 (0.004)
-     - 0.203 to 0.206 (0.003)
-   * - speed grade and its ECO revision, bridge fix
+     - 0.554 to 0.598 (0.043)
+     - 0.367 to 0.418 (0.051)
+     - 0.256 to 0.312 (0.055)
+   * - speed grade and its ECO revision, request reset
      - clk
-     - 2.234 to 2.557 (0.323)
-     - 1.448 to 1.665 (0.217)
-     - 1.010 to 1.159 (0.148)
-   * - speed grade and its ECO revision, bridge fix
+     - 2.188 to 2.563 (0.375)
+     - 1.430 to 1.655 (0.225)
+     - 0.998 to 1.141 (0.144)
+   * - speed grade and its ECO revision, request reset
      - pclk
-     - 0.371 to 0.383 (0.013)
-     - 0.246 to 0.252 (0.006)
-     - 0.177 to 0.179 (0.003)
+     - 0.381 to 0.394 (0.013)
+     - 0.251 to 0.258 (0.007)
+     - 0.179 to 0.182 (0.003)
 
 Each revision has its grade's tree, and its figures are its grade's
 within 1 ps. In the base the 7,611 clk flops span 2.053 to 2.274 ns at

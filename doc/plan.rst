@@ -869,15 +869,15 @@ The flops' mean and the SRAM clock pins' lead are left to that balance.
    * - figure
      - release 2.0
      - release 2.1, gated
-     - bridge fix, gated
+     - request reset, gated
    * - cells in synthesis (flat)
      - 136,792
      - 122,930
-     - 123,507
+     - 122,645
    * - registers
      - 10,751
      - 10,751
-     - 10,751
+     - 10,753
    * - gated registers, gates in synthesis
      - none
      - 7,057 behind 969 gates
@@ -885,19 +885,19 @@ The flops' mean and the SRAM clock pins' lead are left to that balance.
    * - gates in the layout
      - 7 unit gates
      - 7 unit gates and 2,013 bank gates (1,044 copies)
-     - 7 unit gates and 1,934 bank gates
+     - 7 unit gates and 1,903 bank gates
    * - power at the workload, typical corner
      - 133.51 mW
      - 113.81 mW
-     - 115.42 mW
+     - 115.94 mW
    * - clk insertion and skew, slow corner
      - 2.259 ns and 0.316 ns
      - 2.580 ns and 0.357 ns
-     - 2.593 ns and 0.323 ns
+     - 2.599 ns and 0.375 ns
    * - clk insertion and skew, fast corner
      - 1.030 ns and 0.150 ns
      - 1.151 ns and 0.140 ns
-     - 1.172 ns and 0.148 ns
+     - 1.154 ns and 0.144 ns
 
 The planned size of the grade falls with the hold logic, from about
 137,000 to about 123,000 cells (runs/size_s16.rst, Register-bank clock
@@ -919,4 +919,6 @@ arnica_doa_s16_eco) from one checkout, and release 2.1 (commit b522267)
 holds them with the grade's register-bank clock gates, signed off and
 released from one fresh checkout (runs/release.rst, Release 2.1). After
 the bridge fix all four were laid out and signed off again
-(runs/reset_crossing.rst).
+(runs/reset_crossing.rst), and once more after the APB request got a
+reset of its own, by one make signoff in a clean checkout
+(runs/reset_pulse.rst).

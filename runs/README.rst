@@ -301,3 +301,48 @@ give the paths, causes and fixes.
      - 0 (DRC and LVS clean)
      - as the grade
      - reset_crossing.rst
+   * - base on the APB request's reset (8b66db8), make signoff in a clean checkout of dadb320
+     - sign-off failed: electrical, a scan_en buffer at 356.6 fF in shift; the run was stopped
+     - not recorded
+     -
+     -
+     - 55 tracks over on 48 edges
+     - not read
+     - not read
+     - reset_pulse.rst
+   * - speed grade on the request reset, make signoff in a clean checkout of a982d2f, whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 29 checks), own checks 14 passed, 1 pending
+     - +0.279
+     - 0.0
+     - +0.063 (fast corner, both modes)
+     - 1366 tracks over the adjusted capacity on 665 edges, none short (open)
+     - 0 (DRC and LVS clean)
+     - 3.084 (core 5.746)
+     - reset_pulse.rst
+   * - base on the request reset with scan_en repaired in shift too, make signoff in a clean checkout of a982d2f, whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 29 checks), own checks 16 passed
+     - +0.477
+     - 0.0
+     - +0.036 (fast corner, both modes)
+     - 61 tracks over the adjusted capacity on 55 edges, none short (open)
+     - 0 (DRC and LVS clean)
+     - 2.477 (core 4.531)
+     - reset_pulse.rst
+   * - the grade's ECO revision on the request reset, make signoff in a clean checkout of a982d2f, whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 30 checks), own checks 5 passed, 1 failed (the negative equivalence check's doctoring; 6 passed after 4507a46)
+     - +0.279 (res_* +0.695 at 4.4 ns, flow extraction)
+     - 0.0
+     - +0.063 (fast corner, both modes)
+     - the grade's routes
+     - 0 (DRC and LVS clean)
+     - as the grade
+     - reset_pulse.rst
+   * - the base's ECO revision on the request reset, make signoff in a clean checkout of a982d2f, whole sign-off with --record
+     - sign-off (SIGNOFF PASS, 30 checks), own checks 6 passed
+     - +0.477 (res_* +1.570 at 4.4 ns, flow extraction)
+     - 0.0
+     - +0.036 (fast corner, both modes)
+     - the base's routes
+     - 0 (DRC and LVS clean)
+     - as the base
+     - reset_pulse.rst
