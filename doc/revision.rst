@@ -273,7 +273,9 @@ the pins in the east half of the die.
      - 346
 
 The grade's result unit stands farther from the south edge than the
-base's, so each chain starts with six buffers (runs/revision_s16.rst).
+base's, so most chains start with six buffers (runs/revision_s16.rst).
+On the layout of the request reset 54 chains have six and 11 have two,
+and in the base 58 have four, 6 have five and one has three.
 The counts are those of make revision-compare on the layouts of the APB
 request's reset (commit 8b66db8, runs/reset_pulse.rst, Layouts), and
 release 1.2's base revision added 278.
