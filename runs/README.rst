@@ -346,3 +346,12 @@ give the paths, causes and fixes.
      - 0 (DRC and LVS clean)
      - as the base
      - reset_pulse.rst
+   * - the four configurations again, make signoff in a clean checkout of 4507a46, whole sign-off with --record
+     - sign-off (SIGNOFF PASS in all four), own checks all passed, the grade's sram-hold-check pending
+     - as the a982d2f rows
+     -
+     - as the a982d2f rows
+     - the same layouts, byte for byte
+     - 0 (DRC and LVS clean)
+     - as the a982d2f rows
+     - reset_pulse.rst

@@ -240,6 +240,22 @@ which the new doctoring reaches too, passed again.
 The layouts, the sign-off runs and the other own checks were not run
 again for it.
 
+A second ``make signoff``, in a clean checkout of commit 4507a46 with an
+empty build folder, from 14:51 to 17:16 on 2026-12-25, then rebuilt the
+four layouts byte for byte (the same sha256 as above) and signed them
+off with the same figures, runs/signoff.csv included, in 1,939, 1,181,
+2,108 and 1,322 s at peaks of 33.3, 27.1, 39.4 and 26.1 GB, with every
+own check passing::
+
+    SIGNOFF PASS arnica_doa_s16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_s16_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS arnica_doa_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    base: 16 passed, 0 pending, 0 failed
+    revision: 6 passed, 0 pending, 0 failed
+    arnica_doa_s16: 14 passed, 1 pending, 0 failed
+    arnica_doa_s16_eco: 6 passed, 0 pending, 0 failed
+
 The grade's power by unit, by scripts/power_breakdown.py on its sign-off
 run (mW), with the units under 3 mW, the top level and the cells that
 serve several units summed as the rest:
